@@ -40,3 +40,10 @@ period_ns = 40.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.2]
+
+# Outline at RTL freeze: the partition's cells and macros at 54% of its core,
+# with the margin ring, to within the rounding of rows and sites.
+[[goal]]
+figure = "die_area_um2"
+min = 770000
+max = 790000

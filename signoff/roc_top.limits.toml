@@ -80,3 +80,9 @@ min = 2.0
 [[goal]]
 figure = "bench_row_latency_cycles"
 max = 28
+
+# Outline at RTL freeze: four partitions at 54% in an 8:1 block.
+[[goal]]
+figure = "die_area_um2"
+min = 3720000
+max = 3880000
