@@ -313,20 +313,33 @@ the core clears once all four ``ped_half`` outputs show the new half.
 ---------
 
 Utilization counts standard cells (scan, tree and repair included, fill
-excluded) and macros over the core. The partition's core is solved from
-two conditions. Its area is the synthesized logic with its scan twins,
-grown by 17.5% for the tree and repair, plus the macros, over 54%. Its
-width ``W`` and height ``H`` also make the block 8:1, which with the
-width and height that the top adds around four partitions (159.84 um
-and 105.84 um) reads ``4 W + 159.84 = 8 (H + 105.84)``. The height is
-then rounded to whole rows.
+excluded) and macros over the core, the bounding box of the rows. The
+partition's core is solved from two conditions. Its area is the
+synthesized logic with its scan twins, grown by 24.65% for the tree,
+repair and antenna cells, plus the macros, over 54%. The growth is the
+one measured in run 006, from 114,703 um2 synthesized with scan twins to
+142,977 um2 routed. The width ``W`` and height ``H`` also make the block
+8:1, which with the width and height that the top adds around four
+partitions (159.84 um and 105.84 um) reads
+``4 W + 159.84 = 8 (H + 105.84)``. The height is then rounded to the
+nearest whole row and the width to the site that keeps the area.
+
+The routed partition must read 54.0% within 0.5 points, and the block
+8:1 within 0.5%. One row of the core is 0.36 points of utilization and
+one site of width 0.04 points, and the routed cell area of one netlist
+has moved by about 0.2 points between layout runs. Rounding the height
+to the nearest whole row moves the aspect by at most 0.6%. At this
+design's row count it leaves the block 0.36% under 8:1, and the
+outline check fails a block that is more than 0.5% off.
+
+The following table gives the sizes of run 007.
 
 =====================  ==============================================
 Region                 Size
 =====================  ==============================================
-Partition core         1,309.44 x 570.78 um, macros 268,804 um2
-Partition outline      1,313.28 x 578.34 um
-Block outline          5,412.96 x 684.18 um (7.91:1 after rounding)
+Partition core         1,327.20 x 574.56 um, macros 268,804 um2
+Partition outline      1,331.04 x 582.12 um (774,825 um2)
+Block outline          5,484.00 x 687.96 um (7.97:1, 3,772,773 um2)
 Channels               20.16 um between partitions (25 um at most)
 Top band               15.12 um: one buffer per ADC input
 Bottom band            90.72 um: hubs, framer slices, lane registers

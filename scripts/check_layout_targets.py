@@ -6,6 +6,7 @@
 
     scripts/check_layout_targets.py utilization --def PARTITION.def --lef LEF...
     scripts/check_layout_targets.py channels    --def TOP.def --lef PARTITION.lef
+    scripts/check_layout_targets.py outline     --def TOP.def --lef PARTITION.lef
 
 Utilization is the area of every cell and macro over the core (the
 rows' bounding box), fill and decap cells excluded, and taps, scan,
@@ -17,9 +18,13 @@ import re
 import sys
 from pathlib import Path
 
+# A row of the partition core is 0.36 points and a site 0.04; the
+# routed cell area moves by about 0.2 points from run to run.
 UTILIZATION_TARGET = 54.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 0.5
 CHANNEL_LIMIT = 25.0
+ASPECT_TARGET = 8.0
+ASPECT_TOLERANCE_PCT = 0.5
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 PARTITION = re.compile(r"^u_partition\d+$")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$")
@@ -30,6 +35,10 @@ def read_sizes(paths):
     sizes = {}
     for path in paths:
         text = Path(path).read_text()
+        for site in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", site.group(2))
+            if size:
+                sizes[f"SITE {site.group(1)}"] = (float(size.group(1)), float(size.group(2)))
         for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(2))
             if size:
@@ -40,10 +49,15 @@ def read_sizes(paths):
 def read_def(path):
     text = Path(path).read_text()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if die is None:
+        raise ValueError("no DIEAREA")
+    die = tuple(int(value) / units for value in die.groups())
     rows = []
-    for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
-        rows.append((x, y, x + count_x * max(step_x, 1), y + count_y * max(step_y, 1)))
+    for row in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        site = row.group(1)
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
+        rows.append((site, x, y, x + count_x * max(step_x, 1), y + count_y * step_y if count_y > 1 else y))
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
     if section is None:
         raise ValueError("no COMPONENTS section")
@@ -64,22 +78,30 @@ def read_def(path):
                            int(placement.group(3)) / units, placement.group(4)))
     if len(components) + len(problems) != int(section.group(1)):
         problems.append(f"COMPONENTS holds {section.group(1)} entries, {len(components) + len(problems)} read")
-    return units, rows, components, problems
+    return units, die, rows, components, problems
+
+
+def row_box(rows, sizes, units):
+    missing = sorted({row[0] for row in rows if f"SITE {row[0]}" not in sizes})
+    if missing:
+        raise ValueError(f"no LEF size for site {missing[0]}")
+    left = min(row[1] for row in rows) / units
+    bottom = min(row[2] for row in rows) / units
+    right = max(row[3] for row in rows) / units
+    top = max(row[4] / units + sizes[f"SITE {row[0]}"][1] for row in rows)
+    return left, bottom, right, top
 
 
 def utilization(args):
     sizes = read_sizes(args.lef)
-    units, rows, components, problems = read_def(args.definition)
+    units, die, rows, components, problems = read_def(args.definition)
     if not rows:
         problems.append("no ROW statements")
     for problem in problems:
         print(f"FAIL  {problem}")
     if problems:
         return 1
-    left = min(row[0] for row in rows) / units
-    bottom = min(row[1] for row in rows) / units
-    right = max(row[2] for row in rows) / units
-    top = max(row[3] for row in rows) / units
+    left, bottom, right, top = row_box(rows, sizes, units)
     core = (right - left) * (top - bottom)
     counted = {"cells": 0.0, "macros": 0.0}
     fill = 0
@@ -94,15 +116,37 @@ def utilization(args):
         counted["macros" if not master.startswith("sg13g2_") else "cells"] += width * height
     value = 100.0 * (counted["cells"] + counted["macros"]) / core
     status = "pass" if abs(value - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE else "FAIL"
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um = {(die[2] - die[0]) * (die[3] - die[1]):.0f} um2")
     print(f"core {right - left:.2f} x {top - bottom:.2f} um = {core:.0f} um2 (rows' bounding box)")
     print(f"cells {counted['cells']:.0f} um2, macros {counted['macros']:.0f} um2, {fill} fill and decap cells left out")
-    print(f"{status}  utilization {value:.2f}% against {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f} points")
+    print(f"{status}  utilization {value:.2f}% against {UTILIZATION_TARGET:.1f} +- {UTILIZATION_TOLERANCE:.1f} points")
+    return 0 if status == "pass" else 1
+
+
+def outline(args):
+    sizes = read_sizes(args.lef)
+    units, die, rows, components, problems = read_def(args.definition)
+    for problem in problems:
+        print(f"FAIL  {problem}")
+    if problems:
+        return 1
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    error = 100.0 * (aspect - ASPECT_TARGET) / ASPECT_TARGET
+    status = "pass" if abs(error) <= ASPECT_TOLERANCE_PCT else "FAIL"
+    print(f"die {width:.2f} x {height:.2f} um = {width * height:.0f} um2")
+    partitions = [(name, master) for name, master, *_ in components if PARTITION.match(name)]
+    for name, master in partitions[:1]:
+        if master in sizes:
+            part_width, part_height = sizes[master]
+            print(f"partition {master} {part_width:.2f} x {part_height:.2f} um = {part_width * part_height:.0f} um2")
+    print(f"{status}  aspect {aspect:.4f}:1, {error:+.2f}% from {ASPECT_TARGET:.0f}:1 (at most {ASPECT_TOLERANCE_PCT} %)")
     return 0 if status == "pass" else 1
 
 
 def channels(args):
     sizes = read_sizes(args.lef)
-    units, rows, components, problems = read_def(args.definition)
+    units, die, rows, components, problems = read_def(args.definition)
     for problem in problems:
         print(f"FAIL  {problem}")
     if problems:
@@ -135,7 +179,7 @@ def channels(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["utilization", "channels"])
+    parser.add_argument("check", choices=["utilization", "channels", "outline"])
     parser.add_argument("--def", dest="definition", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -144,7 +188,7 @@ def main():
             print(f"FAIL  missing {path}")
             return 1
     try:
-        return utilization(args) if args.check == "utilization" else channels(args)
+        return {"utilization": utilization, "channels": channels, "outline": outline}[args.check](args)
     except (ValueError, AttributeError) as error:
         print(f"FAIL  {args.definition}: {error}")
         return 1

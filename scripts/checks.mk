@@ -126,6 +126,17 @@ check-utilization:
 check-channels:
 	scripts/check_layout_targets.py channels --def $(roc_top_DIR)/roc_top.def --lef $(TOP_ABSTRACT)/roc_partition.lef
 
+check-outline:
+	scripts/check_layout_targets.py outline --def $(roc_top_DIR)/roc_top.def --lef $(TOP_ABSTRACT)/roc_partition.lef
+
+# The feed points in the top's sign-off configuration follow its
+# straps; power-sources rewrites them from the routed DEF.
+check-power-sources:
+	scripts/power_sources.py --def $(roc_top_DIR)/roc_top.def --config signoff/roc_top.toml
+
+power-sources:
+	scripts/power_sources.py --def $(roc_top_DIR)/roc_top.def --config signoff/roc_top.toml --write
+
 check-tm2-spacing:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_GDS)
 
@@ -157,7 +168,8 @@ check-scan-shift:
 # level, each in a folder of its own, and the project's checks after
 # it. Every step runs, and those that failed end the log.
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-utilization \
-                  check-channels check-tm2-spacing check-clock-slew check-scan-shift
+                  check-channels check-outline check-power-sources check-tm2-spacing check-clock-slew \
+                  check-scan-shift
 
 signoff:
 	$(MAKE) gds-roc_partition gds-roc_top
@@ -173,4 +185,4 @@ signoff:
 	echo "signoff passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
-        check-utilization check-channels check-tm2-spacing check-scan-shift signoff
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff

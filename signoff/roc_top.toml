@@ -141,31 +141,33 @@ load_ff = 20
 # ===============================================================
 # The chip's supply trunks run up the left and right ends of the
 # strip and meet the block's TopMetal2 straps at both of their ends,
-# 5 um inside the die. No other point feeds the grid.
+# 5 um inside the die. No other point feeds the grid. The lists are
+# written from the routed DEF by scripts/power_sources.py (make
+# power-sources), and check-power-sources compares them.
 [power]
 sources.VDD = [
-  ["TopMetal2", 5.00, 643.78], ["TopMetal2", 5407.96, 643.78],
-  ["TopMetal2", 5.00, 583.78], ["TopMetal2", 5407.96, 583.78],
-  ["TopMetal2", 5.00, 523.78], ["TopMetal2", 5407.96, 523.78],
-  ["TopMetal2", 5.00, 463.78], ["TopMetal2", 5407.96, 463.78],
-  ["TopMetal2", 5.00, 403.78], ["TopMetal2", 5407.96, 403.78],
-  ["TopMetal2", 5.00, 343.78], ["TopMetal2", 5407.96, 343.78],
-  ["TopMetal2", 5.00, 283.78], ["TopMetal2", 5407.96, 283.78],
-  ["TopMetal2", 5.00, 223.78], ["TopMetal2", 5407.96, 223.78],
-  ["TopMetal2", 5.00, 163.78], ["TopMetal2", 5407.96, 163.78],
-  ["TopMetal2", 5.00, 103.78], ["TopMetal2", 5407.96, 103.78],
-  ["TopMetal2", 5.00, 43.78], ["TopMetal2", 5407.96, 43.78],
+  ["TopMetal2", 5.00, 643.78], ["TopMetal2", 5479.00, 643.78],
+  ["TopMetal2", 5.00, 583.78], ["TopMetal2", 5479.00, 583.78],
+  ["TopMetal2", 5.00, 523.78], ["TopMetal2", 5479.00, 523.78],
+  ["TopMetal2", 5.00, 463.78], ["TopMetal2", 5479.00, 463.78],
+  ["TopMetal2", 5.00, 403.78], ["TopMetal2", 5479.00, 403.78],
+  ["TopMetal2", 5.00, 343.78], ["TopMetal2", 5479.00, 343.78],
+  ["TopMetal2", 5.00, 283.78], ["TopMetal2", 5479.00, 283.78],
+  ["TopMetal2", 5.00, 223.78], ["TopMetal2", 5479.00, 223.78],
+  ["TopMetal2", 5.00, 163.78], ["TopMetal2", 5479.00, 163.78],
+  ["TopMetal2", 5.00, 103.78], ["TopMetal2", 5479.00, 103.78],
+  ["TopMetal2", 5.00, 43.78], ["TopMetal2", 5479.00, 43.78],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 613.78], ["TopMetal2", 5407.96, 613.78],
-  ["TopMetal2", 5.00, 553.78], ["TopMetal2", 5407.96, 553.78],
-  ["TopMetal2", 5.00, 493.78], ["TopMetal2", 5407.96, 493.78],
-  ["TopMetal2", 5.00, 433.78], ["TopMetal2", 5407.96, 433.78],
-  ["TopMetal2", 5.00, 373.78], ["TopMetal2", 5407.96, 373.78],
-  ["TopMetal2", 5.00, 313.78], ["TopMetal2", 5407.96, 313.78],
-  ["TopMetal2", 5.00, 253.78], ["TopMetal2", 5407.96, 253.78],
-  ["TopMetal2", 5.00, 193.78], ["TopMetal2", 5407.96, 193.78],
-  ["TopMetal2", 5.00, 133.78], ["TopMetal2", 5407.96, 133.78],
-  ["TopMetal2", 5.00, 73.78], ["TopMetal2", 5407.96, 73.78],
-  ["TopMetal2", 5.00, 13.78], ["TopMetal2", 5407.96, 13.78],
+  ["TopMetal2", 5.00, 613.78], ["TopMetal2", 5479.00, 613.78],
+  ["TopMetal2", 5.00, 553.78], ["TopMetal2", 5479.00, 553.78],
+  ["TopMetal2", 5.00, 493.78], ["TopMetal2", 5479.00, 493.78],
+  ["TopMetal2", 5.00, 433.78], ["TopMetal2", 5479.00, 433.78],
+  ["TopMetal2", 5.00, 373.78], ["TopMetal2", 5479.00, 373.78],
+  ["TopMetal2", 5.00, 313.78], ["TopMetal2", 5479.00, 313.78],
+  ["TopMetal2", 5.00, 253.78], ["TopMetal2", 5479.00, 253.78],
+  ["TopMetal2", 5.00, 193.78], ["TopMetal2", 5479.00, 193.78],
+  ["TopMetal2", 5.00, 133.78], ["TopMetal2", 5479.00, 133.78],
+  ["TopMetal2", 5.00, 73.78], ["TopMetal2", 5479.00, 73.78],
+  ["TopMetal2", 5.00, 13.78], ["TopMetal2", 5479.00, 13.78],
 ]

@@ -70,7 +70,8 @@ set scan_map [dict create \
 # Floorplan and scan targets
 # ---------------------------------------------------------------
 set target_utilization 0.54
-set growth_tree_repair 0.175
+# routed over synthesized cells with scan twins in run 006 (142,977 over 114,703 um2)
+set growth_tree_repair 0.2465
 set core_margin_x      1.92
 set core_margin_y      3.78
 set row_pitch          3.78
