@@ -138,6 +138,7 @@ endef
 # ---------------------------------------------------------------
 include $(sort $(wildcard flow/*/block.mk))
 include scripts/checks.mk
+include scripts/antenna.mk
 
 # ---------------------------------------------------------------
 # Sign-off runs

@@ -383,6 +383,18 @@ strip and meet every strap at both of its ends, so the static drop is
 judged with the feed points there and nowhere else. Each partition is
 fed through its TopMetal1 supply pins from the top's grid.
 
+5.4 Antennas
+------------
+
+The GDS of each level is checked by a stricter copy of the kit's
+antenna deck, which counts diffusion as a protecting diode only where
+the layers up to the one evaluated reach it. A driver that joins a gate
+only through a higher metal therefore protects none of the metal below
+it, and nets that cross the partition edge are judged in the top's GDS.
+The cumulative metal ratio of a net may reach 220 against the kit's
+limit of 200, and such nets are listed. A higher ratio, or a marker of
+any other antenna rule, fails.
+
 6. Budgets
 ==========
 

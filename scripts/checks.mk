@@ -169,7 +169,7 @@ check-scan-shift:
 # it. Every step runs, and those that failed end the log.
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-utilization \
                   check-channels check-outline check-power-sources check-tm2-spacing check-clock-slew \
-                  check-scan-shift
+                  check-scan-shift check-antenna
 
 signoff:
 	$(MAKE) gds-roc_partition gds-roc_top

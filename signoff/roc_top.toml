@@ -171,3 +171,15 @@ sources.VSS = [
   ["TopMetal2", 5.00, 73.78], ["TopMetal2", 5479.00, 73.78],
   ["TopMetal2", 5.00, 13.78], ["TopMetal2", 5479.00, 13.78],
 ]
+
+# ===============================================================
+# Antenna check fault
+# ===============================================================
+# The stricter antenna deck must report a gate whose driver joins its
+# long Metal2 wire only through Metal3, a net that the kit's own deck
+# passes. The clean test layout holds only a net that stands at 210.
+[[fault]]
+name    = "antenna_bridged_wire"
+patch   = "tests/faults/antenna_bridged_wire.patch"
+command = "make check-antenna ANTENNA_INPUTS=build/tests/antenna_wire.gds"
+says    = "6 over, worst ratio 600.00"
