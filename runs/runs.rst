@@ -23,4 +23,6 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 005  both       flat timing      +0.232  0    -0.105  ---       ---  ---      818 hold misses across the hierarchy (shift)
 006  partition  sign-off         +0.762  0    +0.061  0         0    142,977  SIGNOFF PASS
 006  top        sign-off         +0.249  0    +0.064  0         0    158,163  SIGNOFF PASS, own checks pass
+007  partition  sign-off         +0.804  0    +0.041  0         0    141,877  outline at 53.86%, only record fails
+007  top        sign-off         +0.327  0    +0.069  0         0    157,348  7.971:1, only record and levels fail
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================
