@@ -425,6 +425,42 @@ tree are left out. At a crossing between ``clk_core`` and a divided
 clock, skew is the difference of the two registers' arrivals.
 Insertion counts every clock pin, dividers included.
 
+6.1.1 Path report
+~~~~~~~~~~~~~~~~~
+
+The path report lists the worst setup and the worst hold path to every
+endpoint of the top among ``clk_core``, the divided clocks and the
+forwarded clocks, in both modes, with the slow and fast corners side by
+side. It is read from the same flat timing sessions as the skew check,
+and each column is computed as the following table gives.
+
+================  =====================================================================
+Column            Content
+================  =====================================================================
+level, mode       Level and constraint mode of the session
+check             ``setup`` or ``hold``, the worst path of that kind to the endpoint
+endpoint          Data pin of the capturing register, clock gate or output port
+start_slow        Startpoint of the worst path at the slow corner (register output or input port)
+launch, capture   Launching and capturing clock of the slow corner's path
+slack_slow        Slack of that path in ns, with derates, uncertainty and CRPR
+skew_slow         Skew of that path in ns at the slow corner, as defined below
+start_fast        Startpoint of the worst path at the fast corner
+slack_fast        Slack of that path in ns
+skew_fast         Skew of that path in ns at the fast corner
+================  =====================================================================
+
+Skew is the capturing register's late clock arrival less the launching
+register's, both at their clock pins and taken with unit derates, which
+are the arrivals that the skew check judges. A positive skew therefore
+helps setup and hurts hold. Where the path starts or ends at a port the
+column holds ``port``, and where it ends at a clock gate it holds
+``gate``, because no second register exists. Paths launched by the
+reset pipeline keep their figure, which is large because those
+registers are clocked near the root, but they stand outside the skew
+budget and are timed by recovery and removal. OpenSTA's own path skew
+is not used, because it removes a generated clock's source latency on
+the launch side only and includes CRPR and the clock uncertainty.
+
 6.2 Memories
 ------------
 

@@ -80,10 +80,10 @@ class Session:
             warnings = [line for line in log.read_text().splitlines() if ANNOTATION_WARNING.match(line)]
             if warnings:
                 self.fail(f"{len(warnings)} parasitic annotation warnings, first: {warnings[0]}")
-        self.sinks = self.table("sinks.tsv", ["pin", "clocks", "late", "early", "kind"])
-        self.paths = self.table("paths.tsv", ["check", "start", "end", "launch", "capture", "slack", "skew"])
+        self.sinks = self.table("sinks.tsv", ["pin", "clocks", "late", "early", "nominal", "kind"])
+        self.paths = self.table("paths.tsv", ["check", "start", "end", "launch", "capture", "slack"])
         for row in self.sinks:
-            for key in ("late", "early"):
+            for key in ("late", "early", "nominal"):
                 try:
                     row[key] = float(row[key])
                 except ValueError:
@@ -91,7 +91,6 @@ class Session:
         for row in self.paths:
             try:
                 row["slack"] = float(row["slack"])
-                row["skew"] = float(row["skew"])
             except ValueError:
                 self.fail(f"paths.tsv: unread figures at {row['end']}")
 
@@ -113,12 +112,36 @@ def partition_of(pin, level):
 
 
 def spread(rows):
-    late = [row for row in rows if row["late"] is not None]
+    late = [row for row in rows if row["nominal"] is not None]
     if not late:
         return 0.0, None, None
-    early = min(late, key=lambda row: row["late"])
-    last = max(late, key=lambda row: row["late"])
-    return last["late"] - early["late"], early, last
+    early = min(late, key=lambda row: row["nominal"])
+    last = max(late, key=lambda row: row["nominal"])
+    return last["nominal"] - early["nominal"], early, last
+
+
+# ===============================================================
+# Skew of one path
+# ===============================================================
+def clock_sinks(rows):
+    return {row["pin"].rsplit("/", 1)[0]: row for row in rows}
+
+
+def path_skew(sinks, path):
+    """Capture less launch nominal late clock arrival of a path's two
+    registers, 'port' or 'gate' where one end is no register, or None
+    where a register end has no clock sink."""
+    arrivals = []
+    for pin in (path["start"], path["end"]):
+        if "/" not in pin:
+            return "port"
+        sink = sinks.get(pin.rsplit("/", 1)[0])
+        if sink is None or sink["nominal"] is None:
+            return None
+        if sink["kind"] == "gate":
+            return "gate"
+        arrivals.append(sink["nominal"])
+    return arrivals[1] - arrivals[0]
 
 
 # ===============================================================
@@ -133,9 +156,10 @@ def insertion(sessions):
         if session.summary.get("level") != "roc_top":
             session.fail("insertion is measured at the top, from its clk_core pin")
             continue
-        rows = [row for row in session.sinks if row["clocks"] and
+        registers = [row for row in session.sinks if row["kind"] != "gate"]
+        rows = [row for row in registers if row["clocks"] and
                 all(family(clock) in ("core", "word", "col") for clock in row["clocks"].split(","))]
-        missing = [row["pin"] for row in session.sinks if row["late"] is None or not row["clocks"]]
+        missing = [row["pin"] for row in registers if row["late"] is None or not row["clocks"]]
         if missing:
             failed += 1
             print(f"FAIL  {session.name}: {len(missing)} sinks without a clock arrival, first {missing[0]}")
@@ -163,7 +187,7 @@ def skew(sessions):
     print("which generate clocks, the reset pipeline (u_reset_tree, u_hubN.reset_n), which launches")
     print("resets timed by recovery and removal, and the clk_ring tree's sinks (in the shift mode too)")
     print("are left out. Skew is the spread")
-    print("of late clock arrivals at one corner, without the derates that the timing checks apply;")
+    print("of late clock arrivals at one corner, read with unit derates (sinks.tsv nominal);")
     print("at a crossing it is the difference of the two registers' arrivals, on data paths only.")
     for session in sessions:
         level = session.summary.get("level")
@@ -173,11 +197,11 @@ def skew(sessions):
         if not data:
             session.fail("no data sinks")
             continue
-        missing = [row["pin"] for row in data if row["late"] is None]
+        missing = [row["pin"] for row in data if row["nominal"] is None]
         if missing:
             failed += 1
             print(f"FAIL  {session.name}: {len(missing)} sinks without a clock arrival, first {missing[0]}")
-        multiple = [row["pin"] for row in session.sinks if "," in row["clocks"]]
+        multiple = [row["pin"] for row in session.sinks if "," in row["clocks"] and row["kind"] != "gate"]
         if multiple:
             failed += 1
             print(f"FAIL  {session.name}: {len(multiple)} sinks on several clocks, first {multiple[0]}")
@@ -193,7 +217,7 @@ def skew(sessions):
             status = "pass" if value <= PARTITION_SKEW_LIMIT else "FAIL"
             failed += status == "FAIL"
             print(f"{status:4}  {session.name:22} {partition:14} {clock:12} {value:6.3f} ns  "
-                  f"sinks {len(rows):5d}  {early['late']:.3f} to {late['late']:.3f}")
+                  f"sinks {len(rows):5d}  {early['nominal']:.3f} to {late['nominal']:.3f}")
 
         # block-wide per clock family
         families = {}
@@ -207,7 +231,7 @@ def skew(sessions):
                   f"sinks {len(rows):5d}  {early['pin']} to {late['pin']}")
 
         # crossings between clk_core and a divided clock
-        sink_cells = {row["pin"].rsplit("/", 1)[0] for row in data}
+        sinks = clock_sinks(data)
         crossings = []
         for row in session.paths:
             if family(row["launch"]) == family(row["capture"]):
@@ -216,22 +240,19 @@ def skew(sessions):
                 continue
             if "core" not in (family(row["launch"]), family(row["capture"])):
                 continue
-            if {row["start"].rsplit("/", 1)[0], row["end"].rsplit("/", 1)[0]} - sink_cells:
+            if {row["start"].rsplit("/", 1)[0], row["end"].rsplit("/", 1)[0]} - set(sinks):
                 continue
             if row["end"].endswith("/RESET_B"):
                 continue
             crossings.append(row)
-        arrival = {row["pin"].rsplit("/", 1)[0]: row["late"] for row in data}
         for row in crossings:
-            row["arrival_skew"] = abs(arrival[row["end"].rsplit("/", 1)[0]] -
-                                      arrival[row["start"].rsplit("/", 1)[0]])
+            row["arrival_skew"] = abs(path_skew(sinks, row))
         if crossings:
             worst = max(crossings, key=lambda row: row["arrival_skew"])
             status = "pass" if worst["arrival_skew"] <= BLOCK_SKEW_LIMIT else "FAIL"
             failed += status == "FAIL"
             print(f"{status:4}  {session.name:22} {'crossings':14} {'':12} {worst['arrival_skew']:6.3f} ns  "
-                  f"paths {len(crossings):5d}  {worst['start']} to {worst['end']} "
-                  f"(derated path skew {abs(worst['skew']):.3f} ns)")
+                  f"paths {len(crossings):5d}  {worst['start']} to {worst['end']}")
         else:
             print(f"n/a   {session.name:22} crossings: none between clk_core and a divided clock in this mode")
     return failed
@@ -266,12 +287,22 @@ def flat(sessions):
 def paths(sessions, table):
     rows = {}
     corners = set()
+    unknown = 0
     for session in sessions:
         mode, corner = session.summary.get("mode"), session.summary.get("corner")
         corners.add(corner)
+        sinks = clock_sinks(session.sinks)
         for row in session.paths:
             if not (SYNCHRONOUS.match(row["launch"]) and SYNCHRONOUS.match(row["capture"])):
                 continue
+            value = path_skew(sinks, row)
+            if value is None:
+                unknown += 1
+                if unknown == 1:
+                    session.fail(f"paths.tsv: no clock sink for {row['start']} or {row['end']}")
+                value = "unknown"
+            row["skew_text"] = value if isinstance(value, str) else f"{round(value, 3) + 0.0:.3f}"
+            row["arrival_skew"] = value
             key = (session.summary.get("level"), mode, row["check"], row["end"])
             rows.setdefault(key, {})[corner] = row
     if corners != {"slow", "fast"}:
@@ -286,20 +317,28 @@ def paths(sessions, table):
             continue
         negative += min(slow["slack"], fast["slack"]) < 0
         lines.append("\t".join([*key, slow["start"], slow["launch"], slow["capture"], f"{slow['slack']:.3f}",
-                                f"{slow['skew']:.3f}", fast["start"], f"{fast['slack']:.3f}", f"{fast['skew']:.3f}"]))
+                                slow["skew_text"], fast["start"], f"{fast['slack']:.3f}", fast["skew_text"]]))
     Path(table).parent.mkdir(parents=True, exist_ok=True)
     Path(table).write_text("\n".join(lines) + "\n")
     print(f"{len(lines) - 1} endpoints among clk_core, clk_word, clk_col and the forwarded clocks in {table}")
     print(f"{negative} of them with a negative slack at some corner (judged by the flat timing check)")
+    print("skew: capture less launch late clock arrival with unit derates (sinks.tsv nominal), 'port' or 'gate' without a second register")
     groups = {}
     for key, by_corner in rows.items():
         if "slow" in by_corner:
             row = by_corner["slow"]
             group = (key[1], key[2], family(row["launch"]) + ("_out" if "_out" in row["launch"] else ""),
                      family(row["capture"]) + ("_out" if "_out" in row["capture"] else ""))
-            groups.setdefault(group, []).append(row["slack"])
+            groups.setdefault(group, []).append((row["slack"], row["arrival_skew"]))
     for group in sorted(groups):
-        print(f"      {group[0]:6} {group[1]:6} clk_{group[2]:9} -> clk_{group[3]:9} ends {len(groups[group]):6d}  worst slow slack {min(groups[group]):8.3f}")
+        slacks = [slack for slack, _ in groups[group]]
+        skews = [abs(value) for _, value in groups[group] if not isinstance(value, str)]
+        largest = f"{max(skews):6.3f}" if skews else "   n/a"
+        print(f"      {group[0]:6} {group[1]:6} clk_{group[2]:9} -> clk_{group[3]:9} ends {len(slacks):6d}  "
+              f"worst slow slack {min(slacks):8.3f}  largest slow |skew| {largest}")
+    if unknown:
+        print(f"FAIL  {unknown} paths with a register end that has no clock sink")
+        return 1
     if incomplete:
         print(f"FAIL  {len(incomplete)} endpoints lack a corner, first {incomplete[0]}")
         return 1

@@ -101,8 +101,7 @@ if {[llength $ring_mux] > 0} {
   }
 }
 
-set sinks [open $OUT/sinks.tsv w]
-puts $sinks "pin\tclocks\tlate\tearly\tkind"
+set sink_rows {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set cell_name [get_full_name $cell]
@@ -121,20 +120,35 @@ foreach pin [all_registers -clock_pins] {
   } else {
     set kind macro
   }
-  puts $sinks "[get_full_name $pin]\t[join [lsort $clocks] ,]\t[get_property $pin arrival_max_rise]\t[get_property $pin arrival_min_rise]\t$kind"
+  lappend sink_rows [list $pin [join [lsort $clocks] ,] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $kind]
 }
-close $sinks
+
+# Clock gates are no registers but end the gating checks; they are
+# listed so that those paths find their capture pin.
+set gates {}
+foreach gate_cell {sg13g2_lgcp_1 sg13g2_slgcp_1} {
+  set gates [concat $gates [get_cells -quiet -hierarchical -filter "ref_name == $gate_cell"]]
+}
+foreach cell $gates {
+  set pin [get_pins [get_full_name $cell]/CLK]
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  lappend sink_rows [list $pin [join [lsort $clocks] ,] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] gate]
+}
 
 # ===============================================================
 # Paths among the clocks
 # ===============================================================
-# Worst path to each endpoint, setup and hold. Skew is the capture
-# latency less the launch latency that the check itself used.
+# Worst path to each endpoint, setup and hold. OpenSTA's clk_skew is
+# not written: it drops a generated clock's source latency at launch
+# only and adds CRPR and uncertainty, so skew is taken from sinks.tsv.
 # The synchronous clocks only, so that every endpoint has its path
 # among them at both corners whatever clk_ring does.
 set synchronous [get_clocks -quiet {clk_core clk_word* clk_col*}]
 set paths [open $OUT/paths.tsv w]
-puts $paths "check\tstart\tend\tlaunch\tcapture\tslack\tskew"
+puts $paths "check\tstart\tend\tlaunch\tcapture\tslack"
 set ends_count 0
 foreach {check delay} {setup max hold min} {
   foreach path_end [find_timing_paths -path_delay $delay -from $synchronous -to $synchronous \
@@ -143,8 +157,7 @@ foreach {check delay} {setup max hold min} {
     set end [get_full_name [get_property $path_end endpoint]]
     set launch [get_name [get_property $path_end startpoint_clock]]
     set capture [get_name [get_property $path_end endpoint_clock]]
-    set skew [format %.4f [expr {1e9 * [$path_end clk_skew]}]]
-    puts $paths "$check\t$start\t$end\t$launch\t$capture\t[get_property $path_end slack]\t$skew"
+    puts $paths "$check\t$start\t$end\t$launch\t$capture\t[get_property $path_end slack]"
     incr ends_count
   }
 }
@@ -176,6 +189,26 @@ if {$CLOCK_PINS} {
   close $slews
   puts $summary "clock_pins\t$count"
 }
+
+# ===============================================================
+# Nominal clock arrivals
+# ===============================================================
+# Skew is judged without the derates, so the sinks' late arrivals are
+# read once more with unit derates. This comes last because it retimes
+# the whole design.
+foreach side {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate $side $kind 1.0
+  }
+}
+set sinks [open $OUT/sinks.tsv w]
+puts $sinks "pin\tclocks\tlate\tearly\tnominal\tkind"
+foreach row $sink_rows {
+  lassign $row pin clocks late early kind
+  puts $sinks "[get_full_name $pin]\t$clocks\t$late\t$early\t[get_property $pin arrival_max_rise]\t$kind"
+}
+close $sinks
+puts $summary "sinks\t[llength $sink_rows]"
 
 puts $summary "complete\t1"
 close $summary

@@ -104,3 +104,34 @@ reason = "the hubs at the top switch the partition's clocks in test mode, so no 
 top      = "roc_partition_check_tb"
 files    = ["model/roc_model_pkg.sv", "tb/roc_partition_check_tb.sv"]
 plusargs = ["+test=workload", "+test=stall", "+test=reset"]
+
+# ===============================================================
+# Project check faults
+# ===============================================================
+# Each bad input is merged into the built file that the check reads.
+# The placement is brought up to date first, so that the floorplan
+# check does not place again over the planted DEF.
+[[fault]]
+name    = "floorplan_bank_facing"
+build   = "make place-roc_partition && python3 tests/faults/plant.py floorplan_bank_facing"
+command = "make check-floorplan-roc_partition"
+says    = "FAIL  bank pair left facing"
+
+[[fault]]
+name    = "scan_flop_unscanned"
+build   = "make place-roc_partition && python3 tests/faults/plant.py scan_flop_unscanned"
+command = "make check-floorplan-roc_partition"
+says    = "FAIL  scan coverage"
+
+[[fault]]
+name    = "utilization_bank_lost"
+build   = "python3 tests/faults/plant.py utilization_bank_lost"
+command = "make check-utilization"
+says    = "FAIL  utilization"
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/scan_cut.py"
+command = "make check-scan-shift"
+says    = "check-scan-shift failed: roc_partition roc_top"
+release = true

@@ -183,3 +183,76 @@ name    = "antenna_bridged_wire"
 patch   = "tests/faults/antenna_bridged_wire.patch"
 command = "make check-antenna ANTENNA_INPUTS=build/tests/antenna_wire.gds"
 says    = "6 over, worst ratio 600.00"
+
+# ===============================================================
+# Project check faults
+# ===============================================================
+# Each bad input is merged into the built file or timing session that
+# the check reads.
+[[fault]]
+name    = "channels_wide"
+build   = "python3 tests/faults/plant.py channels_wide"
+command = "make check-channels"
+says    = "FAIL  channel u_partition0 to u_partition1"
+
+[[fault]]
+name    = "tm2_close_lines"
+build   = "python3 tests/faults/tm2_close_lines.py"
+command = "make check-tm2-spacing"
+says    = "tm2-spacing: FAIL"
+
+[[fault]]
+name    = "insertion_late_sink"
+build   = "python3 tests/faults/plant.py insertion_late_sink"
+command = "make check-insertion"
+says    = "FAIL  roc_top func slow        5.312 ns"
+release = true
+
+[[fault]]
+name    = "skew_late_sink"
+build   = "python3 tests/faults/plant.py skew_late_sink"
+command = "make check-skew"
+says    = "FAIL  roc_top func slow      u_partition0   clk_core"
+release = true
+
+[[fault]]
+name    = "flat_setup_miss"
+build   = "python3 tests/faults/plant.py flat_setup_miss"
+command = "make check-flat-timing"
+says    = "FAIL  roc_top        func   slow"
+release = true
+
+[[fault]]
+name    = "path_report_no_sink"
+build   = "python3 tests/faults/plant.py path_report_no_sink"
+command = "make check-path-report"
+says    = "paths with a register end that has no clock sink"
+release = true
+
+[[fault]]
+name    = "clock_slew_limit"
+patch   = "tests/faults/clock_slew_limit.patch"
+command = "make check-clock-slew"
+says    = "clock-slew: FAIL"
+release = true
+
+[[fault]]
+name    = "array_control_no_reset"
+patch   = "tests/faults/array_control_no_reset.patch"
+command = "make sim-xcheck"
+says    = "BENCH FAIL"
+release = true
+
+# The block widened by 116.16 um: 8.14:1, and its straps no longer end
+# at the feed points.
+[[fault]]
+name    = "outline_wide"
+build   = "python3 tests/faults/plant.py outline_wide"
+command = "make check-outline"
+says    = "FAIL  aspect 8.1402:1"
+
+[[fault]]
+name    = "power_sources_wide"
+build   = "python3 tests/faults/plant.py outline_wide"
+command = "make check-power-sources"
+says    = "does not span the block"

@@ -1,0 +1,1 @@
+    - u_partition1 roc_partition + FIXED ( 1473600 90720 ) N ;

@@ -1,0 +1,1 @@
+DIEAREA ( 0 0 ) ( 5600160 687960 ) ;
