@@ -139,6 +139,7 @@ endef
 include $(sort $(wildcard flow/*/block.mk))
 include scripts/checks.mk
 include scripts/antenna.mk
+include scripts/views.mk
 
 # ---------------------------------------------------------------
 # Sign-off runs

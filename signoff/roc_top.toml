@@ -256,3 +256,15 @@ name    = "power_sources_wide"
 build   = "python3 tests/faults/plant.py outline_wide"
 command = "make check-power-sources"
 says    = "does not span the block"
+
+# ===============================================================
+# View check fault
+# ===============================================================
+# One arc of the built timing view is moved 0.3 ns, which the view
+# check must see against the block's own timing.
+[[fault]]
+name    = "view_arc"
+build   = "python3 tests/faults/view_arc.py"
+command = "make check-views"
+says    = "check_views: FAIL"
+release = true
