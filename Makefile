@@ -183,7 +183,7 @@ ci:
 
 help:
 	@echo "blocks: $(BLOCKS)"
-	@echo "stages: synth floorplan place clock route gds (as STAGE-BLOCK), abstract-roc_top"
+	@echo "stages: synth floorplan place clock route eco gds (as STAGE-BLOCK), abstract-roc_top"
 	@echo "checks: equiv-BLOCK equiv-place-BLOCK check-floorplan-BLOCK signoff-design-BLOCK signoff-early-BLOCK ci"
 
 clean:

@@ -5,8 +5,8 @@ CHECKS          := $(BUILD)/checks
 # whole runs go to the sign-off default folder, where the top finds
 # the partition's verdict
 CHECKS_SIGNOFF  := $(BUILD)/signoff
-PARTITION_STAGE ?= route
-TOP_STAGE       ?= route
+PARTITION_STAGE ?= eco
+TOP_STAGE       ?= eco
 TOP_GDS         ?= $(BUILD)/roc_top/gds/roc_top.gds
 PARTITIONS      := u_partition0 u_partition1 u_partition2 u_partition3
 CHECK_MODES     := func shift

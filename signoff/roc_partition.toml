@@ -12,7 +12,7 @@ related_clocks = [["clk_core", "clk_word", "clk_col"]]
 # ===============================================================
 [files]
 synth = "build/roc_partition/synth/roc_partition.v"
-def   = "build/roc_partition/route/roc_partition.def"
+def   = "build/roc_partition/eco/roc_partition.def"
 gds   = "build/roc_partition/gds/roc_partition.gds"
 
 # ===============================================================

@@ -13,7 +13,7 @@ partition_views = "build/roc_top/abstract"
 # ===============================================================
 [files]
 synth = "build/roc_top/synth/roc_top.v"
-def   = "build/roc_top/route/roc_top.def"
+def   = "build/roc_top/eco/roc_top.def"
 gds   = "build/roc_top/gds/roc_top.gds"
 
 # ===============================================================

@@ -8,10 +8,12 @@ ABSTRACT_CORNERS  := slow typ fast
 ABSTRACT_LIBS     := $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_ABSTRACT)/$(corner)/roc_partition.lib)
 ABSTRACT_VIEWS    := $(TOP_ABSTRACT)/roc_partition.lef $(ABSTRACT_LIBS)
 
-# The partition's views come from its routed database, with its clock
-# tree and wires; ABSTRACT_SOURCE=place gives early ones from placement.
-ABSTRACT_SOURCE   ?= route
+# The partition's views come from its database after the ECO, with its
+# clock tree and wires; ABSTRACT_SOURCE=place gives early ones from
+# placement.
+ABSTRACT_SOURCE   ?= eco
 ABSTRACT_DB       := $(BUILD)/roc_partition/$(ABSTRACT_SOURCE)/roc_partition.odb
+ABSTRACT_JUDGED   := $(if $(filter eco,$(ABSTRACT_SOURCE)),$(PARTITION_ECO_REPORT))
 
 roc_top_BLOCK_LIBS_SLOW = $(abspath $(TOP_ABSTRACT)/slow/roc_partition.lib)
 roc_top_LAYOUT_ENV      = FUNC_SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
@@ -23,7 +25,7 @@ roc_top_LAYOUT_ENV      = FUNC_SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(T
 # ---------------------------------------------------------------
 # One session a corner: with several corners loaded, every view would
 # get the slow corner's clock-to-output and hide hold at the top.
-$(TOP_ABSTRACT)/%/roc_partition.lib: $(ABSTRACT_DB) $(PARTITION_SDC) flow/roc_top/abstract.tcl
+$(TOP_ABSTRACT)/%/roc_partition.lib: $(ABSTRACT_DB) $(ABSTRACT_JUDGED) $(PARTITION_SDC) flow/roc_top/abstract.tcl
 	$(call layout_run,roc_top,flow/roc_top/abstract.tcl,$(TOP_ABSTRACT)/$*)
 
 $(TOP_ABSTRACT)/roc_partition.lef: $(TOP_ABSTRACT)/slow/roc_partition.lib
@@ -47,30 +49,58 @@ cts-roc_top: clock-roc_top
 .PHONY: cts-roc_top
 
 # ---------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------
+# As in the partition: the routed database is timed one corner a
+# session, repaired where it misses the margins, and timed again, and
+# a miss after the change stops the flow ahead of the GDS.
+TOP_ECO          := $(BUILD)/roc_top/eco
+TOP_JUDGE_INPUTS := flow/roc_top/eco_timing.tcl flow/roc_top/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) \
+                    $(ABSTRACT_VIEWS) $(FLOW_LIB) $(KIT_FILES) $(LAYOUT_INPUTS)
+TOP_ECO_BEFORE   := $(foreach corner,slow fast,$(TOP_ECO)/timing/route.$(corner)/timing.tsv)
+TOP_ECO_AFTER    := $(foreach corner,slow fast,$(TOP_ECO)/timing/eco.$(corner)/timing.tsv)
+TOP_ECO_REPORT   := $(TOP_ECO)/reports/timing.txt
+
+# $(call top_judge,STAGE,CORNER)
+define top_judge
+$$(eval $$(call digest_rule,$(TOP_ECO)/timing/$(1).$(2)/inputs.sha,$(BUILD)/roc_top/$(1)/roc_top.odb $(TOP_JUDGE_INPUTS),$(LAYOUT_SETTINGS) $(roc_top_LAYOUT_ENV)))
+
+$(TOP_ECO)/timing/$(1).$(2)/timing.tsv: $(TOP_ECO)/timing/$(1).$(2)/inputs.sha $(if $(filter eco,$(1)),$(TOP_ECO)/timing/route.$(2)/timing.tsv)
+	$$(call layout_run,roc_top,flow/roc_top/eco_timing.tcl,$(TOP_ECO)/timing/$(1).$(2))
+endef
+$(foreach stage,route eco,$(foreach corner,slow fast,$(eval $(call top_judge,$(stage),$(corner)))))
+
+$(eval $(call layout_stage,roc_top,eco,$(roc_top_route_DB) $(TOP_SDC) $(TOP_SHIFT_SDC) $(ABSTRACT_VIEWS) $(TOP_ECO_BEFORE)))
+
+$(TOP_ECO_REPORT): $(TOP_ECO_AFTER)
+	@mkdir -p $(@D)
+	awk 'FNR > 1 || NR == 1' $(foreach corner,slow fast,$(TOP_ECO)/timing/eco.$(corner)/compare.txt) > $@
+
+eco-roc_top: $(TOP_ECO_REPORT)
+
+# ---------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------
-# The routed DEF streamed with the kit's cells, and the partition's
-# own GDS once it has one.
+# The DEF after the ECO streamed with the kit's cells and the
+# partition's own GDS, which is made first.
 TOP_GDS_DIR       := $(BUILD)/roc_top/gds
 TOP_PARTITION_GDS := $(BUILD)/roc_partition/gds/roc_partition.gds
 TOP_CELL_GDS      := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 TOP_MERGE_INPUTS  := flow/roc_top/merge_gds.py $(TOP_CELL_GDS) $(PLATFORM)/sg13g2.lyt \
-                     $(wildcard $(TOP_PARTITION_GDS))
+                     $(TOP_PARTITION_GDS)
 
-$(eval $(call digest_rule,$(TOP_GDS_DIR)/inputs.sha,$(BUILD)/roc_top/route/roc_top.def $(TOP_MERGE_INPUTS) \
+$(eval $(call digest_rule,$(TOP_GDS_DIR)/inputs.sha,$(BUILD)/roc_top/eco/roc_top.def $(TOP_MERGE_INPUTS) \
   $(TECH_LEF) $(STD_LEF) $(TOP_ABSTRACT)/roc_partition.lef,))
 
-$(TOP_GDS_DIR)/roc_top.gds: $(TOP_GDS_DIR)/inputs.sha
+$(TOP_GDS_DIR)/roc_top.gds: $(TOP_GDS_DIR)/inputs.sha $(TOP_ECO_REPORT)
 	@mkdir -p $(@D)
 	@echo "gds    roc_top"
 	$(PIN_CPUS) klayout -b -zz -r flow/roc_top/merge_gds.py \
-	  -rd def=$(abspath $(BUILD)/roc_top/route/roc_top.def) -rd out=$(abspath $@) \
+	  -rd def=$(abspath $(BUILD)/roc_top/eco/roc_top.def) -rd out=$(abspath $@) \
 	  -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(STD_LEF) -rd partition_lef=$(abspath $(TOP_ABSTRACT)/roc_partition.lef) \
-	  -rd gds="$(TOP_CELL_GDS) $(wildcard $(abspath $(TOP_PARTITION_GDS)))" -rd layers=$(PLATFORM)/sg13g2.lyt \
+	  -rd gds="$(TOP_CELL_GDS) $(abspath $(TOP_PARTITION_GDS))" -rd layers=$(PLATFORM)/sg13g2.lyt \
 	  > $(TOP_GDS_DIR)/merge.log 2>&1 || { tail -20 $(TOP_GDS_DIR)/merge.log; exit 1; }
 	@tail -3 $(TOP_GDS_DIR)/merge.log
-
-$(BUILD)/roc_top/route/roc_top.def: $(roc_top_route_DB)
 
 gds-roc_top: $(TOP_GDS_DIR)/roc_top.gds
 .PHONY: gds-roc_top
