@@ -71,7 +71,10 @@
       "+test=ring_reset",
       "+test=core_reset",
       "+test=both_resets",
-      "+test=ring_loop"
+      "+test=ring_loop",
+      "+test=partition_workload",
+      "+test=partition_stall",
+      "+test=partition_reset"
     ]
   },
   "spec": "doc/specification.rst",

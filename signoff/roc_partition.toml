@@ -94,18 +94,6 @@ names  = ["test_mode"]
 reason = "the hubs at the top switch the partition's clocks in test mode, so no cell inside reads it; the port keeps the partition's interface equal at both levels"
 
 # ===============================================================
-# Partition bench
-# ===============================================================
-# The partition's own ports reach cases the top never makes: a framer
-# that stalls for up to eight rows, request inputs that change after
-# ped_req is first seen, and a core reset during a handshake or while
-# rows are in flight.
-[[extra_bench]]
-top      = "roc_partition_check_tb"
-files    = ["model/roc_model_pkg.sv", "tb/roc_partition_check_tb.sv"]
-plusargs = ["+test=workload", "+test=stall", "+test=reset"]
-
-# ===============================================================
 # Project check faults
 # ===============================================================
 # Each bad input is merged into the built file that the check reads.

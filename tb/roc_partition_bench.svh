@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------
-// roc_partition_bench.svh : partition bench body, shared by two tops
+// roc_partition_bench.svh : partition bench body, shared by two benches
 // ---------------------------------------------------------------
 
   // ===============================================================
@@ -43,6 +43,7 @@
     logic word_next;
     logic col_next;
     void'($value$plusargs("period_ns=%f", period));
+    wait (selected);
     forever begin
       #(period / 2.0);
       if (!clk_core) begin
@@ -63,6 +64,8 @@
   // ===============================================================
 
   string       test_name = "workload";
+  bit          selected  = 1'b0;
+  bit          done      = 1'b0;
   int          errors = 0;
   logic [11:0] pedestal[2][256][2];
   int          active_half = 0;
@@ -477,29 +480,46 @@
     run_rows(3, 1'b1, 12'h0A7, 34);
   endtask
 
+  // Inside the top-level bench this body runs only for the tests named
+  // partition_*, and the top-level bench gives the verdict.
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    start_up();
-    case (test_name)
-      "workload": test_workload();
-      "stall":    test_stall();
-      "reset":    test_reset();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_drained();
-    repeat (400) @(posedge clk_core);
-    if (ped_half !== 1'(active_half)) fail($sformatf("ped_half %b, expected %0d", ped_half, active_half));
-    if (rows_waiting.size() != 0) fail($sformatf("%0d rows never read", rows_waiting.size()));
-    if (rows_checked != rows_expected)
-      fail($sformatf("%0d rows checked, %0d expected", rows_checked, rows_expected));
-    $display("BENCH: test %s, LANES %0d, %0d rows checked", test_name, LANES, rows_checked);
-    if (errors == 0 && rows_checked > 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
+    if (EMBEDDED) begin
+      if (test_name.len() > 10 && test_name.substr(0, 9) == "partition_")
+        test_name = test_name.substr(10, test_name.len() - 1);
+      else
+        test_name = "";
+    end
+    if (test_name != "") begin
+      selected = 1'b1;
+      start_up();
+      case (test_name)
+        "workload": test_workload();
+        "stall":    test_stall();
+        "reset":    test_reset();
+        default:    fail($sformatf("unknown test %s", test_name));
+      endcase
+      wait_drained();
+      repeat (400) @(posedge clk_core);
+      if (ped_half !== 1'(active_half)) fail($sformatf("ped_half %b, expected %0d", ped_half, active_half));
+      if (rows_waiting.size() != 0) fail($sformatf("%0d rows never read", rows_waiting.size()));
+      if (rows_checked != rows_expected)
+        fail($sformatf("%0d rows checked, %0d expected", rows_checked, rows_expected));
+      if (rows_checked == 0) fail("no row checked");
+      $display("BENCH: partition test %s, LANES %0d, %0d rows checked", test_name, LANES, rows_checked);
+      done = 1'b1;
+      if (!EMBEDDED) begin
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
+  // every test ends within 100 us, so a stuck handshake fails early
   initial begin
-    #2_000_000;
+    wait (selected);
+    #500_000;
     fail("watchdog");
     $display("BENCH FAIL");
     $finish;

@@ -9,6 +9,8 @@ module roc_partition_tb #(
 
   import roc_model_pkg::*;
 
+  localparam bit EMBEDDED = 1'b0;
+
   // ===============================================================
   // Bench and partition under test
   // ===============================================================

@@ -2278,6 +2278,21 @@ module roc_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Partition at its own ports
+  // ---------------------------------------------------------------
+
+  // The partition bench drives a partition of its own while the top
+  // idles after its reset. It reaches cases the top never makes: a
+  // stalled framer, request inputs that change after ped_req is seen,
+  // and a core reset during a handshake or with rows in flight.
+  task automatic test_partition();
+    bring_up();
+    wait (partition_check.done);
+    if (partition_check.errors > 0)
+      fail($sformatf("partition bench: %0d errors", partition_check.errors));
+  endtask
+
+  // ---------------------------------------------------------------
   // Dispatch
   // ---------------------------------------------------------------
 
@@ -2291,6 +2306,7 @@ module roc_tb;
       "core_reset":  test_core_reset();
       "both_resets": test_both_resets();
       "ring_loop":   test_ring_loop();
+      "partition_workload", "partition_stall", "partition_reset": test_partition();
       "model":       bring_up();
       default:       fail($sformatf("unknown test %s", name));
     endcase
@@ -2334,5 +2350,55 @@ module roc_tb;
     final_checks();
     finish_bench();
   end
+
+  // ===============================================================
+  // Partition bench
+  // ===============================================================
+
+  roc_partition_check_tb partition_check ();
+
+endmodule
+
+// ---------------------------------------------------------------
+// Partition driven at its own ports, for the partition_* tests
+// ---------------------------------------------------------------
+
+module roc_partition_check_tb;
+
+  import roc_model_pkg::*;
+
+  localparam int LANES    = 4;
+  localparam bit EMBEDDED = 1'b1;
+
+  `include "tb/roc_partition_bench.svh"
+
+  roc_partition dut (
+    .clk_core        (clk_core),
+    .clk_word        (clk_word),
+    .clk_col         (clk_col),
+    .rst_n           (rst_n),
+    .adc_high        (adc_high),
+    .adc_low         (adc_low),
+    .adc_flag        (adc_flag),
+    .seq_valid       (seq_valid),
+    .seq_row_first   (seq_row_first),
+    .seq_burst_first (seq_burst_first),
+    .seq_swap        (seq_swap),
+    .row_ready       (row_ready),
+    .row_start       (row_start),
+    .row_valid       (row_valid),
+    .row_data        (row_data),
+    .ped_req         (ped_req),
+    .ped_column      (ped_column),
+    .ped_gain        (ped_gain),
+    .ped_data        (ped_data),
+    .ped_ack         (ped_ack),
+    .ped_half        (ped_half),
+    .cfg_ratio       (cfg_ratio),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (4'h0),
+    .scan_out        (scan_out)
+  );
 
 endmodule
