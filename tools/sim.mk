@@ -22,7 +22,9 @@ KIT_MODELS   := $(OWN_MODELS) \
 RTL_FILES    := $(wildcard rtl/lib/*.sv) $(wildcard rtl/partition/*.sv) $(wildcard rtl/top/*.sv)
 MODEL_FILES  := model/roc_model_pkg.sv
 BENCH_FILES  := tb/roc_tb_pkg.sv tb/roc_tb.sv
-BENCH_TESTS  := workload rows config swap ring_reset core_reset both_resets ring_loop
+BENCH_HEADER := tb/roc_partition_bench.svh
+BENCH_TESTS  := workload rows config swap ring_reset core_reset both_resets ring_loop \
+                partition_workload partition_stall partition_reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
                    -DFUNCTIONAL -j $(SIM_THREADS)
@@ -33,7 +35,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESC
 # Top-level bench, as sign-off runs it
 # ===============================================================
 
-$(SIM_BUILD)/bench/Vroc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+$(SIM_BUILD)/bench/Vroc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(BENCH_HEADER)
 	mkdir -p $(SIM_BUILD)/bench
 	verilator $(VERILATOR_FLAGS) --top-module roc_tb --Mdir $(SIM_BUILD)/bench \
 	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(KIT_MODELS)
@@ -54,7 +56,7 @@ sim-run: $(SIM_BUILD)/bench/Vroc_tb
 	$(SIM_BUILD)/bench/Vroc_tb +test=$(TEST) +seed=$(SIM_SEED) +period_ns=$(PERIOD_NS)
 
 # Random start state, as the gate-level runs of sign-off use it
-$(SIM_BUILD)/random/Vroc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+$(SIM_BUILD)/random/Vroc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(BENCH_HEADER)
 	mkdir -p $(SIM_BUILD)/random
 	verilator $(VERILATOR_FLAGS) --x-initial unique --x-assign unique --top-module roc_tb \
 	  --Mdir $(SIM_BUILD)/random $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(KIT_MODELS)
