@@ -48,6 +48,33 @@ write_timing_model -corner $corner -library_name ${block}_${mode}_$corner \
   -cell_name $block $results/$block.lib
 
 # ---------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------
+# The block bounds a reset input only by a path delay that ignores
+# clock latency, while the model relates it to a clock with the
+# latency taken off. Its release arc is measured here as the path to
+# the worst synchronizer plus its recovery time, with the block's
+# derates, and replaces the model's in views_liberty.py.
+set reset_transitions {0.02 0.1 0.3 0.6 1.2 2.5}
+set resets [open $results/resets.tsv w]
+puts $resets "port\ttransition\trelease\tendpoint"
+foreach port [all_inputs] {
+  set ends [find_timing_paths -rise_from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] != 1 || ![[lindex $ends 0] is_path_delay]
+      || [get_property [lindex $ends 0] startpoint_clock] ni {"" NULL}} {
+    continue
+  }
+  foreach transition $reset_transitions {
+    set_input_transition $transition $port
+    set path_end [lindex [find_timing_paths -rise_from $port -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+    set release [expr {1e9 * ([$path_end data_arrival_time] + [$path_end margin])}]
+    puts $resets "[get_full_name $port]\t$transition\t[format %.5f $release]\t[get_full_name [get_property $path_end endpoint]]"
+  }
+  set_input_transition 0 $port
+}
+close $resets
+
+# ---------------------------------------------------------------
 # Forwarded clocks
 # ---------------------------------------------------------------
 # The timing model gives an output that carries a clock no arc, so

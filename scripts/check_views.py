@@ -14,6 +14,7 @@ import subprocess
 import sys
 
 TOP = "roc_top"
+INSTANCE = "u_roc"
 GROUPS = [
     ("adc", r"adc_"),
     ("array", r"array_"),
@@ -44,7 +45,7 @@ def wrapper_netlist(netlist, path):
     lines = [f"module chip ({', '.join(names)});"]
     lines += [f"  {kind} {width or ''}{name};" for kind, width, name in declarations]
     connections = ",\n    ".join(f".{name}({name})" for name in names)
-    lines += [f"  {TOP} u_roc (\n    {connections});", "endmodule", ""]
+    lines += [f"  {TOP} {INSTANCE} (\n    {connections});", "endmodule", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -59,52 +60,35 @@ def read_tsv(path):
         return list(csv.DictReader(handle, delimiter="\t"))
 
 
-def wrapper_sdc(block_sdc, block_out, path):
-    """The block's standalone SDC at the wrapper's ports.
+def wrapper_sdc(view_sdc, chip_sdc, path):
+    """The block's standalone SDC at the wrapper's ports, with the chip's
+    constraints around the view in place of the block's own clocks.
 
-    Clocks made inside the block are gone, so each forwarded clock is
-    made again from clk_core at its port, by the ratio of periods that
-    the block timed. The view clocks every register from clk_core, so a
-    port whose register in the block runs on a divided clock gets that
-    ratio as a multicycle path."""
-    clocks = {row["clock"]: row for row in read_tsv(os.path.join(block_out, "clocks.tsv"))}
-    core = float(clocks["clk_core"]["period"])
-    out = []
-    for line in commands(open(block_sdc).read()):
-        if "create_generated_clock" in line and re.search(r"\[get_pins [^\]]+\]\s*$", line):
+    The block's generated clocks are dropped, and so are its bounds on
+    the ports that the chip constraints bound at the view's pins. The
+    chip constraints go in after the last primary clock, ahead of the
+    uncertainty and budgets that name the forwarded clocks."""
+    chip = open(chip_sdc).read()
+    bounded = set()
+    for line in commands(chip):
+        if line.startswith(("set_max_delay", "set_false_path")):
+            bounded |= set(re.findall(r"\$roc_top/(\w+)", line))
+    out, dropped, last_clock = [], 0, None
+    for line in commands(open(view_sdc).read()):
+        if line.strip().startswith("create_generated_clock"):
             continue
-        match = re.search(r"create_generated_clock\s+-name\s+(\S+)\s+-source\s+\[get_pins [^\]]+\]\s+"
-                          r"-master_clock\s+\S+\s+-divide_by\s+1(\s+-combinational)?", line)
-        if match:
-            name = match.group(1)
-            forwarded = [clock for clock in clocks if re.fullmatch(name.replace("$quarter", r"\d"), clock)]
-            ratios = {round(float(clocks[clock]["period"]) / core) for clock in forwarded}
-            if len(ratios) != 1:
-                sys.exit(f"check_views: {name} has the ratios {sorted(ratios)} in the block")
-            ratio = ratios.pop()
-            kind = " -combinational" if ratio == 1 else ""
-            line = line[:match.start()] + (f"create_generated_clock -name {name} -source [get_ports clk_core] "
-                                           f"-master_clock clk_core -divide_by {ratio}{kind}") + line[match.end():]
+        match = re.match(r"\s*(set_max_delay|set_false_path)\s.*-from \[get_ports \{([^}]*)\}\]\s*$", line)
+        if match and set(match.group(2).split()) <= bounded:
+            dropped += 1
+            continue
+        if line.startswith("create_clock"):
+            last_clock = len(out)
         out.append(line)
-
-    # multicycles of the ports on divided clocks
-    out += ["", "# Ports whose registers run on a divided clock inside the block"]
-    for row in read_tsv(os.path.join(block_out, "ports.tsv")):
-        if row["check"] != "setup" or row["value"] == "none":
-            continue
-        inner = row["capture"] if row["direction"] == "input" else row["launch"]
-        outer = row["launch"] if row["direction"] == "input" else row["capture"]
-        if inner not in clocks or outer not in clocks or not re.match(r"clk_(word|col)_\d", inner):
-            continue
-        # only where the port's own clock is the forwarded twin of the inner one
-        if abs(float(clocks[inner]["period"]) - float(clocks[outer]["period"])) > 1e-6:
-            continue
-        ratio = round(float(clocks[inner]["period"]) / core)
-        if ratio > 1:
-            side, end = ("-from", "-end") if row["direction"] == "input" else ("-to", "-start")
-            port = "{" + row["port"] + "}"
-            out.append(f"set_multicycle_path -setup {ratio} {end} {side} [get_ports {port}]")
-            out.append(f"set_multicycle_path -hold {ratio - 1} {end} {side} [get_ports {port}]")
+    if last_clock is None:
+        sys.exit(f"check_views: no create_clock at the top level of {view_sdc}")
+    if bounded and not dropped:
+        sys.exit(f"check_views: {view_sdc} has no port bound for {sorted(bounded)}")
+    out[last_clock + 1:last_clock + 1] = ["", f"# {os.path.basename(chip_sdc)}", f"set roc_top {INSTANCE}", chip]
     with open(path, "w") as handle:
         handle.write("\n".join(out) + "\n")
 
@@ -122,18 +106,22 @@ def session(role, env_extra, out, cpus):
 
 
 def worst_by_group(rows):
+    """Worst of each port group and check: the slack less its clock
+    reconvergence credit, with the port, slack and credit that give it.
+    A latency is kept port by port."""
     found = {}
     for row in rows:
         key = (group_of(row["port"]), row["check"])
-        value = None if row["value"] == "none" else float(row["value"])
         if row["check"].startswith("latency"):
-            # a latency is compared port by port
             key = (key[0], f"{row['check']} {row['port']}")
-        if value is None:
+        if row["value"] == "none":
             found.setdefault(key, None)
             continue
-        best = found.get(key)
-        found[key] = value if best is None else min(best, value)
+        slack = float(row["value"])
+        credit = 0.0 if row["credit"] == "-" else float(row["credit"])
+        entry = (slack - credit, row["port"], slack, credit)
+        if found.get(key) is None or entry[0] < found[key][0]:
+            found[key] = entry
     return found
 
 
@@ -144,7 +132,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--spef-from", required=True)
+    parser.add_argument("--spef", required=True, help="path with {corner} for the corner")
     parser.add_argument("--libs", action="append", required=True)
     parser.add_argument("--corner-name", action="append", required=True)
     parser.add_argument("--sdc-dir", required=True)
@@ -160,9 +148,10 @@ def main():
 
     runs = [(mode, corner) for mode in args.modes for corner in args.corners]
     for mode, corner in runs:
-        for path in (os.path.join(args.spef_from, corner_names[corner] + ".spef"),
+        for path in (args.spef.format(corner=corner),
                      os.path.join(args.views, f"{TOP}.{mode}.{corner}.lib"),
-                     os.path.join(args.views, f"{TOP}.{mode}.{corner}.sdc")):
+                     os.path.join(args.views, f"{TOP}.{mode}.{corner}.sdc"),
+                     os.path.join(args.views, f"{TOP}.{mode}.chip.sdc")):
             if not os.path.isfile(path):
                 sys.exit(f"check_views: missing {path}")
 
@@ -170,7 +159,7 @@ def main():
         mode, corner = run
         session("block", {"TOP": TOP, "LIBS": libs[corner] + f" {args.views}/roc_partition.{mode}.{corner}.lib",
                           "NETLISTS": args.netlist,
-                          "SPEF": os.path.join(args.spef_from, corner_names[corner] + ".spef"),
+                          "SPEF": args.spef.format(corner=corner),
                           "SDC": os.path.join(args.sdc_dir, f"{TOP}.{mode}.sdc")},
                 os.path.join(args.out, f"{mode}.{corner}", "block"), args.cpus)
 
@@ -178,7 +167,8 @@ def main():
         mode, corner = run
         folder = os.path.join(args.out, f"{mode}.{corner}")
         sdc = os.path.join(folder, "chip.sdc")
-        wrapper_sdc(os.path.join(args.views, f"{TOP}.{mode}.{corner}.sdc"), os.path.join(folder, "block"), sdc)
+        wrapper_sdc(os.path.join(args.views, f"{TOP}.{mode}.{corner}.sdc"),
+                    os.path.join(args.views, f"{TOP}.{mode}.chip.sdc"), sdc)
         session("view", {"TOP": "chip", "LIBS": libs[corner] + f" {args.views}/{TOP}.{mode}.{corner}.lib",
                          "NETLISTS": wrapper, "SPEF": "", "SDC": sdc},
                 os.path.join(folder, "view"), args.cpus)
@@ -190,7 +180,10 @@ def main():
     # ---------------------------------------------------------------
     # Comparison
     # ---------------------------------------------------------------
-    table = ["mode\tcorner\tgroup\tcheck\tview_ns\tblock_ns\tdifference_ns\tverdict"]
+    # The view cannot see the clock path that a port's clock and its
+    # register share inside the block, so both slacks are compared less
+    # the clock reconvergence credit that each takes.
+    table = ["mode\tcorner\tgroup\tcheck\tport\tview_ns\tview_credit_ns\tblock_ns\tcredit_ns\tdifference_ns\tverdict"]
     failures = 0
     for mode, corner in runs:
         folder = os.path.join(args.out, f"{mode}.{corner}")
@@ -205,24 +198,32 @@ def main():
             if group == "other":
                 continue
             ours, theirs = view_worst.get(key), block_worst[key]
+            port, view, view_credit, block, credit, difference = "-", "none", "-", "none", "-", ""
+            if ours is not None:
+                view, view_credit = f"{ours[2]:.4f}", f"{ours[3]:.4f}"
+            if theirs is not None:
+                port, block, credit = theirs[1], f"{theirs[2]:.4f}", f"{theirs[3]:.4f}"
             if ours is None and theirs is None:
-                verdict, difference = "untimed", ""
+                verdict = "untimed"
             elif ours is None or theirs is None:
-                verdict, difference = "FAIL", ""
+                verdict = "FAIL"
             else:
-                delta = ours - theirs
+                delta = ours[0] - theirs[0]
                 difference = f"{delta:+.4f}"
                 verdict = "ok" if abs(delta) <= args.tolerance else "FAIL"
             if verdict == "FAIL":
                 failures += 1
-            show = lambda value: "none" if value is None else f"{value:.4f}"
-            table.append(f"{mode}\t{corner}\t{group}\t{check}\t{show(ours)}\t{show(theirs)}\t{difference}\t{verdict}")
+            if check.startswith("latency"):
+                port = check.split()[1]
+                check = check.split()[0]
+            table.append(f"{mode}\t{corner}\t{group}\t{check}\t{port}\t{view}\t{view_credit}\t{block}\t{credit}\t{difference}\t{verdict}")
 
     with open(os.path.join(args.out, "comparison.tsv"), "w") as handle:
         handle.write("\n".join(table) + "\n")
     for line in table:
         fields = line.split("\t")
-        print(f"{fields[0]:6} {fields[1]:5} {fields[2]:17} {fields[3]:38} {fields[4]:>9} {fields[5]:>9} {fields[6]:>9} {fields[7]}")
+        print(f"{fields[0]:6} {fields[1]:5} {fields[2]:17} {fields[3]:13} {fields[4]:16} "
+              f"{fields[5]:>9} {fields[6]:>14} {fields[7]:>9} {fields[8]:>9} {fields[9]:>13} {fields[10]}")
     compared = len(table) - 1
     print(f"check_views: {compared - failures} passed, {failures} failed (tolerance {args.tolerance * 1000:.0f} ps)")
     if failures:

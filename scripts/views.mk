@@ -5,7 +5,7 @@
 # upstream is remade here, and a missing input fails.
 VIEWS         := $(BUILD)/views
 VIEWS_WORK    := $(BUILD)/views/work
-VIEWS_STAGE   ?= route
+VIEWS_STAGE   ?= eco
 VIEWS_LEVELS  := roc_partition roc_top
 VIEWS_MODES   := func shift
 VIEWS_CORNERS := slow typ fast
@@ -52,10 +52,11 @@ $$(eval $$(call input_stamp,$(VIEWS_WORK)/$(1)/$(2).$(3)/inputs.sha,$(call views
 $(VIEWS_WORK)/$(1)/$(2).$(3)/$(1).lib: $(VIEWS_WORK)/$(1)/$(2).$(3)/inputs.sha $(filter $(VIEWS)/%,$(call views_libs,$(1),$(2),$(3)))
 	$$(call layout_run,$(1),flow/views.tcl,$(VIEWS_WORK)/$(1)/$(2).$(3))
 
-$(VIEWS_WORK)/$(1)/$(2).$(3)/forwarded.tsv: $(VIEWS_WORK)/$(1)/$(2).$(3)/$(1).lib ;
+$(VIEWS_WORK)/$(1)/$(2).$(3)/forwarded.tsv $(VIEWS_WORK)/$(1)/$(2).$(3)/resets.tsv: $(VIEWS_WORK)/$(1)/$(2).$(3)/$(1).lib ;
 
 $(VIEWS)/$(1).$(2).$(3).lib: $(VIEWS_WORK)/$(1)/$(2).$(3)/$(1).lib scripts/views_liberty.py
-	python3 scripts/views_liberty.py --model $$< --forwarded $(VIEWS_WORK)/$(1)/$(2).$(3)/forwarded.tsv --out $$@
+	python3 scripts/views_liberty.py --model $$< --forwarded $(VIEWS_WORK)/$(1)/$(2).$(3)/forwarded.tsv \
+	  --resets $(VIEWS_WORK)/$(1)/$(2).$(3)/resets.tsv --out $$@
 
 VIEWS_FILES += $(VIEWS)/$(1).$(2).$(3).lib
 endef
@@ -122,6 +123,24 @@ $(VIEWS)/$(1).$(4).sdc: $(VIEWS_WORK)/$(1)/sdc.$(4).sha $(filter $(VIEWS)/%,$(ca
 VIEWS_FILES += $(VIEWS)/$(1).$(4).sdc
 endef
 
+# ---------------------------------------------------------------
+# Chip constraints around the top's view, one a mode
+# ---------------------------------------------------------------
+# $(call views_chip_constraints,MODE)
+define views_chip_constraints
+$$(eval $$(call input_stamp,$(VIEWS_WORK)/roc_top/chip.$(1).sha,$(call views_stage_netlist,roc_top) $(call views_spef,roc_top,slow) $(call views_sdc,roc_top,$(1)) $(call views_kit_libs,slow) scripts/views_chip_sdc.tcl,,$(VIEWS)/roc_partition.$(1).slow.lib))
+
+$(VIEWS)/roc_top.$(1).chip.sdc: $(VIEWS_WORK)/roc_top/chip.$(1).sha $(VIEWS)/roc_partition.$(1).slow.lib
+	@mkdir -p $(VIEWS_WORK)/roc_top
+	LEVEL=roc_top MODE=$(1) SOURCE=$(VIEWS_FORWARD_FROM) LIBS="$(call views_libs,roc_top,$(1),slow)" \
+	NETLIST=$(call views_stage_netlist,roc_top) SPEF=$(call views_spef,roc_top,slow) SDC=$(call views_sdc,roc_top,$(1)) OUT=$$@ \
+	$(PIN_CPUS) sta -no_init -no_splash -exit scripts/views_chip_sdc.tcl > $(VIEWS_WORK)/roc_top/chip.$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/roc_top/chip.$(1).log; rm -f $$@; exit 1; }
+	@grep "^views_chip_sdc:" $(VIEWS_WORK)/roc_top/chip.$(1).log || { rm -f $$@; exit 1; }
+
+VIEWS_FILES += $(VIEWS)/roc_top.$(1).chip.sdc
+endef
+
 VIEWS_FILES :=
 $(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
   $(eval $(call views_session,$(level),$(mode),$(corner))))))
@@ -131,6 +150,7 @@ $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call 
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_constraints,roc_partition,$(mode),slow,$(mode))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
   $(eval $(call views_constraints,roc_top,$(mode),$(corner),$(mode).$(corner)))))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_chip_constraints,$(mode))))
 
 # ---------------------------------------------------------------
 # Path report
@@ -160,13 +180,18 @@ views: $(VIEWS)/MANIFEST.tsv
 # place it, and by its layout, per port group, mode and corner.
 CHECK_VIEWS_CORNERS ?= slow fast
 CHECK_VIEWS_OUT     := $(CHECKS)/views
+# CHECK_VIEWS_BUILD = 0 judges the views folder as it stands, with the
+# parasitics copied into it, and remakes nothing.
+CHECK_VIEWS_BUILD   ?= 1
+CHECK_VIEWS_INPUTS  := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CHECK_VIEWS_CORNERS), \
+                         $(VIEWS)/roc_top.$(mode).$(corner).lib $(VIEWS)/roc_top.$(mode).$(corner).sdc \
+                         $(VIEWS)/roc_partition.$(mode).$(corner).lib) $(VIEWS)/roc_top.$(mode).chip.sdc) \
+                       $(foreach corner,$(CHECK_VIEWS_CORNERS),$(VIEWS)/roc_top.$(corner).spef)
 
-check-views: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CHECK_VIEWS_CORNERS), \
-               $(VIEWS)/roc_top.$(mode).$(corner).lib $(VIEWS)/roc_top.$(mode).$(corner).sdc \
-               $(VIEWS)/roc_partition.$(mode).$(corner).lib)) scripts/check_views.tcl scripts/check_views.py
+check-views: $(if $(filter 1,$(CHECK_VIEWS_BUILD)),$(CHECK_VIEWS_INPUTS)) scripts/check_views.tcl scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS) --out $(CHECK_VIEWS_OUT) --modes $(VIEWS_MODES) \
 	  --corners $(CHECK_VIEWS_CORNERS) --netlist $(call views_stage_netlist,roc_top) \
-	  --spef-from $(CHECKS_SIGNOFF)/roc_top/parasitics $(foreach corner,$(CHECK_VIEWS_CORNERS), \
+	  --spef '$(VIEWS)/roc_top.{corner}.spef' $(foreach corner,$(CHECK_VIEWS_CORNERS), \
 	  --libs $(corner)="$(call views_kit_libs,$(corner))" --corner-name $(corner)=$(VIEWS_CORNER_$(corner))) \
 	  --sdc-dir constraints --tolerance 0.020 $(if $(CPUS),--cpus $(CPUS))
 .PHONY: check-views

@@ -2,7 +2,8 @@
 # ---------------------------------------------------------------
 # views_liberty.py : forwarded clock arcs into a timing view
 # ---------------------------------------------------------------
-"""Add the arcs of the forwarded clocks to a block's timing model.
+"""Add the arcs of the forwarded clocks to a block's timing model,
+and give the reset inputs their release arcs without clock latency.
 
 The model gives an output that a divided clock reaches no arc.
 Each gets a late group and an early one (marked by sdf_cond, as the
@@ -14,6 +15,7 @@ import re
 import sys
 
 TEMPLATE = "forwarded_clock"
+RESET_TEMPLATE = "reset_release"
 
 
 def table(rows, column, transitions, loads):
@@ -56,6 +58,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True)
     parser.add_argument("--forwarded", required=True)
+    parser.add_argument("--resets", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -97,10 +100,49 @@ def main():
                             group(related, kind, grid, transitions, loads, "early", True)])
         text = text[:end] + groups + "\n    " + text[end:]
 
+    text, resets = release_arcs(text, args.resets)
+
     with open(args.out, "w") as handle:
         handle.write(text)
     print(f"views_liberty: {len(ports) - len(kept)} forwarded clock pins given arcs, "
-          f"{len(kept)} with the model's own, in {args.out}")
+          f"{len(kept)} with the model's own, {resets} reset release arcs, in {args.out}")
+
+
+def release_arcs(text, path):
+    """Each reset's one setup_rising arc gets the measured release
+    time, the same for every clock transition."""
+    releases = {}
+    with open(path) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            releases.setdefault(row["port"], []).append((row["transition"], row["release"]))
+    if not releases:
+        return text, 0
+
+    transitions = [transition for transition, _ in next(iter(releases.values()))]
+    template = (f"  lu_table_template({RESET_TEMPLATE}) {{\n"
+                "    variable_1 : constrained_pin_transition;\n"
+                f'    index_1("{",".join(transitions)}");\n'
+                "  }\n")
+    at = text.index("  lu_table_template(")
+    text = text[:at] + template + text[at:]
+
+    for port, rows in sorted(releases.items()):
+        if [transition for transition, _ in rows] != transitions:
+            sys.exit(f"views_liberty: {port} is measured at other transitions")
+        match = re.search(r'\n\s*pin\("' + re.escape(port) + r'"\)\s*\{', text)
+        if not match:
+            sys.exit(f"views_liberty: the model has no pin {port}")
+        end = pin_end(text, match.start())
+        body = text[match.start():end]
+        if body.count("timing()") != 1 or "timing_type : setup_rising;" not in body \
+                or "fall_constraint" in body or body.count("rise_constraint(") != 1:
+            sys.exit(f"views_liberty: {port} does not have exactly one setup_rising rise arc in the model")
+        start = body.index("rise_constraint(")
+        close = pin_end(body, start)
+        values = ",".join(release for _, release in rows)
+        arc = f'rise_constraint({RESET_TEMPLATE}) {{\n values("{values}");\n        }}'
+        text = text[:match.start()] + body[:start] + arc + body[close + 1:] + text[end:]
+    return text, len(releases)
 
 
 if __name__ == "__main__":

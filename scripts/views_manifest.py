@@ -33,6 +33,8 @@ def describe(name, stage, spef_from):
         return f"parasitics at the {CORNERS[parts[0]]} corner, copied from {spef_from}/{level}/parasitics"
     if len(parts) == 3 and parts[2] == "lib":
         return f"timing view, {MODES[parts[0]]}, {CORNERS[parts[1]]} corner"
+    if len(parts) == 3 and parts[1:] == ["chip", "sdc"]:
+        return f"chip constraints around the timing view, {MODES[parts[0]]}: forwarded clocks, multicycles, resets"
     if len(parts) == 3 and parts[2] == "sdc":
         return f"constraints standing alone, {MODES[parts[0]]}, arrivals of the {parts[1]} corner"
     if len(parts) == 2 and parts[1] == "sdc":

@@ -36,6 +36,15 @@ name = "shift"
 sdc  = ["constraints/roc_partition.shift.sdc"]
 
 # ===============================================================
+# Power
+# ===============================================================
+# The bench's fifth partition, driven at its own ports, carries the
+# full partition workload in this run, while the top's four partitions
+# stay clocked and idle.
+[power]
+workload = "test=partition_workload"
+
+# ===============================================================
 # Simulation
 # ===============================================================
 # The bench drives the partition through the top's clock hubs, whose

@@ -265,6 +265,7 @@ says    = "does not span the block"
 [[fault]]
 name    = "view_arc"
 build   = "python3 tests/faults/view_arc.py"
-command = "make check-views"
+command = "make check-views CHECK_VIEWS_BUILD=0"
 says    = "check_views: FAIL"
+needs   = ["build/views/work/roc_top/func.slow/roc_top.lib", "build/views/roc_top.slow.spef", "build/views/roc_top.fast.spef", "build/views/roc_top.func.slow.lib", "build/views/roc_top.func.fast.lib", "build/views/roc_top.shift.slow.lib", "build/views/roc_top.shift.fast.lib", "build/views/roc_partition.func.slow.lib", "build/views/roc_partition.func.fast.lib", "build/views/roc_partition.shift.slow.lib", "build/views/roc_partition.shift.fast.lib"]
 release = true
