@@ -1,70 +1,241 @@
 .. ---------------------------------------------------------------
-.. integration.rst : hand-off views and chip integration notes
+.. integration.rst : chip integration notes for roc_top
 .. ---------------------------------------------------------------
 
 ==========================================
 Bidasoa-ROC Integration Notes
 ==========================================
 
-1. Hand-off
-===========
+1. Block
+========
 
-Bidasoa-ROC is delivered as one hard block, ``roc_top``, with the four
-partitions inside it. ``make signoff`` builds every view below from the
-repository; none of them is committed.
+Bidasoa-ROC is delivered as one hard block, ``roc_top``, of
+5,484.00 x 687.96 um. It holds four instances of the hardened partition
+``roc_partition`` (1,331.04 x 582.12 um each) and 20 SRAM macros. The
+block is placed as a strip between the column ADC array, above it, and
+the 16 serializers, below it, in orientation R0. It must not be
+mirrored or rotated, because the ADC and lane pins follow the columns
+from left to right.
 
-=========================  ==================================================  ===============================
-View                       File                                                Made by
-=========================  ==================================================  ===============================
-GDS                        ``build/roc_top/gds/roc_top.gds``                   KLayout merge of the routed DEF
-Netlist                    ``build/roc_top/route/roc_top.v``                   router, after fill
-Partition netlist          ``build/roc_partition/route/roc_partition.v``       router, after fill
-Parasitics                 ``build/signoff/<level>/parasitics/<corner>.spef``  sign-off extraction
-Constraints                ``constraints/roc_top.func.sdc``, ``.shift.sdc``    hand-written
-Partition timing views     ``build/roc_top/abstract/{slow,typ,fast}/``         one session a corner
-Partition abstract         ``build/roc_top/abstract/roc_partition.lef``        routed partition
-=========================  ==================================================  ===============================
-
-A LEF and Liberty view of ``roc_top`` itself for the chip level is not
-written yet.
-
-2. Placement in the chip
-========================
-
-The block is 5,412.96 x 684.18 um. It is placed with its ADC pins on
-the top edge under the column array and its lane pins on the bottom
-edge over the serializers; it is not to be flipped, since the pin order
-follows the columns from left to right. The ring pins are on the left
-end.
-
-The chip must feed the supply at both ends of every TopMetal2 strap of
-the block (the straps run the length of the block, 10 um wide on a
-30 um pitch); the static drop figures of the sign-off assume those feed
-points and no others. TopMetal2 above the block belongs to the block's
-grid; chip-level signals may not cross it on TopMetal2.
-
-3. Clocks and resets
-====================
-
-``clk_core`` enters at the bottom centre; the constraints drive it, like
-every input, through ``sg13g2_buf_4``. The forwarded ``clk_col_out[Q]`` and
-``clk_word_out[Q]`` are the timing references of the array and the
-serializers of quarter Q. The array must return its data 2.0 to 11.4 ns
-after ``clk_col_out[Q]`` rises and sample ``array_ctl`` with an output
-delay of 11.4 ns; the serializers must sample ``lane_data`` with 6.4 ns
-setup and 1.0 ns hold against ``clk_word_out[Q]``.
-
-``rst_n`` must be held low for at least 400 ns and ``ring_rst_n`` for at
-least 200 ns. ``test_mode`` may change only while both resets are low.
-
-4. Scan
+2. Pins
 =======
 
-There are 16 chains of 379 or 380 registers. Chain ``4Q + c`` runs from
-``scan_in[4Q+c]`` through chain ``c`` of partition ``Q`` and then through
-registers of the top to ``scan_out[4Q+c]``. Shift at 25 MHz on
-``clk_core`` with ``test_mode`` = 1 and ``rst_n`` and ``ring_rst_n``
-held high; the reset synchronizers and dividers are not scanned, and
-their registers keep the released state while ``rst_n`` is high. The
-chains were proved by a shift simulation of the routed netlist, not by
-an ATPG run.
+Every signal pin is a 0.2 x 1.0 um shape on the die edge, on Metal2 on
+the top and bottom edges and on Metal3 on the left edge. The pin order
+is given in the table below.
+
+====================  ======  ==============================================================
+Pins                  Edge    Order
+====================  ======  ==============================================================
+ADC inputs            top     each straight above the partition pin that it feeds, groups
+                              in column order from left to right
+``array_ctl``         top     quarter ``Q``'s six lines in the channel left of the quarter,
+                              2.4 um apart, lines 0 to 2 left and 3 to 5 right of
+                              ``clk_col_out[Q]``
+``clk_col_out[Q]``    top     centre of the channel left of quarter ``Q``
+``lane_data``         bottom  quarter ``Q``'s 64 bits under its centre, 4.8 um apart, bits 0
+                              to 31 left and 32 to 63 right of ``clk_word_out[Q]``
+``clk_word_out[Q]``   bottom  centre of quarter ``Q``
+Core and scan         bottom  centre of the block, 2.4 um apart: ``scan_in[0:15]``,
+                              ``test_mode``, ``scan_en``, ``rst_n``, ``clk_core``,
+                              ``scan_out[0:15]``
+Ring                  left    mid-height, 2.52 um apart, upwards: ``clk_ring``,
+                              ``ring_rst_n``, ``ring_in``, ``ring_out``
+====================  ======  ==============================================================
+
+3. Power
+========
+
+The block's supply pins are its TopMetal2 straps, 10 um wide on a
+30 um pitch, which run the full width of the block: 11 for VDD and 11
+for VSS. The chip's supply trunks must meet every strap at both of its
+ends, 5 um inside the die (x = 5.00 and x = 5,479.00 um). The static
+drop figures of the sign-off assume those 44 feed points and no others.
+TopMetal2 above the block belongs to its grid, and chip signals must not
+cross it on TopMetal2. Where a chip line wider than 5 um runs beside a
+strap for more than 50 um, the two must stay 5 um apart.
+
+4. Clocks
+=========
+
+``clk_core`` (140 MHz, 7.1429 ns) clocks the block. Each of the four
+quarters forwards its divided clocks, ``clk_col_out[Q]`` (``clk_core``
+divided by four) and ``clk_word_out[Q]`` (divided by two), which are the
+timing references of the array and the serializers. Each high or low
+phase of a forwarded clock lasts at least one ``clk_core`` period, also
+while the reset is applied or released. ``clk_ring`` (10 MHz) is
+asynchronous to ``clk_core``.
+
+The array and serializer timing is given below, at the block's pins.
+
+============================  ==============================================================
+Interface                     Timing
+============================  ==============================================================
+``adc_*`` of quarter Q        valid from 2.0 ns to 11.4 ns after ``clk_col_out[Q]`` rises
+``array_ctl`` of quarter Q    output delay 11.4 ns before the next rising ``clk_col_out[Q]``
+``lane_data`` of quarter Q    changes 1.0 ns to 7.69 ns after ``clk_word_out[Q]`` rises
+                              (6.4 ns setup in 14.2858 ns, 1.0 ns hold)
+``ring_in``                   may change 0 ns to 50 ns after ``clk_ring`` rises
+``ring_out``                  changes within 50 ns after ``clk_ring`` rises
+============================  ==============================================================
+
+5. Resets
+=========
+
+``rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through synchronizers inside the block. ``rst_n`` must stay low
+for at least 400 ns with ``clk_core`` running, and ``ring_rst_n`` for at
+least 200 ns. The block constrains both inputs by a maximum delay of one
+``clk_core`` period from the pin, without a clock-relative budget, so
+the chip drives them from its reset controller with no timing
+relation to ``clk_core``.
+
+6. Test mode and scan
+=====================
+
+``test_mode`` may change only while both resets are low. With
+``test_mode`` high every register is clocked by ``clk_core``, including
+those of the divided clocks and of the ring, and the forwarded clocks
+carry ``clk_core``. The block holds 16 scan chains of 379 or 380
+registers. Chain ``4Q + c`` runs from ``scan_in[4Q+c]`` through
+partition ``Q`` to ``scan_out[4Q+c]``. The chains shift at 25 MHz on
+``clk_core`` with ``scan_en`` high and both resets held high. The reset
+synchronizers, the reset pipeline and the clock dividers are not
+scanned. The chains have been shown to shift by a simulation of the
+routed netlist, and no ATPG pattern set is delivered.
+
+7. Metal fill and antennas
+==========================
+
+The block carries no metal fill and no Activ fill; the chip's fill
+covers it. The kit's density check, run once on the block's GDS as
+information, read the densities below. Every layer below its minimum
+must be brought up to density by the chip's fill.
+
+DENSITY_TABLE
+
+Every signal pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` in
+the block's LEF. Inside the block, every partition input and every
+gate that a partition drives has an antenna diode beside it, and the
+block's GDS passes the kit's antenna deck and a stricter copy of it
+that counts a driver only through the layers already evaluated.
+
+8. Hand-off views
+=================
+
+8.1 Views and files
+-------------------
+
+``make views`` writes the hand-off views of both levels into
+``build/views/`` from the final (ECO) databases and the sign-off extraction.
+Nothing upstream is rebuilt, and a missing input stops the target.
+``build/views/MANIFEST.tsv`` lists every file with its size, checksum,
+commit and source. The views are listed in the following table.
+
+============================  ===============================================  ================================
+View                          File                                             Per
+============================  ===============================================  ================================
+Timing view (Liberty)         ``<level>.<mode>.<corner>.lib``                  level, mode, corner
+Abstract                      ``<level>.lef``                                  level
+Netlist                       ``<level>.v``                                    level
+Routed netlist                ``<level>.routed.v``                             level
+GDS                           ``<level>.gds``                                  level
+Parasitics                    ``<level>.<corner>.spef``                        level, corner
+Block constraints             ``roc_top.<mode>.<corner>.sdc``                  mode, corner
+Chip constraints              ``roc_top.<mode>.chip.sdc``                      mode
+Partition constraints         ``roc_partition.<mode>.sdc``                     mode
+============================  ===============================================  ================================
+
+The modes are ``func`` and ``shift``, and the corners are ``slow``
+(1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C).
+Each timing view comes from its own session of one mode and one corner,
+and the top's views are built over the partition's views of the same
+mode and corner.
+
+8.2 Forwarded clocks
+--------------------
+
+The timing view relates every port of ``roc_top`` to ``clk_core`` or
+``clk_ring``. Each forwarded clock output (``clk_col_out[Q]``,
+``clk_word_out[Q]``) carries a late and an early arc from ``clk_core``.
+In the functional mode these are ``rising_edge`` arcs, because the
+clocks come from the dividers, and in the shift mode they are
+combinational. The chip must define the forwarded clocks on these pins
+itself, as ``roc_top.<mode>.chip.sdc`` does.
+
+Because the view relates the ADC, array and lane ports to ``clk_core``,
+a port whose register inside the block runs on ``clk_col`` or
+``clk_word`` needs a multicycle of the division ratio (4 for the ADC
+and array ports, 2 for the lanes). The chip constraints hold these
+multicycles for the functional mode. The shift mode needs none.
+
+8.3 Chip constraints
+--------------------
+
+``roc_top.<mode>.chip.sdc`` is generated by
+``scripts/views_chip_sdc.tcl`` from the block's own constraints. The
+ratios, ports and bounds are read from the block's timing. The chip
+sets ``roc_top`` to the instance path and defines ``clk_core`` before
+reading the file. It contains the following constraints:
+
+- the forwarded clocks, generated from ``clk_core`` at the instance's
+  ``clk_core`` pin by their ratios,
+- the setup and hold multicycles of the ports on divided clocks,
+- the reset bounds of section 8.4.
+
+The block's port budgets (for example the ADC input delays) are not in
+this file. At the chip they are replaced by the real paths to the
+array and serializers.
+
+8.4 Resets
+----------
+
+The block bounds ``rst_n`` and ``ring_rst_n`` only by a maximum delay of
+one core period (7.1429 ns in the functional mode, 40 ns in the shift
+mode) to the reset synchronizers, with clock latency ignored. These
+resets have no hold check. The view therefore gives each reset a
+``setup_rising`` arc that holds the internal path plus the recovery
+time of the worst synchronizer with no clock latency taken off. The
+arc depends only on the reset's own transition. At 0.02 ns transition
+in the functional mode it is 3.50 ns (slow) and 1.39 ns (fast) for
+``rst_n``, and 0.35 ns (slow) and 0.15 ns (fast) for ``ring_rst_n``.
+
+The chip must bound the whole path from its reset source to each reset
+pin with the same maximum delay and ``-ignore_clock_latency``, and must
+false-path its hold, as the chip constraints do. The chip's own delay
+to the pin is then taken from the block's slack (3.63 ns at the slow
+corner in the functional mode). If the view is timed against
+``clk_core`` with the latency counted instead, it is optimistic by the
+internal clock latency at the synchronizer (about 1.1 ns slow).
+
+8.5 Accuracy of the timing view
+-------------------------------
+
+``make check-views`` times the top's view in a wrapper with the block's
+port budgets and the chip constraints, and times the routed block with
+the sign-off parasitics. For each port group, mode, corner and check,
+the worst slacks are compared after each side's clock reconvergence
+pessimism removal credit is taken off. The two must agree within
+20 ps.
+
+The block takes this credit on the ADC, array and lane paths, because
+the forwarded clock and the capturing or launching register share the
+``clk_core`` trunk inside it. A Liberty view cannot carry it, so the
+chip sees these ports pessimistic by the credit given in the following
+table.
+
+==============  ==================  ==================
+Corner          Credit, setup (ns)  Credit, hold (ns)
+==============  ==================  ==================
+slow            0.204 to 0.223      0.196 to 0.214
+fast            0.087 to 0.093      0.085 to 0.093
+==============  ==================  ==================
+
+With the credit taken off, every item agreed within 20 ps. The largest
+difference was 18.7 ps (ring hold, shift mode, slow corner). Every
+remaining difference at the slow corner is optimistic in the view, by
+up to 19 ps. Part of it comes from the forwarded clocks' early latency
+(up to 6 ps late in the view) and part from the view's constraint arcs
+(about 11 ps on the ADC hold path). These figures are from
+``make check-views`` on the routed top of run 007's outline. The
+typical corner is not compared.
