@@ -299,7 +299,13 @@ synchronized acknowledge and lowers the request; the core lowers the
 acknowledge when it sees the request low. Request and acknowledge each
 pass a two-register synchronizer. After ``ring_rst_n`` the ring side
 raises no request until it sees the acknowledge low, and a core action
-already taken completes.
+already taken completes. The handshake alone does not keep a new
+request from meeting the end of an action taken before a ring reset:
+the ring side may see the acknowledge low while that action is still
+under way. The margin is in the timing instead. A new request needs a
+whole frame received after the release, at least 48 ``clk_ring`` cycles
+(4.8 us), while the longest core action, a pedestal write waiting for a
+free table cycle, takes at most 129 ``clk_core`` cycles (0.92 us).
 
 Core commands reach the partitions as follows: a pedestal write becomes
 the ``ped_req`` handshake of partition ``Q``; START loads the working

@@ -284,6 +284,10 @@ def flat(sessions):
 # ===============================================================
 # Path report
 # ===============================================================
+def clock_group(clock):
+    return "clk_" + family(clock) + ("_out" if "_out" in clock else "")
+
+
 def paths(sessions, table):
     rows = {}
     corners = set()
@@ -323,6 +327,21 @@ def paths(sessions, table):
     print(f"{len(lines) - 1} endpoints among clk_core, clk_word, clk_col and the forwarded clocks in {table}")
     print(f"{negative} of them with a negative slack at some corner (judged by the flat timing check)")
     print("skew: capture less launch late clock arrival with unit derates (sinks.tsv nominal), 'port' or 'gate' without a second register")
+    worst = {}
+    for key, by_corner in rows.items():
+        for corner, row in by_corner.items():
+            group = (key[1], key[2], clock_group(row["launch"]), clock_group(row["capture"]), corner)
+            if group not in worst or row["slack"] < worst[group][0]["slack"]:
+                worst[group] = (row, worst.get(group, (None, 0))[1] + 1)
+            else:
+                worst[group] = (worst[group][0], worst[group][1] + 1)
+    summary = ["mode\tcheck\tlaunch\tcapture\tcorner\tendpoints\tslack\tskew\tstart\tend"]
+    for group in sorted(worst):
+        row, count = worst[group]
+        summary.append("\t".join([*group, str(count), f"{row['slack']:.3f}", row["skew_text"], row["start"], row["end"]]))
+    summary_path = Path(table).with_name(Path(table).stem + "_summary.tsv")
+    summary_path.write_text("\n".join(summary) + "\n")
+    print(f"worst path of each clock pair, mode, check and corner in {summary_path}")
     groups = {}
     for key, by_corner in rows.items():
         if "slow" in by_corner:
