@@ -169,7 +169,7 @@ check-scan-shift:
 # it. Every step runs, and those that failed end the log.
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-utilization \
                   check-channels check-outline check-power-sources check-tm2-spacing check-clock-slew \
-                  check-scan-shift check-antenna
+                  check-scan-shift check-antenna prove-mutants
 
 signoff:
 	$(MAKE) gds-roc_partition gds-roc_top
@@ -184,5 +184,34 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 
+# The block carries no fill, so the kit's density rules fail on it by
+# design; the densities are read for the chip's fill, and only a run
+# that prints no table fails.
+density:
+	@mkdir -p $(CHECKS)/density
+	$(PIN_CPUS) $(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(TOP_GDS)) \
+	  --topcell=roc_top --density_only --density_thr=$(THREADS) --run_dir=$(abspath $(CHECKS)/density/run) \
+	  > $(CHECKS)/density/run.log 2>&1 || true
+	@grep -o "[A-Za-z0-9]* *Density % = .*" $(CHECKS)/density/run.log | tee $(CHECKS)/density/densities.txt | grep -q . \
+	  || { echo "density: no density table in $(CHECKS)/density/run.log"; exit 1; }
+	@cat $(CHECKS)/density/densities.txt
+
+# Lost-reset mutants proved equal to the RTL under a legal reset, each
+# also shown to differ under the raw reset.
+prove-mutants:
+	python3 tb/proofs/prove_mutants.py --out $(CHECKS)/proofs
+
+# A release judges the same layouts with the release bars, after the
+# views, which the view check's fault reads.
+release:
+	$(MAKE) views
+	@failed=""; \
+	for level in roc_partition roc_top; do \
+	  signoff run signoff/$$level.toml --release --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed release:$$level"; \
+	done; \
+	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
+	echo "release passed"
+
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants density
