@@ -109,10 +109,24 @@ routed netlist, and no ATPG pattern set is delivered.
 
 The block carries no metal fill and no Activ fill; the chip's fill
 covers it. The kit's density check, run once on the block's GDS as
-information, read the densities below. Every layer below its minimum
-must be brought up to density by the chip's fill.
+information, read the densities below (run 008, ``make density``).
+Every layer below its minimum must be brought up to density by the
+chip's fill.
 
-DENSITY_TABLE
+==========  =========  ========  ========  ==============
+Layer       Density    Minimum   Maximum   Fill needed
+==========  =========  ========  ========  ==============
+Activ       31.95%     35%       55%       yes
+GatPoly     24.93%     15%       ---       no
+Metal1      24.71%     35%       60%       yes
+Metal2      13.63%     35%       60%       yes
+Metal3      17.98%     35%       60%       yes
+Metal4      16.34%     35%       60%       yes
+Metal5      16.42%     35%       60%       yes
+TopMetal1   9.96%      25%       70%       yes
+TopMetal2   32.56%     25%       70%       no
+LBE         0.00%      ---       20%       no
+==========  =========  ========  ========  ==============
 
 Every signal pin carries ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` in
 the block's LEF. Inside the block, every partition input and every
@@ -239,3 +253,19 @@ up to 19 ps. Part of it comes from the forwarded clocks' early latency
 (about 11 ps on the ADC hold path). These figures are from
 ``make check-views`` on the routed top of run 007's outline. The
 typical corner is not compared.
+
+8.6 Path report
+---------------
+
+``make check-path-report`` writes the report of every path among
+``clk_core``, ``clk_word``, ``clk_col`` and the forwarded clocks, within
+the partitions, between partitions and top, and to the forwarded
+clocks, with its slack and skew at both corners and in both modes. The
+views folder holds a copy (``path_report.tsv``). Skew is the capture
+register's late clock arrival less the launch register's, without
+derates. In the shift mode the largest skews (up to 2.9 ns) are those
+of the reset pipeline's registers, which release resets near the clock
+root and are timed by recovery and removal.
+
+.. include:: path_summary.rst
+

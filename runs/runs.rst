@@ -25,4 +25,6 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 006  top        sign-off         +0.249  0    +0.064  0         0    158,163  SIGNOFF PASS, own checks pass
 007  partition  sign-off         +0.804  0    +0.041  0         0    141,877  outline at 53.86%, only record fails
 007  top        sign-off         +0.327  0    +0.069  0         0    157,348  7.971:1, only record and levels fail
+008  partition  sign-off         +0.804  0    +0.051  0         0    141,906  SIGNOFF PASS, ECO stage: 4 hold buffers
+008  top        sign-off         +0.327  0    +0.069  0         0    157,348  SIGNOFF PASS, own checks and views pass
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================

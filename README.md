@@ -9,71 +9,97 @@ every pixel, subtract its pedestal, scale low-gain samples and turn the
 group-parallel arrival into raster rows in a corner-turn buffer. The top
 (`roc_top`) holds five clock hubs, the row sequencer, the framer that
 sends one CRC-protected packet per row over 16 lanes, and the master of
-the slow-control ring.
+the slow-control ring. It is handed to chip integration as one hard
+block with the views listed in `doc/integration.rst`.
 
 ![roc_top, routed](doc/images/roc_top.png)
 
-The picture is the routed and merged GDS of `roc_top` (5412.96 x
-684.18 um, four partitions with their SRAMs), made by `make images` with
-`scripts/gds_image.py`.
+The picture is the routed and merged GDS of `roc_top` (5,484.00 x
+687.96 um, four partitions with their SRAMs), made by `make images`.
 
 ## Targets and results
 
-Both levels are signed off: the machine's `signoff` command gave
-`SIGNOFF PASS` for `roc_partition` and then for `roc_top` on the layouts
-built from this repository (run 006 in `runs/`), and every project
-check that `make signoff` runs after it passed. `make signoff` on a fresh
-clone repeats all of it in about 20 minutes on 8 threads. "Own" marks a project
-script; every other figure is the sign-off command's.
+Both levels are signed off by the machine's `signoff` command: run 008
+(`runs/008_eco_signoff.rst`) gave `SIGNOFF PASS` for `roc_partition` and
+then for `roc_top`, with `--record`, on layouts built from this
+repository, and every project check that `make signoff` runs after it
+passed. Release 1.0 and the commit that it was built from are given
+under Status. "Own" marks a project script; every other figure is the
+sign-off command's.
 
 | Target | Limit | Partition | Top | Judged by |
 |---|---|---|---|---|
-| Setup, slow corner, func | 7.1429 ns period | +0.762 ns | +0.249 ns (flat: +0.232 ns) | sign-off slack; own flat timing |
-| Hold, slow and fast, both modes | 50 ps uncertainty | +0.061 ns | +0.064 ns (flat: +0.043 ns) | sign-off slack; own flat timing |
-| Scan shift | 25 MHz | +13.19 ns setup | +12.58 ns setup; 16 chains return their pattern | sign-off slack; own scan simulation |
+| Setup, slow corner, func | 7.1429 ns period | +0.804 ns | +0.327 ns (flat: +0.309 ns) | sign-off slack; own flat timing |
+| Hold, slow and fast, both modes | 50 ps uncertainty | +0.051 ns | +0.069 ns (flat: +0.051 ns) | sign-off slack; own flat timing |
+| Scan shift | 25 MHz | +12.00 ns setup | +11.22 ns setup; 16 chains return their pattern | sign-off slack; own scan simulation |
 | Throughput | 2.0 samples per `clk_core` cycle | 2.0 | 2.0 | testbench workload |
 | Row latency | at most 28 `clk_core` cycles | 20 | 20 | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 1.35 ns (own tree) | 4.32 ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.41 ns | --- | own |
-| Skew block-wide, and at crossing registers | 0.8 ns | --- | 0.54 ns, 0.37 ns | own |
-| Utilization in partitions | 54% | 55.5% | --- | own |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | (timed in the top) | 4.30 ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.51 ns | --- | own |
+| Skew block-wide, and at crossing registers | 0.8 ns | --- | 0.59 ns, 0.34 ns | own |
+| Utilization in partitions | 54.0 +- 0.5% | 53.86% | --- | own |
+| Outline | 8:1 within 0.5%, 770,000-790,000 and 3,720,000-3,880,000 um2 | 1331.04 x 582.12 um (774,825 um2) | 5484.00 x 687.96 um (7.971:1, 3,772,773 um2) | sign-off goals; own outline check |
 | Channels between partitions | 25 um | --- | 20.16 um | own |
-| Static IR drop per rail | 1.5% per level | 0.05% | 0.29% | sign-off ir |
+| Static IR drop per rail | 1.5% per level | 0.04% | 0.26% | sign-off ir, at the feed points |
 | TopMetal2 spacing (TM2.bR) | 5 um | --- | none closer | own |
-| DRC, LVS | no marker | clean | clean | sign-off drc, lvs |
-| Outline | 8:1 | 1313.28 x 578.34 um | 5412.96 x 684.18 um (7.91:1) | sign-off placement |
-| Cells (synthesized) | 30,000 / 26,000 ceilings | 5,037 | 5,888 | sign-off size |
+| DRC, LVS, antennas | no marker | clean | clean | sign-off drc, lvs, antenna |
+| Antennas across the partition edge | ratio 200 (220 may stand) | no marker | no marker | own, stricter copy of the kit's deck |
+| Hand-off view against the block | 20 ps | --- | 112 of 112 items agree | own view check |
+| Power, workload | --- | 5.04 mW | 25.35 mW (partitions included) | sign-off power |
 
-The RTL was frozen at commit `06b0d1f`; the final outlines are 1313.28 x
-578.34 um (0.760 mm2) for the partition and 5412.96 x 684.18 um
-(3.703 mm2) for the block.
+The sizes below compare the plan's estimate with what was built. The
+plan assumed about 15,000 cells a partition and 13,000 at the top, about
+73,000 placed cells in all. The RTL that implements the specification
+synthesizes to a third of that, so the estimate was corrected (the
+outline is solved from the real netlist) and nothing was added to the
+design to reach a size.
+
+| Cells | Partition | Top, own logic | Whole block |
+|---|---|---|---|
+| Planned (estimate) | 15,000 | 13,000 | about 73,000 |
+| Synthesized | 5,037 | 5,800 | 25,948 |
+| Placed and routed (fill excluded) | 7,719 | 10,384 | 41,260 |
 
 ## Status
+
+Release 1.0 is being built from a clean clone (see `runs/`); until its
+record is in, the figures above are those of run 008.
 
 What is closed, with the run that closed it:
 
 - Specification, interface and review table (`doc/`), reference model,
-  RTL of both levels at `LANES` = 4, self-checking testbench (8 runs,
-  36 s), coverage and mutants (run 006).
+  RTL of both levels at `LANES` = 4 (frozen at `06b0d1f`), self-checking
+  testbench (11 runs), coverage and mutants at the release bars.
 - Constraints by level and mode, scan (4 chains a partition, 16 at the
-  block), clock trees as the specification designs them, routing, GDS
-  and hand-off views at both levels (runs 003 to 006).
-- Whole sign-off of both levels and the project's own checks (run 006).
+  block), clock trees as the specification designs them, routing, an
+  ECO stage at both levels and GDS (runs 003 to 008).
+- Outline at 54% and 8:1 (run 007), whole sign-off of both levels and
+  every project check, each of which is seen to fail on a bad input
+  through the sign-off command's fault runs (run 008).
+- Hand-off views of both levels (`make views`) and the view check.
 
 What is open or weaker than it reads:
 
-- The partition is a third of the planned cell count (run 001), so its
-  outline was solved again for 8:1 and 54% (run 002); the block is
-  7.91:1 after rounding to rows and sites.
+- Mutant survivors at the top: 30 (bit 2 of the rows-waiting count,
+  which needs four rows waiting while the framer lets at most one wait),
+  95 (`ped_req` cut to one cycle, visible only at the partition's ports
+  inside the block), 97 (the core command copied while idle, which the
+  ring's frame timing after a ring reset hides) and 104 (a lane CRC
+  register updating between packets, which every header restarts). No
+  proof covers them. Top 23 and partition 101, lost resets, are proved
+  equal to the RTL for every reset that spans a `clk_core` edge
+  (`make prove-mutants`), not for any reset.
+- After a ring reset, a new core request is kept from the end of an
+  abandoned core action by timing (a whole frame against at most 129
+  `clk_core` cycles), not by the handshake.
+- The block's timing view is pessimistic by the block's clock
+  reconvergence credit on the ADC, array and lane ports (0.20 to
+  0.22 ns slow); the typical corner is not compared by the view check.
 - The divider registers are simulated by the project's own model of
-  their cell, so that divided clocks rise in the same simulation step as
-  `clk_core` (run 004); the gate simulations rest on that model.
-- Mutants: the bars are met, with survivors listed in the sign-off
-  reports; one partition survivor (a lost reset on the write merge's
-  valid bit) changes no output for any reset that the hubs can give.
-- Not run: the kit's density rules, its stricter antenna deck, an ATPG
-  of the scan chains and a gate simulation with delays. The block has no
-  Liberty or LEF view of its own for the chip level yet.
+  their cell (run 004); the gate simulations rest on that model.
+- Not run: an ATPG of the scan chains and a gate simulation with
+  delays. The block carries no metal fill; the kit's density rules are
+  read for information only (`make density`).
 
 ## Building and testing
 
@@ -85,17 +111,23 @@ synthesized and placed partition against the RTL, the early sign-off
 run of each level and the floorplan check. It ends with a line that
 counts the steps that passed and failed.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs
-the whole sign-off of each level and then the project's own checks:
-insertion, skew, flat timing across the hierarchy, the hand-off path
-report, utilization, channels, TopMetal2 spacing, clock slew and the
-scan shift simulation. Each stage is redone only when the content of its
-inputs changes; `build/` holds every result and is never committed.
+`make signoff` rebuilds both levels from a clean checkout to GDS (with
+the ECO stage after routing), runs the whole sign-off of each level and
+then the project's own checks: insertion, skew, flat timing across the
+hierarchy, the hand-off path report, utilization, channels, outline,
+feed points, TopMetal2 spacing, clock slew, the scan shift simulation,
+the stricter antenna deck and the proofs of two reset mutants. `make
+release` then builds the hand-off views (`make views`), runs the
+sign-off command with `--release` at both levels and checks the views
+against the block (`make check-views`). Each stage is redone only when
+the content of its inputs changes; `build/` holds every result and is
+never committed.
 
 The project needs the machine's `signoff` command (version 1.6d), the
 in-house synthesis, layout, simulation and equivalence tools, OpenROAD,
-KLayout, Verilator and the IHP SG13G2 kit in `$PDK_ROOT`. `tools/`
-names the tools, their versions and the step that each one runs.
+OpenSTA, KLayout, Verilator, SymbiYosys and the IHP SG13G2 kit in
+`$PDK_ROOT`. `tools/` names the tools, their versions and the step that
+each one runs.
 
 ## Layout of the repository
 
@@ -103,10 +135,11 @@ names the tools, their versions and the step that each one runs.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/`, `top/` |
-| `model/`, `tb/` | reference model and self-checking testbenches |
+| `model/`, `tb/` | reference model, self-checking testbenches, mutant proofs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Tcl flow library and the setup, floorplan, clock, route and ECO scripts of each level |
-| `scripts/` | the project's own checks, pictures and GDS merge |
+| `flow/` | Tcl flow library, the setup, floorplan, clock, route and ECO scripts of each level, and the view writer |
+| `scripts/` | the project's own checks, views, pictures and GDS merge |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
+| `tests/` | bad inputs and fault builds that show each own check failing |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the in-house tools |
