@@ -467,6 +467,10 @@ budget and are timed by recovery and removal. OpenSTA's own path skew
 is not used, because it removes a generated clock's source latency on
 the launch side only and includes CRPR and the clock uncertainty.
 
+The worst path of each pair of clocks, mode, check and corner is also
+written beside the report (``path_report_summary.tsv``), and the
+integration notes' summary table is generated from it.
+
 6.2 Memories
 ------------
 

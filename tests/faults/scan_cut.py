@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# deliberate test bug: ties one scan input low in the routed partition
+# deliberate test bug: ties one scan input low in the partition's final
 # netlist, which cuts a chain at both levels.
 # ---------------------------------------------------------------
 # scan_cut.py : cut a scan chain in the built netlist
@@ -7,7 +7,7 @@
 import sys
 from pathlib import Path
 
-netlist = Path("build/roc_partition/route/roc_partition.v")
+netlist = Path("build/roc_partition/eco/roc_partition.v")
 text = netlist.read_text()
 link = ".SCD(\\u_capture.capture_high[49] ),"
 head = text.find("\\u_capture.capture_high[52]$_DFF_P_  (")
