@@ -109,7 +109,7 @@ routed netlist, and no ATPG pattern set is delivered.
 
 The block carries no metal fill and no Activ fill; the chip's fill
 covers it. The kit's density check, run once on the block's GDS as
-information, read the densities below (run 008, ``make density``).
+information, read the densities below (run 009, ``make density``).
 Every layer below its minimum must be brought up to density by the
 chip's fill.
 

@@ -27,4 +27,5 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 007  top        sign-off         +0.327  0    +0.069  0         0    157,348  7.971:1, only record and levels fail
 008  partition  sign-off         +0.804  0    +0.051  0         0    141,906  SIGNOFF PASS, ECO stage: 4 hold buffers
 008  top        sign-off         +0.327  0    +0.069  0         0    157,348  SIGNOFF PASS, own checks and views pass
+009  both       release          +0.327  0    +0.051  0         0    ---      release 1.0 (ab77e20): both PASS with --release
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================

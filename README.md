@@ -19,13 +19,14 @@ The picture is the routed and merged GDS of `roc_top` (5,484.00 x
 
 ## Targets and results
 
-Both levels are signed off by the machine's `signoff` command: run 008
-(`runs/008_eco_signoff.rst`) gave `SIGNOFF PASS` for `roc_partition` and
-then for `roc_top`, with `--record`, on layouts built from this
-repository, and every project check that `make signoff` runs after it
-passed. Release 1.0 and the commit that it was built from are given
-under Status. "Own" marks a project script; every other figure is the
-sign-off command's.
+Release 1.0 is commit `ab77e20`. From a clean clone, `make signoff`
+rebuilt both levels to GDS and gave `SIGNOFF PASS` for `roc_partition`
+and then for `roc_top` with every project check passing, and `make
+release` then gave `SIGNOFF PASS` for both levels with `--release` and
+112 of 112 items of the view check within 20 ps (run 009,
+`runs/009_release.rst`). The layouts are byte for byte those of run 008,
+whose figures the table gives. "Own" marks a project script; every
+other figure is the sign-off command's.
 
 | Target | Limit | Partition | Top | Judged by |
 |---|---|---|---|---|
@@ -62,9 +63,6 @@ design to reach a size.
 
 ## Status
 
-Release 1.0 is being built from a clean clone (see `runs/`); until its
-record is in, the figures above are those of run 008.
-
 What is closed, with the run that closed it:
 
 - Specification, interface and review table (`doc/`), reference model,
@@ -76,7 +74,8 @@ What is closed, with the run that closed it:
 - Outline at 54% and 8:1 (run 007), whole sign-off of both levels and
   every project check, each of which is seen to fail on a bad input
   through the sign-off command's fault runs (run 008).
-- Hand-off views of both levels (`make views`) and the view check.
+- Hand-off views of both levels (`make views`), the view check and
+  release 1.0 (run 009).
 
 What is open or weaker than it reads:
 
