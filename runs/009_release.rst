@@ -45,6 +45,19 @@ copy beside it; the lock was compared in the working repository,
 ``LOCK PASS``), ``frozen`` and ``rebuilt`` (nothing is frozen or
 committed as a view) and, at the partition, ``levels``.
 
+Lines of the project's checks in step 1, and of the view check in
+step 3, are given below::
+
+   pass  utilization 53.86% against 54.0 +- 0.5 points
+   pass  aspect 7.9714:1, -0.36% from 8:1 (at most 0.5 %)
+   pass  feed points match the layout: 11 VDD and 11 VSS straps, fed at x 5.00 and 5479.00 um
+   pass  roc_top func slow        4.303 ns  sinks 5775 (flops 5733, macros 20, ...)
+   pass  roc_top        func   fast        2.148       0.000      0.051       0.000
+   antenna roc_partition: 0 markers on 0 gates, 0 standing, 0 over, worst ratio none at or over 200
+   antenna roc_top: 0 markers on 0 gates, 0 standing, 0 over, worst ratio none at or over 200
+   tm2-spacing: PASS (no wide line within 5.0 um of another over 50.0 um)
+   check_views: 112 passed, 0 failed (tolerance 20 ps)
+
 The figures of the release are those of run 008 (``runs/008_eco_signoff.rst``
 and the README's target table), since the layouts are the same. The
 kit's density check of the top's GDS (``make density``) and the path
