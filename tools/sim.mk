@@ -19,10 +19,13 @@ KIT_MODELS   := $(OWN_MODELS) \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(CELL_MODELS)
 
-RTL_FILES    := $(wildcard rtl/lib/*.sv) $(wildcard rtl/partition/*.sv) $(wildcard rtl/top/*.sv)
-MODEL_FILES  := model/roc_model_pkg.sv
-BENCH_FILES  := tb/roc_tb_pkg.sv tb/roc_tb.sv
-BENCH_HEADER := tb/roc_partition_bench.svh
+# SIM_ROOT=build/roc_top_idle/src simulates release 1.1's patched copy
+SIM_ROOT     ?= .
+RTL_FILES    := $(wildcard $(SIM_ROOT)/rtl/lib/*.sv) $(wildcard $(SIM_ROOT)/rtl/partition/*.sv) \
+                $(wildcard $(SIM_ROOT)/rtl/top/*.sv)
+MODEL_FILES  := $(SIM_ROOT)/model/roc_model_pkg.sv
+BENCH_FILES  := $(SIM_ROOT)/tb/roc_tb_pkg.sv $(SIM_ROOT)/tb/roc_tb.sv
+BENCH_HEADER := $(SIM_ROOT)/tb/roc_partition_bench.svh
 BENCH_TESTS  := workload rows config swap ring_reset core_reset both_resets ring_loop \
                 partition_workload partition_stall partition_reset
 
@@ -74,9 +77,9 @@ sim-random: $(SIM_BUILD)/random/Vroc_tb
 # Four-state check of the control outputs after reset
 # ===============================================================
 
-$(SIM_BUILD)/xcheck/files.f: $(RTL_FILES) tb/roc_xcheck_tb.sv
+$(SIM_BUILD)/xcheck/files.f: $(RTL_FILES) $(SIM_ROOT)/tb/roc_xcheck_tb.sv
 	mkdir -p $(SIM_BUILD)/xcheck
-	printf "%s\n" -DFUNCTIONAL $(RTL_FILES) $(KIT_MODELS) tb/roc_xcheck_tb.sv > $@
+	printf "%s\n" -DFUNCTIONAL $(RTL_FILES) $(KIT_MODELS) $(SIM_ROOT)/tb/roc_xcheck_tb.sv > $@
 
 sim-xcheck: $(SIM_BUILD)/xcheck/files.f
 	poppy sim -f $(SIM_BUILD)/xcheck/files.f --top roc_xcheck_tb --seed $(SIM_SEED) \
