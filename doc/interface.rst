@@ -108,8 +108,30 @@ Lane ``L`` is ``lane_data[16L+15:16L]``. Lanes ``4Q`` to ``4Q+3`` carry
 quarter ``Q`` and are timed against ``clk_word_out[Q]``: each lane bit
 changes between 1.0 ns and 7.69 ns after the rising edge of
 ``clk_word_out[Q]`` at the pins (6.4 ns output delay in a 14.2858 ns
-period, 1.0 ns hold). A word is held for one ``clk_word`` cycle. Between
-packets every lane carries ``0x0000``.
+period, 1.0 ns hold). A word is held for one ``clk_word`` cycle.
+
+In every ``clk_word`` cycle in which a lane carries no header, pixel
+word or CRC, it carries its idle word. The idle word depends on the
+release, as given in the table below. It is sent in functional mode
+(``test_mode`` low) between the packets of a running burst, before the
+first burst and after a burst ends. In scan shift the lane registers
+shift as members of the chains in both releases.
+
+=======  ==========  ======================================================
+Release  Idle word   Lanes in and after ``rst_n``
+=======  ==========  ======================================================
+1.0      ``0x0000``  ``0x0000`` throughout
+1.1      ``0xAAAA``  ``0x0000`` while ``rst_n`` is asserted and until the
+                     first rising edge of ``clk_word_out[Q]`` after its
+                     release; ``0xAAAA`` from that edge on
+=======  ==========  ======================================================
+
+The idle word of release 1.1 alternates ones and zeros, so a lane
+toggles in every bit time also between packets, and its first bit out
+(bit 15) is a one. It is not part of a packet: the CRC covers the
+header and the 64 data words only, and the packet timing is the same in
+both releases. Note that a header, pixel or CRC word can equal
+``0xAAAA``.
 
 1.5 Forwarded clocks
 --------------------
@@ -432,7 +454,8 @@ pipeline stages. While it is asserted:
 - every ``clk_core``, ``clk_word`` and ``clk_col`` register that holds
   state is cleared: the burst stops, ``array_ctl`` and ``lane_data`` are
   0, the buffers hold no rows, ``busy`` and ``swap_pending`` are 0 and the
-  active half is 0;
+  active half is 0 (release 1.1 sends its idle word from the first
+  rising edge of ``clk_word_out`` after the release, section 1.4);
 - the core registers answer ``NOT_EXEC``;
 - the ring domain keeps running: holding registers, ``LOST``, ``stale``
   and frames in flight are kept, and frames for other nodes pass on.

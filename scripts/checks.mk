@@ -1,13 +1,17 @@
 # ---------------------------------------------------------------
 # checks.mk : project checks beside the sign-off command
 # ---------------------------------------------------------------
-CHECKS          := $(BUILD)/checks
+# The checks read release 1.0's top by default. TOP_LEVEL=roc_top_idle
+# reads release 1.1's ECO layout, with the parasitics of its own
+# sign-off run and a check folder of its own.
+TOP_LEVEL       ?= roc_top
+CHECKS          ?= $(BUILD)/checks$(if $(filter-out roc_top,$(TOP_LEVEL)),/$(TOP_LEVEL))
 # whole runs go to the sign-off default folder, where the top finds
 # the partition's verdict
 CHECKS_SIGNOFF  := $(BUILD)/signoff
 PARTITION_STAGE ?= eco
 TOP_STAGE       ?= eco
-TOP_GDS         ?= $(BUILD)/roc_top/gds/roc_top.gds
+TOP_GDS         ?= $(BUILD)/$(TOP_LEVEL)/gds/roc_top.gds
 PARTITIONS      := u_partition0 u_partition1 u_partition2 u_partition3
 CHECK_MODES     := func shift
 CHECK_CORNERS   := slow fast
@@ -15,7 +19,9 @@ CHECK_CORNERS   := slow fast
 roc_partition_STAGE := $(PARTITION_STAGE)
 roc_top_STAGE       := $(TOP_STAGE)
 roc_partition_DIR    = $(BUILD)/roc_partition/$(PARTITION_STAGE)
-roc_top_DIR          = $(BUILD)/roc_top/$(TOP_STAGE)
+roc_top_DIR          = $(BUILD)/$(TOP_LEVEL)/$(TOP_STAGE)
+roc_partition_RUN   := roc_partition
+roc_top_RUN          = $(TOP_LEVEL)
 
 roc_partition_NETLISTS = $(roc_partition_DIR)/roc_partition.v
 roc_top_NETLISTS       = $(roc_partition_DIR)/roc_partition.v $(roc_top_DIR)/roc_top.v
@@ -51,7 +57,7 @@ endef
 # folder has left it; otherwise the level is extracted, or estimated
 # from placement, here.
 own_spef   = $(CHECKS)/$(1)/parasitics/$(1).spef
-check_spef = $(or $(firstword $(wildcard $(CHECKS_SIGNOFF)/$(1)/parasitics/$(2)_*.spef)),$(call own_spef,$(1)))
+check_spef = $(or $(firstword $(wildcard $(CHECKS_SIGNOFF)/$($(1)_RUN)/parasitics/$(2)_*.spef)),$(call own_spef,$(1)))
 
 define parasitics_rule
 $$(eval $$(call input_stamp,$(CHECKS)/$(1)/parasitics/inputs.sha,$($(1)_DIR)/$(1).def $($(1)_LEFS) scripts/parasitics.tcl $(RC_FILES),$($(1)_STAGE)))
@@ -129,13 +135,13 @@ check-channels:
 check-outline:
 	scripts/check_layout_targets.py outline --def $(roc_top_DIR)/roc_top.def --lef $(TOP_ABSTRACT)/roc_partition.lef
 
-# The feed points in the top's sign-off configuration follow its
-# straps; power-sources rewrites them from the routed DEF.
+# The feed points in the top's sign-off settings follow its straps;
+# power-sources rewrites them from the routed DEF.
 check-power-sources:
-	scripts/power_sources.py --def $(roc_top_DIR)/roc_top.def --config signoff/roc_top.toml
+	scripts/power_sources.py --def $(roc_top_DIR)/roc_top.def --config signoff/roc_top.block.toml
 
 power-sources:
-	scripts/power_sources.py --def $(roc_top_DIR)/roc_top.def --config signoff/roc_top.toml --write
+	scripts/power_sources.py --def $(roc_top_DIR)/roc_top.def --config signoff/roc_top.block.toml --write
 
 check-tm2-spacing:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_GDS)

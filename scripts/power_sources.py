@@ -6,8 +6,8 @@
 straps, and write them into, or compare them with, the [power] section
 of the sign-off configuration.
 
-    scripts/power_sources.py --def TOP.def --config signoff/roc_top.toml --write
-    scripts/power_sources.py --def TOP.def --config signoff/roc_top.toml
+    scripts/power_sources.py --def TOP.def --config signoff/roc_top.block.toml --write
+    scripts/power_sources.py --def TOP.def --config signoff/roc_top.block.toml
 
 Exit status 1 when the configuration differs from the layout, or on an
 unread DEF.

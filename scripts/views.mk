@@ -3,8 +3,10 @@
 # ---------------------------------------------------------------
 # The views are read from what the flow and sign-off left: nothing
 # upstream is remade here, and a missing input fails.
-VIEWS         := $(BUILD)/views
-VIEWS_WORK    := $(BUILD)/views/work
+# TOP_LEVEL=roc_top_idle builds release 1.1's views in a folder of
+# their own, from its ECO layout and sign-off run.
+VIEWS         := $(BUILD)/views$(if $(filter-out roc_top,$(TOP_LEVEL)),/$(TOP_LEVEL))
+VIEWS_WORK    := $(VIEWS)/work
 VIEWS_STAGE   ?= eco
 VIEWS_LEVELS  := roc_partition roc_top
 VIEWS_MODES   := func shift
@@ -24,10 +26,11 @@ views_kit_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(VIEWS_CORNER_$(1)).l
 # corner, as a chip would see it.
 views_libs = $(call views_kit_libs,$(3)) $(if $(filter roc_top,$(1)),$(VIEWS)/roc_partition.$(2).$(3).lib)
 
-views_db    = $(BUILD)/$(1)/$(VIEWS_STAGE)/$(1).odb
-views_def   = $(BUILD)/$(1)/$(VIEWS_STAGE)/$(1).def
-views_stage_netlist = $(BUILD)/$(1)/$(VIEWS_STAGE)/$(1).v
-views_spef  = $(CHECKS_SIGNOFF)/$(1)/parasitics/$(VIEWS_CORNER_$(2)).spef
+views_dir   = $(BUILD)/$(if $(filter roc_top,$(1)),$(TOP_LEVEL),$(1))
+views_db    = $(call views_dir,$(1))/$(VIEWS_STAGE)/$(1).odb
+views_def   = $(call views_dir,$(1))/$(VIEWS_STAGE)/$(1).def
+views_stage_netlist = $(call views_dir,$(1))/$(VIEWS_STAGE)/$(1).v
+views_spef  = $(CHECKS_SIGNOFF)/$($(1)_RUN)/parasitics/$(VIEWS_CORNER_$(2)).spef
 views_sdc   = constraints/$(1).$(2).sdc
 
 # Only the top has forwarded clocks, all from clk_core.
@@ -81,10 +84,10 @@ $(VIEWS)/$(1).v: $(VIEWS_WORK)/$(1)/func.slow/$(1).v
 $(VIEWS)/$(1).routed.v: $(VIEWS_WORK)/$(1)/func.slow/$(1).routed.v
 	cp $$< $$@
 
-$$(eval $$(call input_stamp,$(VIEWS_WORK)/$(1)/gds.sha,$(BUILD)/$(1)/gds/$(1).gds,))
+$$(eval $$(call input_stamp,$(VIEWS_WORK)/$(1)/gds.sha,$(call views_dir,$(1))/gds/$(1).gds,))
 
 $(VIEWS)/$(1).gds: $(VIEWS_WORK)/$(1)/gds.sha
-	cp $(BUILD)/$(1)/gds/$(1).gds $$@
+	cp $(call views_dir,$(1))/gds/$(1).gds $$@
 
 VIEWS_FILES += $(VIEWS)/$(1).lef $(VIEWS)/$(1).v $(VIEWS)/$(1).routed.v $(VIEWS)/$(1).gds
 endef
@@ -168,7 +171,7 @@ VIEWS_FILES += $(VIEWS)/path_report.tsv
 # ===============================================================
 $(VIEWS)/MANIFEST.tsv: $(VIEWS_FILES) scripts/views_manifest.py FORCE
 	python3 scripts/views_manifest.py --folder $(VIEWS) --stage $(VIEWS_STAGE) \
-	  --spef-from $(CHECKS_SIGNOFF) --out $@ $(VIEWS_FILES)
+	  --spef-from $(CHECKS_SIGNOFF) --top-run $(roc_top_RUN) --out $@ $(VIEWS_FILES)
 
 views: $(VIEWS)/MANIFEST.tsv
 .PHONY: views

@@ -16,7 +16,7 @@ CORNERS = {"slow": "slow, 1.08 V, 125 C", "typ": "typical, 1.20 V, 25 C", "fast"
 MODES = {"func": "functional mode", "shift": "scan shift mode"}
 
 
-def describe(name, stage, spef_from):
+def describe(name, stage, spef_from, runs):
     level, _, rest = name.partition(".")
     parts = rest.split(".")
     if name == "path_report.tsv":
@@ -30,7 +30,7 @@ def describe(name, stage, spef_from):
     if rest == "v":
         return "netlist for simulation and equivalence, without fill, decap, tap and antenna cells"
     if len(parts) == 2 and parts[1] == "spef":
-        return f"parasitics at the {CORNERS[parts[0]]} corner, copied from {spef_from}/{level}/parasitics"
+        return f"parasitics at the {CORNERS[parts[0]]} corner, copied from {spef_from}/{runs.get(level, level)}/parasitics"
     if len(parts) == 3 and parts[2] == "lib":
         return f"timing view, {MODES[parts[0]]}, {CORNERS[parts[1]]} corner"
     if len(parts) == 3 and parts[1:] == ["chip", "sdc"]:
@@ -59,17 +59,19 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--stage", required=True)
     parser.add_argument("--spef-from", required=True)
+    parser.add_argument("--top-run", default="roc_top", help="the sign-off run of the top's layout")
     parser.add_argument("--out", required=True)
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
     commit = git("rev-parse", "HEAD")
     changed = git("status", "--porcelain", "--untracked-files=no")
+    runs = {"roc_partition": "roc_partition", "roc_top": args.top_run}
     verdicts = []
-    for level in ("roc_partition", "roc_top"):
-        report = os.path.join(args.spef_from, level, "report.json")
+    for run in runs.values():
+        report = os.path.join(args.spef_from, run, "report.json")
         verdict = json.load(open(report)).get("verdict", "none") if os.path.exists(report) else "no report"
-        verdicts.append(f"{level} {verdict}")
+        verdicts.append(f"{run} {verdict}")
 
     rows = ["# Bidasoa-ROC hand-off views, written by scripts/views_manifest.py",
             f"# commit\t{commit}{' with uncommitted changes' if changed else ''}",
@@ -82,7 +84,7 @@ def main():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit(f"views_manifest: {path} is missing or empty")
         name = os.path.basename(path)
-        rows.append(f"{name}\t{os.path.getsize(path)}\t{sha256(path)}\t{describe(name, args.stage, args.spef_from)}")
+        rows.append(f"{name}\t{os.path.getsize(path)}\t{sha256(path)}\t{describe(name, args.stage, args.spef_from, runs)}")
     with open(args.out, "w") as handle:
         handle.write("\n".join(rows) + "\n")
     print(f"views_manifest: {len(rows) - 5} files in {args.out}")

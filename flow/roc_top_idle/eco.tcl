@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------
+# eco.tcl : timing repair of the patched roc_top
+# ---------------------------------------------------------------
+source $::env(FLOW_DIR)/roc_top_idle/setup.tcl
+
+set ::clock_tree_built 1
+idle_load $::env(IDLE_DIR)/patch/$block.odb
+set_propagated_clock [all_clocks]
+top_read_shift_mode
+file mkdir $results/reports
+
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set setup_margin 0.05
+set hold_margin  0.05
+
+# ---------------------------------------------------------------
+# What is left to repair
+# ---------------------------------------------------------------
+# As in release 1.0's ECO stage: the judgement comes from sessions of
+# one corner each, and the repair sees all four scenes at once.
+set before [eco_read_figures [lmap corner {slow fast} {string cat $::env(IDLE_DIR)/timing/patch.$corner/timing.tsv}]]
+set shortfalls {}
+foreach row $before {
+  puts "eco before: [eco_format_row $row]"
+  foreach kind [eco_shortfalls $row $setup_margin $hold_margin] {
+    lappend shortfalls "[dict get $row mode]/[dict get $row corner] $kind"
+  }
+}
+
+if {[llength $shortfalls] == 0} {
+  puts [format "eco: nothing to repair, worst setup %.3f ns (margin %.2f), worst hold %.3f ns (margin %.2f), no electrical violation" \
+    [eco_worst $before setup_wns] $setup_margin [eco_worst $before hold_wns] $hold_margin]
+  flow_save
+  eco_write_changes $results/reports/changes.txt [dict create added {} resized {} moved {} removed {}] {} 0 0
+} else {
+  puts "eco: to repair [join $shortfalls {, }]"
+  eco_extract $results/parasitics {slow slow fast fast slow_shift slow fast_shift fast}
+
+  # The dividers, the trunk and the lane delay cells keep their cells.
+  set held [top_dividers]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clock_|lane_delay_)} [$inst getName]]} {
+      lappend held [$inst getName]
+    }
+  }
+  set_dont_touch $held
+
+  # -------------------------------------------------------------
+  # Repair
+  # -------------------------------------------------------------
+  remove_fillers
+  set snapshot [eco_snapshot]
+  set_routing_layers -signal $min_route_layer-$max_route_layer
+  set_global_routing_layer_adjustment Metal2 0.50
+  set_global_routing_layer_adjustment Metal3 0.30
+  set_global_routing_layer_adjustment Metal4-$max_route_layer 0.15
+  global_route -start_incremental
+
+  repair_design
+  if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  }
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+  # -------------------------------------------------------------
+  # Placement and incremental route
+  # -------------------------------------------------------------
+  set changes [eco_changed_cells $snapshot]
+  eco_legalize $changes
+  set changes [eco_changed_cells $snapshot]
+  if {[llength [dict get $changes moved]] > 0} {
+    error "cells moved by the repair: [dict get $changes moved]"
+  }
+  set touched [eco_touched_nets $snapshot $changes]
+  set destroyed [eco_destroy_wires $touched]
+  puts [format "eco: %d cells added, %d resized, %d moved, %d removed; %d nets touched, %d wires destroyed" \
+    [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes moved]] [llength [dict get $changes removed]] [llength $touched] $destroyed]
+  global_route -end_incremental
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  detailed_route -output_drc $results/reports/route_drc.rpt \
+    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+  detailed_route -check_only -output_drc $results/reports/route_check.rpt
+  set markers [eco_route_markers $results/reports/route_check.rpt]
+  eco_write_changes $results/reports/changes.txt $changes $touched $destroyed $markers
+  puts "eco: router markers after the incremental route: $markers"
+  flow_check_route_report $results/reports/route_check.rpt
+  if {[check_antennas -report_file $results/reports/antenna.rpt] != 0} {
+    error "antenna violations left, see $results/reports/antenna.rpt"
+  }
+
+  global_connect
+  flow_save
+}
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
+flow_report eco
+top_report_scenes
