@@ -108,3 +108,27 @@ D5   minor     Asserting ``rst_n`` can put runt pulses on the         Dividers c
                forwarded clocks                                       of a forwarded clock lasts one ``clk_core``    each divider phase with the forwarded
                                                                       period                                         clocks' pulse widths measured
 ===  ========  =====================================================  =============================================  ================================================
+
+1.5 Release 1.1
+---------------
+
+The change plan of release 1.1 (the lane idle word as an ECO) was
+reviewed against the released framer RTL, the Interface and the
+Specification. Back-to-back packets, burst start and end, the first
+edge after ``rst_n``, the CRC and the lane output timing were worked
+through and hold. The findings are listed below.
+
+===  ========  =====================================================  =============================================  ================================================
+Row  Severity  Failing case                                           Fix                                            Covered by
+===  ========  =====================================================  =============================================  ================================================
+E1   medium    Copying the changed registers' fan-in cones by         Only the idle term of each changed lane        the ECO's ``[frozen]`` figures and goals, and
+               register name duplicates the framer control's          register's D input changes, in place on        sign-off's equivalence of the layout with the
+               ``last_of_burst`` comparator at hub 4 and hangs new    existing nets near the gate; goals from the    patched netlist (Specification, section 7.2
+               loads 1.3 to 2.7 mm from slices 0 and 3                gate patch and a measured repair allowance     and 7.3)
+E2   low       "Whenever no burst runs" is false in scan shift,       The idle word is specified in functional       bench ``test=idle_word`` in functional mode,
+               where the lane registers shift as chain members        mode, outside reset                            and the scan shift simulation of the ECO
+                                                                                                                     layout (``make check-scan-shift``)
+E3   low       A proof for mutant top 104 on the framer slice with    The proof assumes the Interface's              ``make prove-survivors``, which also shows the
+               ``row_valid`` free fails on a gap in ``row_valid``     ``row_valid`` window after ``row_start``       miter failing with ``row_valid`` free
+               inside a packet, which the block cannot make           (section 7)
+===  ========  =====================================================  =============================================  ================================================

@@ -504,3 +504,87 @@ The constraints drive every input through ``sg13g2_buf_4`` and load
 every output with 10 fF, the input capacitance of a few gates of the
 neighbouring block over a short wire. The ring ports, which leave the
 strip, are loaded with 20 fF.
+
+7. Release 1.1
+==============
+
+7.1 Change
+----------
+
+Release 1.1 differs from release 1.0 in one function. Each lane register
+loads the idle word ``0xAAAA`` in every ``clk_word`` cycle that loads no
+header, pixel word or CRC, where release 1.0 loads ``0x0000`` (Interface,
+section 1.4). The lane registers are cleared by their hub's reset as
+before, so the lanes of quarter ``Q`` are ``0x0000`` in reset and carry
+the idle word from the first rising edge of ``clk_word`` after the
+release, which is also the first rising edge of ``clk_word_out[Q]``.
+Packets, their timing, the CRC and the ports are unchanged, and in scan
+shift the lane registers shift as in release 1.0. The change is made as
+an ECO on release 1.0's routed top. The partitions, their GDS, abstract
+and views are release 1.0's.
+
+7.2 Gate patch
+--------------
+
+In the RTL the change is the last term of the lane register's
+next-state choice (``eco/idle_word_rtl.patch``). Only the 128 lane
+registers whose bit of the idle word is 1 change (bits 1, 3, ..., 15 of
+each of the 16 lanes). A changed register must now load 1 where it
+loaded 0 whenever ``header_strobe``, ``crc_strobe`` and the quarter's
+``row_valid`` are all low, and keep its next state otherwise.
+
+Copying the changed registers' fan-in cones from a new synthesis would
+bring the framer control's counters and comparators, which sit at hub
+4 in the centre of the strip, into the patch. Bit 1 of lane ``4Q+2``,
+for example, takes ``last_of_burst``, a decrement and compare of the
+row and frame numbers. Such a copy hangs new loads on registers 1.3 to
+2.7 mm from slices 0 and 3. The patch therefore changes one gate in
+each changed register's D input, in place, on nets that the cone
+already uses. ``scripts/eco_gate_patch.py`` finds it from release 1.0's
+netlist and layout. For each changed register it takes the D cone back
+to registers and partition pins and computes, for each gate that feeds
+that register alone, the value that the gate's output must take for the
+new next state. It then looks for one kit cell on nearby nets that gives
+that value, and where none exists for two cells, the first of them a
+gate of two strobe nets. The search prefers
+
+- one cell to two,
+- the gate's own input nets, then those of the gates that drive them,
+  then other nets of the cone,
+- nets that already have a pin within 40 um of the gate, then 120 um
+  and 250 um, so that no control net gets a new load across the strip,
+- nets that stay within Liberty's fanout limit of 8.
+
+Candidates are judged by simulating the whole cone on 4,096 random
+vectors, half of them with the three strobes low. Sign-off's
+equivalence check proves the patched layout equal to the synthesized
+patched RTL.
+
+The patch in ``eco/idle_word_gates.tsv`` replaces 128 gates by 149 cells
+(107 registers take one cell, 21 take two) and removes 4 gates that the
+change leaves without a load. 77 patches use nets within 40 um, 29
+within 120 um and 22 within 250 um. For 29 registers no patch within
+the fanout limit exists, and 25 nets end over it.
+
+7.3 ECO targets
+---------------
+
+The ECO's own targets come from the gate patch and its first placement
+and routing, before any repair (run 010).
+
+============================  ===========  =============================================
+Figure                        Target       Derivation
+============================  ===========  =============================================
+``cells_removed``             132          128 replaced gates and 4 dead gates
+``cells_added``               at most 174  149 patch cells, and one repair buffer for
+                                           each of the 25 nets over the fanout limit
+``cells_moved``               0            every release 1.0 cell stays locked
+``nets_rerouted``             at most 600  489 nets touched by the patch, two for each
+                                           repair buffer, and 10% for neighbours that
+                                           the router moves
+============================  ===========  =============================================
+
+The limits of release 1.0 hold unchanged, and the ECO's sign-off
+configuration includes them. Its ``[frozen]`` table keeps release 1.0's
+ports, pins, pin order, outline, placement and clock tree, and names
+each removed cell.

@@ -175,17 +175,28 @@ check-scan-shift:
 # it. Every step runs, and those that failed end the log.
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-utilization \
                   check-channels check-outline check-power-sources check-tm2-spacing check-clock-slew \
-                  check-scan-shift check-antenna prove-mutants
+                  check-scan-shift check-antenna sim-xcheck prove-mutants
+
+# Release 1.1's ECO layout gets the same checks, read through
+# TOP_LEVEL, and its own: the gate patch and the survivor proofs.
+IDLE_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-channels \
+               check-outline check-power-sources check-tm2-spacing check-clock-slew check-scan-shift \
+               check-antenna sim-xcheck check-idle-gates prove-survivors
+IDLE_MAKE    = $(MAKE) --no-print-directory TOP_LEVEL=roc_top_idle SIM_ROOT=$(IDLE_SRC) SIM_BUILD=$(IDLE)/tb
 
 signoff:
-	$(MAKE) gds-roc_partition gds-roc_top
+	$(MAKE) gds-roc_partition gds-roc_top gds-roc_top_idle synth-roc_top_idle eco-sources
 	@failed=""; \
-	for level in roc_partition roc_top; do \
+	for level in roc_partition roc_top roc_top_idle; do \
 	  signoff run signoff/$$level.toml --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(IDLE_CHECKS); do \
+	  echo "=== $$check (release 1.1)"; \
+	  $(IDLE_MAKE) $$check || failed="$$failed $$check:roc_top_idle"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
@@ -207,6 +218,11 @@ density:
 prove-mutants:
 	python3 tb/proofs/prove_mutants.py --out $(CHECKS)/proofs
 
+# Survivors of release 1.1's mutants proved unable to change the lanes
+# or the rows-waiting count, on the patched sources.
+prove-survivors: $(IDLE_SRC)/patched
+	python3 eco/proofs/prove_survivors.py --rtl $(IDLE_SRC) --out $(CHECKS)/survivors
+
 # A release judges the same layouts with the release bars, after the
 # views, which the view check's fault reads.
 release:
@@ -216,8 +232,12 @@ release:
 	  signoff run signoff/$$level.toml --release --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed release:$$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	$(IDLE_MAKE) views || failed="$$failed views:roc_top_idle"; \
+	signoff run signoff/roc_top_idle.toml --release --out $(CHECKS_SIGNOFF)/roc_top_idle -j $(THREADS) \
+	  || failed="$$failed release:roc_top_idle"; \
+	$(IDLE_MAKE) check-views || failed="$$failed check-views:roc_top_idle"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
 	echo "release passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants density
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors density

@@ -162,3 +162,27 @@ except = [
   "_06542_",
   "_06543_",
 ]
+
+# ===============================================================
+# ECO targets
+# ===============================================================
+# Derived in the specification (Release 1.1) from the gate patch and
+# its first placement: 128 gates replaced by 149 cells and 4 dead gates
+# removed, 489 nets touched, and one repair buffer for each of the 25
+# nets that the patch takes over the fanout limit.
+[[goal]]
+figure = "cells_removed"
+min    = 132
+max    = 132
+
+[[goal]]
+figure = "cells_added"
+max    = 174
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 600

@@ -121,3 +121,11 @@ $(IDLE_GDS): $(IDLE)/gds/inputs.sha $(IDLE_REPORT)
 
 gds-roc_top_idle: $(IDLE_GDS)
 .PHONY: gds-roc_top_idle
+
+# ---------------------------------------------------------------
+# Sign-off of the sources alone, for continuous integration
+# ---------------------------------------------------------------
+# Coverage and mutants of release 1.1 run in make signoff.
+signoff-design-roc_top_idle: $(IDLE_SRC)/patched
+	signoff run signoff/roc_top_idle.toml --only lock,design,bench --out $(SIGNOFF_OUT)/roc_top_idle.design -j $(THREADS)
+.PHONY: signoff-design-roc_top_idle
