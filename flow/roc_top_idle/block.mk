@@ -74,27 +74,33 @@ $(1)-roc_top_idle: $(IDLE)/$(1)/roc_top.odb
 .PHONY: $(1)-roc_top_idle
 endef
 
-# $(call idle_judge,STAGE,CORNER,REFERENCE)
+# $(call idle_judge,STAGE,CORNER,DATABASE,REFERENCE)
 define idle_judge
-$$(eval $$(call digest_rule,$(IDLE)/timing/$(1).$(2)/inputs.sha,flow/roc_top_idle/timing.tcl $(IDLE_FLOW) $(IDLE)/$(1)/roc_top.odb $(3),$(LAYOUT_SETTINGS) $(roc_top_idle_LAYOUT_ENV)))
+$$(eval $$(call digest_rule,$(IDLE)/timing/$(1).$(2)/inputs.sha,flow/roc_top_idle/timing.tcl $(IDLE_FLOW) $(3) $(4),$(LAYOUT_SETTINGS) $(roc_top_idle_LAYOUT_ENV)))
 
 $(IDLE)/timing/$(1).$(2)/timing.tsv: $(IDLE)/timing/$(1).$(2)/inputs.sha
 	$$(call layout_run,roc_top_idle,flow/roc_top_idle/timing.tcl,$(IDLE)/timing/$(1).$(2))
 endef
 
+$(foreach corner,slow fast,$(eval $(call idle_judge,release,$(corner),$(IDLE_START),)))
 $(eval $(call idle_stage,patch,$(IDLE_START) $(IDLE_GATES)))
-$(foreach corner,slow fast,$(eval $(call idle_judge,patch,$(corner),$(IDLE_RELEASE)/eco.$(corner)/timing.tsv)))
+$(foreach corner,slow fast,$(eval $(call idle_judge,patch,$(corner),$(IDLE)/patch/roc_top.odb,$(IDLE_RELEASE)/eco.$(corner)/timing.tsv)))
 
 IDLE_PATCH_TIMING := $(foreach corner,slow fast,$(IDLE)/timing/patch.$(corner)/timing.tsv)
 $(eval $(call idle_stage,eco,$(IDLE)/patch/roc_top.odb $(IDLE_PATCH_TIMING)))
-$(foreach corner,slow fast,$(eval $(call idle_judge,eco,$(corner),$(IDLE)/timing/patch.$(corner)/timing.tsv)))
+$(foreach corner,slow fast,$(eval $(call idle_judge,eco,$(corner),$(IDLE)/eco/roc_top.odb,$(IDLE)/timing/patch.$(corner)/timing.tsv)))
 
 IDLE_REPORT := $(IDLE)/eco/reports/timing.txt
-$(IDLE_REPORT): $(foreach corner,slow fast,$(IDLE)/timing/eco.$(corner)/timing.tsv)
+$(IDLE_REPORT): $(foreach stage,release eco,$(foreach corner,slow fast,$(IDLE)/timing/$(stage).$(corner)/timing.tsv))
 	@mkdir -p $(@D)
 	awk 'FNR > 1 || NR == 1' $(foreach corner,slow fast,$(IDLE)/timing/patch.$(corner)/compare.txt) > $@.patch
 	awk 'FNR > 1 || NR == 1' $(foreach corner,slow fast,$(IDLE)/timing/eco.$(corner)/compare.txt) > $@
+	{ printf "stage\tmode\tcorner\tsetup_ns\thold_ns\n"; \
+	  for stage in release patch eco; do for corner in slow fast; do \
+	    tail -n +2 $(IDLE)/timing/$$stage.$$corner/lanes.tsv | sed "s/^/$$stage\t/"; \
+	  done; done; } > $@.lanes
 	@echo "patch against release 1.0:"; cat $@.patch; echo "repair against the patch:"; cat $@
+	@echo "lane outputs:"; cat $@.lanes
 
 judge-roc_top_idle: $(IDLE_REPORT)
 .PHONY: judge-roc_top_idle
@@ -129,3 +135,14 @@ gds-roc_top_idle: $(IDLE_GDS)
 signoff-design-roc_top_idle: $(IDLE_SRC)/patched
 	signoff run signoff/roc_top_idle.toml --only lock,design,bench --out $(SIGNOFF_OUT)/roc_top_idle.design -j $(THREADS)
 .PHONY: signoff-design-roc_top_idle
+
+# ---------------------------------------------------------------
+# Pictures of release 1.1, committed with the documents
+# ---------------------------------------------------------------
+# The whole block, and quarter 0's framer slice with the patch's cells
+# outlined.
+images-roc_top_idle: $(IDLE_GDS)
+	klayout -zz -r scripts/gds_image.py -rd gds=$(IDLE_GDS) -rd image=doc/images/roc_top_1_1.png -rd width=1600
+	klayout -zz -r scripts/gds_image.py -rd gds=$(IDLE_GDS) -rd image=doc/images/roc_top_1_1_slice0.png \
+	  -rd width=1600 -rd box=650,0,1090,100 -rd marks=$(IDLE)/patch/reports/patch_cells.tsv
+.PHONY: images-roc_top_idle

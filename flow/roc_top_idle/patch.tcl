@@ -153,6 +153,19 @@ if {[check_antennas -report_file $results/reports/antenna.rpt] != 0} {
 global_connect
 flow_save
 
+# places of the patch's cells, for the layout picture
+set channel [open $results/reports/patch_cells.tsv w]
+puts $channel "cell\tmaster\tx1_um\ty1_um\tx2_um\ty2_um"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach name [dict get $changes added] {
+  set inst [$db_block findInst $name]
+  set box  [$inst getBBox]
+  puts $channel [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $name [[$inst getMaster] getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $channel
+
 # ---------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------

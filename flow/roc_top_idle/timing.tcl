@@ -12,8 +12,10 @@ if {![dict exists $corner_libs $corner]} {
 }
 set corner_libs [dict create $corner [dict get $corner_libs $corner]]
 
+# release is release 1.0's database, the ECO's start
+set database [expr {$stage eq "release" ? $::env(START_DB) : "$::env(IDLE_DIR)/$stage/$block.odb"}]
 set ::clock_tree_built 1
-idle_load $::env(IDLE_DIR)/$stage/$block.odb
+idle_load $database
 set_propagated_clock [all_clocks]
 top_read_shift_mode
 eco_extract $results [list $corner $corner ${corner}_shift $corner]
@@ -25,19 +27,31 @@ foreach {mode scene} [list func $corner shift ${corner}_shift] {
 }
 eco_write_figures $results/timing.tsv $rows
 
+# worst slack at the lane outputs, against the forwarded clk_word
+set channel [open $results/lanes.tsv w]
+puts $channel "mode\tcorner\tsetup_ns\thold_ns"
+foreach {mode scene} [list func $corner shift ${corner}_shift] {
+  set slacks {}
+  foreach check {max min} {
+    set ends [find_timing_paths -to [get_ports lane_data*] -path_delay $check -scene $scene -sort_by_slack]
+    if {[llength $ends] == 0} {
+      error "no timed path to the lane outputs in $mode at $corner"
+    }
+    lappend slacks [format %.4f [expr {[[lindex $ends 0] slack] * 1e9}]]
+  }
+  puts $channel [join [list $mode $corner {*}$slacks] \t]
+  puts "eco timing $stage: lanes $mode $corner setup [lindex $slacks 0] hold [lindex $slacks 1]"
+}
+close $channel
+
 # the patch against release 1.0 after its ECO stage, and the repair
-# against the patch
+# against the patch; a miss after the patch is left to the repair
+# stage, and after the repair it stops the flow
 if {$stage eq "patch"} {
   set reference $::env(RELEASE_TIMING)/eco.$corner/timing.tsv
-} else {
-  set reference [file dirname $results]/patch.$corner/timing.tsv
-}
-# A miss after the patch is left to the repair stage; after the repair
-# it stops the flow.
-if {$stage eq "patch"} {
   if {[catch {eco_compare [list $reference] $rows $results/compare.txt} message]} {
     puts "eco timing patch: $message"
   }
-} else {
-  eco_compare [list $reference] $rows $results/compare.txt
+} elseif {$stage eq "eco"} {
+  eco_compare [list [file dirname $results]/patch.$corner/timing.tsv] $rows $results/compare.txt
 }
