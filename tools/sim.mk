@@ -24,9 +24,11 @@ SIM_ROOT     ?= .
 RTL_FILES    := $(wildcard $(SIM_ROOT)/rtl/lib/*.sv) $(wildcard $(SIM_ROOT)/rtl/partition/*.sv) \
                 $(wildcard $(SIM_ROOT)/rtl/top/*.sv)
 MODEL_FILES  := $(SIM_ROOT)/model/roc_model_pkg.sv
-BENCH_FILES  := $(SIM_ROOT)/tb/roc_tb_pkg.sv $(SIM_ROOT)/tb/roc_tb.sv
+# BENCH_EXTRA adds bench files that sign-off's bench does not hold
+BENCH_EXTRA  ?=
+BENCH_FILES  := $(SIM_ROOT)/tb/roc_tb_pkg.sv $(SIM_ROOT)/tb/roc_tb.sv $(BENCH_EXTRA)
 BENCH_HEADER := $(SIM_ROOT)/tb/roc_partition_bench.svh
-BENCH_TESTS  := workload rows config swap ring_reset core_reset both_resets ring_loop \
+BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring_loop \
                 partition_workload partition_stall partition_reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
