@@ -186,3 +186,24 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 600
+
+# ===============================================================
+# Project check faults
+# ===============================================================
+# Mutant top 95 cuts ped_req to one cycle; the handshake checker at
+# the partitions' ports, which sign-off's bench cannot hold, must see
+# it.
+[[fault]]
+name    = "ped_req_pulse"
+patch   = "tests/faults/ped_req_pulse.patch"
+command = "make check-handshake"
+says    = "ped_req fell before ped_ack"
+
+# A gate patch that differs from the one found in release 1.0's
+# netlist.
+[[fault]]
+name    = "idle_gates_edited"
+build   = "sed -i 's/^\\(.u_framer_slice0.lane_data.1.\\S*\\t\\S*\\t\\S*\\t\\)sg13g2_a21o_1/\\1sg13g2_a21oi_1/' eco/idle_word_gates.tsv"
+command = "make check-idle-gates"
+says    = "eco_gate_patch: FAIL"
+needs   = ["build/roc_top/eco/roc_top.v", "build/roc_top/eco/roc_top.def"]

@@ -146,3 +146,22 @@ images-roc_top_idle: $(IDLE_GDS)
 	klayout -zz -r scripts/gds_image.py -rd gds=$(IDLE_GDS) -rd image=doc/images/roc_top_1_1_slice0.png \
 	  -rd width=1600 -rd box=650,0,1090,100 -rd marks=$(IDLE)/patch/reports/patch_cells.tsv
 .PHONY: images-roc_top_idle
+
+# ---------------------------------------------------------------
+# Pedestal handshake at the partitions' ports
+# ---------------------------------------------------------------
+# The top bench with a checker bound to every roc_partition, on the
+# patched sources; at least one handshake must have been seen.
+IDLE_HANDSHAKE := $(IDLE)/handshake
+IDLE_RUNS      := workload rows config swap ring_reset core_reset both_resets ring_loop idle_word \
+                  partition_workload partition_stall partition_reset
+
+check-handshake: $(IDLE_SRC)/patched
+	rm -rf $(IDLE_HANDSHAKE)
+	$(MAKE) --no-print-directory sim-bench SIM_ROOT=$(IDLE_SRC) SIM_BUILD=$(IDLE_HANDSHAKE) \
+	  BENCH_EXTRA=$(IDLE_SRC)/tb/roc_handshake_bind.sv BENCH_TESTS="$(IDLE_RUNS)"
+	@seen=$$(sed -n 's/^BENCH: \([0-9]*\) pedestal handshakes checked.*/\1/p' $(IDLE_HANDSHAKE)/bench/*.log \
+	  | awk '{ total += $$1 } END { print total + 0 }'); \
+	echo "check-handshake: $$seen pedestal handshakes checked at the partition ports"; \
+	[ "$$seen" -gt 0 ] || { echo "check-handshake: FAIL, no handshake seen"; exit 1; }
+.PHONY: check-handshake
