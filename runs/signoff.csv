@@ -30,3 +30,19 @@ roc_top,setup_slack_ns,0.327144
 roc_top,synth_cells,5800
 roc_top,timed_endpoints,10240
 roc_top,wire_length_um,1.0517e+06
+roc_top_idle,bench_cycles,94167
+roc_top_idle,bench_row_latency_cycles,20
+roc_top_idle,bench_samples_per_core_cycle,2
+roc_top_idle,cell_area_um2,158259
+roc_top_idle,core_area_um2,3.73131e+06
+roc_top_idle,die_area_um2,3.77277e+06
+roc_top_idle,excepted_endpoints,280
+roc_top_idle,exceptions,11
+roc_top_idle,hold_slack_ns,0.069054
+roc_top_idle,max_delays_ns,47.1429
+roc_top_idle,period_ns,7.1429
+roc_top_idle,power_mw,25.3582
+roc_top_idle,setup_slack_ns,0.360645
+roc_top_idle,synth_cells,5706
+roc_top_idle,timed_endpoints,10240
+roc_top_idle,wire_length_um,1.05952e+06

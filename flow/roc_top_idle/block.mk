@@ -159,7 +159,8 @@ IDLE_RUNS      := workload rows config swap ring_reset core_reset both_resets ri
 check-handshake: $(IDLE_SRC)/patched
 	rm -rf $(IDLE_HANDSHAKE)
 	$(MAKE) --no-print-directory sim-bench SIM_ROOT=$(IDLE_SRC) SIM_BUILD=$(IDLE_HANDSHAKE) \
-	  BENCH_EXTRA=$(IDLE_SRC)/tb/roc_handshake_bind.sv BENCH_TESTS="$(IDLE_RUNS)"
+	  BENCH_EXTRA=$(IDLE_SRC)/tb/roc_handshake_bind.sv BENCH_TESTS="$(IDLE_RUNS)" \
+	  || { grep -h -m 2 "^BENCH ERROR" $(IDLE_HANDSHAKE)/bench/*.log; echo "check-handshake: FAIL"; exit 1; }
 	@seen=$$(sed -n 's/^BENCH: \([0-9]*\) pedestal handshakes checked.*/\1/p' $(IDLE_HANDSHAKE)/bench/*.log \
 	  | awk '{ total += $$1 } END { print total + 0 }'); \
 	echo "check-handshake: $$seen pedestal handshakes checked at the partition ports"; \
