@@ -221,7 +221,7 @@ prove-mutants:
 # Survivors of release 1.1's mutants proved unable to change the lanes
 # or the rows-waiting count, on the patched sources.
 prove-survivors: $(IDLE_SRC)/patched
-	python3 eco/proofs/prove_survivors.py --rtl $(IDLE_SRC) --out $(CHECKS)/survivors
+	python3 eco/proofs/prove_survivors.py --rtl $(IDLE_SRC)/rtl --out $(CHECKS)/survivors
 
 # A release judges the same layouts with the release bars, after the
 # views, which the view check's fault reads.

@@ -207,3 +207,11 @@ build   = "sed -i 's/^\\(.u_framer_slice0.lane_data.1.\\S*\\t\\S*\\t\\S*\\t\\)sg
 command = "make check-idle-gates"
 says    = "eco_gate_patch: FAIL"
 needs   = ["build/roc_top/eco/roc_top.v", "build/roc_top/eco/roc_top.def"]
+
+# The survivor proof of mutant top 104 without the row_valid window of
+# the Interface, which the block keeps: the proof must fail.
+[[fault]]
+name    = "survivor_proof_row_window"
+build   = "sed -i 's/(ROW_WINDOW \\&\\& row_window)/(ROW_WINDOW == 2 \\&\\& row_window)/' eco/proofs/proof_framer_crc.sv"
+command = "make prove-survivors TOP_LEVEL=roc_top_idle"
+says    = "top104_crc_update    NOT PROVED"

@@ -17,6 +17,34 @@ block with the views listed in `doc/integration.rst`.
 The picture is the routed and merged GDS of `roc_top` (5,484.00 x
 687.96 um, four partitions with their SRAMs), made by `make images`.
 
+## Releases
+
+| Release | Commit | What it is | Sign-off |
+|---|---|---|---|
+| 1.0 | `ab77e20` | the block as specified; lanes carry `0x0000` between packets | runs 008 and 009 |
+| 1.1 | see `runs/011_release_1_1.rst` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | runs 010 and 011 |
+
+Release 1.1 changes one function: in functional mode and outside reset,
+every lane carries `0xAAAA` in each `clk_word` cycle that holds no
+header, pixel word or CRC (Interface, section 1.4). Packets, CRC,
+timing and ports are unchanged. It is built as a change to the signed-off
+layout, the way a hardened block is changed after hand-off: release
+1.0's RTL, bench, constraints and flow stay as they are and `make
+signoff` still rebuilds it; the RTL and bench changes are patches in
+`eco/` that make applies to a copy in `build/`; `flow/roc_top_idle`
+replaces one gate in each of the 128 changed lane registers' D input in
+the routed database of release 1.0 (149 cells for 128 gates, 4 dead
+gates removed, 22 repair buffers, no cell of release 1.0 moved), and
+`signoff/roc_top_idle.toml` signs it off with the same limits, a
+`[frozen]` table and its own goals (Specification, section 7). The
+partitions are release 1.0's.
+
+![roc_top release 1.1, quarter 0's framer slice](doc/images/roc_top_1_1_slice0.png)
+
+The picture shows quarter 0's framer slice of release 1.1 (440 x 100 um
+at the bottom of the block), with the patch's cells outlined, made by
+`make images-roc_top_idle`.
+
 ## Targets and results
 
 Release 1.0 is commit `ab77e20`. From a clean clone, `make signoff`
@@ -26,7 +54,8 @@ release` then gave `SIGNOFF PASS` for both levels with `--release` and
 112 of 112 items of the view check within 20 ps (run 009,
 `runs/009_release.rst`). The layouts are byte for byte those of run 008,
 whose figures the table gives. "Own" marks a project script; every
-other figure is the sign-off command's.
+other figure is the sign-off command's. Release 1.1's figures follow
+the table.
 
 | Target | Limit | Partition | Top | Judged by |
 |---|---|---|---|---|
@@ -60,6 +89,22 @@ design to reach a size.
 | Planned (estimate) | 15,000 | 13,000 | about 73,000 |
 | Synthesized | 5,037 | 5,800 | 25,948 |
 | Placed and routed (fill excluded) | 7,719 | 10,384 | 41,260 |
+
+The figures of release 1.1 beside release 1.0's are given below (run
+010; run 011 repeated them from a clean clone). Every target of the
+table above holds for release 1.1 as well.
+
+| Figure | Release 1.0 | Release 1.1 | Limit or goal |
+|---|---|---|---|
+| Sign-off verdict of the top | PASS (31 checks) | PASS (32 checks) | --- |
+| Setup / hold slack, worst mode and corner | +0.327 / +0.069 ns | +0.361 / +0.069 ns | 0 |
+| Flat setup / hold with the partitions | +0.309 / +0.051 ns | +0.341 / +0.051 ns | 0 (own) |
+| Lane outputs: setup slow, hold fast | 3.649 / 0.140 ns | 3.659 / 0.140 ns | 0 |
+| Cells added / removed / resized / moved | --- | 171 / 132 / 2 / 0 | at most 174 / 132 / --- / 0 |
+| Nets rerouted | --- | 564 | at most 600 |
+| Power, workload | 25.35 mW | 25.36 mW | --- |
+| IR drop, VDD | 0.26% | 0.26% | 1.5% |
+| Hand-off view against the block | 112 of 112 | 112 of 112 | 20 ps (own) |
 
 ## Status
 
