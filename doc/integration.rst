@@ -269,3 +269,22 @@ root and are timed by recovery and removal.
 
 .. include:: path_summary.rst
 
+
+9. Release 1.1
+==============
+
+Release 1.1 keeps release 1.0's outline, pins, pin order, power grid,
+feed points, clock tree and partitions, and changes only what the lanes
+carry outside a packet (Interface, section 1.4). An integrator that
+holds release 1.0 replaces the top's GDS, netlists, SPEF and timing
+views. The abstract of ``roc_top`` and the views of ``roc_partition``
+are byte for byte release 1.0's (run 010).
+
+``make views TOP_LEVEL=roc_top_idle`` writes the views of release 1.1
+into ``build/views/roc_top_idle/``, from the database after the ECO's
+repair stage and the parasitics of its own sign-off run, and ``make
+check-views TOP_LEVEL=roc_top_idle`` compares them with the block. The
+lane output timing is unchanged within 10 ps (Specification, section
+7; run 010). A receiver that found packets by a change from ``0x0000``
+must find them by their timing instead, since the lanes now carry
+``0xAAAA`` between packets and a header or pixel word can equal it.

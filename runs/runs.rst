@@ -28,4 +28,6 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 008  partition  sign-off         +0.804  0    +0.051  0         0    141,906  SIGNOFF PASS, ECO stage: 4 hold buffers
 008  top        sign-off         +0.327  0    +0.069  0         0    157,348  SIGNOFF PASS, own checks and views pass
 009  both       release          +0.327  0    +0.051  0         0    ---      release 1.0 (ab77e20): both PASS with --release
+010  top 1.1    ECO patch        -0.811  ---  +0.063  0         0    ---      new loads on hub 4's crc_strobe: 4.9 ns slew
+010  top 1.1    sign-off         +0.361  0    +0.069  0         0    158,259  idle-word ECO: all but a fault's message pass
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================
