@@ -22,7 +22,7 @@ The picture is the routed and merged GDS of `roc_top` (5,484.00 x
 | Release | Commit | What it is | Sign-off |
 |---|---|---|---|
 | 1.0 | `ab77e20` | the block as specified; lanes carry `0x0000` between packets | runs 008 and 009 |
-| 1.1 | see `runs/011_release_1_1.rst` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | runs 010 and 011 |
+| 1.1 | `d586fe3` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | runs 010 and 011 |
 
 Release 1.1 changes one function: in functional mode and outside reset,
 every lane carries `0xAAAA` in each `clk_word` cycle that holds no
@@ -90,9 +90,14 @@ design to reach a size.
 | Synthesized | 5,037 | 5,800 | 25,948 |
 | Placed and routed (fill excluded) | 7,719 | 10,384 | 41,260 |
 
-The figures of release 1.1 beside release 1.0's are given below (run
-010; run 011 repeated them from a clean clone). Every target of the
-table above holds for release 1.1 as well.
+Release 1.1 is commit `d586fe3`; later commits change documents only.
+From a clean clone, `make signoff` rebuilt release 1.0 and then the ECO
+and gave `SIGNOFF PASS` for `roc_partition`, `roc_top` and
+`roc_top_idle` with every project check of both releases passing, in
+53 min (run 011, `runs/011_release_1_1.rst`). The figures of release
+1.1 beside release 1.0's are given below (run 010, repeated byte for
+byte by run 011). Every target of the table above holds for release 1.1
+as well.
 
 | Figure | Release 1.0 | Release 1.1 | Limit or goal |
 |---|---|---|---|
@@ -121,18 +126,27 @@ What is closed, with the run that closed it:
   through the sign-off command's fault runs (run 008).
 - Hand-off views of both levels (`make views`), the view check and
   release 1.0 (run 009).
+- Release 1.1, the lane idle word as an ECO on release 1.0's layout:
+  patches in `eco/`, the gate patch and ECO stages in
+  `flow/roc_top_idle`, its own sign-off configuration with `[frozen]`
+  and goals, its bench run (which fails on release 1.0's RTL), views
+  and view check (runs 010 and 011).
 
 What is open or weaker than it reads:
 
-- Mutant survivors at the top: 30 (bit 2 of the rows-waiting count,
-  which needs four rows waiting while the framer lets at most one wait),
-  95 (`ped_req` cut to one cycle, visible only at the partition's ports
-  inside the block), 97 (the core command copied while idle, which the
-  ring's frame timing after a ring reset hides) and 104 (a lane CRC
-  register updating between packets, which every header restarts). No
-  proof covers them. Top 23 and partition 101, lost resets, are proved
-  equal to the RTL for every reset that spans a `clk_core` edge
-  (`make prove-mutants`), not for any reset.
+- Mutant survivors at the top, the same in both releases: 95 (`ped_req`
+  cut to one cycle) is caught by the project's handshake checker at the
+  partitions' ports (`make check-handshake`, release 1.1's sources),
+  which sign-off's bench may not hold, so sign-off still counts it as a
+  survivor; 30 (bit 2 of the rows-waiting sum) and 104 (a lane CRC
+  register updating between packets) are proved unable to change the
+  design on release 1.1's RTL under assumptions that the specification
+  states (`make prove-survivors`); 97 (the core command copied while
+  idle, which the ring's frame timing after a ring reset hides) has no
+  test or proof. The proof of 30 is not shown to need its assumption
+  that the four partitions are in step. Top 23 and partition 101, lost
+  resets, are proved equal to the RTL for every reset that spans a
+  `clk_core` edge (`make prove-mutants`), not for any reset.
 - After a ring reset, a new core request is kept from the end of an
   abandoned core action by timing (a whole frame against at most 129
   `clk_core` cycles), not by the handshake.
@@ -143,27 +157,38 @@ What is open or weaker than it reads:
   their cell (run 004); the gate simulations rest on that model.
 - Not run: an ATPG of the scan chains and a gate simulation with
   delays. The block carries no metal fill; the kit's density rules are
-  read for information only (`make density`).
+  read for information only (`make density`). The handshake checker
+  runs on the RTL only.
+- Release 1.1's gate patch takes 25 nets over Liberty's fanout limit,
+  where no patch within it exists near the gate, and the repair stage
+  buffers them (22 buffers); 51 of the 128 patches use nets between 40
+  and 250 um from the replaced gate.
 
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and
 calls it. It runs the sign-off command's lock, design, bench, coverage
-and mutant checks at both levels, the partition's flow through
+and mutant checks at both levels, the lock, design and bench checks of
+release 1.1, the partition's flow through
 placement with its own fault checks, the equivalence proof of the
 synthesized and placed partition against the RTL, the early sign-off
 run of each level and the floorplan check. It ends with a line that
 counts the steps that passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (with
-the ECO stage after routing), runs the whole sign-off of each level and
-then the project's own checks: insertion, skew, flat timing across the
-hierarchy, the hand-off path report, utilization, channels, outline,
-feed points, TopMetal2 spacing, clock slew, the scan shift simulation,
-the stricter antenna deck and the proofs of two reset mutants. `make
-release` then builds the hand-off views (`make views`), runs the
-sign-off command with `--release` at both levels and checks the views
-against the block (`make check-views`). Each stage is redone only when
+the ECO stage after routing), then release 1.1's ECO on release 1.0's
+routed top, runs the whole sign-off of `roc_partition`, `roc_top` and
+`roc_top_idle` and then the project's own checks: insertion, skew, flat
+timing across the hierarchy, the hand-off path report, utilization,
+channels, outline, feed points, TopMetal2 spacing, clock slew, the scan
+shift simulation, the stricter antenna deck, the four-state check and
+the proofs of two reset mutants, and all of them again on release 1.1's
+layout (`TOP_LEVEL=roc_top_idle`) with its gate patch check and
+survivor proofs. `make release` then builds the hand-off views (`make
+views`, and `make views TOP_LEVEL=roc_top_idle` for release 1.1), runs
+the sign-off command with `--release` on all three configurations and
+checks the views against the block (`make check-views`). `make
+check-handshake` runs release 1.1's bench with the handshake checker. Each stage is redone only when
 the content of its inputs changes; `build/` holds every result and is
 never committed.
 
@@ -181,7 +206,8 @@ each one runs.
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/`, `top/` |
 | `model/`, `tb/` | reference model, self-checking testbenches, mutant proofs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Tcl flow library, the setup, floorplan, clock, route and ECO scripts of each level, and the view writer |
+| `eco/` | release 1.1: RTL and bench patches, the gate patch, its design file and the survivor proofs |
+| `flow/` | Tcl flow library, the setup, floorplan, clock, route and ECO scripts of each level, release 1.1's ECO stages (`roc_top_idle`), and the view writer |
 | `scripts/` | the project's own checks, views, pictures and GDS merge |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tests/` | bad inputs and fault builds that show each own check failing |
