@@ -18,7 +18,11 @@ Step   Command             Result
                            ``SIGNOFF PASS roc_top_idle`` (32, release 1.1), every
                            project check of both releases passed, "signoff
                            passed" in 53 min 27 s
-2      ``make release``    RELEASE_RESULT
+2      ``make release``    views of both releases; ``SIGNOFF PASS`` with
+                           ``--release`` for all three configurations (faults
+                           caught 4 of 4, 12 of 12 and 3 of 3); view check 112 of
+                           112 within 20 ps for each release; "release passed"
+                           in 37 min 6 s
 =====  ==================  =======================================================
 
 ``make signoff`` rebuilt release 1.0 from its unchanged sources and then

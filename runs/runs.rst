@@ -31,4 +31,5 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 010  top 1.1    ECO patch        -0.811  ---  +0.063  0         0    ---      new loads on hub 4's crc_strobe: 4.9 ns slew
 010  top 1.1    sign-off         +0.361  0    +0.069  0         0    158,259  idle-word ECO: all but a fault's message pass
 011  all        sign-off         +0.327  0    +0.051  0         0    ---      clean clone (d586fe3): three SIGNOFF PASS, checks pass
+011  all        release          +0.327  0    +0.051  0         0    ---      release 1.1 (d586fe3): three PASS with --release
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================

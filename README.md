@@ -94,7 +94,9 @@ Release 1.1 is commit `d586fe3`; later commits change documents only.
 From a clean clone, `make signoff` rebuilt release 1.0 and then the ECO
 and gave `SIGNOFF PASS` for `roc_partition`, `roc_top` and
 `roc_top_idle` with every project check of both releases passing, in
-53 min (run 011, `runs/011_release_1_1.rst`). The figures of release
+53 min, and `make release` then gave `SIGNOFF PASS` with `--release`
+for all three and 112 of 112 items of each release's view check (run
+011, `runs/011_release_1_1.rst`). The figures of release
 1.1 beside release 1.0's are given below (run 010, repeated byte for
 byte by run 011). Every target of the table above holds for release 1.1
 as well.
