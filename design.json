@@ -72,7 +72,8 @@
       "+test=ring_reset",
       "+test=core_reset",
       "+test=both_resets",
-      "+test=ring_loop"
+      "+test=ring_loop",
+      "+test=idle_word"
     ]
   },
   "spec": "doc/specification.rst",

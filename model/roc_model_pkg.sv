@@ -151,6 +151,10 @@ package roc_model_pkg;
 
   localparam int PACKET_WORDS = 66;
 
+  // lane words outside a packet
+  localparam logic [15:0] IDLE_WORD  = 16'hAAAA;
+  localparam logic [15:0] RESET_WORD = 16'h0000;
+
   function automatic logic [15:0] crc16_word(logic [15:0] crc, logic [15:0] word);
     logic feedback;
     for (int b = 15; b >= 0; b--) begin

@@ -1,9 +1,8 @@
 # ---------------------------------------------------------------
 # checks.mk : project checks beside the sign-off command
 # ---------------------------------------------------------------
-# The checks read release 1.0's top by default. TOP_LEVEL=roc_top_idle
-# reads release 1.1's ECO layout, with the parasitics of its own
-# sign-off run and a check folder of its own.
+# The checks read the top's layout of this revision; TOP_LEVEL names
+# another run of the top (a check folder and sign-off run of its own).
 TOP_LEVEL       ?= roc_top
 CHECKS          ?= $(BUILD)/checks$(if $(filter-out roc_top,$(TOP_LEVEL)),/$(TOP_LEVEL))
 # whole runs go to the sign-off default folder, where the top finds
@@ -175,28 +174,18 @@ check-scan-shift:
 # it. Every step runs, and those that failed end the log.
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-utilization \
                   check-channels check-outline check-power-sources check-tm2-spacing check-clock-slew \
-                  check-scan-shift check-antenna sim-xcheck prove-mutants
-
-# Release 1.1's ECO layout gets the same checks, read through
-# TOP_LEVEL, and its own: the gate patch and the survivor proofs.
-IDLE_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-channels \
-               check-outline check-power-sources check-tm2-spacing check-clock-slew check-scan-shift \
-               check-antenna sim-xcheck check-idle-gates prove-survivors
-IDLE_MAKE    = $(MAKE) --no-print-directory TOP_LEVEL=roc_top_idle SIM_ROOT=$(IDLE_SRC) SIM_BUILD=$(IDLE)/tb
+                  check-scan-shift check-antenna sim-xcheck prove-mutants prove-survivors \
+                  check-handshake
 
 signoff:
-	$(MAKE) gds-roc_partition gds-roc_top gds-roc_top_idle synth-roc_top_idle eco-sources
+	$(MAKE) gds-roc_partition gds-roc_top
 	@failed=""; \
-	for level in roc_partition roc_top roc_top_idle; do \
+	for level in roc_partition roc_top; do \
 	  signoff run signoff/$$level.toml --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	for check in $(IDLE_CHECKS); do \
-	  echo "=== $$check (release 1.1)"; \
-	  $(IDLE_MAKE) $$check || failed="$$failed $$check:roc_top_idle"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
@@ -218,10 +207,27 @@ density:
 prove-mutants:
 	python3 tb/proofs/prove_mutants.py --out $(CHECKS)/proofs
 
-# Survivors of release 1.1's mutants proved unable to change the lanes
-# or the rows-waiting count, on the patched sources.
-prove-survivors: $(IDLE_SRC)/patched
-	python3 eco/proofs/prove_survivors.py --rtl $(IDLE_SRC)/rtl --out $(CHECKS)/survivors
+# Surviving top mutants 104 and 30 proved unable to change the lanes
+# or the rows-waiting count.
+prove-survivors:
+	python3 tb/proofs/prove_survivors.py --rtl rtl --out $(CHECKS)/survivors
+
+# Pedestal handshake at the partitions' ports: the top bench with a
+# checker bound to every roc_partition (mutant top 95, which sign-off's
+# bench cannot reach); at least one handshake must have been seen.
+HANDSHAKE      := $(BUILD)/tb/handshake
+HANDSHAKE_RUNS := workload rows config swap ring_reset core_reset both_resets ring_loop idle_word \
+                  partition_workload partition_stall partition_reset
+
+check-handshake:
+	rm -rf $(HANDSHAKE)
+	$(MAKE) --no-print-directory sim-bench SIM_BUILD=$(HANDSHAKE) \
+	  BENCH_EXTRA=tb/roc_handshake_bind.sv BENCH_TESTS="$(HANDSHAKE_RUNS)" \
+	  || { grep -h -m 2 "^BENCH ERROR" $(HANDSHAKE)/bench/*.log; echo "check-handshake: FAIL"; exit 1; }
+	@seen=$$(sed -n 's/^BENCH: \([0-9]*\) pedestal handshakes checked.*/\1/p' $(HANDSHAKE)/bench/*.log \
+	  | awk '{ total += $$1 } END { print total + 0 }'); \
+	echo "check-handshake: $$seen pedestal handshakes checked at the partition ports"; \
+	[ "$$seen" -gt 0 ] || { echo "check-handshake: FAIL, no handshake seen"; exit 1; }
 
 # A release judges the same layouts with the release bars, after the
 # views, which the view check's fault reads.
@@ -232,12 +238,8 @@ release:
 	  signoff run signoff/$$level.toml --release --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed release:$$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
-	$(IDLE_MAKE) views || failed="$$failed views:roc_top_idle"; \
-	signoff run signoff/roc_top_idle.toml --release --out $(CHECKS_SIGNOFF)/roc_top_idle -j $(THREADS) \
-	  || failed="$$failed release:roc_top_idle"; \
-	$(IDLE_MAKE) check-views || failed="$$failed check-views:roc_top_idle"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
 	echo "release passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors density
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------
 # The views are read from what the flow and sign-off left: nothing
 # upstream is remade here, and a missing input fails.
-# TOP_LEVEL=roc_top_idle builds release 1.1's views in a folder of
-# their own, from its ECO layout and sign-off run.
+# Another TOP_LEVEL gets its views in a folder of their own, from its
+# layout and sign-off run.
 VIEWS         := $(BUILD)/views$(if $(filter-out roc_top,$(TOP_LEVEL)),/$(TOP_LEVEL))
 VIEWS_WORK    := $(VIEWS)/work
 VIEWS_STAGE   ?= eco

@@ -101,6 +101,23 @@ build   = "python3 tests/faults/plant.py outline_wide"
 command = "make check-power-sources"
 says    = "does not span the block"
 
+# Mutant top 95 cuts ped_req to one cycle; the handshake checker at
+# the partitions' ports, which sign-off's bench cannot hold, must see
+# it.
+[[fault]]
+name    = "ped_req_pulse"
+patch   = "tests/faults/ped_req_pulse.patch"
+command = "make check-handshake"
+says    = "ped_req fell before ped_ack"
+
+# The survivor proof of mutant top 104 without the row_valid window of
+# the Interface, which the block keeps: the proof must fail.
+[[fault]]
+name    = "survivor_proof_row_window"
+build   = "sed -i 's/(ROW_WINDOW \\&\\& row_window)/(ROW_WINDOW == 2 \\&\\& row_window)/' tb/proofs/proof_framer_crc.sv"
+command = "make prove-survivors"
+says    = "top104_crc_update    NOT PROVED"
+
 # ===============================================================
 # View check fault
 # ===============================================================

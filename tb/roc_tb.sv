@@ -330,6 +330,31 @@ module roc_tb;
     end
   endfunction
 
+  // Columns 0 to 3 and 252 to 255 of a quarter are pixel words 1 and 64
+  // of its lanes. In the lookalike burst their samples give the idle
+  // word, as (544 * 0x505) >> 4 = 0xAAAA.
+  localparam logic [11:0] LOOKALIKE_RATIO = 12'h505;
+  localparam int          LOOKALIKE_STEP  = 544;
+
+  int lookalike_burst = -1;
+
+  function automatic bit lookalike_column(int column);
+    return column < 4 || column >= 252;
+  endfunction
+
+  function automatic adc_sample_t lookalike_sample(row_record record, int column, adc_sample_t sample);
+    logic [11:0] low_pedestal;
+    if (!lookalike_column(column) || !record.known[column] || record.half_mode != 0) return sample;
+    if (record.ratio != LOOKALIKE_RATIO || ped_state[record.quarter][record.half][column][1] != 1)
+      return sample;
+    low_pedestal = ped_value[record.quarter][record.half][column][1];
+    if (int'(low_pedestal) + LOOKALIKE_STEP > 4095) return sample;
+    sample.high_sat = 1'b1;
+    sample.low_sat  = 1'b0;
+    sample.low      = 12'(int'(low_pedestal) + LOOKALIKE_STEP);
+    return sample;
+  endfunction
+
   task automatic drive_quarter(int quarter);
     int          slot;
     int          conversion;
@@ -349,6 +374,7 @@ module roc_tb;
         record.known[column] = column_known(quarter, column, record.need_both);
         hash   = sample_hash(record.seed, record.frame, record.row, 256 * quarter + column);
         sample = make_sample(hash, mix32(hash ^ 32'h5A5A0F0F), record.known[column]);
+        if (record.burst == lookalike_burst) sample = lookalike_sample(record, column, sample);
         record.samples[column] = sample;
         adc_high[12 * group +: 12] = sample.high;
         adc_low[12 * group +: 12]  = sample.low;
@@ -455,6 +481,23 @@ module roc_tb;
   // Lane monitor
   // ===============================================================
 
+  localparam int ROW_LATENCY = 20;
+
+  localparam int PHASE_QUIET      = 0;
+  localparam int PHASE_GAP        = 1;
+  localparam int PHASE_FIRST      = 2;
+  localparam int PHASE_BETWEEN    = 3;
+  localparam int PHASE_AFTER      = 4;
+  localparam int PHASE_RESET      = 5;
+  localparam int PHASES           = 6;
+
+  localparam int WRONG_IN_RESET   = 0;
+  localparam int WRONG_BEFORE     = 1;
+  localparam int WRONG_FIRST_EDGE = 2;
+  localparam int WRONG_OUTSIDE    = 3;
+  localparam int WRONG_KINDS      = 4;
+  localparam int WRONG_LIMIT      = 3;
+
   logic [15:0] packet_word[16][PACKET_WORDS];
   int          monitor_word = -1;
   realtime     header_time;
@@ -466,6 +509,39 @@ module roc_tb;
   int          rows_checked = 0;
   int          word_errors = 0;
 
+  bit          word_clock_seen[4];
+  bit          word_clock_noted[4];
+  bit          burst_gap = 1'b0;
+  int          idle_phase = PHASE_QUIET;
+  longint      idle_words[PHASES];
+  longint      idle_errors = 0;
+  int          wrong_shown[WRONG_KINDS];
+  longint      reset_words = 0;
+  longint      release_words[4];
+  int          release_edges[4];
+  longint      lookalike_words = 0;
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      PHASE_GAP:     return "between packets";
+      PHASE_FIRST:   return "before the first burst";
+      PHASE_BETWEEN: return "between bursts";
+      PHASE_AFTER:   return "after the last burst";
+      PHASE_RESET:   return "after a reset in a burst";
+      default:       return "outside bursts";
+    endcase
+  endfunction
+
+  function automatic void lane_word_error(int lane, logic [15:0] expected, int kind, string when);
+    idle_errors++;
+    wrong_shown[kind]++;
+    if (wrong_shown[kind] <= WRONG_LIMIT)
+      fail($sformatf("lane %0d carries %04h %s, expected %04h", lane, lane_data[16 * lane +: 16], when,
+                     expected));
+  endfunction
+
+  // Packets are framed by time, because a header, pixel or CRC word can
+  // equal the idle word.
   always @(posedge clk_word_out[0]) begin
     realtime edge_time;
     edge_time = $realtime;
@@ -474,20 +550,88 @@ module roc_tb;
   end
 
   function automatic void lane_sample(realtime edge_time);
-    if (!bench_armed || !rst_n) begin
+    if (!bench_armed || !rst_n || test_mode) begin
       monitor_word = -1;
       return;
     end
     if (monitor_word < 0) begin
-      if (lane_data == '0) return;
+      if (!packet_due(edge_time)) begin
+        idle_sample();
+        return;
+      end
       monitor_word = 0;
       header_time  = edge_time;
+      burst_gap    = 1'b0;
     end
     for (int lane = 0; lane < 16; lane++) packet_word[lane][monitor_word] = lane_data[16 * lane +: 16];
     monitor_word++;
     if (monitor_word == PACKET_WORDS) begin
       monitor_word = -1;
       check_packet();
+    end
+  endfunction
+
+  // header due ROW_LATENCY clk_core cycles after the capture of conversion 31
+  function automatic bit packet_due(realtime edge_time);
+    realtime due;
+    if (rows_pending[0].size() == 0) return 1'b0;
+    if (rows_pending[0][0].capture_time[31] == 0.0) return 1'b0;
+    due = rows_pending[0][0].capture_time[31] + ROW_LATENCY * core_period;
+    return edge_time > due - core_period / 2.0;
+  endfunction
+
+  function automatic void idle_sample();
+    int phase;
+    phase = burst_gap ? PHASE_GAP : idle_phase;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane_data[16 * lane +: 16] !== IDLE_WORD)
+        lane_word_error(lane, IDLE_WORD, WRONG_OUTSIDE, $sformatf("outside a packet (%s)", phase_name(phase)));
+    end
+    idle_words[phase] += 16;
+  endfunction
+
+  // RESET_WORD from rst_n up to the first rising clk_word_out[Q] after
+  // its release, IDLE_WORD at that edge
+  for (genvar q = 0; q < 4; q++) begin : g_word_clock
+    always @(posedge clk_word_out[q]) begin
+      if (rst_n && !test_mode) word_clock_seen[q] = 1'b1;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    for (int q = 0; q < 4; q++) begin
+      word_clock_seen[q]  = 1'b0;
+      word_clock_noted[q] = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    #2;
+    reset_lane_sample();
+  end
+
+  function automatic void reset_lane_sample();
+    int lane;
+    if (!bench_armed || test_mode) return;
+    for (int q = 0; q < 4; q++) begin
+      if (!rst_n || !word_clock_seen[q]) begin
+        for (int i = 0; i < 4; i++) begin
+          lane = 4 * q + i;
+          if (lane_data[16 * lane +: 16] !== RESET_WORD)
+            lane_word_error(lane, RESET_WORD, rst_n ? WRONG_BEFORE : WRONG_IN_RESET,
+                            rst_n ? "after rst_n before the first clk_word_out edge" : "during rst_n");
+        end
+        if (rst_n) release_words[q] += 4;
+        else reset_words += 4;
+      end else if (!word_clock_noted[q]) begin
+        word_clock_noted[q] = 1'b1;
+        release_edges[q]++;
+        for (int i = 0; i < 4; i++) begin
+          lane = 4 * q + i;
+          if (lane_data[16 * lane +: 16] !== IDLE_WORD)
+            lane_word_error(lane, IDLE_WORD, WRONG_FIRST_EDGE, "at the first clk_word_out edge after rst_n");
+        end
+      end
     end
   endfunction
 
@@ -696,7 +840,7 @@ module roc_tb;
     end
     latency = int'((header_time - record[0].capture_time[31]) / core_period);
     if (latency > row_latency_max) row_latency_max = latency;
-    if (latency != 20)
+    if (latency != ROW_LATENCY)
       fail($sformatf("row latency %0d clk_core cycles for frame %0d row %0d (header at %0.3f ns, conversion 31 captured at %0.3f ns, conversion 0 at %0.3f ns)",
                      latency, record[0].frame, record[0].row, header_time, record[0].capture_time[31],
                      record[0].capture_time[0]));
@@ -721,6 +865,10 @@ module roc_tb;
     previous_serial      = record[0].serial;
     previous_header_time = header_time;
     rows_checked++;
+    burst_gap            = !record[0].last_of_burst;
+    for (int lane = 0; lane < 16; lane++)
+      for (int word = 0; word < PACKET_WORDS; word++)
+        if (packet_word[lane][word] === IDLE_WORD) lookalike_words++;
 
     if (record[0].last_of_burst) begin
       foreach (bursts[b]) begin
@@ -747,6 +895,7 @@ module roc_tb;
     realtime now;
     now = $realtime;
     monitor_word = -1;
+    burst_gap    = 1'b0;
     for (int q = 0; q < 4; q++) begin
       rows_pending[q].delete();
       for (int s = 0; s < 16; s++) due_record[q][s] = null;
@@ -1563,6 +1712,16 @@ module roc_tb;
       end
     end
     $display("BENCH: %0d pedestal words written across a reset never settled by the pixels", unsettled);
+    for (int phase = 0; phase < PHASES; phase++)
+      if (idle_words[phase] > 0)
+        $display("BENCH: %0d lane words checked %s", idle_words[phase], phase_name(phase));
+    $display("BENCH: %0d lane words checked during rst_n, %0d after its release, %0d quarters started, %0d lane words wrong",
+             reset_words, release_words[0] + release_words[1] + release_words[2] + release_words[3],
+             release_edges[0] + release_edges[1] + release_edges[2] + release_edges[3], idle_errors);
+    $display("BENCH: %0d packet words equal to the idle word", lookalike_words);
+    $display("BENCH: %0d pedestal handshakes checked at the partition ports, longest wait %0d cycles, %0d errors",
+             handshake_count, handshake_wait_max, handshake_errors);
+    if (handshake_errors > 0) fail($sformatf("%0d pedestal handshake errors", handshake_errors));
     $display("BENCH: %0d rows checked, %0d swaps seen, %0d word errors, least corner-turn margin %0d",
              rows_checked, swaps_seen, word_errors, margin_min);
   endtask
@@ -2278,6 +2437,79 @@ module roc_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Idle word outside packets and around rst_n
+  // ---------------------------------------------------------------
+
+  task automatic load_lookalike_pedestals();
+    ring_request request;
+    for (int q = 0; q < 4; q++) begin
+      for (int column = 0; column < 256; column++) begin
+        if (!lookalike_column(column)) continue;
+        for (int gain = 0; gain < 2; gain++) begin
+          request = pedestal_request(q, column, gain, 12'($urandom_range(0, 600)));
+          queue_request(request);
+        end
+      end
+    end
+    wait_host_idle();
+  endtask
+
+  task automatic test_idle_word();
+    burst_config config_now;
+    int          rows_before;
+    longint      reset_before;
+    longint      release_before;
+
+    bring_up();
+    idle_phase = PHASE_FIRST;
+    load_lookalike_pedestals();
+    request_swap(KIND_ACK);
+
+    // pixel words 1 and 64 of every lane equal the idle word
+    configure(3, 2, 16'(LOOKALIKE_RATIO), 4);
+    launch_burst(config_now);
+    lookalike_burst = config_now.serial;
+    wait_burst(config_now);
+    idle_phase = PHASE_BETWEEN;
+    wait_ring(20);
+    run_burst(2, 1, random_ratio(), 7);
+
+    // rst_n in the middle of the third packet of a burst of eight
+    configure(4, 2, random_ratio(), 5);
+    rows_before = rows_checked;
+    launch_burst(config_now);
+    while (rows_checked < rows_before + 2 || monitor_word < PACKET_WORDS / 2) @(posedge clk_core);
+    #(core_period / 3.0);
+    $display("BENCH: rst_n at word %0d of packet %0d of burst %0d", monitor_word, rows_checked - rows_before + 1,
+             config_now.serial);
+    reset_before   = reset_words;
+    release_before = release_words[0];
+    idle_phase     = PHASE_RESET;
+    pulse_core_reset(400.0);
+    wait_ring(6);
+    if (reset_words == reset_before || release_words[0] == release_before)
+      fail("lanes not sampled during and after the rst_n in the burst");
+    queue_status();
+    wait_host_idle();
+    run_burst(2, 1, random_ratio(), 4);
+    idle_phase = PHASE_AFTER;
+    wait_ring(20);
+
+    for (int phase = PHASE_GAP; phase < PHASES; phase++)
+      if (idle_words[phase] == 0) fail($sformatf("no lane word checked %s", phase_name(phase)));
+    for (int q = 0; q < 4; q++) begin
+      if (release_edges[q] != 2)
+        fail($sformatf("quarter %0d: %0d first clk_word_out edges after rst_n, expected 2", q,
+                       release_edges[q]));
+      if (release_words[q] == 0)
+        fail($sformatf("quarter %0d: lanes not sampled between rst_n release and clk_word_out", q));
+    end
+    if (lookalike_words < 2 * 16 * 6)
+      fail($sformatf("%0d packet words equal to the idle word, expected at least %0d", lookalike_words,
+                     2 * 16 * 6));
+  endtask
+
+  // ---------------------------------------------------------------
   // Partition at its own ports
   // ---------------------------------------------------------------
 
@@ -2306,6 +2538,7 @@ module roc_tb;
       "core_reset":  test_core_reset();
       "both_resets": test_both_resets();
       "ring_loop":   test_ring_loop();
+      "idle_word":   test_idle_word();
       "partition_workload", "partition_stall", "partition_reset": test_partition();
       "model":       bring_up();
       default:       fail($sformatf("unknown test %s", name));
@@ -2331,6 +2564,14 @@ module roc_tb;
       for (int s = 0; s < 16; s++) due_record[q][s] = null;
     end
     for (int b = 0; b < 8; b++) clock_change[b] = 0.0;
+    for (int q = 0; q < 4; q++) begin
+      word_clock_seen[q]  = 1'b0;
+      word_clock_noted[q] = 1'b0;
+      release_words[q]    = 0;
+      release_edges[q]    = 0;
+    end
+    for (int phase = 0; phase < PHASES; phase++) idle_words[phase] = 0;
+    for (int kind = 0; kind < WRONG_KINDS; kind++) wrong_shown[kind] = 0;
     foreach (ped_state[q, h, c, g]) ped_state[q][h][c][g] = 0;
 
     failures = self_check(bad_model);

@@ -132,4 +132,12 @@ package roc_tb_pkg;
     logic [15:0] data;
   endclass
 
+  // ===============================================================
+  // Pedestal handshake at the partition ports
+  // ===============================================================
+
+  int handshake_count    = 0;
+  int handshake_errors   = 0;
+  int handshake_wait_max = 0;
+
 endpackage

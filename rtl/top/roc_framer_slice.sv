@@ -27,6 +27,9 @@ module roc_framer_slice #(
 
     localparam logic [3:0] LANE_NUMBER = 4'(4 * QUARTER + i);
 
+    // idle word between packets, first bit out a one
+    localparam logic [15:0] IDLE_WORD = 16'hAAAA;
+
     logic [15:0] header_word;
     logic [15:0] next_word;
     logic [15:0] crc;
@@ -62,7 +65,7 @@ module roc_framer_slice #(
       end else if (crc_strobe) begin
         lane_data[16*i +: 16] <= crc;
       end else begin
-        lane_data[16*i +: 16] <= '0;
+        lane_data[16*i +: 16] <= IDLE_WORD;
       end
     end
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# prove_survivors.py : release 1.1 mutants that no bench run reaches
+# prove_survivors.py : top mutants that no bench run reaches
 # ---------------------------------------------------------------
-"""Prove two surviving mutants of release 1.1 unable to change the design.
+"""Prove two surviving top mutants (104 and 30) unable to change the design.
 
 Each mutant is put in a miter beside the RTL it changes, fed by the
 framer control. Mutant top 30 also has the sum whose bit it holds at 0
@@ -12,7 +12,7 @@ that must fail on a named assertion: an assumption of the wrapper is
 dropped, a mutant that does change the outputs takes its place, or a
 state of a working readout is claimed unreachable.
 
-    python3 eco/proofs/prove_survivors.py --rtl build/roc_top_idle/src/rtl --out build/checks/survivors
+    python3 tb/proofs/prove_survivors.py --rtl rtl --out build/checks/survivors
 """
 import argparse
 import os
@@ -77,7 +77,7 @@ PROOFS = {
         "mutant": "u_framer_slice3.lane[1].u_crc.update stuck at 1",
         "top": "proof_framer_crc",
         "rtl": ["rtl/top/roc_crc16.sv", "rtl/top/roc_framer_slice.sv", "rtl/top/roc_framer_control.sv"],
-        "wrappers": ["eco/proofs/proof_framer_crc.sv"],
+        "wrappers": ["tb/proofs/proof_framer_crc.sv"],
         "clock": None,
         "copy": CRC_UPDATE_STUCK,
         "multiclock": False,
@@ -91,8 +91,8 @@ PROOFS = {
         "mutant": "u_partition2.u_read_control.pending, bit 2 of the sum stuck at 0",
         "top": "proof_read_pending",
         "rtl": ["rtl/partition/roc_read_control.sv", "rtl/top/roc_framer_control.sv"],
-        "wrappers": ["tb/proofs/proof_reset_stretch.sv", "eco/proofs/proof_read_pending.sv"],
-        "clock": ("proof_read_pending_clock", "eco/proofs/proof_read_pending_clock.v"),
+        "wrappers": ["tb/proofs/proof_reset_stretch.sv", "tb/proofs/proof_read_pending.sv"],
+        "clock": ("proof_read_pending_clock", "tb/proofs/proof_read_pending_clock.v"),
         "copy": PENDING_BIT2_STUCK,
         "multiclock": True,
         "runs": [
@@ -120,7 +120,7 @@ TIMEOUT_SECONDS = 600
 def release_check(rtl: Path) -> None:
     slice_text = (rtl / "top" / "roc_framer_slice.sv").read_text()
     if "IDLE_WORD" not in slice_text:
-        raise SystemExit(f"{rtl}: roc_framer_slice.sv has no IDLE_WORD, so this is not release 1.1 RTL")
+        raise SystemExit(f"{rtl}: roc_framer_slice.sv has no IDLE_WORD, so it lacks the idle word of release 1.1 and later")
 
 
 def mutated_copy(rtl: Path, mutant: tuple, folder: Path) -> Path:
@@ -193,7 +193,7 @@ def run_sby(folder: Path, text: str) -> tuple[str, set[str], float]:
 
 def main() -> int:
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", required=True, help="release 1.1 rtl folder (eco patches applied)")
+    parser.add_argument("--rtl", required=True, help="rtl folder, release 1.1 function or later")
     parser.add_argument("--out", default="build/survivors")
     args = parser.parse_args()
 
