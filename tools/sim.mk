@@ -19,7 +19,7 @@ KIT_MODELS   := $(OWN_MODELS) \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(CELL_MODELS)
 
-# SIM_ROOT=build/roc_top_idle/src simulates release 1.1's patched copy
+# SIM_ROOT names another copy of the sources to simulate
 SIM_ROOT     ?= .
 RTL_FILES    := $(wildcard $(SIM_ROOT)/rtl/lib/*.sv) $(wildcard $(SIM_ROOT)/rtl/partition/*.sv) \
                 $(wildcard $(SIM_ROOT)/rtl/top/*.sv)
@@ -28,7 +28,7 @@ MODEL_FILES  := $(SIM_ROOT)/model/roc_model_pkg.sv
 BENCH_EXTRA  ?=
 BENCH_FILES  := $(SIM_ROOT)/tb/roc_tb_pkg.sv $(SIM_ROOT)/tb/roc_tb.sv $(BENCH_EXTRA)
 BENCH_HEADER := $(SIM_ROOT)/tb/roc_partition_bench.svh
-BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring_loop \
+BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring_loop idle_word \
                 partition_workload partition_stall partition_reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
