@@ -25,9 +25,12 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 \
                   sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* \
                   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 CLOCK_CELL_FILTER := ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_2
+# The kit cells of the spare groups (instances u_spare_*) have no loads
+# and are held as written, under their names.
+SPARE_CELL_FILTER := full_name =~ u_spare_* && ref_name =~ sg13g2_*
 SYNTH_SCRIPT   := tools/synth.tcl
 SYNTH_INPUTS   := $(SYNTH_SCRIPT) $(STD_LIB_SLOW) $(MACRO_LIBS_SLOW) $(TECH_LEF) $(MACRO_LEFS)
-SYNTH_SETTINGS  = $(SYNTH_TOOL) threads=$(THREADS) dont_use=$(SYNTH_DONT_USE) clock_cells=$(CLOCK_CELL_FILTER)
+SYNTH_SETTINGS  = $(SYNTH_TOOL) threads=$(THREADS) dont_use=$(SYNTH_DONT_USE) clock_cells=$(CLOCK_CELL_FILTER) spare_cells=$(SPARE_CELL_FILTER)
 
 # $(call synth_run,BLOCK,RTL,SDC,BLACKBOXES,OUTDIR)
 define synth_run
@@ -37,7 +40,7 @@ define synth_run
 	THREADS=$(THREADS) STD_LIB_SLOW=$(STD_LIB_SLOW) MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" \
 	BLOCK_LIBS_SLOW="$($(1)_BLOCK_LIBS_SLOW)" TECH_LEF=$(TECH_LEF) STD_LEF=$(STD_LEF) \
 	MACRO_LEFS="$(MACRO_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	CLOCK_CELL_FILTER="$(CLOCK_CELL_FILTER)" \
+	CLOCK_CELL_FILTER="$(CLOCK_CELL_FILTER)" SPARE_CELL_FILTER="$(SPARE_CELL_FILTER)" \
 	$(PIN_CPUS) $(SYNTH_TOOL) --run-record $(5)/run.json $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 \
 	  || { tail -30 $(5)/synth.log; exit 1; }
 	@grep -E "^(Cells|Area|Registers|WNS|TNS)|FLOW-04[0-2]" $(5)/synth.log || true

@@ -62,6 +62,15 @@ if {[llength $clock_cells] > 0} {
 }
 puts "held clock cells: [llength $clock_cells]"
 
+# spare cells
+# Their outputs have no loads, so synthesis would remove them, and their
+# tie cells would give way to constants. Each is held under its name.
+set spare_cells [get_cells -hierarchical -quiet -filter $::env(SPARE_CELL_FILTER)]
+if {[llength $spare_cells] > 0} {
+  set_dont_touch $spare_cells
+}
+puts "held spare cells: [llength $spare_cells]"
+
 # ---------------------------------------------------------------
 # Build and write
 # ---------------------------------------------------------------
