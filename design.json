@@ -6,6 +6,7 @@
     "rtl/lib/roc_divider_register.sv",
     "rtl/lib/roc_reset_sync.sv",
     "rtl/lib/roc_sram_256x32.sv",
+    "rtl/lib/roc_spare_group.sv",
     "rtl/lib/roc_sram_256x48.sv",
     "rtl/lib/roc_sync2.sv",
     "rtl/partition/roc_buffer.sv",

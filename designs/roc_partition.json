@@ -4,6 +4,7 @@
     "rtl/lib/roc_clock_gate.sv",
     "rtl/lib/roc_clock_mux.sv",
     "rtl/lib/roc_reset_sync.sv",
+    "rtl/lib/roc_spare_group.sv",
     "rtl/lib/roc_sram_256x32.sv",
     "rtl/lib/roc_sram_256x48.sv",
     "rtl/lib/roc_sync2.sv",

@@ -262,4 +262,22 @@ module roc_partition #(
   // that pair would land on a bank before the row has left it.
   read_before_overwrite: assert property (@(posedge clk_core) disable iff (!rst_n) !(write_request && read_request && (write_pair == read_pair)));
 
+  // ---------------------------------------------------------------
+  // Spare cells
+  // ---------------------------------------------------------------
+  // Groups for a later metal-only change, one a site; the floorplan
+  // places each at the site of its name (Specification, section 8).
+  roc_spare_group u_spare_capture1 ();
+  roc_spare_group u_spare_capture3 ();
+  roc_spare_group u_spare_capture4 ();
+  roc_spare_group u_spare_capture5 ();
+  roc_spare_group u_spare_capture7 ();
+  roc_spare_group u_spare_channel0 ();
+  roc_spare_group u_spare_channel2 ();
+  roc_spare_group u_spare_bank1 ();
+  roc_spare_group u_spare_bank3 ();
+  roc_spare_group u_spare_lane0 ();
+  roc_spare_group u_spare_lane1 ();
+  roc_spare_group u_spare_output ();
+
 endmodule

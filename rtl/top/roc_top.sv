@@ -484,4 +484,31 @@ module roc_top (
     .scan_out        (partition_scan_out[3])
   );
 
+  // ---------------------------------------------------------------
+  // Spare cells
+  // ---------------------------------------------------------------
+  // Groups for a later metal-only change, one a site; the floorplan
+  // places each at the site of its name (Specification, section 8).
+  roc_spare_group u_spare_q0_left ();
+  roc_spare_group u_spare_q0_centre ();
+  roc_spare_group u_spare_q0_right ();
+  roc_spare_group u_spare_q1_left ();
+  roc_spare_group u_spare_q1_centre ();
+  roc_spare_group u_spare_q1_right ();
+  roc_spare_group u_spare_q2_left ();
+  roc_spare_group u_spare_q2_centre ();
+  roc_spare_group u_spare_q2_right ();
+  roc_spare_group u_spare_q3_left ();
+  roc_spare_group u_spare_q3_centre ();
+  roc_spare_group u_spare_q3_right ();
+  roc_spare_group u_spare_centre_left ();
+  roc_spare_group u_spare_centre ();
+  roc_spare_group u_spare_centre_right ();
+  roc_spare_group u_spare_array0 ();
+  roc_spare_group u_spare_array1 ();
+  roc_spare_group u_spare_array2 ();
+  roc_spare_group u_spare_array3 ();
+  roc_spare_group u_spare_ring_low ();
+  roc_spare_group u_spare_ring_high ();
+
 endmodule
