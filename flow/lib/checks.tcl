@@ -20,14 +20,40 @@ proc flow_read_sdc_strict {sdc} {
   }
 }
 
-# fails on endpoints that no constraint times and on unclocked registers
+# Fails on endpoints that no constraint times and on unclocked
+# registers. The spare flops' clock and data pins are tied, so a
+# warning passes only if each pin that it lists belongs to a spare
+# group (u_spare_*) and it lists as many pins as it counts.
 proc flow_check_constrained {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock > $report.endpoints
-  set text [string trim [exec cat $report.endpoints]]
-  check_setup -verbose > $report
-  if {$text ne ""} {
-    error "unconstrained endpoints or unclocked registers:\n[string range $text 0 2000]"
+  set blocks {}
+  foreach line [split [exec cat $report.endpoints] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^\s+(\S+)\s*$} $line -> pin] && [llength $blocks] > 0} {
+      set last [lindex $blocks end]
+      lset blocks end [list [lindex $last 0] [concat [lindex $last 1] [list $pin]]]
+    } else {
+      lappend blocks [list $line {}]
+    }
   }
+  check_setup -verbose > $report
+  set faults {}
+  set spare 0
+  foreach item $blocks {
+    lassign $item header pins
+    set others [lmap pin $pins {expr {[flow_is_spare [lindex [split $pin /] 0]] ? [continue] : $pin}}]
+    if {![regexp {(\d+)} $header -> count] || $count != [llength $pins] || [llength $others] > 0} {
+      lappend faults $header {*}[lrange $others 0 20]
+    } else {
+      incr spare [llength $pins]
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "unconstrained endpoints or unclocked registers:\n[string range [join $faults \n] 0 2000]"
+  }
+  puts "constraints: every endpoint timed, $spare spare flop pins left out"
 }
 
 # ---------------------------------------------------------------

@@ -27,6 +27,10 @@ proc flow_read_constraints {} {
   }
   source $::rc_script
   set_dont_use $::layout_dont_use
+  # one load under Liberty's 8, so that a metal-only change can add one
+  if {[info exists ::load_limit]} {
+    set_max_fanout $::load_limit [current_design]
+  }
 }
 
 # ---------------------------------------------------------------
@@ -65,7 +69,8 @@ proc flow_report {stage} {
   puts [exec cat $reports/summary.txt]
 }
 
-# cell counts and utilization over the core
+# cell counts and utilization over the core; spare cells are counted
+# apart but take their share of the core
 proc flow_cell_stats {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -78,6 +83,8 @@ proc flow_cell_stats {} {
   set flops 0
   set scan_flops 0
   set buffers 0
+  set spare_cells 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -90,8 +97,13 @@ proc flow_cell_stats {} {
     if {[$master isFiller] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
       continue
     }
-    incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[flow_is_spare [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
+    incr cells
     if {[string match sg13g2_sdf* $name]} {
       incr scan_flops
     } elseif {[string match sg13g2_df* $name]} {
@@ -108,6 +120,8 @@ proc flow_cell_stats {} {
     flops           $flops \
     scan_flops      $scan_flops \
     buffers         $buffers \
+    spare_cells     $spare_cells \
+    spare_area_um2  [format %.0f $spare_area] \
     macros          $macros \
     macro_area_um2  [format %.0f $macro_area] \
     utilization_pct [format %.2f $utilization]]

@@ -33,6 +33,9 @@ proc flow_scan_swap {scan_map exclude enable_port} {
       continue
     }
     set name [$inst getName]
+    if {[flow_is_spare $name]} {
+      continue
+    }
     if {[flow_name_matches $name $exclude]} {
       lappend kept $name
       continue
@@ -112,7 +115,7 @@ proc flow_scan_stitch {chain_count in_port out_port band_height domain_order} {
   set dbu [$block getDefUnits]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![flow_is_spare [$inst getName]]} {
       set location [$inst getLocation]
       set domain [flow_clock_root [$inst findITerm CLK]]
       set rank [lsearch -exact $domain_order $domain]

@@ -12,8 +12,8 @@ file mkdir $results/reports
 # ---------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------
-# The three clocks enter at the bottom centre. Liberty's fanout limit
-# of 8 binds the tree too, so clusters hold 8 sinks at most.
+# The three clocks enter at the bottom centre. Clusters hold 7 sinks
+# at most, one under Liberty's fanout limit, which binds the tree too.
 clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_fanout \
   -max_skew $tree_max_skew
 report_cts -out_file $results/reports/cts.rpt
@@ -32,7 +32,7 @@ set latest 0.0
 foreach clock $clock_ports {
   set latest [expr {max($latest, [flow_mean_latency $clock])}]
 }
-# A port may drive more than 8 tree buffers, a cell may not: such a
+# A port may drive more than 7 tree buffers, a cell may not: such a
 # root is split into groups by place before the first root buffer.
 proc partition_split_root {clock} {
   set net [[[ord::get_db_block] findBTerm $clock] getNet]

@@ -12,15 +12,20 @@ flow_read_constraints
 # Outline
 # ---------------------------------------------------------------
 # Core area = (cells + scan twins) x (1 + tree and repair growth) plus
-# macros, over the target utilization. The block must be 8:1, and it is
-# four partitions wide plus what the top adds, so
+# spare cells and macros, over the target utilization. The block must
+# be 8:1, and it is four partitions wide plus what the top adds, so
 #   4 W + added_width = aspect (H + added_height)
 # fixes the partition width W from its height H. Both are solved from
 # the core area. The height is then rounded to the nearest whole row and
-# the width to the site that keeps the area, which holds utilization
-# within a tenth of a point and the block within 0.5% of 8:1.
+# the width taken from 8:1 again, to the site: a row more or less moves
+# the block's aspect by 0.55%, over its tolerance of 0.5%, but the
+# utilization by only 0.2 points.
 lassign [flow_netlist_area $scan_map $scan_exclude] std_area macro_area scan_growth
-set final_std_area [expr {($std_area + $scan_growth) * (1.0 + $growth_tree_repair)}]
+set spare_area 0.0
+foreach inst [join [dict values [flow_spare_groups]]] {
+  set spare_area [expr {$spare_area + [flow_master_area [$inst getMaster]]}]
+}
+set final_std_area [expr {($std_area - $spare_area + $scan_growth) * (1.0 + $growth_tree_repair) + $spare_area}]
 set core_area [expr {($final_std_area + $macro_area) / $target_utilization}]
 
 set width_per_height [expr {$block_aspect / 4.0}]
@@ -30,11 +35,14 @@ set core_offset  [expr {$width_offset - 2 * $core_margin_x + 2 * $core_margin_y 
 set root [expr {sqrt($core_offset * $core_offset + 4.0 * $width_per_height * $core_area)}]
 set core_height [expr {($root - $core_offset) / (2.0 * $width_per_height)}]
 set core_height [flow_snap $core_height $row_pitch]
-set core_width [flow_snap [expr {$core_area / $core_height}] 0.48]
-set die_width  [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "outline: cells %.0f um2, scan %+.0f um2, final cells %.0f um2, macros %.0f um2" \
-  $std_area $scan_growth $final_std_area $macro_area]
+set die_width  [expr {($block_aspect * ($die_height + $top_added_height) - $top_added_width) / 4.0}]
+set core_width [flow_snap [expr {$die_width - 2 * $core_margin_x}] 0.48]
+set die_width  [expr {$core_width + 2 * $core_margin_x}]
+puts [format "outline: utilization %.2f%% expected" \
+  [expr {100.0 * ($final_std_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: cells %.0f um2 (spares %.0f), scan %+.0f um2, final cells %.0f um2, macros %.0f um2" \
+  $std_area $spare_area $scan_growth $final_std_area $macro_area]
 puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, block about %.0f x %.0f um" \
   $core_width $core_height $die_width $die_height \
   [expr {4 * $die_width + $top_added_width}] [expr {$die_height + $top_added_height}]]
@@ -139,6 +147,46 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     error "port [$bterm getName] has no pin"
   }
 }
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Sites as the specification derives them (section 8), each found from
+# the outline, the macros and the pins, and given here as the centre of
+# its group:
+#   capture1,3,4,5,7  under the boundary between ADC groups k-1 and k
+#   channel0, 2       the outer end of each lower bank's channel
+#   bank1, 3          over the middle of each upper bank's pin edge
+#   lane0, 1          in the lane area between the bank pairs
+#   output            beside the bottom centre pins, over hub Q
+set spare_rows   3
+set spare_height [expr {$spare_rows * $row_height}]
+set spare_sites [dict create]
+proc spare_site {name centre_x centre_y} {
+  dict set ::spare_sites u_spare_$name [list [expr {$centre_x - $::spare_width / 2}] \
+    [expr {$centre_y - $::spare_height / 2}] $::spare_width]
+}
+foreach k {1 3 4 5 7} {
+  spare_site capture$k [expr {$k * $group_width}] [expr {$core_y1 - $spare_edge_gap}]
+}
+set bank_box(0) [[[ord::get_db_block] findInst [lindex $banks 0]] getBBox]
+set bank_box(1) [[[ord::get_db_block] findInst [lindex $banks 1]] getBBox]
+set bank_box(2) [[[ord::get_db_block] findInst [lindex $banks 2]] getBBox]
+set bank_box(3) [[[ord::get_db_block] findInst [lindex $banks 3]] getBBox]
+set channel_y [expr {($core_y0 + [ord::dbu_to_microns [$bank_box(0) yMin]] - $macro_halo) / 2}]
+spare_site channel0 [expr {[ord::dbu_to_microns [$bank_box(0) xMin]] + $spare_width / 2 + 0.96}] $channel_y
+spare_site channel2 [expr {[ord::dbu_to_microns [$bank_box(2) xMax]] - $spare_width / 2 - 0.96}] $channel_y
+foreach bank {1 3} {
+  set box $bank_box($bank)
+  spare_site bank$bank [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo + $spare_height / 2 + $row_height}]
+}
+spare_site lane0 [expr {$spare_lane_x * $die_width}] [expr {$core_y0 + $spare_lane_y}]
+spare_site lane1 [expr {(1.0 - $spare_lane_x) * $die_width}] [expr {$core_y0 + $spare_lane_y}]
+set clock_pin [lindex [[[ord::get_db_block] findBTerm clk_core] getBPins] 0]
+set clock_x [ord::dbu_to_microns [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]]
+spare_site output [expr {$clock_x + $spare_output_x}] [expr {$core_y0 + $spare_output_y}]
+flow_place_spares $spare_sites $results/reports/spare_groups.tsv
 
 # ---------------------------------------------------------------
 # Scan

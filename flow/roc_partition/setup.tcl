@@ -70,8 +70,9 @@ set scan_map [dict create \
 # Floorplan and scan targets
 # ---------------------------------------------------------------
 set target_utilization 0.54
-# routed over synthesized cells with scan twins in run 006 (142,977 over 114,703 um2)
-set growth_tree_repair 0.2465
+# routed cells over synthesized cells with scan twins, spare cells apart,
+# in release 2.0's first layout (145,152 over 114,701 um2)
+set growth_tree_repair 0.2655
 set core_margin_x      1.92
 set core_margin_y      3.78
 set row_pitch          3.78
@@ -90,6 +91,21 @@ set macro_orientations {R0 MX MY R180}
 
 set scan_chains        4
 set scan_exclude       {*first_stage*}
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Every net is repaired to one load under Liberty's limit of 8.
+set load_limit         7
+# group rows at most 80 sites long: three rows, 38.4 x 11.34 um
+set spare_width        38.4
+# the group's centre lies this far from the edge or the pins that
+# place it (Specification, section 8)
+set spare_edge_gap     25.0
+set spare_output_x     -50.0
+set spare_output_y     60.0
+set spare_lane_x       0.37
+set spare_lane_y       110.0
 
 # ---------------------------------------------------------------
 # Routing
@@ -111,7 +127,7 @@ set scan_band_height 40.0
 # ---------------------------------------------------------------
 set clock_ports      {clk_core clk_word clk_col}
 set macro_clock_pin  A_CLK
-set tree_fanout      8
+set tree_fanout      7
 set tree_max_skew    0.30
 set tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_delay_cell  sg13g2_buf_2

@@ -24,8 +24,9 @@ set tree_buffers  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # longest trunk wire between two buffers
 set trunk_segment 350.0
 
-# Liberty's fanout limit, which binds clock nets too
-set max_fanout 8
+# one load under Liberty's limit of 8, which binds clock nets too, so
+# that a metal-only change can add a spare flop to any leaf
+set max_fanout $load_limit
 
 # ---------------------------------------------------------------
 # Floorplan geometry
@@ -507,12 +508,11 @@ dict for {name branch} $branches {
     lappend tree_nets [[dict get $branch net] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size 8 \
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size $max_fanout \
   -apply_ndr none
 
-# The tree builder keeps the fanout limit of 8 at the leaves only. A
-# wider net of the tree is split by position into groups of eight or
-# fewer, each behind a buffer of its own, so that all its loads keep
+# The tree builder keeps the fanout limit at the leaves only. A wider
+# net of the tree is split by position into groups of seven or fewer, each behind a buffer of its own, so that all its loads keep
 # one depth.
 set split_count 0
 foreach inst [$top getInsts] {

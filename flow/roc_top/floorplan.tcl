@@ -286,6 +286,42 @@ if {$unplaced > 0} {
 }
 
 # ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Sites as the specification derives them (section 8), each the centre
+# of its group, found from the partitions and the pins:
+#   q<Q>_left, _centre, _right  along quarter Q's framer slice and lane
+#                               registers, under its partition
+#   centre_left, centre, _right the hub, row sequencer, core port and
+#                               framer control at the centre
+#   array<Q>                    in the column left of quarter Q, under its
+#                               array control registers (one cell a row)
+#   ring_low, ring_high         in the left end, beside the ring master
+set spare_rows   3
+set spare_sites [dict create]
+proc spare_site {name centre_x centre_y width rows} {
+  dict set ::spare_sites u_spare_$name [list [expr {$centre_x - $width / 2}] \
+    [expr {$centre_y - $rows * $::row_height / 2}] $width]
+}
+set band_y [expr {$edge_margin + $spare_band_y}]
+foreach quarter {0 1 2 3} {
+  set middle [expr {[lindex $partition_x $quarter] + $partition_width / 2}]
+  foreach side {left centre right} offset [list [expr {-$spare_slice_x}] 0.0 $spare_slice_x] {
+    spare_site q${quarter}_$side [expr {$middle + $offset}] $band_y $spare_width $spare_rows
+  }
+  set column_x [expr {[lindex $partition_x $quarter] - $channel / 2}]
+  spare_site array$quarter $column_x [expr {$top_band_y - $spare_column_gap - $spare_column_rows * $row_height / 2}] \
+    $spare_column_width $spare_column_rows
+}
+foreach side {centre_left centre centre_right} offset $spare_centre_x {
+  spare_site $side [expr {$centre_x + $offset}] $band_y $spare_width $spare_rows
+}
+foreach side {ring_low ring_high} fraction $spare_ring_y {
+  spare_site $side [expr {$spare_ring_x + $spare_width / 2}] [expr {$fraction * $die_height}] $spare_width $spare_rows
+}
+flow_place_spares $spare_sites $results/reports/spare_groups.tsv
+
+# ---------------------------------------------------------------
 # Scan flops
 # ---------------------------------------------------------------
 # Swapped before the supply grid is built, as in the partition; the

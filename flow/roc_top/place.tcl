@@ -319,7 +319,7 @@ file mkdir $results/reports
 global_placement -density 0.5
 set scan_lengths [top_scan_stitch $scan_chains_per_quarter $results/reports/scan_chains.txt]
 top_scan_check $scan_lengths
-lassign [top_scan_enable_tree [[[$top findInst u_in_scan_en] findITerm X] getNet] 8 sg13g2_buf_4] \
+lassign [top_scan_enable_tree [[[$top findInst u_in_scan_en] findITerm X] getNet] $load_limit sg13g2_buf_4] \
   scan_enable_nets scan_enable_cells
 
 # ---------------------------------------------------------------

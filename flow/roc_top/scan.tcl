@@ -88,7 +88,7 @@ proc top_scan_stitch {per_quarter report_file} {
   set shared {}
   set total  0
   foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [flow_is_spare [$inst getName]]} {
       continue
     }
     incr total
@@ -281,7 +281,7 @@ proc top_scan_enable_split {net loads fanout buffer} {
 proc top_scan_check {lengths} {
   set open {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [flow_is_spare [$inst getName]]} {
       continue
     }
     foreach pin {SCD SCE} {

@@ -72,6 +72,23 @@ set scan_exclude {*first_stage* *_sync.* u_reset_tree.* u_hub*.reset_n* u_hub*.u
 set scan_chains_per_quarter 4
 
 # ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+# Every net is repaired to one load under Liberty's limit of 8.
+set load_limit 7
+# group rows of at most 80 sites (38.4 um) in the bands and 36 sites
+# (17.28 um) in the 20 um columns; centres as offsets in um
+set spare_width         38.4
+set spare_column_width  17.28
+set spare_column_rows   6
+set spare_column_gap    75.0
+set spare_band_y        30.0
+set spare_slice_x       160.0
+set spare_centre_x      {-200.0 60.0 220.0}
+set spare_ring_x        2.0
+set spare_ring_y        {0.28 0.72}
+
+# ---------------------------------------------------------------
 # Divider registers
 # ---------------------------------------------------------------
 # Two a hub, each an instantiated sg13g2_dfrbp_1 that simulation
