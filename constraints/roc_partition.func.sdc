@@ -103,11 +103,19 @@ set_output_delay -clock clk_word -min 0.0                          $row_outputs
 # ---------------------------------------------------------------
 # clk_core: pedestal writes, configuration and scan
 # ---------------------------------------------------------------
-set core_inputs  [get_ports {ped_req ped_column[*] ped_gain ped_data[*] cfg_ratio[*] scan_in[*]}]
+set core_inputs  [get_ports {ped_req ped_column[*] ped_gain ped_data[*] cfg_ratio[*]}]
 set core_outputs [get_ports {ped_ack ped_half scan_out[*]}]
 
 set_input_delay  -clock clk_core -max [expr {0.5 * $core_period}] $core_inputs
 set_input_delay  -clock clk_core -min 0.0                         $core_inputs
+
+# The top's scan inputs count from its registers' mean clock, which the
+# centre's clock pads set 1.7 ns (slow) and 0.7 ns (fast) after this
+# block's clk_core pin. With the top's port buffer, scan_in arrives
+# here up to 5.8 ns after the edge, which leaves the first flop of each
+# chain 1.1 ns, and at least 0.9 ns after it (0.7 ns kept).
+set_input_delay  -clock clk_core -max [expr {0.85 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay  -clock clk_core -min 0.7                          [get_ports {scan_in[*]}]
 set_output_delay -clock clk_core -max [expr {0.5 * $core_period}] $core_outputs
 set_output_delay -clock clk_core -min 0.0                         $core_outputs
 

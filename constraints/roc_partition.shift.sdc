@@ -99,6 +99,11 @@ set core_outputs [get_ports {ped_ack ped_half scan_out[*]}]
 
 set_input_delay  -clock clk_core -max [expr {0.5 * $core_period}] $core_inputs
 set_input_delay  -clock clk_core -min 0.0                         $core_inputs
+
+# scan_in reaches this block at least 0.7 ns after its clk_core edge,
+# as in the functional mode: the top's scan budget counts from its
+# registers' mean clock, behind the centre's clock pads.
+set_input_delay  -clock clk_core -min 0.7 [get_ports {scan_in[*]}]
 set_output_delay -clock clk_core -max [expr {0.5 * $core_period}] $core_outputs
 set_output_delay -clock clk_core -min 0.0                         $core_outputs
 

@@ -54,6 +54,17 @@ workload = "test=partition_workload"
 [sim]
 models = ["tb/models/sg13g2_dfrbp_1.v"]
 
+# The spare groups hold kit cells with tied inputs and open outputs:
+# nothing in them can change a port, so a mutant there survives by
+# construction and their toggles stay at the tie values.
+[[mutants.keep]]
+module = "roc_spare_group"
+reason = "spare cells with tied inputs and open outputs, kept for a later metal-only change; no mutant inside can reach a port"
+
+[[coverage.exclude]]
+module = "roc_spare_group"
+reason = "spare cells with tied inputs and open outputs, kept for a later metal-only change; their signals never toggle"
+
 # ===============================================================
 # Scan
 # ===============================================================
@@ -83,6 +94,19 @@ input_ns = [-0.8, 1.0]
 [[timing.port]]
 name      = ["row_start"]
 input_pct = [0.0, 25.0]
+
+# The top's scan inputs arrive 0.9 to 5.8 ns after this block's
+# clk_core edge (the top's budget counts from its registers' mean
+# clock, behind the centre's clock pads).
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.7, 6.07]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["shift"]
+input_ns  = [0.7, 20.0]
 
 # Every other synchronous port gets half its clock's period on each
 # side of the boundary.
