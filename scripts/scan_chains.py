@@ -21,6 +21,8 @@ from pathlib import Path
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
+# spare groups' flops are in no chain, and are left out by name
+SPARE = re.compile(r"(^|/)\\?u_spare_[^/]*\.")
 FLOP_OUTPUTS = {"Q": 0, "Q_N": 1}
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 BIT = rf"{NAME}(?:\s*\[\d+\])?"
@@ -168,7 +170,7 @@ class Design:
                 self.walk(master, f"{path}/")
                 continue
             connected = {pin: expand(expression, module) for pin, expression in pins.items()}
-            if SCAN_FLOP.match(master):
+            if SCAN_FLOP.match(master) and not SPARE.search(path):
                 self.flops += 1
             for pin, bits in connected.items():
                 if len(bits) != 1:
@@ -295,7 +297,11 @@ def main():
     if failed:
         print(f"FAIL  {failed} of {args.chains} chains broken")
         return 1
-    print(f"every chain traced: {args.chains}")
+    chained = sum(int(row.split("\t")[1]) for row in rows)
+    if chained != design.flops:
+        print(f"FAIL  the chains hold {chained} registers, the netlists {design.flops} scan registers")
+        return 1
+    print(f"every chain traced: {args.chains}, {chained} registers, every scan register outside the spare groups")
     return 0
 
 

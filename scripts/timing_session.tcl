@@ -105,6 +105,10 @@ set sink_rows {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set cell_name [get_full_name $cell]
+  # spare flops: clock pin tied, no sink of the tree
+  if {[regexp {(^|/)u_spare_[^/]*\.} $cell_name]} {
+    continue
+  }
   set clocks {}
   foreach clock [get_property $pin clocks] {
     lappend clocks [get_name $clock]
