@@ -96,7 +96,7 @@ set scan_exclude       {*first_stage*}
 # Spare cells
 # ---------------------------------------------------------------
 # Every net is repaired to one load under Liberty's limit of 8.
-set load_limit         7
+set load_limit [expr {[info exists ::env(LOAD_LIMIT)] ? $::env(LOAD_LIMIT) : 7}]
 # group rows at most 80 sites long: three rows, 38.4 x 11.34 um
 set spare_width        38.4
 # the group's centre lies this far from the edge or the pins that
@@ -127,7 +127,7 @@ set scan_band_height 40.0
 # ---------------------------------------------------------------
 set clock_ports      {clk_core clk_word clk_col}
 set macro_clock_pin  A_CLK
-set tree_fanout      7
+set tree_fanout      $load_limit
 set tree_max_skew    0.30
 set tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set root_delay_cell  sg13g2_buf_2

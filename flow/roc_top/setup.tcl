@@ -75,7 +75,7 @@ set scan_chains_per_quarter 4
 # Spare cells
 # ---------------------------------------------------------------
 # Every net is repaired to one load under Liberty's limit of 8.
-set load_limit 7
+set load_limit [expr {[info exists ::env(LOAD_LIMIT)] ? $::env(LOAD_LIMIT) : 7}]
 # group rows of at most 80 sites (38.4 um) in the bands and 36 sites
 # (17.28 um) in the 20 um columns; centres as offsets in um
 set spare_width         38.4
