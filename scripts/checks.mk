@@ -146,6 +146,37 @@ check-tm2-spacing:
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_GDS)
 
 # ===============================================================
+# Spare cells
+# ===============================================================
+# Each level is checked placed, before the clock tree, and final, both
+# against the places that the floorplan gave its spare cells.
+SPARE_LEVELS := roc_partition roc_top
+SPARE_LEFS_roc_partition = $(STD_LEF) $(MACRO_LEFS)
+SPARE_LEFS_roc_top       = $(STD_LEF) $(MACRO_LEFS) $(TOP_ABSTRACT)/roc_partition.lef
+
+$(addprefix check-spares-,$(SPARE_LEVELS)): check-spares-%:
+	@failed=""; \
+	scripts/check_spares.py $(BUILD)/$*/place/$*.def --before-tree \
+	  --floorplan $(BUILD)/$*/floorplan/$*.def --lef $(SPARE_LEFS_$*) || failed="$$failed place"; \
+	scripts/check_spares.py $(BUILD)/$*/eco/$*.def \
+	  --floorplan $(BUILD)/$*/floorplan/$*.def --lef $(SPARE_LEFS_$*) || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "check-spares-$* failed:$$failed"; exit 1; fi
+
+check-spares:
+	@failed=""; \
+	for level in $(SPARE_LEVELS); do \
+	  $(MAKE) --no-print-directory check-spares-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-spares failed:$$failed"; exit 1; fi
+
+# The list of release 1.0's critical registers is made once from the
+# flat timing sessions of a build of release 1.0 (RELEASE_1_0_CHECKS,
+# that build's checks folder) and committed.
+spare-critical-registers:
+	@test -n "$(RELEASE_1_0_CHECKS)" || { echo "spare-critical-registers: set RELEASE_1_0_CHECKS" >&2; exit 1; }
+	scripts/critical_registers.py --checks $(RELEASE_1_0_CHECKS) --out flow/spare_critical_registers.txt
+
+# ===============================================================
 # Scan shift
 # ===============================================================
 # $(call scan_check,LEVEL,CHAINS,TOP_FLAG)
@@ -175,7 +206,7 @@ check-scan-shift:
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-utilization \
                   check-channels check-outline check-power-sources check-tm2-spacing check-clock-slew \
                   check-scan-shift check-antenna sim-xcheck prove-mutants prove-survivors \
-                  check-handshake
+                  check-handshake check-spares
 
 signoff:
 	$(MAKE) gds-roc_partition gds-roc_top
@@ -242,4 +273,5 @@ release:
 	echo "release passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density \
+        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers

@@ -156,3 +156,65 @@ build   = "python3 tests/faults/scan_cut.py"
 command = "make check-scan-shift"
 says    = "check-scan-shift failed: roc_partition roc_top"
 release = true
+
+# ===============================================================
+# Spare-cell check faults
+# ===============================================================
+# Each fault rewrites the placed partition, which the check reads
+# before the tree, with one broken spare-cell rule; the check reads
+# the floorplan and final DEFs beside it.
+[[fault]]
+name    = "spare_group_cell_lost"
+build   = "python3 tests/faults/spare_faults.py group_cell_lost build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  spare group mix"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]
+
+[[fault]]
+name    = "spare_cell_moved"
+build   = "python3 tests/faults/spare_faults.py cell_moved build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  spare fixed places"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]
+
+[[fault]]
+name    = "spare_input_untied"
+build   = "python3 tests/faults/spare_faults.py input_untied build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  spare ties"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]
+
+[[fault]]
+name    = "spare_clock_on_tree"
+build   = "python3 tests/faults/spare_faults.py clock_on_tree build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  spare clock pins"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]
+
+[[fault]]
+name    = "spare_flop_in_chain"
+build   = "python3 tests/faults/spare_faults.py flop_in_chain build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  spare scan"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]
+
+[[fault]]
+name    = "spare_register_far"
+build   = "python3 tests/faults/spare_faults.py register_far build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  spare distance 300"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]
+
+[[fault]]
+name    = "spare_critical_far"
+build   = "python3 tests/faults/spare_faults.py critical_far build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  spare distance 100"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]
+
+[[fault]]
+name    = "spare_net_eight_loads"
+build   = "python3 tests/faults/spare_faults.py net_eight_loads build/roc_partition/place/roc_partition.def"
+command = "make check-spares-roc_partition"
+says    = "FAIL  largest load count"
+needs   = ["build/roc_partition/floorplan/roc_partition.def", "build/roc_partition/place/roc_partition.def", "build/roc_partition/eco/roc_partition.def"]

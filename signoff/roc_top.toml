@@ -119,6 +119,38 @@ command = "make prove-survivors"
 says    = "top104_crc_update    NOT PROVED"
 
 # ===============================================================
+# Spare-cell check faults
+# ===============================================================
+# The final top, after the tree, with one broken spare-cell rule each.
+[[fault]]
+name    = "spare_top_cell_lost"
+build   = "python3 tests/faults/spare_faults.py group_cell_lost build/roc_top/eco/roc_top.def"
+command = "make check-spares-roc_top"
+says    = "FAIL  spare group mix"
+needs   = ["build/roc_top/floorplan/roc_top.def", "build/roc_top/place/roc_top.def", "build/roc_top/eco/roc_top.def", "build/roc_top/abstract/roc_partition.lef"]
+
+[[fault]]
+name    = "spare_top_clock_on_tree"
+build   = "python3 tests/faults/spare_faults.py clock_on_tree build/roc_top/eco/roc_top.def"
+command = "make check-spares-roc_top"
+says    = "FAIL  spare clock pins"
+needs   = ["build/roc_top/floorplan/roc_top.def", "build/roc_top/place/roc_top.def", "build/roc_top/eco/roc_top.def", "build/roc_top/abstract/roc_partition.lef"]
+
+[[fault]]
+name    = "spare_top_register_far"
+build   = "python3 tests/faults/spare_faults.py register_far build/roc_top/eco/roc_top.def"
+command = "make check-spares-roc_top"
+says    = "FAIL  spare distance 300"
+needs   = ["build/roc_top/floorplan/roc_top.def", "build/roc_top/place/roc_top.def", "build/roc_top/eco/roc_top.def", "build/roc_top/abstract/roc_partition.lef"]
+
+[[fault]]
+name    = "spare_top_net_eight_loads"
+build   = "python3 tests/faults/spare_faults.py net_eight_loads build/roc_top/eco/roc_top.def"
+command = "make check-spares-roc_top"
+says    = "FAIL  largest load count"
+needs   = ["build/roc_top/floorplan/roc_top.def", "build/roc_top/place/roc_top.def", "build/roc_top/eco/roc_top.def", "build/roc_top/abstract/roc_partition.lef"]
+
+# ===============================================================
 # View check fault
 # ===============================================================
 # One arc of the built timing view is moved 0.3 ns, which the view

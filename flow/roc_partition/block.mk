@@ -48,9 +48,11 @@ roc_partition_CLOCKS := clk_core clk_word clk_col
 $(eval $(call equiv_check,roc_partition,equiv,$(roc_partition_NETLIST),$(RTL_PARTITION),))
 $(eval $(call equiv_check,roc_partition,equiv-place,$(BUILD)/roc_partition/place/roc_partition.v,$(RTL_PARTITION),scan_out))
 
-# floorplan and scan targets of the placed partition
-check-floorplan-roc_partition: $(roc_partition_place_DB) scripts/check_floorplan
+# floorplan, scan and spare-cell targets of the placed partition
+check-floorplan-roc_partition: $(roc_partition_place_DB) scripts/check_floorplan scripts/check_spares.py
 	scripts/check_floorplan $(BUILD)/roc_partition/place/roc_partition.def --setup flow/roc_partition/setup.tcl
+	scripts/check_spares.py $(BUILD)/roc_partition/place/roc_partition.def --before-tree \
+	  --floorplan $(BUILD)/roc_partition/floorplan/roc_partition.def --lef $(STD_LEF) $(MACRO_LEFS)
 .PHONY: check-floorplan-roc_partition
 
 # the flow's own checks stop on a fault put into the placed partition
