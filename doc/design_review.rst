@@ -132,3 +132,43 @@ E3   low       A proof for mutant top 104 on the framer slice with    The proof 
                ``row_valid`` free fails on a gap in ``row_valid``     ``row_valid`` window after ``row_start``       miter failing with ``row_valid`` free
                inside a packet, which the block cannot make           (section 7)
 ===  ========  =====================================================  =============================================  ================================================
+
+1.6 Release 2.0
+---------------
+
+The plan of release 2.0 (release 1.1's idle word in the RTL, and groups
+of spare cells in the base layers of both levels for a later metal-only
+change) was reviewed against the released partition and top
+floorplans, the flow scripts, the sign-off command's frozen, structure
+and function rules, and the slow Liberty. Area and outline, the
+crossings and constraint checks on tied clock pins, the frozen
+``base_layers`` comparison of a rewired spare and the cell ceilings
+hold. The findings are listed below.
+
+===  ========  =====================================================  =============================================  ================================================
+Row  Severity  Failing case                                           Fix                                            Covered by
+===  ========  =====================================================  =============================================  ================================================
+S1   serious   Sites along the capture band and in the lane area      A group at the outer end of each lower         ``make check-spares``: the 300 um item on the
+               leave the banks' outer read registers out of reach:    bank's channel (``u_spare_channel0``,          placed and final layouts of both levels, and
+               the leftmost of bank 0, near (12, 16) um, lies 411 um  ``u_spare_channel2``), and the distances       the CI floorplan check on the placed partition
+               from the lane area and over 515 um from the capture    measured by the floorplan check                (Specification, section 8.2)
+               band
+S2   serious   A flop with a tied clock stops the placement stage's   Every step and check that collects flops or    the CI flow through placement with the spares
+               unclocked-register gate; the scan stitcher takes       registers leaves out ``u_spare_*`` by name,    present, the CI floorplan check's scan
+               every ``sg13g2_sdf*`` cell, so a spare joins a chain   and nothing else                               coverage, the chain total of ``make
+               whose shift then fails, or, left out, the coverage                                                    check-scan-shift`` and its shift simulation
+               check fails
+S3   serious   Leaves clustered to 8 sinks and resets repaired to 8   The flow repairs every net, clock leaves and   ``make check-spares``: the largest load count
+               loads leave no room for a spare flop's clock or reset  the reset distribution included, to 7 loads;   of each net class on the final layouts, and
+               pin, which a metal-only change cannot buffer           sign-off keeps Liberty's 8; three buffers a    the trial change (``make trial-metal``)
+                                                                      group (Specification, section 8.3)
+S4   medium    A 300 um join adds about 52 fF: a ``nand2_1`` spare    Stronger spares (``nand2_2``, ``nor2_2``,      ``make check-spares``: the 100 um item for
+               slows by about 0.3 ns and the loaded driver by 0.2     ``inv_4``, ``a21oi_2``, ``mux2_2``,            release 1.0's critical registers, and the
+               to 0.35 ns, more than release 1.0's flat setup slack   ``buf_8``), and every register that ended a    timing of the trial change
+               of +0.309 ns                                           path with under 0.6 ns of setup slack in
+                                                                      release 1.0 within 100 um of a group
+S5   low       32 low and 2 high inputs a group need four ``tielo``   Five ties a group; gates, ties and the         ``make check-spares``: group count and mix,
+               and one ``tiehi`` at fanout 8, and the flow's tie      groups' own nets dont_touch, flops not (a      fixed places, ties and open outputs on the
+               fanout repair replaces any tie cell not marked         dont_touch flop stops the tree builder)        placed and final layouts of both levels
+               dont_touch
+===  ========  =====================================================  =============================================  ================================================
