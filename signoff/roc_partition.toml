@@ -54,16 +54,10 @@ workload = "test=partition_workload"
 [sim]
 models = ["tb/models/sg13g2_dfrbp_1.v"]
 
-# The spare groups hold kit cells with tied inputs and open outputs:
-# nothing in them can change a port, so a mutant there survives by
-# construction and their toggles stay at the tie values.
-[[mutants.keep]]
-module = "roc_spare_group"
-reason = "spare cells with tied inputs and open outputs, kept for a later metal-only change; no mutant inside can reach a port"
-
-[[coverage.exclude]]
-module = "roc_spare_group"
-reason = "spare cells with tied inputs and open outputs, kept for a later metal-only change; their signals never toggle"
+# roc_spare_group holds kit cells only, with tied inputs and open
+# outputs: sign-off's coverage and mutant runs find no point and no
+# instance in it, so it needs no entry (one that matches nothing
+# fails). Its cells are held to their ties by make check-spares.
 
 # ===============================================================
 # Scan

@@ -45,16 +45,10 @@ models = ["tb/models/sg13g2_dfrbp_1.v"]
 module = "roc_divider_register"
 reason = "holds only the divider cell, whose update order against clk_core is its function in a zero-delay simulation"
 
-# The spare groups hold kit cells with tied inputs and open outputs:
-# nothing in them can change a port, so a mutant there survives by
-# construction and their toggles stay at the tie values.
-[[mutants.keep]]
-module = "roc_spare_group"
-reason = "spare cells with tied inputs and open outputs, kept for a later metal-only change; no mutant inside can reach a port"
-
-[[coverage.exclude]]
-module = "roc_spare_group"
-reason = "spare cells with tied inputs and open outputs, kept for a later metal-only change; their signals never toggle"
+# roc_spare_group holds kit cells only, with tied inputs and open
+# outputs: sign-off's coverage and mutant runs find no point and no
+# instance in it, so it needs no entry (one that matches nothing
+# fails). Its cells are held to their ties by make check-spares.
 
 # ===============================================================
 # Scan
