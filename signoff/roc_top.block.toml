@@ -139,29 +139,29 @@ load_ff = 20
 # power-sources), and check-power-sources compares them.
 [power]
 sources.VDD = [
-  ["TopMetal2", 5.00, 643.78], ["TopMetal2", 5479.00, 643.78],
-  ["TopMetal2", 5.00, 583.78], ["TopMetal2", 5479.00, 583.78],
-  ["TopMetal2", 5.00, 523.78], ["TopMetal2", 5479.00, 523.78],
-  ["TopMetal2", 5.00, 463.78], ["TopMetal2", 5479.00, 463.78],
-  ["TopMetal2", 5.00, 403.78], ["TopMetal2", 5479.00, 403.78],
-  ["TopMetal2", 5.00, 343.78], ["TopMetal2", 5479.00, 343.78],
-  ["TopMetal2", 5.00, 283.78], ["TopMetal2", 5479.00, 283.78],
-  ["TopMetal2", 5.00, 223.78], ["TopMetal2", 5479.00, 223.78],
-  ["TopMetal2", 5.00, 163.78], ["TopMetal2", 5479.00, 163.78],
-  ["TopMetal2", 5.00, 103.78], ["TopMetal2", 5479.00, 103.78],
-  ["TopMetal2", 5.00, 43.78], ["TopMetal2", 5479.00, 43.78],
+  ["TopMetal2", 5.00, 643.78], ["TopMetal2", 5528.92, 643.78],
+  ["TopMetal2", 5.00, 583.78], ["TopMetal2", 5528.92, 583.78],
+  ["TopMetal2", 5.00, 523.78], ["TopMetal2", 5528.92, 523.78],
+  ["TopMetal2", 5.00, 463.78], ["TopMetal2", 5528.92, 463.78],
+  ["TopMetal2", 5.00, 403.78], ["TopMetal2", 5528.92, 403.78],
+  ["TopMetal2", 5.00, 343.78], ["TopMetal2", 5528.92, 343.78],
+  ["TopMetal2", 5.00, 283.78], ["TopMetal2", 5528.92, 283.78],
+  ["TopMetal2", 5.00, 223.78], ["TopMetal2", 5528.92, 223.78],
+  ["TopMetal2", 5.00, 163.78], ["TopMetal2", 5528.92, 163.78],
+  ["TopMetal2", 5.00, 103.78], ["TopMetal2", 5528.92, 103.78],
+  ["TopMetal2", 5.00, 43.78], ["TopMetal2", 5528.92, 43.78],
 ]
 sources.VSS = [
-  ["TopMetal2", 5.00, 613.78], ["TopMetal2", 5479.00, 613.78],
-  ["TopMetal2", 5.00, 553.78], ["TopMetal2", 5479.00, 553.78],
-  ["TopMetal2", 5.00, 493.78], ["TopMetal2", 5479.00, 493.78],
-  ["TopMetal2", 5.00, 433.78], ["TopMetal2", 5479.00, 433.78],
-  ["TopMetal2", 5.00, 373.78], ["TopMetal2", 5479.00, 373.78],
-  ["TopMetal2", 5.00, 313.78], ["TopMetal2", 5479.00, 313.78],
-  ["TopMetal2", 5.00, 253.78], ["TopMetal2", 5479.00, 253.78],
-  ["TopMetal2", 5.00, 193.78], ["TopMetal2", 5479.00, 193.78],
-  ["TopMetal2", 5.00, 133.78], ["TopMetal2", 5479.00, 133.78],
-  ["TopMetal2", 5.00, 73.78], ["TopMetal2", 5479.00, 73.78],
-  ["TopMetal2", 5.00, 13.78], ["TopMetal2", 5479.00, 13.78],
+  ["TopMetal2", 5.00, 613.78], ["TopMetal2", 5528.92, 613.78],
+  ["TopMetal2", 5.00, 553.78], ["TopMetal2", 5528.92, 553.78],
+  ["TopMetal2", 5.00, 493.78], ["TopMetal2", 5528.92, 493.78],
+  ["TopMetal2", 5.00, 433.78], ["TopMetal2", 5528.92, 433.78],
+  ["TopMetal2", 5.00, 373.78], ["TopMetal2", 5528.92, 373.78],
+  ["TopMetal2", 5.00, 313.78], ["TopMetal2", 5528.92, 313.78],
+  ["TopMetal2", 5.00, 253.78], ["TopMetal2", 5528.92, 253.78],
+  ["TopMetal2", 5.00, 193.78], ["TopMetal2", 5528.92, 193.78],
+  ["TopMetal2", 5.00, 133.78], ["TopMetal2", 5528.92, 133.78],
+  ["TopMetal2", 5.00, 73.78], ["TopMetal2", 5528.92, 73.78],
+  ["TopMetal2", 5.00, 13.78], ["TopMetal2", 5528.92, 13.78],
 ]
 
