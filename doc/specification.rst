@@ -505,6 +505,20 @@ every output with 10 fF, the input capacitance of a few gates of the
 neighbouring block over a short wire. The ring ports, which leave the
 strip, are loaded with 20 fF.
 
+6.5 Partition scan inputs
+-------------------------
+
+The top's scan ports get half the period on each side, counted from its
+registers' mean clock, which the clock pads of the centre put 1.7 ns
+(slow) and 0.7 ns (fast) after a partition's ``clk_core`` pin. With the
+top's port buffer a partition's ``scan_in`` therefore arrives 0.9 to
+5.8 ns after its own ``clk_core`` edge, and its budget is 0.7 to
+6.07 ns (0.85 of the period) in the functional mode and 0.7 to 20 ns in
+the shift mode. With half the period, as the other ports have, the
+partition kept up to 1.2 ns between the pin and the first flop of a
+chain, and the top's functional timing missed by up to 0.11 ns (release
+2.0's first layouts).
+
 7. Release 1.1
 ==============
 
@@ -588,3 +602,160 @@ The limits of release 1.0 hold unchanged, and the ECO's sign-off
 configuration includes them. Its ``[frozen]`` table keeps release 1.0's
 ports, pins, pin order, outline, placement and clock tree, and names
 each removed cell.
+
+8. Release 2.0
+==============
+
+8.1 Change
+----------
+
+Release 2.0 is the next base revision of both levels, built in full from
+RTL to GDS. Its RTL carries release 1.1's function: every lane loads the
+idle word ``0xAAAA`` in each functional ``clk_word`` cycle that loads no
+header, pixel word or CRC (Interface, section 1.4; section 7.1 above).
+The bench checks every lane in every ``clk_word`` cycle and has the run
+``test=idle_word``. Its base layers carry groups of spare cells at both
+levels, so that a later change can be made in the metal layers alone,
+and every net has room for one more load (section 8.3). Packets, ports,
+modes, clocks and every target of release 1.0 are unchanged.
+
+8.2 Spare cells
+---------------
+
+A group is one instance of ``roc_spare_group``, a wrapper of kit cells
+named ``u_spare_<site>``, so that its cells keep their names through
+synthesis and layout and the hand-off netlists list them.
+
+=====================  =====  ==================================================
+Cell                   Count  Use
+=====================  =====  ==================================================
+``sg13g2_sdfrbpq_1``   2      a register with reset, joined to a clock leaf
+``sg13g2_nand2_2``     2      logic
+``sg13g2_nor2_2``      2      logic
+``sg13g2_inv_4``       2      logic, or a strong driver
+``sg13g2_a21oi_2``     1      logic
+``sg13g2_o21ai_1``     1      logic
+``sg13g2_xor2_1``      1      logic
+``sg13g2_mux2_2``      1      logic
+``sg13g2_buf_4``       2      a net that needs more than one new load
+``sg13g2_buf_8``       1      a long or heavily loaded new net
+``sg13g2_antennanp``   2      diodes for the long wires of a change
+``sg13g2_tielo``       4      32 low inputs, 8 a tie
+``sg13g2_tiehi``       1      the 2 reset pins
+=====================  =====  ==================================================
+
+A group holds 22 cells, 350.18 um2. Data, scan-enable, scan-in and
+clock pins are tied low and reset pins high; outputs and the diodes'
+pins are open. A spare flop's clock pin is tied, so it is no sink of the
+tree and draws no clock power; it is in no scan chain. The floorplan
+places each group before global placement as a cluster of fixed cells,
+in rows of at most 80 sites (three rows, 37.44 x 11.34 um) or, in the
+20 um columns beside the partitions, 36 sites (six rows). Its gates,
+ties and its own nets are dont_touch, so that neither the placer nor a
+repair moves, resizes, buffers or replaces them; its flops are not,
+because the tree builder stops on a dont_touch flop.
+
+Every step and check that collects flops or registers leaves out the
+cells of ``u_spare_*`` by that name and nothing else: the scan swap and
+stitching, the chain coverage of the floorplan check and of the chain
+trace, the flow's check of unconstrained endpoints and unclocked
+registers, the scan shift simulation and the clock sink list of the
+insertion and skew checks. Sign-off's coverage and mutant runs find no
+point and no instance in ``roc_spare_group`` (kit cells only), so it
+needs no entry there. Spare cells are counted apart from the function's
+cells in every table and are no part of the planned size.
+
+Sites follow two rules: every register of a level lies within 300 um of
+a group of that level, and every register that ended a path with under
+0.6 ns of setup slack in release 1.0 lies within 100 um. A join of
+300 um (about 52 fF) costs 0.5 to 0.65 ns at the slow corner on a
+spare's output and on the driver it loads, more than release 1.0's
+worst flat setup slack of +0.309 ns. The critical registers were
+listed from release 1.0's flat timing at the slow corner
+(``flow/spare_critical_registers.txt``): five partition registers,
+``u_capture.capture_burst_first``, ``u_capture.capture_high[49]`` and
+``[60]`` (ends of the scan inputs), ``u_pedestal_table.held_data[5]``
+and ``u_read_control.pending[3]``, and none at the top. The sites were
+placed by hand on release 1.0's layouts, one where the plan puts logic
+and as many more as the rules needed, with about 60 um kept under the
+300 um rule for registers that move in a new layout, and each site is
+found in the floorplan from the outline, the macros and the pins:
+
+=================================  ========================================================
+Site                               Found from
+=================================  ========================================================
+``capture1, 3, 4, 5, 7``           under the boundary between ADC groups k-1 and k, 25 um
+                                   below the core's top edge; site 4 for
+                                   ``capture_high[49]``
+``channel0``, ``channel2``         the outer end of each lower bank's channel, where the
+                                   banks' outer read registers lie 400 um and more from the
+                                   lane area
+``bank1``, ``bank3``               over the middle of each upper bank's pin edge
+``lane0``, ``lane1``               the lane area between the bank pairs, at 37% and 63% of
+                                   the width, 110 um up
+``output``                         50 um left of the ``clk_core`` pin and 60 um up: output
+                                   stage, read control and table registers
+``q<Q>_left, _centre, _right``     under partition Q's centre, 160 um apart and 30 um up:
+                                   framer slice, lane registers, hub Q
+``centre_left, centre, _right``    200 um left of the centre pins, 60 um and 220 um right
+                                   of them: row sequencer, core port, framer control, hub 4
+``array<Q>``                       the 20 um column left of partition Q, 75 um under the
+                                   top band: array control registers
+``ring_low``, ``ring_high``        the left end at 28% and 72% of the height: ring master
+=================================  ========================================================
+
+The first five rows are the partition's 12 groups and the last four the
+top's 21. The block holds
+4 x 12 + 21 = 69 groups, 1,518 cells and 24,162 um2, 3.6% of its placed
+cells. In the final layouts every partition register lies within
+232.7 um of a group (``g_lane[0].u_lane.stage1_saturated``) and every
+top register within 179.7 um (``u_ring_master.held_frames[4]``); the
+five critical registers lie within 37.0 um (``held_data[5]`` from
+``u_spare_output``). ``make check-spares`` measures both rules on the
+placed and final layouts of both levels.
+
+8.3 Load margin
+---------------
+
+A metal-only change cannot add a buffer, so the base leaves room for
+new loads. The flow repairs every net, the clock leaves and the reset
+distribution included, to at most 7 loads, one under Liberty's limit of
+8: the placement and repair stages hold a maximum fanout of 7, the tree
+builder clusters 7 sinks a leaf, and the top's own trunk, tap and scan
+enable splits take 7. The sign-off constraints keep Liberty's 8. Any
+net can then take one more load, such as a spare flop's clock or reset
+pin; a net that needs more takes one of the group's buffers. The
+groups' own tie nets stay at 8 loads, since a change only takes loads
+off them.
+
+The margin's cost was measured against a build of the same netlists
+with a limit of 8 (``LOAD_LIMIT=8``, run 012):
+
+===================================  ===========  ===========  ===========
+Figure                               Limit 8      Limit 7      Cost
+===================================  ===========  ===========  ===========
+Partition cells (spares apart)       7,693        7,900        +207
+Partition buffers, clock buffers     1,932, 271   2,056, 321   +124, +50
+Partition cell area                  146,783 um2  148,547 um2  +1,764 um2
+Top cells (spares apart)             10,297       10,585       +288
+Top buffers, clock buffers           2,729, 513   2,904, 569   +175, +56
+Block, buffers (four partitions)     10,457       11,128       +671
+===================================  ===========  ===========  ===========
+
+The clock power of each level with and without the margin is given in
+run 012.
+
+8.4 Sizes
+---------
+
+The partition outline is solved again from release 2.0's netlist as
+section 5.1 describes, with two changes. The spare cells are added at
+their own area and not grown by the tree and repair growth, which is
+measured again on release 2.0's first layout: 26.55%, from 114,701 um2
+synthesized with scan twins (spares apart) to 145,152 um2 routed. And
+once the height is rounded to whole rows, the width is taken from 8:1
+again rather than from the area, since one row moves the block's aspect
+by 0.55%, over its 0.5% tolerance, and the utilization by only 0.2
+points. The partition is 1,343.52 x 585.90 um (787,168 um2, goal
+770,000 to 790,000 um2) at 53.87%, and the block 5,533.92 x 691.74 um
+(3,828,009 um2, goal 3,720,000 to 3,880,000 um2) at 8.000:1.
