@@ -731,19 +731,22 @@ off them.
 The margin's cost was measured against a build of the same netlists
 with a limit of 8 (``LOAD_LIMIT=8``, run 012):
 
-===================================  ===========  ===========  ===========
-Figure                               Limit 8      Limit 7      Cost
-===================================  ===========  ===========  ===========
-Partition cells (spares apart)       7,693        7,900        +207
-Partition buffers, clock buffers     1,932, 271   2,056, 321   +124, +50
-Partition cell area                  146,783 um2  148,547 um2  +1,764 um2
-Top cells (spares apart)             10,297       10,585       +288
-Top buffers, clock buffers           2,729, 513   2,904, 569   +175, +56
-Block, buffers (four partitions)     10,457       11,128       +671
-===================================  ===========  ===========  ===========
+=================================  =============  =============  ===============
+Figure                             Limit 8        Limit 7        Cost
+=================================  =============  =============  ===============
+Partition cells (spares apart)     7,693          7,900          +207
+Partition buffers, clock buffers   1,932, 271     2,056, 321     +124, +50
+Partition cell area, um2           146,783        148,547        +1,764
+Top cells (spares apart)           10,297         10,585         +288
+Top buffers, clock buffers         2,729, 513     2,904, 569     +175, +56
+Block buffers (four partitions)    10,457         11,128         +671
+Partition power, clock power, mW   5.135, 1.638   5.205, 1.687   +0.070, +0.049
+Top's own power, clock power, mW   5.144, 2.144   5.254, 2.247   +0.110, +0.103
+Block power, clock power, mW       25.68, 8.70    26.08, 8.99    +0.39, +0.30
+=================================  =============  =============  ===============
 
-The clock power of each level with and without the margin is given in
-run 012.
+Power is sign-off's, on its workload at the typical corner; the top's
+own figure leaves out the four partitions, which the block's adds.
 
 8.4 Sizes
 ---------
