@@ -151,6 +151,7 @@ check-tm2-spacing:
 # Each level is checked placed, before the clock tree, and final, both
 # against the places that the floorplan gave its spare cells.
 SPARE_LEVELS := roc_partition roc_top
+SPARE_MAP_RUN ?= run 012
 SPARE_LEFS_roc_partition = $(STD_LEF) $(MACRO_LEFS)
 SPARE_LEFS_roc_top       = $(STD_LEF) $(MACRO_LEFS) $(TOP_ABSTRACT)/roc_partition.lef
 
@@ -168,6 +169,12 @@ check-spares:
 	  $(MAKE) --no-print-directory check-spares-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-spares failed:$$failed"; exit 1; fi
+
+# The spare-cell map of the integration notes, from the final DEFs
+spare-map:
+	scripts/spare_map.py --partition $(BUILD)/roc_partition/eco/roc_partition.def \
+	  --top $(BUILD)/roc_top/eco/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
+	  --run "$(SPARE_MAP_RUN)" --out doc/spare_map.rst
 
 # The list of release 1.0's critical registers is made once from the
 # flat timing sessions of a build of release 1.0 (RELEASE_1_0_CHECKS,
@@ -274,4 +281,4 @@ release:
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
         check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density \
-        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers
+        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map
