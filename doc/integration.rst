@@ -10,8 +10,9 @@ Bidasoa-ROC Integration Notes
 ========
 
 Bidasoa-ROC is delivered as one hard block, ``roc_top``, of
-5,484.00 x 687.96 um. It holds four instances of the hardened partition
-``roc_partition`` (1,331.04 x 582.12 um each) and 20 SRAM macros. The
+5,533.92 x 691.74 um (release 2.0). It holds four instances of the
+hardened partition ``roc_partition`` (1,343.52 x 585.90 um each), 20
+SRAM macros and 69 groups of spare cells (section 10). The
 block is placed as a strip between the column ADC array, above it, and
 the 16 serializers, below it, in orientation R0. It must not be
 mirrored or rotated, because the ADC and lane pins follow the columns
@@ -49,7 +50,7 @@ Ring                  left    mid-height, 2.52 um apart, upwards: ``clk_ring``,
 The block's supply pins are its TopMetal2 straps, 10 um wide on a
 30 um pitch, which run the full width of the block: 11 for VDD and 11
 for VSS. The chip's supply trunks must meet every strap at both of its
-ends, 5 um inside the die (x = 5.00 and x = 5,479.00 um). The static
+ends, 5 um inside the die (x = 5.00 and x = 5,528.92 um). The static
 drop figures of the sign-off assume those 44 feed points and no others.
 TopMetal2 above the block belongs to its grid, and chip signals must not
 cross it on TopMetal2. Where a chip line wider than 5 um runs beside a
@@ -280,11 +281,67 @@ holds release 1.0 replaces the top's GDS, netlists, SPEF and timing
 views. The abstract of ``roc_top`` and the views of ``roc_partition``
 are byte for byte release 1.0's (run 010).
 
-``make views TOP_LEVEL=roc_top_idle`` writes the views of release 1.1
-into ``build/views/roc_top_idle/``, from the database after the ECO's
-repair stage and the parasitics of its own sign-off run, and ``make
+In release 1.1's commit (``d586fe3``), ``make views
+TOP_LEVEL=roc_top_idle`` writes its views into
+``build/views/roc_top_idle/``, from the database after the ECO's repair
+stage and the parasitics of its own sign-off run, and ``make
 check-views TOP_LEVEL=roc_top_idle`` compares them with the block. The
 lane output timing is unchanged within 10 ps (Specification, section
 7; run 010). A receiver that found packets by a change from ``0x0000``
 must find them by their timing instead, since the lanes now carry
 ``0xAAAA`` between packets and a header or pixel word can equal it.
+
+10. Release 2.0: spare cells and metal-only changes
+===================================================
+
+Release 2.0 replaces both releases as the base of the block. Its RTL
+carries release 1.1's idle word, so its lanes behave as release 1.1's;
+everything else changes with the new outline (section 1), the feed
+points (section 3) and the spare cells (sections 10.1 and 10.2). An integrator
+takes all of its views anew.
+
+10.1 Map
+--------
+
+Release 2.0 carries 12 groups of spare cells in each partition and 21
+in the top's own logic, 69 in the block. The Spare-Cell Map gives each
+group's site, box and cells and each partition's origin; the
+Specification, section 8.2, gives the rules that placed them. A group
+holds two ``sg13g2_sdfrbpq_1``, two each of ``nand2_2``, ``nor2_2`` and
+``inv_4``, one each of ``a21oi_2``, ``o21ai_1``, ``xor2_1`` and
+``mux2_2``, two ``buf_4``, one ``buf_8``, two ``antennanp`` diodes, four
+``tielo`` and one ``tiehi``. Every register of a level lies within
+300 um of a group of that level, and the registers that ended a path
+with under 0.6 ns of setup slack in release 1.0 within 100 um.
+
+10.2 Rules for a metal-only change
+----------------------------------
+
+- Layers. Only routing metal and vias change: Metal1 outside the cells
+  up to Metal5 and their vias in a partition, and up to TopMetal1 at the
+  top. The base layers (wells, implants, Activ, GatPoly, contacts and
+  every cell's own Metal1) and every cell, fill cell included, keep their
+  place, and the TopMetal2 supply straps stay as they are. Sign-off's
+  ``[frozen]`` table holds such a change with ``keep = ["base_layers",
+  "ports", "pins", "outline", "clock_tree"]``.
+- Inputs. A spare input is taken off its tie and joined to the logic;
+  the inputs that the change does not use stay tied. A tie cell may
+  lose loads but takes none.
+- Loads. The flow leaves every net at 7 loads or fewer, so any net can
+  take one new load within Liberty's 8. A net that needs more takes one
+  of the group's ``buf_4`` or ``buf_8``, and a long new net is driven by
+  one of them or by ``inv_4``.
+- A spare flop joins the nearest leaf net of its clock domain on its
+  ``CLK`` pin (every leaf drives 7 sinks or fewer) and the reset net of
+  the registers beside it on ``RESET_B``. ``SCE`` and ``SCD`` stay tied
+  low, so the new register is in no scan chain, and it is named under
+  ``[frozen] except`` as a new sink of the tree. Joining a leaf slows
+  that leaf's other sinks; judge the skew again.
+- Antennas. A long new wire to a gate can break the antenna rule. Each
+  group carries two ``antennanp`` diodes, whose pins are open: join one
+  to the gate's net beside the gate. The stricter antenna deck
+  (Specification, section 5.4) judges the result.
+- Timing. At the slow corner a join costs about 0.173 fF/um of wire;
+  a 300 um join (52 fF) slows the spare by up to 0.3 ns and the loaded
+  driver by 0.2 to 0.35 ns. Registers that end paths with little slack
+  lie within 100 um of a group for that reason.

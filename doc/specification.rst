@@ -318,34 +318,40 @@ the core clears once all four ``ped_half`` outputs show the new half.
 5.1 Sizes
 ---------
 
-Utilization counts standard cells (scan, tree and repair included, fill
-excluded) and macros over the core, the bounding box of the rows. The
-partition's core is solved from two conditions. Its area is the
-synthesized logic with its scan twins, grown by 24.65% for the tree,
-repair and antenna cells, plus the macros, over 54%. The growth is the
-one measured in run 006, from 114,703 um2 synthesized with scan twins to
-142,977 um2 routed. The width ``W`` and height ``H`` also make the block
-8:1, which with the width and height that the top adds around four
-partitions (159.84 um and 105.84 um) reads
-``4 W + 159.84 = 8 (H + 105.84)``. The height is then rounded to the
-nearest whole row and the width to the site that keeps the area.
+Utilization counts standard cells (scan, tree, repair and spare cells
+included, fill excluded) and macros over the core, the bounding box of
+the rows. The partition's core is solved from two conditions. Its area
+is the synthesized logic with its scan twins, grown by 26.55% for the
+tree, repair and antenna cells, plus the spare cells and the macros,
+over 54%. The growth is the one measured on release 2.0's first layout,
+from 114,701 um2 synthesized with scan twins to 145,152 um2 routed,
+spare cells apart (release 1.0 used 24.65%, from run 006). The width
+``W`` and height ``H`` also make the block 8:1, which with the width
+and height that the top adds around four partitions (159.84 um and
+105.84 um) reads ``4 W + 159.84 = 8 (H + 105.84)``. The height is then
+rounded to the nearest whole row, and the width taken from the same
+relation, to the site.
 
 The routed partition must read 54.0% within 0.5 points, and the block
 8:1 within 0.5%. One row of the core is 0.36 points of utilization and
-one site of width 0.04 points, and the routed cell area of one netlist
-has moved by about 0.2 points between layout runs. Rounding the height
-to the nearest whole row moves the aspect by at most 0.6%. At this
-design's row count it leaves the block 0.36% under 8:1, and the
-outline check fails a block that is more than 0.5% off.
+moves the aspect by 0.55%; one site of width is 0.04 points. Release
+1.0 kept the area when it rounded, which happened to leave its block
+0.36% under 8:1; release 2.0's netlist would have left it 0.56% under,
+so the width now follows 8:1 and the rounding falls on the utilization
+(under 0.2 points).
 
-The following table gives the sizes of run 007.
+The following table gives the sizes of release 2.0 (run 012; release
+1.0's, from run 007, in brackets).
 
 =====================  ==============================================
 Region                 Size
 =====================  ==============================================
-Partition core         1,327.20 x 574.56 um, macros 268,804 um2
-Partition outline      1,331.04 x 582.12 um (774,825 um2)
-Block outline          5,484.00 x 687.96 um (7.97:1, 3,772,773 um2)
+Partition core         1,339.68 x 578.34 um (1,327.20 x 574.56 um),
+                       macros 268,804 um2
+Partition outline      1,343.52 x 585.90 um, 787,168 um2
+                       (1,331.04 x 582.12 um, 774,825 um2)
+Block outline          5,533.92 x 691.74 um, 8.000:1, 3,828,009 um2
+                       (5,484.00 x 687.96 um, 7.97:1)
 Channels               20.16 um between partitions (25 um at most)
 Top band               15.12 um: one buffer per ADC input
 Bottom band            90.72 um: hubs, framer slices, lane registers
@@ -541,7 +547,9 @@ and views are release 1.0's.
 --------------
 
 In the RTL the change is the last term of the lane register's
-next-state choice (``eco/idle_word_rtl.patch``). Only the 128 lane
+next-state choice (in release 1.1's commit, ``d586fe3``, a patch in
+``eco/`` that make applied to a copy of release 1.0's RTL; release 2.0
+carries it in ``rtl/``). Only the 128 lane
 registers whose bit of the idle word is 1 change (bits 1, 3, ..., 15 of
 each of the 16 lanes). A changed register must now load 1 where it
 loaded 0 whenever ``header_strobe``, ``crc_strobe`` and the quarter's
@@ -554,7 +562,7 @@ for example, takes ``last_of_burst``, a decrement and compare of the
 row and frame numbers. Such a copy hangs new loads on registers 1.3 to
 2.7 mm from slices 0 and 3. The patch therefore changes one gate in
 each changed register's D input, in place, on nets that the cone
-already uses. ``scripts/eco_gate_patch.py`` finds it from release 1.0's
+already uses. ``scripts/eco_gate_patch.py`` (release 1.1's commit) finds it from release 1.0's
 netlist and layout. For each changed register it takes the D cone back
 to registers and partition pins and computes, for each gate that feeds
 that register alone, the value that the gate's output must take for the
@@ -574,7 +582,7 @@ vectors, half of them with the three strobes low. Sign-off's
 equivalence check proves the patched layout equal to the synthesized
 patched RTL.
 
-The patch in ``eco/idle_word_gates.tsv`` replaces 128 gates by 149 cells
+The patch (``eco/idle_word_gates.tsv`` in release 1.1's commit) replaces 128 gates by 149 cells
 (107 registers take one cell, 21 take two) and removes 4 gates that the
 change leaves without a load. 77 patches use nets within 40 um, 29
 within 120 um and 22 within 250 um. For 29 registers no patch within
