@@ -76,6 +76,23 @@ def level_rows(groups):
     return rows
 
 
+def boxes(groups, dx=0.0, dy=0.0, pad=0.0):
+    for cells in groups.values():
+        yield (min(c[2] for c in cells) + dx - pad, min(c[3] for c in cells) + dy - pad,
+               max(c[4] for c in cells) + dx + pad, max(c[5] for c in cells) + dy + pad)
+
+
+def write_marks(stem, levels, partitions, pad):
+    header = "x1_um\ty1_um\tx2_um\ty2_um"
+    partition_groups = levels["roc_partition"][1]
+    rows = [box for box in boxes(levels["roc_top"][1], pad=pad)]
+    for _, x, y, _ in partitions:
+        rows += list(boxes(partition_groups, x, y, pad))
+    for name, items in (("roc_top", rows), ("roc_partition", list(boxes(partition_groups, pad=pad)))):
+        text = header + "\n" + "".join("\t".join(f"{v:.2f}" for v in box) + "\n" for box in items)
+        Path(f"{stem}.{name}.tsv").write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True)
@@ -83,6 +100,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--marks", help="also write each level's group boxes, grown by --pad um, for the pictures "
+                        "(FILE.roc_top.tsv in the block's frame, FILE.roc_partition.tsv in the partition's)")
+    parser.add_argument("--pad", type=float, default=6.0)
     args = parser.parse_args()
 
     sizes = lef_widths(args.lef)
@@ -132,6 +152,8 @@ def main():
     lines += ["", "2. roc_top", "==========", "", f"{len(levels['roc_top'][1])} groups in the top's own logic.", ""]
     lines += table(level_rows(levels["roc_top"][1]), header)
     Path(args.out).write_text("\n".join(lines) + "\n")
+    if args.marks:
+        write_marks(args.marks, levels, partitions, args.pad)
     print(f"spare_map: {len(levels['roc_partition'][1])} partition and {len(levels['roc_top'][1])} top groups in {args.out}")
 
 
