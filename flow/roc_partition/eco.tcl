@@ -84,7 +84,7 @@ if {[llength $shortfalls] == 0} {
   check_placement -verbose
 
   detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1
-  detailed_route -check_only -output_drc $results/reports/route_check.rpt
+  drt::check_drc -output_file $results/reports/route_check.rpt
   set markers [eco_route_markers $results/reports/route_check.rpt]
   eco_write_changes $results/reports/changes.txt $changes $touched $destroyed $markers
   puts "eco: router markers after the incremental route: $markers"

@@ -39,7 +39,7 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $results/reports/route_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $results/reports/route_check.rpt
+drt::check_drc -output_file $results/reports/route_check.rpt
 flow_check_route_report $results/reports/route_check.rpt
 if {[check_antennas -report_file $results/reports/antenna.rpt] != 0} {
   error "antenna violations left, see $results/reports/antenna.rpt"
