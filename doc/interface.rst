@@ -115,7 +115,7 @@ word or CRC, it carries its idle word. The idle word depends on the
 release, as given in the table below. It is sent in functional mode
 (``test_mode`` low) between the packets of a running burst, before the
 first burst and after a burst ends. In scan shift the lane registers
-shift as members of the chains in both releases.
+shift as members of the chains in every release.
 
 =======  ==========  ======================================================
 Release  Idle word   Lanes in and after ``rst_n``
@@ -124,13 +124,14 @@ Release  Idle word   Lanes in and after ``rst_n``
 1.1      ``0xAAAA``  ``0x0000`` while ``rst_n`` is asserted and until the
                      first rising edge of ``clk_word_out[Q]`` after its
                      release; ``0xAAAA`` from that edge on
+2.0      ``0xAAAA``  as release 1.1
 =======  ==========  ======================================================
 
-The idle word of release 1.1 alternates ones and zeros, so a lane
+The idle word of releases 1.1 and 2.0 alternates ones and zeros, so a lane
 toggles in every bit time also between packets, and its first bit out
 (bit 15) is a one. It is not part of a packet: the CRC covers the
 header and the 64 data words only, and the packet timing is the same in
-both releases. Note that a header, pixel or CRC word can equal
+every release. Note that a header, pixel or CRC word can equal
 ``0xAAAA``.
 
 1.5 Forwarded clocks
@@ -454,7 +455,7 @@ pipeline stages. While it is asserted:
 - every ``clk_core``, ``clk_word`` and ``clk_col`` register that holds
   state is cleared: the burst stops, ``array_ctl`` and ``lane_data`` are
   0, the buffers hold no rows, ``busy`` and ``swap_pending`` are 0 and the
-  active half is 0 (release 1.1 sends its idle word from the first
+  active half is 0 (releases 1.1 and 2.0 send the idle word from the first
   rising edge of ``clk_word_out`` after the release, section 1.4);
 - the core registers answer ``NOT_EXEC``;
 - the ring domain keeps running: holding registers, ``LOST``, ``stale``

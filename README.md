@@ -14,71 +14,83 @@ block with the views listed in `doc/integration.rst`.
 
 ![roc_top, routed](doc/images/roc_top.png)
 
-The picture is the routed and merged GDS of `roc_top` (5,484.00 x
-687.96 um, four partitions with their SRAMs), made by `make images`.
+The picture is the routed and merged GDS of `roc_top` in release 2.0
+(5,533.92 x 691.74 um, four partitions with their SRAMs), with its 69
+spare-cell groups outlined in yellow, made by `make images`; the one
+below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
+
+![roc_top release 2.0, left end and quarter 0](doc/images/roc_top_q0.png)
 
 ## Releases
 
-| Release | Commit | What it is | Sign-off |
+| Release | Commit | What it is | Runs |
 |---|---|---|---|
-| 1.0 | `ab77e20` | the block as specified; lanes carry `0x0000` between packets | runs 008 and 009 |
-| 1.1 | `d586fe3` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | runs 010 and 011 |
+| 1.0 | `ab77e20` | the block as specified; lanes carry `0x0000` between packets | 008, 009 |
+| 1.1 | `d586fe3` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | 010, 011 |
+| 2.0 | see Targets and results | the next base revision: release 1.1's function in the RTL, spare cells in the base layers of both levels | 012, 013, 014 |
 
-Release 1.1 changes one function: in functional mode and outside reset,
-every lane carries `0xAAAA` in each `clk_word` cycle that holds no
-header, pixel word or CRC (Interface, section 1.4). Packets, CRC,
-timing and ports are unchanged. It is built as a change to the signed-off
-layout, the way a hardened block is changed after hand-off: release
-1.0's RTL, bench, constraints and flow stay as they are and `make
-signoff` still rebuilds it; the RTL and bench changes are patches in
-`eco/` that make applies to a copy in `build/`; `flow/roc_top_idle`
-replaces one gate in each of the 128 changed lane registers' D input in
-the routed database of release 1.0 (149 cells for 128 gates, 4 dead
-gates removed, 22 repair buffers, no cell of release 1.0 moved), and
-`signoff/roc_top_idle.toml` signs it off with the same limits, a
-`[frozen]` table and its own goals (Specification, section 7). The
-partitions are release 1.0's.
-
-![roc_top release 1.1, quarter 0's framer slice](doc/images/roc_top_1_1_slice0.png)
-
-The picture shows quarter 0's framer slice of release 1.1 (440 x 100 um
-at the bottom of the block), with the patch's cells outlined, made by
-`make images-roc_top_idle`.
+- Release 1.1 changes one function: in functional mode and outside
+  reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
+  no header, pixel word or CRC (Interface, section 1.4). It was made as
+  a change to the signed-off layout: one gate in each of the 128 changed
+  lane registers' D input replaced in release 1.0's routed top
+  (Specification, section 7).
+- Release 2.0 rebuilds both levels from RTL that holds release 1.1's
+  function, so that a full build gives what the released layout does.
+  Its base layers carry 12 groups of 22 spare cells in each partition
+  and 21 in the top (69 in the block, 1,518 cells), every register lies
+  within 300 um of a group, and every net is repaired to 7 loads so
+  that any net can take one more in a metal-only change (Specification,
+  section 8). A trial change on a copy of its routed top, by metal and
+  vias alone, passed sign-off's frozen and timing checks (run 013).
+- Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
+  ab77e20 && make signoff` rebuilds release 1.0 and `git checkout
+  d586fe3 && make signoff` both 1.0 and the ECO of 1.1, each with its
+  own sign-off configurations, figures and run records; `make release`
+  there adds the views. The ECO of release 1.1 (`eco/`,
+  `flow/roc_top_idle`, `signoff/roc_top_idle.toml`) lives only in its
+  commit, since it builds from release 1.0's RTL.
 
 ## Targets and results
 
-Release 1.0 is commit `ab77e20`. From a clean clone, `make signoff`
-rebuilt both levels to GDS and gave `SIGNOFF PASS` for `roc_partition`
-and then for `roc_top` with every project check passing, and `make
-release` then gave `SIGNOFF PASS` for both levels with `--release` and
-112 of 112 items of the view check within 20 ps (run 009,
-`runs/009_release.rst`). The layouts are byte for byte those of run 008,
-whose figures the table gives. "Own" marks a project script; every
-other figure is the sign-off command's. Release 1.1's figures follow
-the table.
+Release 2.0's figures come from commit `RELEASE_2_0` (later commits
+change documents only). From a clean clone, `make signoff` rebuilt both
+levels to GDS and gave `SIGNOFF PASS` for `roc_partition` and then for
+`roc_top` with every project check passing, and `make release` gave
+`SIGNOFF PASS` for both levels with `--release` and the view check
+within 20 ps (run 014, `runs/014_release_2_0.rst`). "Own" marks a
+project script; every other figure is the sign-off command's. Release
+1.0's figures are run 008's, release 1.1's run 010's.
 
-| Target | Limit | Partition | Top | Judged by |
-|---|---|---|---|---|
-| Setup, slow corner, func | 7.1429 ns period | +0.804 ns | +0.327 ns (flat: +0.309 ns) | sign-off slack; own flat timing |
-| Hold, slow and fast, both modes | 50 ps uncertainty | +0.051 ns | +0.069 ns (flat: +0.051 ns) | sign-off slack; own flat timing |
-| Scan shift | 25 MHz | +12.00 ns setup | +11.22 ns setup; 16 chains return their pattern | sign-off slack; own scan simulation |
-| Throughput | 2.0 samples per `clk_core` cycle | 2.0 | 2.0 | testbench workload |
-| Row latency | at most 28 `clk_core` cycles | 20 | 20 | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | (timed in the top) | 4.30 ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.51 ns | --- | own |
-| Skew block-wide, and at crossing registers | 0.8 ns | --- | 0.59 ns, 0.34 ns | own |
-| Utilization in partitions | 54.0 +- 0.5% | 53.86% | --- | own |
-| Outline | 8:1 within 0.5%, 770,000-790,000 and 3,720,000-3,880,000 um2 | 1331.04 x 582.12 um (774,825 um2) | 5484.00 x 687.96 um (7.971:1, 3,772,773 um2) | sign-off goals; own outline check |
-| Channels between partitions | 25 um | --- | 20.16 um | own |
-| Static IR drop per rail | 1.5% per level | 0.04% | 0.26% | sign-off ir, at the feed points |
-| TopMetal2 spacing (TM2.bR) | 5 um | --- | none closer | own |
-| DRC, LVS, antennas | no marker | clean | clean | sign-off drc, lvs, antenna |
-| Antennas across the partition edge | ratio 200 (220 may stand) | no marker | no marker | own, stricter copy of the kit's deck |
-| Hand-off view against the block | 20 ps | --- | 112 of 112 items agree | own view check |
-| Power, workload | --- | 5.04 mW | 25.35 mW (partitions included) | sign-off power |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Judged by |
+|---|---|---|---|---|---|
+| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | sign-off slack |
+| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | sign-off slack |
+| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | FLAT_SETUP / FLAT_HOLD ns | own |
+| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | own scan simulation |
+| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | testbench workload |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | INSERTION ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.51 ns | (1.0) | SKEW_PART ns | own |
+| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | SKEW_BLOCK / SKEW_CROSS ns | own |
+| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | own |
+| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | sign-off goals |
+| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | sign-off goals; own |
+| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | own |
+| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | IR_PART / IR_TOP | sign-off ir, at the feed points |
+| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | own |
+| DRC, LVS, antennas | no marker | clean | clean | clean | sign-off drc, lvs, antenna |
+| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | ANTENNA | own |
+| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | LANE_HOLD ns | sign-off slack |
+| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | own |
+| Largest load count of any net (spare ties apart) | 7 | 8 | 8 | 7 | own |
+| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | VIEWS | own view check |
+| Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | sign-off power |
+| Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | sign-off power |
+| Wire length: partition / top's own | --- | WL10 | --- | 548,304 / 1,055,205 um | sign-off |
 
-The sizes below compare the plan's estimate with what was built. The
-plan assumed about 15,000 cells a partition and 13,000 at the top, about
+The sizes below compare the plan's estimate with what was built; spare
+cells are counted apart and are no part of the planned size. The plan
+assumed about 15,000 cells a partition and 13,000 at the top, about
 73,000 placed cells in all. The RTL that implements the specification
 synthesizes to a third of that, so the estimate was corrected (the
 outline is solved from the real netlist) and nothing was added to the
@@ -87,112 +99,103 @@ design to reach a size.
 | Cells | Partition | Top, own logic | Whole block |
 |---|---|---|---|
 | Planned (estimate) | 15,000 | 13,000 | about 73,000 |
-| Synthesized | 5,037 | 5,800 | 25,948 |
-| Placed and routed (fill excluded) | 7,719 | 10,384 | 41,260 |
-
-Release 1.1 is commit `d586fe3`; later commits change documents only.
-From a clean clone, `make signoff` rebuilt release 1.0 and then the ECO
-and gave `SIGNOFF PASS` for `roc_partition`, `roc_top` and
-`roc_top_idle` with every project check of both releases passing, in
-53 min, and `make release` then gave `SIGNOFF PASS` with `--release`
-for all three and 112 of 112 items of each release's view check (run
-011, `runs/011_release_1_1.rst`). The figures of release
-1.1 beside release 1.0's are given below (run 010, repeated byte for
-byte by run 011). Every target of the table above holds for release 1.1
-as well.
-
-| Figure | Release 1.0 | Release 1.1 | Limit or goal |
-|---|---|---|---|
-| Sign-off verdict of the top | PASS (31 checks) | PASS (32 checks) | --- |
-| Setup / hold slack, worst mode and corner | +0.327 / +0.069 ns | +0.361 / +0.069 ns | 0 |
-| Flat setup / hold with the partitions | +0.309 / +0.051 ns | +0.341 / +0.051 ns | 0 (own) |
-| Lane outputs: setup slow, hold fast | 3.649 / 0.140 ns | 3.659 / 0.140 ns | 0 |
-| Cells added / removed / resized / moved | --- | 171 / 132 / 2 / 0 | at most 174 / 132 / --- / 0 |
-| Nets rerouted | --- | 564 | at most 600 |
-| Power, workload | 25.35 mW | 25.36 mW | --- |
-| IR drop, VDD | 0.26% | 0.26% | 1.5% |
-| Hand-off view against the block | 112 of 112 | 112 of 112 | 20 ps (own) |
+| Synthesized, release 1.0 | 5,037 | 5,800 | 25,948 |
+| Synthesized, release 2.0 (spares apart) | 5,042 (+264 spare) | 5,689 (+462 spare) | 25,857 (+1,518 spare) |
+| Placed and routed, release 1.0 (fill excluded) | 7,719 | 10,384 | 41,260 |
+| Placed and routed, release 2.0 (fill and spares excluded) | 7,900 (+264) | 10,585 (+462) | 42,185 (+1,518) |
+| Buffers for the 7-load margin (against a limit of 8) | +124 (+50 in the tree) | +175 (+56 in the tree) | +671 |
 
 ## Status
 
 What is closed, with the run that closed it:
 
 - Specification, interface and review table (`doc/`), reference model,
-  RTL of both levels at `LANES` = 4 (frozen at `06b0d1f`), self-checking
-  testbench (11 runs), coverage and mutants at the release bars.
-- Constraints by level and mode, scan (4 chains a partition, 16 at the
-  block), clock trees as the specification designs them, routing, an
-  ECO stage at both levels and GDS (runs 003 to 008).
-- Outline at 54% and 8:1 (run 007), whole sign-off of both levels and
-  every project check, each of which is seen to fail on a bad input
-  through the sign-off command's fault runs (run 008).
-- Hand-off views of both levels (`make views`), the view check and
-  release 1.0 (run 009).
-- Release 1.1, the lane idle word as an ECO on release 1.0's layout:
-  patches in `eco/`, the gate patch and ECO stages in
-  `flow/roc_top_idle`, its own sign-off configuration with `[frozen]`
-  and goals, its bench run (which fails on release 1.0's RTL), views
-  and view check (runs 010 and 011).
+  RTL of both levels at `LANES` = 4, self-checking testbench (12 runs),
+  coverage and mutants at the release bars; constraints by level and
+  mode, scan, clock trees, routing, ECO stages, GDS and hand-off views
+  (runs 003 to 009, release 1.0).
+- Release 1.1, the lane idle word as an ECO on release 1.0's layout
+  (runs 010 and 011).
+- Release 2.0: the idle word in `rtl/` and `tb/` (the bench checks every
+  lane in every `clk_word` cycle), the handshake checker and the
+  survivor proofs run in `make signoff` on its RTL; spare-cell groups
+  at both levels at sites that the specification derives, placed as
+  fixed clusters, left out of scan, the flow's gates and the register
+  checks by name; every net repaired to 7 loads; the outline solved
+  again; the spare items of the floorplan check on the placed and final
+  layouts of both levels, each seen to fail on a bad input; the
+  spare-cell map and the rules of a metal-only change in the
+  integration notes; the metal-only trial (run 013); sign-off and
+  release of both levels (runs 012 and 014). Review rows S1 to S5 are
+  in the design review with their checks.
 
 What is open or weaker than it reads:
 
-- Mutant survivors at the top, the same in both releases: 95 (`ped_req`
-  cut to one cycle) is caught by the project's handshake checker at the
-  partitions' ports (`make check-handshake`, release 1.1's sources),
-  which sign-off's bench may not hold, so sign-off still counts it as a
-  survivor; 30 (bit 2 of the rows-waiting sum) and 104 (a lane CRC
-  register updating between packets) are proved unable to change the
-  design on release 1.1's RTL under assumptions that the specification
-  states (`make prove-survivors`); 97 (the core command copied while
-  idle, which the ring's frame timing after a ring reset hides) has no
-  test or proof. The proof of 30 is not shown to need its assumption
-  that the four partitions are in step. Top 23 and partition 101, lost
-  resets, are proved equal to the RTL for every reset that spans a
-  `clk_core` edge (`make prove-mutants`), not for any reset.
-- After a ring reset, a new core request is kept from the end of an
-  abandoned core action by timing (a whole frame against at most 129
-  `clk_core` cycles), not by the handshake.
+- Mutant survivors at the top: 95 (`ped_req` cut to one cycle) is
+  caught by the project's handshake checker at the partitions' ports
+  (`make check-handshake`), which sign-off's bench may not hold, so
+  sign-off still counts it as a survivor; 30 and 104 are proved unable
+  to change the design under assumptions that the specification states
+  (`make prove-survivors`), and the proof of 30 is not shown to need its
+  assumption that the partitions are in step; 97 (the core command
+  copied while idle, hidden by the ring's frame timing after a ring
+  reset) has no test or proof. Top 23 and partition 101, lost resets,
+  are proved equal to the RTL for every reset that spans a `clk_core`
+  edge (`make prove-mutants`), not for any reset. The handshake checker
+  runs on the RTL only.
+- Spare cells: the CI flow reaches placement only, so CI checks the
+  spare items on the placed partition; the final layouts of both levels
+  and the placed top are checked by `make signoff`. The groups' only
+  inverters are `inv_4` (10.6 fF of input): in the trial, two of them
+  in a lane register's D path slowed its weak `a22oi_1` driver by
+  0.17 ns, so a join on a weak driver can cost more than the review's
+  estimate. After the trial's joins the clock leaf and reset net it
+  used are at Liberty's 8, so a second new load there needs one of the
+  group's buffers. A spare flop that a change puts to use is still left
+  out of the scan, skew and insertion checks by its name until the
+  change's own checks take it in; it is in no scan chain. The trial ran
+  only sign-off's frozen and timing checks (no DRC, LVS, equivalence or
+  GDS of the changed layout).
 - The block's timing view is pessimistic by the block's clock
   reconvergence credit on the ADC, array and lane ports (0.20 to
   0.22 ns slow); the typical corner is not compared by the view check.
+- After a ring reset, a new core request is kept from the end of an
+  abandoned core action by timing, not by the handshake.
 - The divider registers are simulated by the project's own model of
   their cell (run 004); the gate simulations rest on that model.
 - Not run: an ATPG of the scan chains and a gate simulation with
   delays. The block carries no metal fill; the kit's density rules are
-  read for information only (`make density`). The handshake checker
-  runs on the RTL only.
-- Release 1.1's gate patch takes 25 nets over Liberty's fanout limit,
-  where no patch within it exists near the gate, and the repair stage
-  buffers them (22 buffers); 51 of the 128 patches use nets between 40
-  and 250 um from the replaced gate.
+  read for information only (`make density`).
 
 ## Building and testing
 
 The test command is `make ci`; `.ci/run` installs what it needs and
 calls it. It runs the sign-off command's lock, design, bench, coverage
-and mutant checks at both levels, the lock, design and bench checks of
-release 1.1, the partition's flow through
+and mutant checks at both levels, the partition's flow through
 placement with its own fault checks, the equivalence proof of the
 synthesized and placed partition against the RTL, the early sign-off
-run of each level and the floorplan check. It ends with a line that
-counts the steps that passed and failed.
+run of each level and the floorplan check with its spare-cell items on
+the placed partition. It ends with a line that counts the steps that
+passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (with
-the ECO stage after routing), then release 1.1's ECO on release 1.0's
-routed top, runs the whole sign-off of `roc_partition`, `roc_top` and
-`roc_top_idle` and then the project's own checks: insertion, skew, flat
-timing across the hierarchy, the hand-off path report, utilization,
-channels, outline, feed points, TopMetal2 spacing, clock slew, the scan
-shift simulation, the stricter antenna deck, the four-state check and
-the proofs of two reset mutants, and all of them again on release 1.1's
-layout (`TOP_LEVEL=roc_top_idle`) with its gate patch check and
-survivor proofs. `make release` then builds the hand-off views (`make
-views`, and `make views TOP_LEVEL=roc_top_idle` for release 1.1), runs
-the sign-off command with `--release` on all three configurations and
-checks the views against the block (`make check-views`). `make
-check-handshake` runs release 1.1's bench with the handshake checker. Each stage is redone only when
-the content of its inputs changes; `build/` holds every result and is
-never committed.
+the ECO stage after routing), runs the whole sign-off of
+`roc_partition` and `roc_top` and then the project's own checks:
+insertion, skew, flat timing across the hierarchy, the hand-off path
+report, utilization, channels, outline, feed points, TopMetal2 spacing,
+clock slew, the scan shift simulation, the stricter antenna deck, the
+four-state check, the proofs of two reset mutants and of survivors 104
+and 30, the bench with the handshake checker, and the spare-cell items
+on the placed and final layouts of both levels (`make check-spares`).
+`make release` then builds the hand-off views (`make views`), runs the
+sign-off command with `--release` on both levels and checks the views
+against the block (`make check-views`). `make trial-metal` makes the
+metal-only trial on a copy of the routed top and times its joins, and
+`make signoff-trial-metal` judges it with the sign-off command's frozen
+and timing checks; neither is part of `make signoff` or `make release`.
+`make images` and `make spare-map` remake the pictures and the
+spare-cell map. Each stage is redone only when the content of its
+inputs changes; `build/` holds every result and is never committed.
 
 The project needs the machine's `signoff` command (version 1.6d), the
 in-house synthesis, layout, simulation and equivalence tools, OpenROAD,
@@ -204,12 +207,11 @@ each one runs.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, spare-cell map, pictures |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/`, `top/` |
-| `model/`, `tb/` | reference model, self-checking testbenches, mutant proofs |
+| `model/`, `tb/` | reference model, self-checking testbenches, handshake checker, mutant and survivor proofs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `eco/` | release 1.1: RTL and bench patches, the gate patch, its design file and the survivor proofs |
-| `flow/` | Tcl flow library, the setup, floorplan, clock, route and ECO scripts of each level, release 1.1's ECO stages (`roc_top_idle`), and the view writer |
+| `flow/` | Tcl flow library (spare groups among it), the setup, floorplan, clock, route and ECO scripts of each level, the metal-only trial (`roc_top_trial`), the view writer and the list of release 1.0's critical registers |
 | `scripts/` | the project's own checks, views, pictures and GDS merge |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tests/` | bad inputs and fault builds that show each own check failing |
