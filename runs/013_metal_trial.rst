@@ -16,7 +16,9 @@ copy. The function of the block is kept, and no cell is added,
 removed, moved or resized. The trial is a test of the base layout, not
 a release. The runs were made in the working checkout at ``caa2483``
 with the trial's files added, with 4 threads for the flow and
-``-j 4`` for sign-off.
+``-j 4`` for sign-off, and repeated on release 2.0's commit
+(``d1aef5b``): ``make trial-metal`` gave the same figures file byte for
+byte and ``make signoff-trial-metal`` the same verdict.
 
 The commands and their results are given below. The sign-off target
 runs ``signoff run signoff/roc_top_trial.toml --only frozen,timing

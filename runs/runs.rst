@@ -32,4 +32,9 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 010  top 1.1    sign-off         +0.361  0    +0.069  0         0    158,259  idle-word ECO: all but a fault's message pass
 011  all        sign-off         +0.327  0    +0.051  0         0    ---      clean clone (d586fe3): three SIGNOFF PASS, checks pass
 011  all        release          +0.327  0    +0.051  0         0    ---      release 1.1 (d586fe3): three PASS with --release
+012  partition  sign-off         +0.602  0    +0.098  0         0    148,547  release 2.0 with 12 spare groups: SIGNOFF PASS
+012  top        sign-off         +0.733  0    +0.061  0         0    166,999  release 2.0 with 21 spare groups: SIGNOFF PASS
+013  top 2.0    metal trial      +0.733  0    +0.061  0         ---  ---      frozen and timing pass: 9 nets rerouted, no cell
+014  both       sign-off         +0.602  0    +0.061  0         0    ---      clean clone (RELEASE_2_0): both PASS, checks pass
+014  both       release          +0.602  0    +0.061  0         0    ---      release 2.0: both PASS with --release
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================
