@@ -242,18 +242,15 @@ table.
 ==============  ==================  ==================
 Corner          Credit, setup (ns)  Credit, hold (ns)
 ==============  ==================  ==================
-slow            0.204 to 0.223      0.196 to 0.214
-fast            0.087 to 0.093      0.085 to 0.093
+slow            0.195 to 0.209      0.199 to 0.214
+fast            0.085 to 0.090      0.085 to 0.090
 ==============  ==================  ==================
 
 With the credit taken off, every item agreed within 20 ps. The largest
-difference was 18.7 ps (ring hold, shift mode, slow corner). Every
-remaining difference at the slow corner is optimistic in the view, by
-up to 19 ps. Part of it comes from the forwarded clocks' early latency
-(up to 6 ps late in the view) and part from the view's constraint arcs
-(about 11 ps on the ADC hold path). These figures are from
-``make check-views`` on the routed top of run 007's outline. The
-typical corner is not compared.
+difference was 16.9 ps (ADC hold, functional mode, slow corner). These
+figures are from ``make check-views`` in run 014 (release 2.0); release
+1.0's largest difference was 18.7 ps. The typical corner is not
+compared.
 
 8.6 Path report
 ---------------

@@ -53,7 +53,7 @@ below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
 
 ## Targets and results
 
-Release 2.0's figures come from commit `RELEASE_2_0` (later commits
+Release 2.0's figures come from commit `d1aef5b` (later commits
 change documents only). From a clean clone, `make signoff` rebuilt both
 levels to GDS and gave `SIGNOFF PASS` for `roc_partition` and then for
 `roc_top` with every project check passing, and `make release` gave
@@ -66,27 +66,27 @@ project script; every other figure is the sign-off command's. Release
 |---|---|---|---|---|---|
 | Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | sign-off slack |
 | Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | sign-off slack |
-| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | FLAT_SETUP / FLAT_HOLD ns | own |
+| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | own |
 | Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | own scan simulation |
 | Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | INSERTION ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.51 ns | (1.0) | SKEW_PART ns | own |
-| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | SKEW_BLOCK / SKEW_CROSS ns | own |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | own |
+| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | own |
 | Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | own |
 | Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | sign-off goals |
 | Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | sign-off goals; own |
 | Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | own |
-| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | IR_PART / IR_TOP | sign-off ir, at the feed points |
+| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | sign-off ir, at the feed points |
 | TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | own |
 | DRC, LVS, antennas | no marker | clean | clean | clean | sign-off drc, lvs, antenna |
-| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | ANTENNA | own |
-| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | LANE_HOLD ns | sign-off slack |
+| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | own |
+| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | sign-off slack |
 | Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | own |
 | Largest load count of any net (spare ties apart) | 7 | 8 | 8 | 7 | own |
 | Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | VIEWS | own view check |
 | Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | sign-off power |
 | Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | sign-off power |
-| Wire length: partition / top's own | --- | WL10 | --- | 548,304 / 1,055,205 um | sign-off |
+| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | sign-off |
 
 The sizes below compare the plan's estimate with what was built; spare
 cells are counted apart and are no part of the planned size. The plan
