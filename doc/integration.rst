@@ -338,7 +338,14 @@ with under 0.6 ns of setup slack in release 1.0 within 100 um.
   group carries two ``antennanp`` diodes, whose pins are open: join one
   to the gate's net beside the gate. The stricter antenna deck
   (Specification, section 5.4) judges the result.
+- Checks. The project's scan, skew, insertion and spare-cell checks
+  leave ``u_spare_*`` out by name; a change that puts a spare flop to
+  use must take that flop into them (and out of the spare-cell check).
 - Timing. At the slow corner a join costs about 0.173 fF/um of wire;
   a 300 um join (52 fF) slows the spare by up to 0.3 ns and the loaded
   driver by 0.2 to 0.35 ns. Registers that end paths with little slack
-  lie within 100 um of a group for that reason.
+  lie within 100 um of a group for that reason. The trial change of run
+  013 (two ``inv_4`` into a lane register's D input, a spare flop on
+  its clock leaf, reset and output) cost +0.347 ns on the D path; its
+  weak ``a22oi_1`` driver slowed by 0.167 ns for 15 fF, so a strong
+  spare on a weak driver costs more than the estimate above.

@@ -350,7 +350,7 @@ Partition core         1,339.68 x 578.34 um (1,327.20 x 574.56 um),
                        macros 268,804 um2
 Partition outline      1,343.52 x 585.90 um, 787,168 um2
                        (1,331.04 x 582.12 um, 774,825 um2)
-Block outline          5,533.92 x 691.74 um, 8.000:1, 3,828,009 um2
+Block outline          5,533.92 x 691.74 um, 8.000:1, 3,828,034 um2
                        (5,484.00 x 687.96 um, 7.97:1)
 Channels               20.16 um between partitions (25 um at most)
 Top band               15.12 um: one buffer per ADC input
@@ -769,4 +769,4 @@ again rather than from the area, since one row moves the block's aspect
 by 0.55%, over its 0.5% tolerance, and the utilization by only 0.2
 points. The partition is 1,343.52 x 585.90 um (787,168 um2, goal
 770,000 to 790,000 um2) at 53.87%, and the block 5,533.92 x 691.74 um
-(3,828,009 um2, goal 3,720,000 to 3,880,000 um2) at 8.000:1.
+(3,828,034 um2, goal 3,720,000 to 3,880,000 um2) at 8.000:1.

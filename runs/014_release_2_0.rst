@@ -6,9 +6,12 @@
 Run 014: release 2.0
 ==========================================
 
-Release 2.0 is commit ``d1aef5b``; later commits change documents only.
-The repository was cloned afresh into an empty folder, with ``build``
-linked to an empty cache, and the following was run with 6 threads.
+Release 2.0's layouts and figures are those of commit ``d1aef5b``. The
+repository was cloned afresh into an empty folder, with ``build`` linked
+to an empty cache, and the following was run with 6 threads. The first
+``make release`` found a fault whose build no longer matched the new
+scan order; commit ``18731ca`` mended that script alone, and the clone
+was brought to it for the second. Later commits change documents only.
 
 =====  ==================  =======================================================
 Step   Command             Result
@@ -16,7 +19,17 @@ Step   Command             Result
 1      ``make signoff``    ``SIGNOFF PASS roc_partition`` (30 checks),
                            ``SIGNOFF PASS roc_top`` (31), every project check
                            passed, "signoff passed" in 33 min 5 s
-2      ``make release``    RELEASE_RESULT
+2      ``make release``    views of both levels; ``SIGNOFF PASS`` with
+       (``d1aef5b``)       ``--release`` for ``roc_top`` (faults 18 of 18) but
+                           ``SIGNOFF FAIL roc_partition``: fault
+                           ``scan_chain_cut`` "the fault's build failed"
+                           (``scan_cut.py: scan link of
+                           u_capture.capture_high[52] not found``), and so
+                           ``levels`` at the top; view check 112 of 112 within
+                           20 ps; "release failed" in 24 min 12 s
+3      ``make release``    ``SIGNOFF PASS`` with ``--release`` for both levels
+       (``18731ca``)       (faults 12 of 12 and 18 of 18), view check 112 of 112
+                           within 20 ps, "release passed" in 23 min 59 s
 =====  ==================  =======================================================
 
 The routed DEFs of both levels are byte for byte those of run 012, and
@@ -78,7 +91,22 @@ Spare cells              8 of 8 items on the placed and the final layout of
 3. Release
 ==========
 
-RELEASE_DETAILS
+.. code-block:: text
+
+   PASS  faults       12 of 12 items passed, 21 s
+   SIGNOFF PASS roc_partition: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS roc_top: 31 passed; not applicable: lock, frozen, rebuilt
+   check_views: 112 passed, 0 failed (tolerance 20 ps)
+   release passed
+
+The fault ``scan_chain_cut`` named the scan link into
+``u_capture.capture_high[52]`` of release 1.0's chains, which release
+2.0's stitching no longer has; it now cuts the first capture register
+whose scan input comes from another register, and ``make
+check-scan-shift`` then fails at both levels as it must (chain 1 ends
+after 21 registers). The view check's largest difference is 16.9 ps (ADC
+hold, functional mode, slow corner), with the clock reconvergence
+credit taken off each side (Integration Notes, section 8.5).
 
 4. Not run
 ==========

@@ -35,6 +35,6 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 012  partition  sign-off         +0.602  0    +0.098  0         0    148,547  release 2.0 with 12 spare groups: SIGNOFF PASS
 012  top        sign-off         +0.733  0    +0.061  0         0    166,999  release 2.0 with 21 spare groups: SIGNOFF PASS
 013  top 2.0    metal trial      +0.733  0    +0.061  0         ---  ---      frozen and timing pass: 9 nets rerouted, no cell
-014  both       sign-off         +0.602  0    +0.061  0         0    ---      clean clone (RELEASE_2_0): both PASS, checks pass
+014  both       sign-off         +0.602  0    +0.061  0         0    ---      clean clone (d1aef5b): both PASS, checks pass
 014  both       release          +0.602  0    +0.061  0         0    ---      release 2.0: both PASS with --release
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================

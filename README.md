@@ -27,7 +27,7 @@ below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
 |---|---|---|---|
 | 1.0 | `ab77e20` | the block as specified; lanes carry `0x0000` between packets | 008, 009 |
 | 1.1 | `d586fe3` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | 010, 011 |
-| 2.0 | see Targets and results | the next base revision: release 1.1's function in the RTL, spare cells in the base layers of both levels | 012, 013, 014 |
+| 2.0 | `d1aef5b` (release run at `18731ca`) | the next base revision: release 1.1's function in the RTL, spare cells in the base layers of both levels | 012, 013, 014 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -53,14 +53,18 @@ below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
 
 ## Targets and results
 
-Release 2.0's figures come from commit `d1aef5b` (later commits
-change documents only). From a clean clone, `make signoff` rebuilt both
-levels to GDS and gave `SIGNOFF PASS` for `roc_partition` and then for
-`roc_top` with every project check passing, and `make release` gave
-`SIGNOFF PASS` for both levels with `--release` and the view check
-within 20 ps (run 014, `runs/014_release_2_0.rst`). "Own" marks a
+Release 2.0's layouts and figures come from commit `d1aef5b`; `18731ca`
+mended one fault's build script for the release run, and later commits
+change documents only. From a clean clone, `make signoff` rebuilt both
+levels to GDS and gave `SIGNOFF PASS` for `roc_partition` (30 checks)
+and then for `roc_top` (31) with every project check passing, in 33
+min, and `make release` gave `SIGNOFF PASS` for both levels with
+`--release` (faults 12 of 12 and 18 of 18) and 112 of 112 items of the
+view check within 20 ps, in 24 min (run 014, `runs/014_release_2_0.rst`). "Own" marks a
 project script; every other figure is the sign-off command's. Release
-1.0's figures are run 008's, release 1.1's run 010's.
+1.0's figures are run 008's and release 1.1's run 010's (their own
+skew per partition domain from run 011's rebuild of the same layouts);
+"(1.0)" marks a figure that release 1.1 shares with release 1.0.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Judged by |
 |---|---|---|---|---|---|
@@ -82,8 +86,8 @@ project script; every other figure is the sign-off command's. Release
 | Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | own |
 | Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | sign-off slack |
 | Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | own |
-| Largest load count of any net (spare ties apart) | 7 | 8 | 8 | 7 | own |
-| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | VIEWS | own view check |
+| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | own |
+| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | own view check |
 | Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | sign-off power |
 | Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | sign-off power |
 | Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | sign-off |
@@ -110,7 +114,7 @@ design to reach a size.
 What is closed, with the run that closed it:
 
 - Specification, interface and review table (`doc/`), reference model,
-  RTL of both levels at `LANES` = 4, self-checking testbench (12 runs),
+  RTL of both levels at `LANES` = 4, self-checking testbench (13 runs),
   coverage and mutants at the release bars; constraints by level and
   mode, scan, clock trees, routing, ECO stages, GDS and hand-off views
   (runs 003 to 009, release 1.0).
@@ -156,6 +160,9 @@ What is open or weaker than it reads:
   change's own checks take it in; it is in no scan chain. The trial ran
   only sign-off's frozen and timing checks (no DRC, LVS, equivalence or
   GDS of the changed layout).
+- The partition's setup slack fell from +0.804 to +0.602 ns against
+  release 1.0, on reset recovery paths that the shift mode's hold
+  repair pads; it stands at the target with OCV and uncertainty.
 - The block's timing view is pessimistic by the block's clock
   reconvergence credit on the ADC, array and lane ports (0.20 to
   0.22 ns slow); the typical corner is not compared by the view check.
