@@ -34,7 +34,8 @@ below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
   no header, pixel word or CRC (Interface, section 1.4). It was made as
   a change to the signed-off layout: one gate in each of the 128 changed
   lane registers' D input replaced in release 1.0's routed top
-  (Specification, section 7).
+  (Specification, section 7). Its pictures are kept in
+  `doc/images/roc_top_1_1.png` and `roc_top_1_1_slice0.png`.
 - Release 2.0 rebuilds both levels from RTL that holds release 1.1's
   function, so that a full build gives what the released layout does.
   Its base layers carry 12 groups of 22 spare cells in each partition
