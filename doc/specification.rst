@@ -714,7 +714,7 @@ Site                               Found from
 
 The first five rows are the partition's 12 groups and the last four the
 top's 21. The block holds
-4 x 12 + 21 = 69 groups, 1,518 cells and 24,162 um2, 3.6% of its placed
+4 x 12 + 21 = 69 groups, 1,518 cells and 24,162 um2, 3.5% of its placed
 cells. In the final layouts every partition register lies within
 232.7 um of a group (``g_lane[0].u_lane.stage1_saturated``) and every
 top register within 179.7 um (``u_ring_master.held_frames[4]``); the
