@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------
+# roc_top_burst.toml : release 2.1 sign-off, BURST tail
+# ---------------------------------------------------------------
+include = ["signoff/roc_top.limits.toml", "signoff/roc_top.block.toml"]
+design  = "eco/roc_top_burst.json"
+
+[vars]
+partition_views = "build/roc_top/abstract"
+
+# ===============================================================
+# Files
+# ===============================================================
+# The patched RTL synthesized, and release 2.0's routed top after the
+# change stage.
+[files]
+synth = "build/roc_top_burst/synth/roc_top.v"
+def   = "build/roc_top_burst/change/roc_top.def"
+gds   = "build/roc_top_burst/gds/roc_top.gds"
+
+# ===============================================================
+# Frozen layout
+# ===============================================================
+# layers are those kept: the change needs Metal1 to Metal5 and Via1
+# to Via4 (nine new masks), and the top metals stay release 2.0's.
+# The router draws each joined net anew; the short joins and pin
+# access take Metal1 to Metal3 with Via1 and Via2, some joins climb to
+# Metal4 (Via3), and the two BURST decision nets run from the sequencer
+# on Metal4 and Metal5, so their new wires change Via4 and Metal5 too.
+[frozen]
+start  = "build/roc_top/eco/roc_top.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 2.1 joins each quarter's spare flop u_spare_array<Q>.u_flop0 to the clk_col leaf of the BURST line register as the burst_tail register, which makes it a new sink of that quarter's tree"
+except = [
+  "u_spare_array0.u_flop0",
+  "u_spare_array1.u_flop0",
+  "u_spare_array2.u_flop0",
+  "u_spare_array3.u_flop0",
+]
+
+# ===============================================================
+# Change targets
+# ===============================================================
+# Derived in the specification (Release 2.1) from the joins: in each
+# quarter the leaf, reset and three new nets and the four tie nets
+# that lose loads, and the two decision nets shared by quarter pairs.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 38
