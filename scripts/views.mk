@@ -144,13 +144,25 @@ $(VIEWS)/roc_top.$(1).chip.sdc: $(VIEWS_WORK)/roc_top/chip.$(1).sha $(VIEWS)/roc
 VIEWS_FILES += $(VIEWS)/roc_top.$(1).chip.sdc
 endef
 
-VIEWS_FILES :=
-$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+# Another top level takes the partition's views of this revision as
+# they are, from their own folder, which is made first.
+VIEWS_BASE    := $(if $(filter-out roc_top,$(TOP_LEVEL)),$(BUILD)/views)
+VIEWS_BUILT   := $(if $(VIEWS_BASE),roc_top,$(VIEWS_LEVELS))
+VIEWS_COPIED  := $(if $(VIEWS_BASE),$(addprefix $(VIEWS)/roc_partition., \
+                   $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode).$(corner).lib) $(mode).sdc) \
+                   lef v routed.v gds $(addsuffix .spef,$(VIEWS_CORNERS))))
+
+VIEWS_FILES := $(VIEWS_COPIED)
+$(foreach level,$(VIEWS_BUILT),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
   $(eval $(call views_session,$(level),$(mode),$(corner))))))
-$(eval $(call views_layout,roc_partition,$(STD_LEF) $(MACRO_LEFS)))
+$(if $(VIEWS_BASE),,$(eval $(call views_layout,roc_partition,$(STD_LEF) $(MACRO_LEFS))))
 $(eval $(call views_layout,roc_top,$(STD_LEF) $(VIEWS)/roc_partition.lef))
-$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_parasitics,$(level),$(corner)))))
-$(foreach mode,$(VIEWS_MODES),$(eval $(call views_constraints,roc_partition,$(mode),slow,$(mode))))
+$(foreach level,$(VIEWS_BUILT),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_parasitics,$(level),$(corner)))))
+$(if $(VIEWS_BASE),,$(foreach mode,$(VIEWS_MODES),$(eval $(call views_constraints,roc_partition,$(mode),slow,$(mode)))))
+
+$(VIEWS_COPIED): $(VIEWS)/%: $(VIEWS_BASE)/%
+	@mkdir -p $(@D)
+	cp $< $@
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
   $(eval $(call views_constraints,roc_top,$(mode),$(corner),$(mode).$(corner)))))
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_chip_constraints,$(mode))))

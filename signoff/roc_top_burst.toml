@@ -63,3 +63,15 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 38
+
+# ===============================================================
+# Project check faults
+# ===============================================================
+# The mask comparison with one needed layer left out of the expected
+# list must fail.
+[[fault]]
+name    = "masks_one_left_out"
+build   = "sed -i 's/^BURST_MASKS := .*/BURST_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4/' flow/roc_top_burst/block.mk"
+command = "make check-burst-masks"
+says    = "gds_layer_diff: FAIL"
+needs   = ["build/roc_top/gds/roc_top.gds", "build/roc_top_burst/gds/roc_top.gds"]

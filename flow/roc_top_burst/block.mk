@@ -116,3 +116,23 @@ $(BURST_FIGURES): $(foreach corner,$(BURST_CORNERS),$(BURST)/figures/change.$(co
 
 figures-roc_top_burst: $(BURST_FIGURES)
 .PHONY: figures-roc_top_burst
+
+# ---------------------------------------------------------------
+# Masks
+# ---------------------------------------------------------------
+# The mask layers on which the changed GDS differs from release 2.0's
+# must be exactly those that the change needs.
+BURST_MASKS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
+
+check-burst-masks: $(TOP_GDS_DIR)/roc_top.gds $(BURST_GDS)
+	$(PYTHON_EXE) scripts/gds_layer_diff.py $(TOP_GDS_DIR)/roc_top.gds $(BURST_GDS) \
+	  --names $(PLATFORM)/sg13g2.lyp --expect $(BURST_MASKS) --out $(BURST)/gds/masks.tsv
+.PHONY: check-burst-masks
+
+# ---------------------------------------------------------------
+# Sign-off of the sources alone, for continuous integration
+# ---------------------------------------------------------------
+# Coverage and mutants of release 2.1 run in make signoff.
+signoff-design-roc_top_burst: $(BURST_SRC)/patched
+	signoff run signoff/roc_top_burst.toml --only lock,design,bench --out $(SIGNOFF_OUT)/roc_top_burst.design -j $(THREADS)
+.PHONY: signoff-design-roc_top_burst
