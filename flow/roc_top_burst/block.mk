@@ -136,3 +136,13 @@ check-burst-masks: $(TOP_GDS_DIR)/roc_top.gds $(BURST_GDS)
 signoff-design-roc_top_burst: $(BURST_SRC)/patched
 	signoff run signoff/roc_top_burst.toml --only lock,design,bench --out $(SIGNOFF_OUT)/roc_top_burst.design -j $(THREADS)
 .PHONY: signoff-design-roc_top_burst
+
+# ---------------------------------------------------------------
+# Picture of the change, committed with the documents
+# ---------------------------------------------------------------
+# Quarter 0's array-control corner, with the used spare cells and the
+# BURST register outlined.
+images-roc_top_burst: $(BURST_GDS)
+	klayout -zz -r scripts/gds_image.py -rd gds=$(BURST_GDS) -rd image=doc/images/roc_top_2_1_array0.png \
+	  -rd width=1600 -rd box=30,570,130,660 -rd marks=$(BURST)/change/reports/cells.tsv
+.PHONY: images-roc_top_burst

@@ -222,6 +222,24 @@ foreach role $roles {
 }
 close $channel
 
+# outlines of the used cells and line registers, for the picture
+set channel [open $results/reports/cells.tsv w]
+puts $channel "cell\tmaster\tx1_um\ty1_um\tx2_um\ty2_um"
+foreach row $roles {
+  lassign $row quarter role name
+  if {$role eq "line_register"} {
+    lappend used $name
+  }
+}
+foreach name $used {
+  set inst [burst_inst $name]
+  set box [$inst getBBox]
+  puts $channel [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $name [[$inst getMaster] getName] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+close $channel
+
 puts [exec cat $results/reports/joins.tsv]
 puts [exec cat $results/reports/nets.tsv]
 flow_save
