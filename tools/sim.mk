@@ -6,21 +6,24 @@ SIM_BUILD    ?= build/tb
 SIM_THREADS  ?= 4
 SIM_SEED     ?= 1
 PERIOD_NS    ?= 7.1429
+# SIM_ROOT names another copy of the sources to simulate
+SIM_ROOT     ?= .
 
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 # The divider register's own model goes first: it replaces the kit's
-# model of that cell, as it does in sign-off's simulations.
-OWN_MODELS   := tb/models/sg13g2_dfrbp_1.v
+# model of that cell, as it does in sign-off's simulations. A copy of
+# the sources may bring a model of the scan flop, whose kit model
+# Verilator holds in reset through an undriven delayed net; it serves
+# the spare flops that a metal-only change puts to use.
+OWN_MODELS   := tb/models/sg13g2_dfrbp_1.v $(wildcard $(SIM_ROOT)/tb/models/sg13g2_sdfrbpq_1.v)
 KIT_MODELS   := $(OWN_MODELS) \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(CELL_MODELS)
 
-# SIM_ROOT names another copy of the sources to simulate
-SIM_ROOT     ?= .
 RTL_FILES    := $(wildcard $(SIM_ROOT)/rtl/lib/*.sv) $(wildcard $(SIM_ROOT)/rtl/partition/*.sv) \
                 $(wildcard $(SIM_ROOT)/rtl/top/*.sv)
 MODEL_FILES  := $(SIM_ROOT)/model/roc_model_pkg.sv
