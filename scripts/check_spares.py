@@ -5,13 +5,18 @@
 """Hold one level's DEF, placed or final, to the spare-cell rules of
 the specification.
 
-    scripts/check_spares.py DEF --lef LEF... [--floorplan DEF] [--before-tree]
+    scripts/check_spares.py DEF --lef LEF... [--floorplan DEF] [--before-tree] [--used LIST]
 
 The groups and their cells are those of the RTL (--rtl): the
 roc_spare_group instances of the level's module and the kit cells of
 roc_spare_group. A register is a standard cell with a CLK or GATE
 input outside the groups. The loads of a net are the input pins on it,
 antenna diodes included as Liberty counts them, and its output ports.
+
+A metal-only change joins some spare cells to the logic; the list of
+--used names them. They keep their places but leave the other spare
+items, the groups' mix included, and count as function cells. The
+nets that they are on may take Liberty's 8 loads.
 
 Exit status 0 when every item passes, 1 when one fails, 2 when an
 input cannot be read: a missing file, section or master, or a
@@ -23,6 +28,8 @@ import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+import used_spares
 
 GROUP_MODULE = "roc_spare_group"
 GROUP_PREFIX = "u_spare_"
@@ -36,8 +43,10 @@ BOX_LIMIT = (45.0, 30.0)
 FAR_LIMIT = 300.0
 NEAR_LIMIT = 100.0
 TIE_LOAD_LIMIT = 8
-# Liberty allows 8 loads. One is kept free for a metal-only change.
+# Liberty allows 8 loads. One is kept free for a metal-only change,
+# which may then use it on the nets that it joins.
 LOAD_LIMIT = 7
+JOINED_LOAD_LIMIT = 8
 
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 COMPONENT_KEYS = {"SOURCE", "WEIGHT", "HALO", "REGION", "EEQMASTER", "ROUTEHALO", "PROPERTY", "UNPLACED"}
@@ -365,6 +374,7 @@ def main():
     parser.add_argument("--before-tree", action="store_true")
     parser.add_argument("--rtl", default="rtl")
     parser.add_argument("--critical", default="flow/spare_critical_registers.txt")
+    parser.add_argument("--used", help="list of the spare cells that a metal-only change uses")
     args = parser.parse_args()
 
     stage = "before the tree" if args.before_tree else "after the tree"
@@ -379,35 +389,48 @@ def main():
         rtl_groups, rtl_cells, rtl_paths = read_rtl(args.rtl, layout.design)
         critical = read_critical(args.critical, layout.design)
         netlist = Netlist(layout, masters)
-    except (OSError, InputError) as error:
+        used = set(used_spares.read(args.used, layout.components)) if args.used else set()
+    except (OSError, InputError, used_spares.ListError) as error:
         print(f"FAIL  {'inputs':<28} cannot read: {error}")
         return 2
 
     report = Report()
     components = layout.components
 
-    def spare(inst):
+    def member(inst):
         return inst.startswith(GROUP_PREFIX)
+
+    # cells in use are function cells from here on
+    def spare(inst):
+        return member(inst) and inst not in used
 
     groups = defaultdict(dict)
     for name, component in components.items():
-        if spare(name):
+        if member(name):
             group, _, cell = name.partition(".")
             groups[group][cell] = component["master"]
     spare_names = {f"{group}.{cell}" for group, cells in groups.items() for cell in cells}
+    unused_names = spare_names - used
 
     # group count and mix
     problems = [f"{group} not in the RTL" for group in set(groups) - rtl_groups]
     problems += [f"{group} missing" for group in rtl_groups - set(groups)]
+    problems += [f"{name} in use is no cell of a group" for name in sorted(used - spare_names)]
     for group in sorted(set(groups) & rtl_groups):
-        cells = groups[group]
-        problems += [f"{group}.{cell} missing" for cell in rtl_cells if cell not in cells]
-        problems += [f"{group}.{cell} not in the group" for cell in cells if cell not in rtl_cells]
-        problems += [f"{group}.{cell} is {cells[cell]}, not {rtl_cells[cell]}"
-                     for cell in cells if cell in rtl_cells and cells[cell] != rtl_cells[cell]]
-    report.item("spare group mix", not problems,
-                f"{listed(problems)}" if problems else
-                f"{len(groups)} groups of {len(rtl_cells)} cells, as {rtl_paths[0].name} and {rtl_paths[1].name}")
+        cells = {cell: master for cell, master in groups[group].items() if f"{group}.{cell}" not in used}
+        wanted = {cell: master for cell, master in rtl_cells.items() if f"{group}.{cell}" not in used}
+        problems += [f"{group}.{cell} missing" for cell in wanted if cell not in cells]
+        problems += [f"{group}.{cell} not in the group" for cell in cells if cell not in wanted]
+        problems += [f"{group}.{cell} is {cells[cell]}, not {wanted[cell]}"
+                     for cell in cells if cell in wanted and cells[cell] != wanted[cell]]
+        problems += [f"{group}.{cell} in use is {master}, not {rtl_cells.get(cell, 'in the group')}"
+                     for cell, master in groups[group].items()
+                     if f"{group}.{cell}" in used and rtl_cells.get(cell) != master]
+    detail = f"{len(groups)} groups of {len(rtl_cells)} cells, as {rtl_paths[0].name} and {rtl_paths[1].name}"
+    if used:
+        detail += (f"; {len(used)} cells in use in {len({name.partition('.')[0] for name in used})} groups"
+                   f" apart, the other {len(unused_names)} as their groups' mix less those")
+    report.item("spare group mix", not problems, f"{listed(problems)}" if problems else detail)
 
     # fixed places at the sites
     unfixed = [name for name in spare_names if components[name]["status"] != "FIXED"]
@@ -423,7 +446,7 @@ def main():
              if w > BOX_LIMIT[0] + 1e-6 or h > BOX_LIMIT[1] + 1e-6]
     moved = []
     if floorplan is not None:
-        planned = {name for name in floorplan.components if spare(name)}
+        planned = {name for name in floorplan.components if member(name)}
         moved += [f"{name} not in the floorplan" for name in spare_names - planned]
         moved += [f"{name} missing" for name in planned - spare_names]
         for name in spare_names & planned:
@@ -442,16 +465,18 @@ def main():
             f"not FIXED: {listed(unfixed)}" if unfixed else "",
             f"over {BOX_LIMIT[0]:g} x {BOX_LIMIT[1]:g} um: {listed(loose)}" if loose else "",
             f"moved: {listed(moved, 2)}" if moved else "") if part)
+    if used:
+        detail += ", cells in use included"
     report.item("spare fixed places", not (unfixed or loose or moved or not groups), detail)
 
     # ties and open outputs
     def group_of(inst):
-        return inst.partition(".")[0] if spare(inst) else None
+        return inst.partition(".")[0] if member(inst) else None
 
     def tie_of(net):
         """(group, 'lo' or 'hi') when a tie cell of a group drives the net."""
         drivers = netlist.drivers.get(net, [])
-        if len(drivers) != 1 or not spare(drivers[0][0]):
+        if len(drivers) != 1 or not member(drivers[0][0]):
             return None
         match = TIE.match(components[drivers[0][0]]["master"])
         return (group_of(drivers[0][0]), match.group(1)) if match else None
@@ -459,7 +484,7 @@ def main():
     untied, tie_problems, loaded, diode_nets = [], [], [], []
     tie_loads = {}
     counts = {"lo": 0, "hi": 0}
-    for name in sorted(spare_names):
+    for name in sorted(unused_names):
         master = masters[components[name]["master"]]
         if master.diode:
             diode_nets += [f"{name}/{pin}" for pin in master.pins if (name, pin) in netlist.pin_net]
@@ -493,8 +518,23 @@ def main():
                 f"{counts['lo']} inputs on tielo and {counts['hi']} on tiehi of their own group, tie nets at most"
                 f" {max(tie_loads.values(), default=0)} loads (limit {TIE_LOAD_LIMIT}), outputs and diodes open")
 
+    # cells in use joined to the logic
+    if used:
+        idle = []
+        for name in sorted(used):
+            master = masters[components[name]["master"]]
+            inputs = [netlist.pin_net.get((name, pin)) for pin in master.inputs()]
+            outputs = [netlist.pin_net.get((name, pin)) for pin in master.outputs()]
+            if all(net is not None and tie_of(net) for net in inputs) and \
+                    not any(net is not None and netlist.loads[net] for net in outputs):
+                idle.append(name)
+        report.item("spare cells in use", not idle,
+                    f"listed but still tied and open: {listed(idle)}" if idle else
+                    f"{len(used)} cells of {args.used} joined to the logic, each with an input off its ties"
+                    f" or a loaded output")
+
     # clock pins off the tree
-    flops = sorted(name for name in spare_names if masters[components[name]["master"]].sequential)
+    flops = sorted(name for name in unused_names if masters[components[name]["master"]].sequential)
     tree = netlist.tree_nets(spare)
     clock_problems = []
     for name in flops:
@@ -509,7 +549,7 @@ def main():
 
     # no spare in a scan chain
     scan_nets = {net for net, loads in netlist.loads.items()
-                 if any(not spare(inst) and pin in ("SCD", "SCE") for inst, pin in loads)}
+                 if any(not member(inst) and pin in ("SCD", "SCE") for inst, pin in loads)}
     scan_nets |= {net for net, net_data in layout.nets.items()
                   if any(inst == "PIN" and SCAN_PORT.match(pin) for inst, pin in net_data["connections"])}
     chained = []
@@ -525,7 +565,7 @@ def main():
                     for pin in masters[components[name]["master"]].pins
                     if netlist.pin_net.get((name, pin)) in scan_nets]
     scan_flops = [name for name, c in components.items()
-                  if not spare(name) and "SCD" in masters[c["master"]].inputs()]
+                  if not member(name) and "SCD" in masters[c["master"]].inputs()]
     report.item("spare scan", not chained and bool(flops),
                 listed(chained, 3) if chained else
                 f"{len(flops)} spare flops with SCD and SCE tied and Q open, on none of {len(scan_nets)} scan nets;"
@@ -569,10 +609,15 @@ def main():
     report.item("spare distance 100", not unmatched and not distant, detail)
 
     # largest load count
+    joined = {net for (inst, _), net in netlist.pin_net.items()
+              if inst in used and net not in netlist.supply and tie_of(net) is None}
+
     def net_class(net, loads):
         tie = tie_of(net)
         if tie is not None:
             return "spare tie"
+        if net in joined:
+            return "joined"
         if any(netlist.is_clock_pin(inst, pin) for inst, pin in loads):
             return "clock"
         pins = {pin for _, pin in loads}
@@ -592,20 +637,21 @@ def main():
         if kind == "clock" and args.before_tree:
             left_out += 1
             continue
-        limit = TIE_LOAD_LIMIT if kind == "spare tie" else LOAD_LIMIT
+        limit = {"spare tie": TIE_LOAD_LIMIT, "joined": JOINED_LOAD_LIMIT}.get(kind, LOAD_LIMIT)
         if len(loads) > limit:
             over.append((len(loads), net, kind))
         if len(loads) > largest.get(kind, (-1, ""))[0]:
             largest[kind] = (len(loads), net)
     figures = ", ".join(f"{kind} {largest[kind][0]}" for kind in
-                        ("signal", "clock", "reset", "scan enable", "spare tie") if kind in largest)
+                        ("signal", "clock", "reset", "scan enable", "joined", "spare tie") if kind in largest)
     worst_net = max(((count, net, kind) for kind, (count, net) in largest.items() if kind != "spare tie"),
                     default=(0, "none", "none"))
     over.sort(reverse=True)
     detail = (f"{len(over)} over the limit: "
               + ", ".join(f"{net} ({loads_text(count)}, {kind})" for count, net, kind in over[:3])
               if over else f"{figures}; worst {worst_net[1]} ({loads_text(worst_net[0])}, {worst_net[2]})")
-    detail += f" (limit {LOAD_LIMIT}, spare ties {TIE_LOAD_LIMIT})"
+    detail += f" (limit {LOAD_LIMIT}, spare ties {TIE_LOAD_LIMIT}" + \
+        (f", the {len(joined)} nets of the cells in use {JOINED_LOAD_LIMIT})" if used else ")")
     if args.before_tree:
         detail += f"; note: {left_out} nets with a clock pin left out before the tree"
     report.item("largest load count", not over and bool(largest), detail)

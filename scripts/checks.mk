@@ -22,6 +22,13 @@ roc_top_DIR          = $(BUILD)/$(TOP_LEVEL)/$(TOP_STAGE)
 roc_partition_RUN   := roc_partition
 roc_top_RUN          = $(TOP_LEVEL)
 
+# SPARES_USED names the list of the top's spare cells that a
+# metal-only change put to use; the checks take them for function
+# cells. Empty for a base release.
+SPARES_USED               ?=
+roc_partition_SPARES_USED :=
+roc_top_SPARES_USED        = $(SPARES_USED)
+
 roc_partition_NETLISTS = $(roc_partition_DIR)/roc_partition.v
 roc_top_NETLISTS       = $(roc_partition_DIR)/roc_partition.v $(roc_top_DIR)/roc_top.v
 roc_partition_LEFS     = $(TECH_LEF) $(STD_LEF) $(MACRO_LEFS)
@@ -79,7 +86,7 @@ $(foreach level,roc_partition roc_top,$(eval $(call parasitics_rule,$(level))))
 define timing_session
 $(1)_SESSIONS += $(CHECKS)/$(1)/timing/$(2).$(3)
 
-$$(eval $$(call input_stamp,$(CHECKS)/$(1)/timing/$(2).$(3)/inputs.sha,$($(1)_NETLISTS) $(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))) constraints/$(1).$(2).sdc $(CORNER_LIBS_$(3)) scripts/timing_session.tcl,$(call tree_built,$(1)) $(CLOCK_SLEW_LIMITED),$(filter $(CHECKS)/%,$(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))))))
+$$(eval $$(call input_stamp,$(CHECKS)/$(1)/timing/$(2).$(3)/inputs.sha,$($(1)_NETLISTS) $(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))) constraints/$(1).$(2).sdc $(CORNER_LIBS_$(3)) scripts/timing_session.tcl $($(1)_SPARES_USED),$(call tree_built,$(1)) $(CLOCK_SLEW_LIMITED) $($(1)_SPARES_USED),$(filter $(CHECKS)/%,$(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))))))
 
 $(CHECKS)/$(1)/timing/$(2).$(3)/summary.tsv: $(CHECKS)/$(1)/timing/$(2).$(3)/inputs.sha $(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3)))
 	@echo "timing $(1) $(2) $(3)"
@@ -87,7 +94,7 @@ $(CHECKS)/$(1)/timing/$(2).$(3)/summary.tsv: $(CHECKS)/$(1)/timing/$(2).$(3)/inp
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(CORNER_LIBS_$(3))" NETLISTS="$($(1)_NETLISTS)" \
 	SPEF=$(call check_spef,$(1),$(3)) BLOCK_SPEF="$(if $(4),$(call check_spef,roc_partition,$(3)))" \
 	BLOCKS="$(4)" SDC=constraints/$(1).$(2).sdc TREE_BUILT=$(call tree_built,$(1)) \
-	CLOCK_PINS=$(CLOCK_SLEW_LIMITED) OUT=$(CHECKS)/$(1)/timing/$(2).$(3) \
+	CLOCK_PINS=$(CLOCK_SLEW_LIMITED) SPARES_USED="$($(1)_SPARES_USED)" OUT=$(CHECKS)/$(1)/timing/$(2).$(3) \
 	$(PIN_CPUS) sta -no_init -no_splash -exit scripts/timing_session.tcl \
 	  > $(CHECKS)/$(1)/timing/$(2).$(3)/session.log 2>&1 \
 	  || { tail -20 $(CHECKS)/$(1)/timing/$(2).$(3)/session.log; exit 1; }
@@ -149,19 +156,29 @@ check-tm2-spacing:
 # Spare cells
 # ===============================================================
 # Each level is checked placed, before the clock tree, and final, both
-# against the places that the floorplan gave its spare cells.
-SPARE_LEVELS := roc_partition roc_top
+# against the places that the floorplan gave its spare cells. A changed
+# top keeps release 2.0's placement, so only its final DEF is checked,
+# against release 2.0's floorplan.
+SPARE_LEVELS := $(if $(filter roc_top,$(TOP_LEVEL)),roc_partition roc_top,$(TOP_LEVEL))
 SPARE_MAP_RUN ?= run 012
 SPARE_LEFS_roc_partition = $(STD_LEF) $(MACRO_LEFS)
 SPARE_LEFS_roc_top       = $(STD_LEF) $(MACRO_LEFS) $(TOP_ABSTRACT)/roc_partition.lef
+SPARE_USED_roc_partition =
+SPARE_USED_roc_top       = $(if $(SPARES_USED),--used $(SPARES_USED))
 
-$(addprefix check-spares-,$(SPARE_LEVELS)): check-spares-%:
+check-spares-roc_partition check-spares-roc_top: check-spares-%:
 	@failed=""; \
 	scripts/check_spares.py $(BUILD)/$*/place/$*.def --before-tree \
 	  --floorplan $(BUILD)/$*/floorplan/$*.def --lef $(SPARE_LEFS_$*) || failed="$$failed place"; \
-	scripts/check_spares.py $(BUILD)/$*/eco/$*.def \
+	scripts/check_spares.py $(BUILD)/$*/eco/$*.def $(SPARE_USED_$*) \
 	  --floorplan $(BUILD)/$*/floorplan/$*.def --lef $(SPARE_LEFS_$*) || failed="$$failed eco"; \
 	if [ -n "$$failed" ]; then echo "check-spares-$* failed:$$failed"; exit 1; fi
+
+ifneq ($(TOP_LEVEL),roc_top)
+check-spares-$(TOP_LEVEL):
+	scripts/check_spares.py $(roc_top_DIR)/roc_top.def $(SPARE_USED_roc_top) \
+	  --floorplan $(BUILD)/roc_top/floorplan/roc_top.def --lef $(SPARE_LEFS_roc_top)
+endif
 
 check-spares:
 	@failed=""; \
@@ -176,6 +193,14 @@ spare-map:
 	  --top $(BUILD)/roc_top/eco/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
 	  --run "$(SPARE_MAP_RUN)" --out doc/spare_map.rst
 
+# Release 2.1's map marks the cells that its change uses and tables
+# what their groups have left.
+BURST_MAP_RUN ?= release 2.1's change stage
+spare-map-roc_top_burst:
+	scripts/spare_map.py --partition $(BUILD)/roc_partition/eco/roc_partition.def \
+	  --top $(BURST)/change/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
+	  --used $(BURST_SPARES) --release 2.1 --target $@ --run "$(BURST_MAP_RUN)" --out doc/spare_map_2_1.rst
+
 # The list of release 1.0's critical registers is made once from the
 # flat timing sessions of a build of release 1.0 (RELEASE_1_0_CHECKS,
 # that build's checks folder) and committed.
@@ -189,7 +214,8 @@ spare-critical-registers:
 # $(call scan_check,LEVEL,CHAINS,TOP_FLAG)
 define scan_check
 check-scan-shift-$(1):
-	scripts/scan_chains.py --top $(1) $(addprefix --netlist ,$($(1)_NETLISTS)) --chains $(2) --out $(CHECKS)/$(1)/scan
+	scripts/scan_chains.py --top $(1) $(addprefix --netlist ,$($(1)_NETLISTS)) --chains $(2) --out $(CHECKS)/$(1)/scan \
+	  $(if $($(1)_SPARES_USED),--used $($(1)_SPARES_USED))
 	$$(call scan_sim_run,$($(1)_NETLISTS),$(3),$(CHECKS)/$(1)/scan/plusargs.f,$(CHECKS)/$(1)/scan)
 .PHONY: check-scan-shift-$(1)
 endef
@@ -205,6 +231,21 @@ check-scan-shift:
 	if [ -n "$$failed" ]; then echo "check-scan-shift failed:$$failed"; exit 1; fi
 
 # ===============================================================
+# Release 2.1
+# ===============================================================
+# Release 2.1 changes release 2.0's routed top in the metal layers.
+# Its checks run in a make of their own on the changed top, with the
+# list of the spare cells that the change uses and, for the reset
+# check, the patched sources. The partition is release 2.0's and its
+# GDS is judged there, so the antenna deck reads the changed top alone.
+BURST_MAKE   := $(MAKE) --no-print-directory TOP_LEVEL=roc_top_burst TOP_STAGE=change \
+                SPARES_USED=eco/burst_tail_spares.txt SIM_ROOT=$(BUILD)/roc_top_burst/src \
+                SIM_BUILD=$(BUILD)/checks/roc_top_burst/tb ANTENNA_INPUTS=$(BUILD)/roc_top_burst/gds/roc_top.gds \
+                VIEWS_STAGE=change
+BURST_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-clock-slew sim-xcheck \
+                check-scan-shift-roc_top check-tm2-spacing check-antenna check-spares check-burst-masks
+
+# ===============================================================
 # Sign-off
 # ===============================================================
 # Every level is built to GDS first; the command then runs once a
@@ -216,14 +257,18 @@ PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report
                   check-handshake check-spares
 
 signoff:
-	$(MAKE) gds-roc_partition gds-roc_top
+	$(MAKE) gds-roc_partition gds-roc_top burst-sources synth-roc_top_burst gds-roc_top_burst figures-roc_top_burst
 	@failed=""; \
-	for level in roc_partition roc_top; do \
+	for level in roc_partition roc_top roc_top_burst; do \
 	  signoff run signoff/$$level.toml --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(BURST_CHECKS); do \
+	  echo "=== $$check (release 2.1)"; \
+	  $(BURST_MAKE) $$check || failed="$$failed $$check:roc_top_burst"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
@@ -276,9 +321,13 @@ release:
 	  signoff run signoff/$$level.toml --release --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed release:$$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	$(BURST_MAKE) views || failed="$$failed views:roc_top_burst"; \
+	signoff run signoff/roc_top_burst.toml --release --out $(CHECKS_SIGNOFF)/roc_top_burst -j $(THREADS) \
+	  || failed="$$failed release:roc_top_burst"; \
+	$(BURST_MAKE) check-views || failed="$$failed check-views:roc_top_burst"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
 	echo "release passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
         check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density \
-        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map
+        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map spare-map-roc_top_burst

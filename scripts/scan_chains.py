@@ -5,23 +5,30 @@
 """Trace every chain of a stitched netlist from scan_in to scan_out.
 
     scripts/scan_chains.py --top roc_top --netlist A.v [--netlist B.v]
-                           --chains 16 --out DIR
+                           --chains 16 --out DIR [--used LIST]
 
 The chains are found from the netlist alone. Each step goes from a
 net to the one scan data pin (SCD) or scan output port it reaches,
 through buffers, inverters, assignments and block boundaries. DIR
-receives chains.tsv and plusargs.f for the shift bench. Exit status
-1 on any broken, forked or looping chain and on any unread line.
+receives chains.tsv and plusargs.f for the shift bench. The spare
+flops that a metal-only change put to use (--used, the committed list)
+are function registers in no chain; they are counted apart. Exit
+status 1 on any broken, forked or looping chain, on any scan register
+outside the chains that the list does not name, and on any unread
+line or list.
 """
 import argparse
 import re
 import sys
 from pathlib import Path
 
+import used_spares
+
 BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
-# spare groups' flops are in no chain, and are left out by name
+# spare groups' flops are in no chain, and are left out by name; those
+# that a change put to use are counted apart
 SPARE = re.compile(r"(^|/)\\?u_spare_[^/]*\.")
 FLOP_OUTPUTS = {"Q": 0, "Q_N": 1}
 NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
@@ -142,8 +149,15 @@ class Design:
         self.modules = modules
         self.loads = {}
         self.sources = {}
-        self.flops = 0
+        self.cells = set()
+        self.registers = set()
+        self.spare_flops = set()
+        self.outputs = {}
         self.walk(top, "")
+
+    @property
+    def flops(self):
+        return len(self.registers)
 
     def add_load(self, net, load):
         self.loads.setdefault(net, []).append(load)
@@ -170,8 +184,11 @@ class Design:
                 self.walk(master, f"{path}/")
                 continue
             connected = {pin: expand(expression, module) for pin, expression in pins.items()}
-            if SCAN_FLOP.match(master) and not SPARE.search(path):
-                self.flops += 1
+            self.cells.add(path)
+            if SCAN_FLOP.match(master):
+                (self.spare_flops if SPARE.search(path) else self.registers).add(path)
+                self.outputs[path] = [(scope, connected[pin][0]) for pin in FLOP_OUTPUTS
+                                      if len(connected.get(pin, [])) == 1]
             for pin, bits in connected.items():
                 if len(bits) != 1:
                     continue
@@ -252,6 +269,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="list of the spare cells that a metal-only change uses")
     args = parser.parse_args()
 
     for path in args.netlist:
@@ -263,9 +281,18 @@ def main():
         if args.top not in modules:
             raise NetlistError(f"no module {args.top} in the netlists")
         design = Design(modules, args.top)
-    except NetlistError as error:
+        used = used_spares.read(args.used, design.cells) if args.used else []
+    except (NetlistError, used_spares.ListError) as error:
         print(f"FAIL  {error}")
         return 1
+    used_flops = sorted(set(used) & design.spare_flops)
+
+    # a spare flop whose output has a load is in use, listed or not
+    def drives(flop):
+        return any(load[0] == "alias" or load[1] != flop
+                   for net in design.outputs[flop] for load in design.loads.get(net, []))
+
+    driving = sorted(flop for flop in design.spare_flops - set(used_flops) if drives(flop))
 
     top_outputs = {f"scan_out[{chain}]" for chain in range(args.chains)}
     out = Path(args.out)
@@ -273,6 +300,7 @@ def main():
     failed = 0
     rows = []
     plusargs = []
+    chained = set()
     print(f"{args.top}: {design.flops} scan registers in the netlists")
     for chain in range(args.chains):
         try:
@@ -286,6 +314,7 @@ def main():
         print(f"chain {chain:2d}  {len(flops):5d} registers  inverted {inverted}  "
               f"first {flops[0]}  last {flops[-1]}  blocks {','.join(blocks) or '-'}")
         rows.append(f"{chain}\t{len(flops)}\t{inverted}\t{flops[0]}\t{flops[-1]}")
+        chained.update(flops)
         plusargs.append(f"+length{chain}={len(flops)}")
         plusargs.append(f"+inverted{chain}={inverted}")
         if not flops:
@@ -297,11 +326,31 @@ def main():
     if failed:
         print(f"FAIL  {failed} of {args.chains} chains broken")
         return 1
-    chained = sum(int(row.split("\t")[1]) for row in rows)
-    if chained != design.flops:
-        print(f"FAIL  the chains hold {chained} registers, the netlists {design.flops} scan registers")
+    length = sum(int(row.split("\t")[1]) for row in rows)
+    outside = sorted(design.registers - chained)
+    if length != design.flops or outside:
+        print(f"FAIL  the chains hold {length} registers, the netlists {design.flops} scan registers"
+              + (f"; outside every chain: {', '.join(outside[:4])}" if outside else ""))
+        failed += 1
+    if driving:
+        print(f"FAIL  {len(driving)} spare flops drive loads but are not on the list of cells in use"
+              f" ({args.used or 'no list given'}): {', '.join(driving[:4])}")
+        failed += 1
+    idle = [flop for flop in used_flops if not drives(flop)]
+    if idle:
+        print(f"FAIL  {args.used} names spare flops that drive nothing: {', '.join(idle[:4])}")
+        failed += 1
+    if chained & set(used_flops):
+        print(f"FAIL  spare flops in use sit in a chain: {', '.join(sorted(chained & set(used_flops)))}")
+        failed += 1
+    if failed:
         return 1
-    print(f"every chain traced: {args.chains}, {chained} registers, every scan register outside the spare groups")
+    print(f"every chain traced: {args.chains}, {length} registers, every scan register outside the spare groups")
+    if used:
+        share = 100.0 * length / (length + len(used_flops))
+        print(f"{len(used_flops)} registers outside every chain, the spare flops in use ({args.used}): "
+              f"{', '.join(used_flops) or 'none'}")
+        print(f"the chains hold {length} of the {length + len(used_flops)} scan flops in function use ({share:.2f}%)")
     return 0
 
 

@@ -22,6 +22,7 @@ PARTITION_SKEW_LIMIT = 0.6
 BLOCK_SKEW_LIMIT = 0.8
 SYNCHRONOUS = re.compile(r"^clk_(core|word|col)(_out\d+|_\d+)?$")
 ANNOTATION_WARNING = re.compile(r"^Warning (164\d|165\d): ")
+SPARE_FLOP = re.compile(r"(^|/)u_spare_[^/]*\.")
 
 
 class Session:
@@ -68,9 +69,13 @@ class Session:
                 self.summary[fields[0]] = fields[1]
             else:
                 self.fail(f"summary.tsv: unread line '{line}'")
-        for key in ("level", "mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "path_ends"):
+        for key in ("level", "mode", "corner", "setup_wns", "setup_tns", "hold_wns", "hold_tns", "path_ends",
+                    "clocked_spares"):
             if key not in self.summary:
                 self.fail(f"summary.tsv has no {key}")
+        if self.summary.get("clocked_spares"):
+            names = self.summary["clocked_spares"].split(",")
+            self.fail(f"{len(names)} spare flops on a clock but not on the list of cells in use, first {names[0]}")
         if self.summary.get("complete") != "1":
             self.fail("session did not complete")
         log = self.folder / "session.log"
@@ -168,11 +173,13 @@ def insertion(sessions):
             continue
         worst = max((row for row in rows if row["late"] is not None), key=lambda row: row["late"])
         counts = {kind: sum(1 for row in rows if row["kind"] == kind) for kind in ("flop", "macro", "divider", "reset", "ring")}
+        used = sum(1 for row in rows if SPARE_FLOP.search(row["pin"]))
         status = "pass" if worst["late"] <= INSERTION_LIMIT else "FAIL"
         failed += status == "FAIL"
         print(f"{status:4}  {session.name:22} {worst['late']:7.3f} ns  sinks {len(rows)} "
-              f"(flops {counts['flop']}, macros {counts['macro']}, dividers {counts['divider']}, "
-              f"reset registers {counts['reset']}, ring registers {counts['ring']})  worst {worst['pin']}")
+              f"(flops {counts['flop']}{f' with {used} spare flops in use' if used else ''}, macros {counts['macro']}, "
+              f"dividers {counts['divider']}, reset registers {counts['reset']}, ring registers {counts['ring']})  "
+              f"worst {worst['pin']}")
     return failed
 
 

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 # Runs in sta. One corner per session, because a generated clock's
 # latency mixes corners when several are loaded.
-foreach name {LEVEL MODE CORNER LIBS NETLISTS SPEF BLOCK_SPEF BLOCKS SDC TREE_BUILT OUT CLOCK_PINS} {
+foreach name {LEVEL MODE CORNER LIBS NETLISTS SPEF BLOCK_SPEF BLOCKS SDC TREE_BUILT OUT CLOCK_PINS SPARES_USED} {
   set $name $::env($name)
 }
 file mkdir $OUT
@@ -30,6 +30,41 @@ read_sdc -echo $SDC
 set_propagated_clock [all_clocks]
 
 # ===============================================================
+# Spare cells in use
+# ===============================================================
+# SPARES_USED names the list of spare cells that a metal-only change
+# joined to the logic; its flops are clock sinks like any register.
+set used_spares [dict create]
+if {$SPARES_USED ne ""} {
+  if {![file isfile $SPARES_USED]} {
+    puts "Error: no list of used spare cells $SPARES_USED"
+    exit 1
+  }
+  set channel [open $SPARES_USED r]
+  foreach line [split [read $channel] \n] {
+    set name [string trim [lindex [split $line #] 0]]
+    if {$name eq ""} {
+      continue
+    }
+    if {![regexp {(^|/)u_spare_[^/]*\.[^/]+$} $name] || [dict exists $used_spares $name]} {
+      puts "Error: $SPARES_USED: $name is no spare cell or is listed twice"
+      exit 1
+    }
+    if {[llength [get_cells -quiet $name]] != 1} {
+      puts "Error: $SPARES_USED names $name, not a cell of $LEVEL"
+      exit 1
+    }
+    dict set used_spares $name 1
+  }
+  close $channel
+  if {[dict size $used_spares] == 0} {
+    puts "Error: $SPARES_USED names no cell"
+    exit 1
+  }
+  puts "spare cells in use: [dict size $used_spares] from $SPARES_USED"
+}
+
+# ===============================================================
 # Summary
 # ===============================================================
 set summary [open $OUT/summary.tsv w]
@@ -40,6 +75,7 @@ puts $summary "spef\t$SPEF"
 puts $summary "block_spef\t$BLOCK_SPEF"
 puts $summary "blocks\t[llength $BLOCKS]"
 puts $summary "instances\t[llength [get_cells -hierarchical *]]"
+puts $summary "spares_used\t[dict size $used_spares]"
 puts $summary "setup_wns\t[format %.4f [sta::worst_slack -max]]"
 puts $summary "setup_tns\t[format %.4f [sta::total_negative_slack -max]]"
 puts $summary "hold_wns\t[format %.4f [sta::worst_slack -min]]"
@@ -101,12 +137,18 @@ if {[llength $ring_mux] > 0} {
   }
 }
 
+# A spare flop on a clock that the list does not name is a joined
+# register that no sink list holds; it is reported, never dropped.
 set sink_rows {}
+set clocked_spares {}
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set cell_name [get_full_name $cell]
-  # spare flops: clock pin tied, no sink of the tree
-  if {[regexp {(^|/)u_spare_[^/]*\.} $cell_name]} {
+  # unused spare flops: clock pin tied, no sink of the tree
+  if {[regexp {(^|/)u_spare_[^/]*\.} $cell_name] && ![dict exists $used_spares $cell_name]} {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend clocked_spares $cell_name
+    }
     continue
   }
   set clocks {}
@@ -126,6 +168,7 @@ foreach pin [all_registers -clock_pins] {
   }
   lappend sink_rows [list $pin [join [lsort $clocks] ,] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $kind]
 }
+puts $summary "clocked_spares\t[join [lsort $clocked_spares] ,]"
 
 # Clock gates are no registers but end the gating checks; they are
 # listed so that those paths find their capture pin.

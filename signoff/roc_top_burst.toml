@@ -18,6 +18,17 @@ def   = "build/roc_top_burst/change/roc_top.def"
 gds   = "build/roc_top_burst/gds/roc_top.gds"
 
 # ===============================================================
+# Coverage and mutants
+# ===============================================================
+# Both run on the patched RTL with release 2.0's settings. The used
+# cells stand in roc_spare_group_burst as kit cells joined by named
+# nets: coverage finds no line or branch there, and the bench checks
+# BURST in every cycle instead; mutants draw on those nets like any
+# other (run 015 drew u_spare_array0.burst_idle stuck at 0, caught by
+# test=tail_reset) but never inside a kit cell. The unused cells are
+# tied as in release 2.0 and give neither anything to draw.
+
+# ===============================================================
 # Frozen layout
 # ===============================================================
 # layers are those kept: the change needs Metal1 to Metal5 and Via1
@@ -75,3 +86,14 @@ build   = "sed -i 's/^BURST_MASKS := .*/BURST_MASKS := Metal1,Via1,Metal2,Via2,M
 command = "make check-burst-masks"
 says    = "gds_layer_diff: FAIL"
 needs   = ["build/roc_top/gds/roc_top.gds", "build/roc_top_burst/gds/roc_top.gds"]
+
+# The list of used spare cells without one tail flop: the timing
+# session leaves that flop out of its sinks while paths still end at
+# it, so the path report must fail.
+[[fault]]
+name    = "burst_flop_unlisted"
+patch   = "tests/faults/burst_flop_unlisted.patch"
+command = "make check-path-report TOP_LEVEL=roc_top_burst TOP_STAGE=change SPARES_USED=eco/burst_tail_spares.txt"
+says    = "paths with a register end that has no clock sink"
+needs   = ["build/roc_partition/eco/roc_partition.v", "build/roc_partition/eco/roc_partition.def", "build/roc_top_burst/change/roc_top.v", "build/roc_top_burst/change/roc_top.def", "build/roc_top/abstract/roc_partition.lef", "build/roc_top/abstract/slow/roc_partition.lib"]
+release = true
