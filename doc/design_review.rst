@@ -160,15 +160,50 @@ S2   serious   A flop with a tied clock stops the placement stage's   Every step
                check fails
 S3   serious   Leaves clustered to 8 sinks and resets repaired to 8   The flow repairs every net, clock leaves and   ``make check-spares``: the largest load count
                loads leave no room for a spare flop's clock or reset  the reset distribution included, to 7 loads;   of each net class on the final layouts, and
-               pin, which a metal-only change cannot buffer           sign-off keeps Liberty's 8; three buffers a    the trial change (``make trial-metal``)
-                                                                      group (Specification, section 8.3)
+               pin, which a metal-only change cannot buffer           sign-off keeps Liberty's 8; three buffers a    the trial change (run 013) and release 2.1's
+                                                                      group (Specification, section 8.3)             joins (``make figures-roc_top_burst``)
 S4   medium    A 300 um join adds about 52 fF: a ``nand2_1`` spare    Stronger spares (``nand2_2``, ``nor2_2``,      ``make check-spares``: the 100 um item for
                slows by about 0.3 ns and the loaded driver by 0.2     ``inv_4``, ``a21oi_2``, ``mux2_2``,            release 1.0's critical registers, and the
-               to 0.35 ns, more than release 1.0's flat setup slack   ``buf_8``), and every register that ended a    timing of the trial change
+               to 0.35 ns, more than release 1.0's flat setup slack   ``buf_8``), and every register that ended a    timing of the trial change (run 013)
                of +0.309 ns                                           path with under 0.6 ns of setup slack in
                                                                       release 1.0 within 100 um of a group
 S5   low       32 low and 2 high inputs a group need four ``tielo``   Five ties a group; gates, ties and the         ``make check-spares``: group count and mix,
                and one ``tiehi`` at fanout 8, and the flow's tie      groups' own nets dont_touch, flops not (a      fixed places, ties and open outputs on the
                fanout repair replaces any tie cell not marked         dont_touch flop stops the tree builder)        placed and final layouts of both levels
                dont_touch
+===  ========  =====================================================  =============================================  ================================================
+
+1.7 Release 2.1
+---------------
+
+The plan of release 2.1 (``BURST`` falls one ``clk_col`` cycle later,
+built from one spare flop and two spare gates of each quarter's
+array-control group on release 2.0's routed top) was reviewed against
+release 2.0's array control, sequencer, reset tree and clock hub RTL,
+the spare-cell wrapper and map, the rules of a metal-only change
+(Integration Notes, section 10), the trial of run 013, the project's
+timing and spare scripts, and the sign-off command's frozen and
+equivalence rules. The line's waveform for a one-row burst, across
+frames, under ``rst_n`` and for back-to-back bursts, hold and setup of
+the new flop on the line registers' own leaf, the added loads (7 at
+most before and 8 at most after on each joined net) and the groups'
+distance from the control registers hold. The findings are listed
+below.
+
+===  ========  =====================================================  =============================================  ================================================
+Row  Severity  Failing case                                           Fix                                            Covered by
+===  ========  =====================================================  =============================================  ================================================
+M1   serious   A separate ``burst_tail`` register in the patched RTL  The patch is written on the spare instances    sign-off ``equiv`` and ``rtl`` of
+               is synthesized beside the still-tied spare flop,       themselves (``roc_spare_group_burst``): the    ``roc_top_burst`` against the patched RTL
+               while the layout holds the spare flop clocked and fed  tail register is ``u_spare_array<Q>.u_flop0``  (Specification, section 9.1)
+               from the decision and no ``burst_tail``; equivalence   and the OR its group's ``u_nor0`` and
+               pairs registers by name and fails                      ``u_inv0``
+M2   serious   Every check leaves ``u_spare_*`` out by name, used or  One committed list of the used spare cells     ``make signoff`` running every project check on
+               not: paths end at used flops with no clock sink in     (``eco/burst_tail_spares.txt``), read by the   the changed top, and the fault
+               the path report, skew and insertion skip four          change stage and by every check that leaves    ``burst_flop_unlisted``
+               launching registers, and the spare check fails the     spares out by name
+               used cells on their clock pins, ties and loads
+M3   minor     The OR as ``mux2_2`` would put a load on the group's   The OR is ``nor2_2`` then ``inv_4``; every     the spare-cell check on the changed top
+               tie-high, and a tie cell may lose loads but takes      unused pin stays on its tie
+               none
 ===  ========  =====================================================  =============================================  ================================================

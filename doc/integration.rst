@@ -338,9 +338,6 @@ with under 0.6 ns of setup slack in release 1.0 within 100 um.
   group carries two ``antennanp`` diodes, whose pins are open: join one
   to the gate's net beside the gate. The stricter antenna deck
   (Specification, section 5.4) judges the result.
-- Checks. The project's scan, skew, insertion and spare-cell checks
-  leave ``u_spare_*`` out by name; a change that puts a spare flop to
-  use must take that flop into them (and out of the spare-cell check).
 - Timing. At the slow corner a join costs about 0.173 fF/um of wire;
   a 300 um join (52 fF) slows the spare by up to 0.3 ns and the loaded
   driver by 0.2 to 0.35 ns. Registers that end paths with little slack
@@ -349,3 +346,55 @@ with under 0.6 ns of setup slack in release 1.0 within 100 um.
   its clock leaf, reset and output) cost +0.347 ns on the D path; its
   weak ``a22oi_1`` driver slowed by 0.167 ns for 15 fF, so a strong
   spare on a weak driver costs more than the estimate above.
+- Checks. The project's scan, skew, insertion and spare-cell checks
+  leave ``u_spare_*`` out by name. A change names the cells it uses in
+  one committed list (``eco/burst_tail_spares.txt`` in release 2.1),
+  which every such check reads, so that a used flop joins the sink
+  lists and leaves the spare-cell check with the used gates.
+
+11. Release 2.1: BURST tail
+===========================
+
+Release 2.1 is a metal-only change of release 2.0's top (Specification,
+section 9). ``BURST`` (``array_ctl[6Q+5]``) stays high one ``clk_col``
+cycle longer at the end of a burst (Interface, section 1.3); every other
+pin, packet and timing budget is release 2.0's. The array's column
+circuits, which ``BURST`` enables, see one more enabled cycle after the
+last pixel reset, and an array that counted cycles from the fall of
+``BURST`` sees it one cycle later. ``rst_n`` clears ``BURST`` at once,
+as before.
+
+11.1 Hand-off
+-------------
+
+The partitions' views, the top's LEF abstract, outline, pins, pin
+order, power grid and feed points are release 2.0's. The top's GDS,
+netlists, SPEF, Liberty views and SDCs are new and are written into
+``build/views/roc_top_burst/`` by ``make views TOP_LEVEL=roc_top_burst
+VIEWS_STAGE=change`` inside ``make release``; the partition files there
+are copies of release 2.0's. The masks that change are the nine given
+below. Every other layer of the GDS, the base layers and the top
+metals included, is release 2.0's, by sign-off's ``[frozen]`` check and
+by a comparison of the two GDS layer by layer (``make
+check-burst-masks``, run 015).
+
+=======================  ============================================================
+Masks                    Why
+=======================  ============================================================
+Metal1, Via1             pin access of the twelve used cells and four line registers
+Metal2, Via2, Metal3     the short joins, 16 to 98 um, within each quarter's corner
+Via3, Metal4             joins that climb over the corner's Metal3 wiring
+Via4, Metal5             the two decision nets, redrawn from the sequencer
+=======================  ============================================================
+
+11.2 Spare cells left
+---------------------
+
+Each array-control group gives up one flop, one ``nor2_2`` and one
+``inv_4``, and keeps one ``sdfrbpq_1``, two ``nand2_2``, one ``nor2_2``,
+one ``inv_4``, ``a21oi_2``, ``o21ai_1``, ``xor2_1``, ``mux2_2``, two
+``buf_4``, one ``buf_8`` and both diodes. The other 65 groups are
+untouched. The joined nets are now at 7 loads (the four ``clk_col``
+leaves), 3 to 6 (the reset nets) and 4 and 5 (the two decision nets),
+so each can still take one load within Liberty's 8. The Spare-Cell Map
+of release 2.1 marks the used cells.

@@ -89,9 +89,31 @@ Line  Name             High in
 3     ``ROW_NEXT``     cycle 32 of every row: advance the row address
 4     ``PIX_RESET``    cycle 33 of every row: reset the pixels just read
 5     ``BURST``        every cycle from cycle 0 of the burst's first row to cycle 33 of its last row
+                       (releases 1.0 to 2.0; release 2.1 below)
 ====  ===============  =============================================================================
 
-Outside a burst every line is low. Rows follow each other with no gap,
+Outside a burst every line is low, but for ``BURST``'s last cycle in
+release 2.1. ``BURST`` enables the array's column circuits. From release
+2.1 on it stays high one ``clk_col`` cycle longer, so that the column
+circuits stay on through the cycle after the last pixel reset. Its rise
+and the other five lines are the same in every release, as given in the
+table below.
+
+=========  ======================================================  ==========================================
+Release    ``BURST`` high in                                       ``BURST`` in and after ``rst_n``
+=========  ======================================================  ==========================================
+1.0 - 2.0  cycle 0 of the burst's first row to cycle 33 of its     low at once while ``rst_n`` is asserted,
+           last row                                                 and until the next burst's first row
+2.1        cycle 0 of the burst's first row to the cycle after     as release 2.0: low at once, also in the
+           cycle 33 of its last row (cycle 0 of the row that       cycle after the burst's last row if
+           would follow)                                           ``rst_n`` fell before it
+=========  ======================================================  ==========================================
+
+In release 2.1 ``BURST`` is high in every cycle after a cycle in which
+release 2.0's ``BURST`` was high, as well as in every cycle in which
+release 2.0's was high, however the burst ends. ``PIX_RESET`` and
+``BURST`` are then high together in cycle 33 of the last row, and
+``BURST`` alone in the next cycle, in which every other line is low. Rows follow each other with no gap,
 so a row takes 34 ``clk_col`` cycles (136 ``clk_core`` cycles), and the
 frames of a burst follow each other with no gap either.
 

@@ -668,9 +668,12 @@ cells of ``u_spare_*`` by that name and nothing else: the scan swap and
 stitching, the chain coverage of the floorplan check and of the chain
 trace, the flow's check of unconstrained endpoints and unclocked
 registers, the scan shift simulation and the clock sink list of the
-insertion and skew checks. Sign-off's coverage and mutant runs find no
-point and no instance in ``roc_spare_group`` (kit cells only), so it
-needs no entry there. Spare cells are counted apart from the function's
+insertion and skew checks. A metal-only change names the cells that it
+puts to use in one list (section 9.2), and the project's checks read it:
+a used flop is then a clock sink and a register outside the chains, and
+used cells leave the spare-cell items. Sign-off's coverage and mutant
+runs find no point and no instance in ``roc_spare_group`` (kit cells
+only), so it needs no entry there. Spare cells are counted apart from the function's
 cells in every table and are no part of the planned size.
 
 Sites follow two rules: every register of a level lies within 300 um of
@@ -770,3 +773,114 @@ by 0.55%, over its 0.5% tolerance, and the utilization by only 0.2
 points. The partition is 1,343.52 x 585.90 um (787,168 um2, goal
 770,000 to 790,000 um2) at 53.87%, and the block 5,533.92 x 691.74 um
 (3,828,034 um2, goal 3,720,000 to 3,880,000 um2) at 8.000:1.
+
+9. Release 2.1
+==============
+
+9.1 Change
+----------
+
+Release 2.1 is a metal-only change of release 2.0's routed ``roc_top``.
+``BURST`` (line 5 of every quarter) falls one ``clk_col`` cycle later
+than in release 2.0, so that the array's column circuits, which it
+enables, stay on through the cycle after the last pixel reset
+(Interface, section 1.3). Its rise, the other five lines, packets,
+lanes, ports, budgets and the partitions are unchanged, and the
+partitions keep release 2.0's layouts and views.
+
+Each quarter gets one register, ``burst_tail``, that holds the line's
+decision for one ``clk_col`` cycle and is reset by ``rst_n`` through the
+same reset as the line's register, and an OR in front of that register.
+The line register takes ``array_decision[5] | burst_tail``, so the line
+still comes straight from a register and is cleared at once by
+``rst_n``. ``rtl/``, ``tb/`` and ``model/`` stay release 2.0's, and
+``eco/`` holds the patches of the RTL, the model and the bench, which
+the build applies to a copy. The RTL patch is written on the spare
+instances themselves (``roc_spare_group_burst``, the same cells under
+the same names), so that the tail register and the OR are the same
+named cells in the patched RTL, its synthesized netlist and the
+changed layout.
+
+9.2 Cells and joins
+-------------------
+
+Each quarter ``Q`` takes its cells from its own array-control group
+``u_spare_array<Q>``, which lies 16 to 98 um from the quarter's control
+registers. The cells used are listed in ``eco/burst_tail_spares.txt``,
+which the change stage and every check that leaves spare cells out by
+name read.
+
+============================  ====================  ==============================================
+Cell                          Kit cell              Role
+============================  ====================  ==============================================
+``u_spare_array<Q>.u_flop0``  ``sg13g2_sdfrbpq_1``  ``burst_tail``: clock on the line register's
+                                                    ``clk_col`` leaf, reset on its reset net, D on
+                                                    the decision net; scan pins stay tied low
+``u_spare_array<Q>.u_nor0``   ``sg13g2_nor2_2``     decision NOR ``burst_tail``
+``u_spare_array<Q>.u_inv0``   ``sg13g2_inv_4``      the OR's output, into the line register's D
+============================  ====================  ==============================================
+
+No tie cell takes a load, and every unused pin of the group stays on
+its tie. The joins, found by query from the port ``array_ctl[6Q+5]``
+through its output buffer to the line register, are given below.
+
+=============================  =====================================  =================
+Pin                            Net after the change                   Loads before,
+                                                                      after
+=============================  =====================================  =================
+``u_flop0/CLK``                the line register's ``clk_col`` leaf   6, 7
+``u_flop0/RESET_B``            the line register's reset net          2 to 5, 3 to 6
+``u_flop0/D``, ``u_nor0/A``    the decision net (one for quarters 0   2 and 3, 4 and 5
+                               and 1, one for 2 and 3)
+``u_nor0/B``                   ``u_flop0/Q``                          0, 1
+``u_inv0/A``                   ``u_nor0/Y``                           0, 1
+line register ``D``            ``u_inv0/Y``                           0, 1
+=============================  =====================================  =================
+
+Each join adds one load to a net that the flow left at 7 at most
+(section 8.3), so every net stays within Liberty's 8; the decision nets
+take two quarters' joins and lose two line registers. No cell is added,
+removed, moved or resized, and the router draws each net whose pins
+changed anew. That bounds the nets rerouted: in each quarter the leaf,
+the reset net, the three new nets (tail, NOR output, OR output) and the
+four tie nets that lose pins (the flops' low tie, the NAND/NOR low tie,
+the inverters' low tie and the reset tie), 9 a quarter, and the two
+decision nets, 4 x 9 + 2 = 38 (the goal ``nets_rerouted`` of at most 38).
+
+9.3 Masks
+---------
+
+The change needs nine mask layers: Metal1 to Metal5 and Via1 to Via4.
+Pin access and the short joins take Metal1 to Metal3 with Via1 and
+Via2, and some joins climb to Metal4 through Via3. The two decision
+nets run about 1.5 and 2.1 mm from the sequencer on Metal4 and Metal5,
+and the router, which redraws a net whose pins changed, gives them new
+Metal4 and Metal5 segments and Via4 cuts. The base layers, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are release 2.0's. Sign-off's
+``[frozen]`` table keeps the base layers, ports, pins, pin order,
+outline, placement and clock tree, with the four tail flops as new sinks
+of the ``clk_col`` trees, and the top metals, and ``make
+check-burst-masks`` compares the two GDS layer by layer.
+
+9.4 Cost
+--------
+
+At the slow corner, by the flow's own extraction (run 015), the OR
+takes 0.31 to 0.33 ns and the decision driver slows by 0.15 to 0.16 ns
+for 78 to 146 fF more, so the line register's setup slack falls by 0.37
+to 0.58 ns, from about 25 ns of the 28.57 ns ``clk_col`` period. Its hold
+slack is now set by the tail flop's path on the same leaf, +0.60 ns slow
+and +0.22 ns fast. The leaf drivers slow by 5 to 6 ps and the reset
+drivers by 46 to 72 ps. The block's worst setup and hold slacks are
+those of release 2.0, since no path of the change comes near them. The
+four tail registers are in no scan chain (section 9.5).
+
+9.5 Test
+--------
+
+The chains are release 2.0's. The four tail registers are clocked by
+``clk_core`` through their quarter's clock multiplexer in shift mode
+like every ``clk_col`` register, but they can be neither loaded nor
+observed by scan, and the OR's inputs from them are controlled only
+through functional cycles. Their stuck-at faults and those of the OR
+stay untested by scan.

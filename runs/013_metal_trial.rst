@@ -18,7 +18,10 @@ a release. The runs were made in the working checkout at ``caa2483``
 with the trial's files added, with 4 threads for the flow and
 ``-j 4`` for sign-off, and repeated on release 2.0's commit
 (``d1aef5b``): ``make trial-metal`` gave the same figures file byte for
-byte and ``make signoff-trial-metal`` the same verdict.
+byte and ``make signoff-trial-metal`` the same verdict. The trial's
+files (``flow/roc_top_trial``, ``signoff/roc_top_trial.toml`` and the
+two make targets) left the main line with release 2.1, whose change
+covers the same steps (run 015); they build from release 2.0's commit.
 
 The commands and their results are given below. The sign-off target
 runs ``signoff run signoff/roc_top_trial.toml --only frozen,timing
@@ -144,9 +147,8 @@ register, and at the six other registers of that leaf, is 9.7 ps later.
 
 Finding S4 of the release 2.0 review estimates a 300 um join at
 0.173 fF/um (52 fF), a nand2_1 spare slowed by about 0.3 ns and the
-loaded driver by 0.2 to 0.35 ns at the slow corner. The Design Review
-of this revision has no section on release 2.0, so the estimate cannot
-be cited by section here. The joins of this trial are 24 to 34 um
+loaded driver by 0.2 to 0.35 ns at the slow corner (Design Review,
+section 1.6, row S4). The joins of this trial are 24 to 34 um
 long, about a tenth of the estimate's length, and add 7 to 15 fF. Their
 wire adds 0.10 to 0.20 fF/um at the slow corner (4.3 fF over 31.7 um
 on the leaf, 2.4 fF over 24.2 um on the reset net, 4.9 fF over 24.0 um

@@ -37,4 +37,5 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 013  top 2.0    metal trial      +0.733  0    +0.061  0         ---  ---      frozen and timing pass: 9 nets rerouted, no cell
 014  both       sign-off         +0.602  0    +0.061  0         0    ---      clean clone (d1aef5b): both PASS, checks pass
 014  both       release          +0.602  0    +0.061  0         0    ---      release 2.0: both PASS with --release
+015  top 2.1    metal change     +0.733  0    +0.061  0         0    166,999  BURST tail from spares: 38 nets, no cell; PASS
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================

@@ -30,3 +30,19 @@ roc_top,setup_slack_ns,0.732861
 roc_top,synth_cells,6151
 roc_top,timed_endpoints,10240
 roc_top,wire_length_um,1.0552e+06
+roc_top_burst,bench_cycles,94167
+roc_top_burst,bench_row_latency_cycles,20
+roc_top_burst,bench_samples_per_core_cycle,2
+roc_top_burst,cell_area_um2,166999
+roc_top_burst,core_area_um2,3.7862e+06
+roc_top_burst,die_area_um2,3.82803e+06
+roc_top_burst,excepted_endpoints,280
+roc_top_burst,exceptions,11
+roc_top_burst,hold_slack_ns,0.061261
+roc_top_burst,max_delays_ns,47.1429
+roc_top_burst,period_ns,7.1429
+roc_top_burst,power_mw,26.0841
+roc_top_burst,setup_slack_ns,0.732861
+roc_top_burst,synth_cells,6160
+roc_top_burst,timed_endpoints,10256
+roc_top_burst,wire_length_um,1.05617e+06

@@ -195,7 +195,7 @@ spare-map:
 
 # Release 2.1's map marks the cells that its change uses and tables
 # what their groups have left.
-BURST_MAP_RUN ?= release 2.1's change stage
+BURST_MAP_RUN ?= run 015
 spare-map-roc_top_burst:
 	scripts/spare_map.py --partition $(BUILD)/roc_partition/eco/roc_partition.def \
 	  --top $(BURST)/change/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \

@@ -178,8 +178,8 @@ def main():
         lines += [
             f"{change} joins {len(used)} cells of {len(groups_used)} top groups to the",
             f"logic (``{args.used}``), so their inputs leave the ties and their",
-            "outputs drive the logic. They keep their places and are named under",
-            "In use. Section 3 gives the cells that those groups keep for a later",
+            "outputs drive the logic. They keep their places and are listed in the",
+            "column In use. Section 3 gives the cells that those groups keep for a later",
             "change, and every other group keeps its whole mix.",
             "",
         ]
