@@ -846,6 +846,10 @@ the reset net, the three new nets (tail, NOR output, OR output) and the
 four tie nets that lose pins (the flops' low tie, the NAND/NOR low tie,
 the inverters' low tie and the reset tie), 9 a quarter, and the two
 decision nets, 4 x 9 + 2 = 38 (the goal ``nets_rerouted`` of at most 38).
+The stage checks the antenna rule on the new wires and fails on a
+violation rather than let the router's repair add a diode cell; a
+violation would take one of the group's two ``antennanp`` diodes. None
+arose, and the group's diodes stay open.
 
 9.3 Masks
 ---------

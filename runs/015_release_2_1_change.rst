@@ -107,18 +107,20 @@ one session a stage and corner, own extraction), quarter 0; the other
 quarters differ by a few per cent. Delays are from the driver's input
 to its output.
 
-==================================  ================  ================  ================
-Figure, quarter 0                   Slow, before      Slow, after       Fast, after
-==================================  ================  ================  ================
-decision net wire, loads            1,529 um, 2       1,674 um, 4       as slow
-decision net load                   237 fF            314 fF            254 fF
-decision driver (``inv_4``)         0.478 ns          0.641 ns          0.182 ns
-leaf wire, loads                    59 um, 6          91 um, 7          as slow
-leaf driver                         0.141 ns          0.147 ns          0.058 ns
-reset net wire, loads               240 um, 5         283 um, 6         as slow
-reset driver                        0.315 ns          0.375 ns          0.141 ns
-OR (``nor2_2`` and ``inv_4``)       ---               0.313 ns          0.116 ns
-==================================  ================  ================  ================
+==============================  ===============  ===============  ===============  ===============
+Figure, quarter 0               Slow, before     Slow, after      Fast, before     Fast, after
+==============================  ===============  ===============  ===============  ===============
+decision net wire, loads        1,529 um, 2      1,674 um, 4      as slow          as slow
+decision net load               237 fF           314 fF           188 fF           254 fF
+leaf net load                   25 fF            32 fF            26 fF            33 fF
+reset net load                  47 fF            60 fF            45 fF            57 fF
+leaf wire, loads                59 um, 6         91 um, 7         as slow          as slow
+reset net wire, loads           240 um, 5        283 um, 6        as slow          as slow
+decision driver (``inv_4``)     0.478 ns         0.641 ns         0.137 ns         0.182 ns
+leaf driver                     0.141 ns         0.146 ns         0.056 ns         0.058 ns
+reset driver                    0.315 ns         0.375 ns         0.120 ns         0.141 ns
+OR (``nor2_2``, ``inv_4``)      ---              0.313 ns         ---              0.116 ns
+==============================  ===============  ===============  ===============  ===============
 
 The slacks of each line register and tail flop are given below, in ns
 (line register before and after, tail flop after).

@@ -38,4 +38,6 @@ Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Ou
 014  both       sign-off         +0.602  0    +0.061  0         0    ---      clean clone (d1aef5b): both PASS, checks pass
 014  both       release          +0.602  0    +0.061  0         0    ---      release 2.0: both PASS with --release
 015  top 2.1    metal change     +0.733  0    +0.061  0         0    166,999  BURST tail from spares: 38 nets, no cell; PASS
+016  all        sign-off         +0.602  0    +0.061  0         0    ---      clean clone (72efd6b): three PASS, checks pass
+016  all        release          +0.602  0    +0.061  0         0    ---      release 2.1: three PASS with --release
 ===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================

@@ -21,6 +21,13 @@ below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
 
 ![roc_top release 2.0, left end and quarter 0](doc/images/roc_top_q0.png)
 
+Release 2.1 changes only metal and vias. The picture below is its
+quarter 0 array-control corner (100 x 90 um at the top left of the
+block), with the three spare cells in use and the `BURST` register
+outlined, made by `make images-roc_top_burst`.
+
+![roc_top release 2.1, quarter 0's array-control corner](doc/images/roc_top_2_1_array0.png)
+
 ## Releases
 
 | Release | Commit | What it is | Runs |
@@ -28,6 +35,7 @@ below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
 | 1.0 | `ab77e20` | the block as specified; lanes carry `0x0000` between packets | 008, 009 |
 | 1.1 | `d586fe3` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | 010, 011 |
 | 2.0 | `d1aef5b` (release run at `18731ca`) | the next base revision: release 1.1's function in the RTL, spare cells in the base layers of both levels | 012, 013, 014 |
+| 2.1 | `72efd6b` | release 2.0's layout with `BURST` one `clk_col` cycle longer, made in the metal layers alone from spare cells | 015, 016 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -44,13 +52,29 @@ below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
   that any net can take one more in a metal-only change (Specification,
   section 8). A trial change on a copy of its routed top, by metal and
   vias alone, passed sign-off's frozen and timing checks (run 013).
+- Release 2.1 is the first metal-only change of release 2.0: `BURST`
+  (line 5 of `array_ctl` in every quarter) stays high one `clk_col`
+  cycle after the burst's last row, so that the array's column circuits
+  stay on through the cycle after the last pixel reset (Interface,
+  section 1.3). Each quarter joins one spare flop, one `nor2_2` and one
+  `inv_4` of its array-control group on release 2.0's routed top: 28
+  pins, 38 nets rerouted, no cell added, removed, moved or resized, and
+  nine new masks (Metal1 to Metal5, Via1 to Via4; Specification,
+  section 9). `rtl/`, `tb/` and `model/` stay release 2.0's; `eco/`
+  holds the RTL and bench patches that the build applies to a copy,
+  `flow/roc_top_burst` the change stage and `signoff/roc_top_burst.toml`
+  its sign-off configuration. Its picture is
+  `doc/images/roc_top_2_1_array0.png` (quarter 0's array-control
+  corner, the used cells and the line register outlined).
 - Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
   ab77e20 && make signoff` rebuilds release 1.0 and `git checkout
   d586fe3 && make signoff` both 1.0 and the ECO of 1.1, each with its
   own sign-off configurations, figures and run records; `make release`
-  there adds the views. The ECO of release 1.1 (`eco/`,
-  `flow/roc_top_idle`, `signoff/roc_top_idle.toml`) lives only in its
-  commit, since it builds from release 1.0's RTL.
+  there adds the views. The ECO of release 1.1 (`flow/roc_top_idle`,
+  `signoff/roc_top_idle.toml` and its patches) lives only in its
+  commit, since it builds from release 1.0's RTL, and so does release
+  2.0's metal-only trial (`make trial-metal` at `d1aef5b`). The main
+  line builds releases 2.0 and 2.1 together.
 
 ## Targets and results
 
@@ -61,37 +85,46 @@ levels to GDS and gave `SIGNOFF PASS` for `roc_partition` (30 checks)
 and then for `roc_top` (31) with every project check passing, in 33
 min, and `make release` gave `SIGNOFF PASS` for both levels with
 `--release` (faults 12 of 12 and 18 of 18) and 112 of 112 items of the
-view check within 20 ps, in 24 min (run 014, `runs/014_release_2_0.rst`). "Own" marks a
+view check within 20 ps, in 24 min (run 014, `runs/014_release_2_0.rst`).
+Release 2.1's change and figures come from commit `72efd6b`, and later
+commits change documents only. From a clean clone, `make signoff`
+rebuilt release 2.0, made the change and gave `SIGNOFF PASS` for
+`roc_partition` (30), `roc_top` (31) and `roc_top_burst` (32) with every
+project check of both releases passing, in 52 min, and `make release`
+gave `SIGNOFF PASS` for all three with `--release` (faults 12 of 12,
+18 of 18 and 2 of 2) and 112 of 112 items of the view check within
+20 ps for each top, in 36 min (run 016, `runs/016_release_2_1.rst`; the change itself
+is run 015). "Own" marks a
 project script; every other figure is the sign-off command's. Release
 1.0's figures are run 008's and release 1.1's run 010's (their own
 skew per partition domain from run 011's rebuild of the same layouts);
 "(1.0)" marks a figure that release 1.1 shares with release 1.0.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Judged by |
-|---|---|---|---|---|---|
-| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | sign-off slack |
-| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | sign-off slack |
-| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | own |
-| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | own scan simulation |
-| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | own |
-| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | own |
-| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | own |
-| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | sign-off goals |
-| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | sign-off goals; own |
-| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | own |
-| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | sign-off ir, at the feed points |
-| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | own |
-| DRC, LVS, antennas | no marker | clean | clean | clean | sign-off drc, lvs, antenna |
-| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | own |
-| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | sign-off slack |
-| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | own |
-| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | own |
-| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | own view check |
-| Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | sign-off power |
-| Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | sign-off power |
-| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Judged by |
+|---|---|---|---|---|---|---|
+| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | sign-off slack |
+| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | sign-off slack |
+| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | own |
+| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | own scan simulation |
+| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | testbench workload |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | own |
+| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | own |
+| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | own |
+| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | sign-off goals |
+| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | sign-off goals; own |
+| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | own |
+| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | sign-off ir, at the feed points |
+| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | own |
+| DRC, LVS, antennas | no marker | clean | clean | clean | clean | sign-off drc, lvs, antenna |
+| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | own |
+| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | sign-off slack |
+| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | own |
+| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | own |
+| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | own view check |
+| Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | sign-off power |
+| Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | sign-off power |
+| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | sign-off |
 
 The sizes below compare the plan's estimate with what was built; spare
 cells are counted apart and are no part of the planned size. The plan
@@ -133,6 +166,14 @@ What is closed, with the run that closed it:
   integration notes; the metal-only trial (run 013); sign-off and
   release of both levels (runs 012 and 014). Review rows S1 to S5 are
   in the design review with their checks.
+- Release 2.1: the BURST tail as a metal-only change on release 2.0's
+  routed top, the RTL patch written on the spare cells themselves, the
+  bench's BURST check with two new runs (failing on release 2.0's RTL),
+  one list of used spare cells read by every check that leaves spares
+  out by name, the mask comparison of the two GDS, sign-off of the
+  changed top with the project's checks, and its views (runs 015 and
+  016). Review rows M1 to M3 are in the design review with their
+  checks.
 
 What is open or weaker than it reads:
 
@@ -154,13 +195,17 @@ What is open or weaker than it reads:
   inverters are `inv_4` (10.6 fF of input): in the trial, two of them
   in a lane register's D path slowed its weak `a22oi_1` driver by
   0.17 ns, so a join on a weak driver can cost more than the review's
-  estimate. After the trial's joins the clock leaf and reset net it
-  used are at Liberty's 8, so a second new load there needs one of the
-  group's buffers. A spare flop that a change puts to use is still left
-  out of the scan, skew and insertion checks by its name until the
-  change's own checks take it in; it is in no scan chain. The trial ran
-  only sign-off's frozen and timing checks (no DRC, LVS, equivalence or
-  GDS of the changed layout).
+  estimate. A joined net is at up to 8 loads after its join, so a
+  second new load there needs one of the group's buffers. The list of
+  used spare cells covers the top only; a change that used partition
+  spares would need one of its own.
+- Release 2.1: the router redraws every net whose pins change, so the
+  two long decision nets gave the change Metal4, Metal5, Via3 and Via4
+  masks that a change with short joins alone would not need. The four
+  tail flops are in no scan chain, so they and the OR are untested by
+  scan (6,070 of 6,074 scan flops in function use are chained). The
+  clock network's slew is limited by no SDC, so the project's clock
+  slew check has nothing to judge on their clock pins.
 - The partition's setup slack fell from +0.804 to +0.602 ns against
   release 1.0, on reset recovery paths that the shift mode's hold
   repair pads; it stands at the target with OCV and uncertainty.
@@ -179,7 +224,8 @@ What is open or weaker than it reads:
 
 The test command is `make ci`; `.ci/run` installs what it needs and
 calls it. It runs the sign-off command's lock, design, bench, coverage
-and mutant checks at both levels, the partition's flow through
+and mutant checks at both levels, lock, design and bench of release
+2.1's patched sources, the partition's flow through
 placement with its own fault checks, the equivalence proof of the
 synthesized and placed partition against the RTL, the early sign-off
 run of each level and the floorplan check with its spare-cell items on
@@ -187,22 +233,28 @@ the placed partition. It ends with a line that counts the steps that
 passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (with
-the ECO stage after routing), runs the whole sign-off of
-`roc_partition` and `roc_top` and then the project's own checks:
+the ECO stage after routing), makes release 2.1's change on a copy of
+the routed top with its GDS and the timing of its joins, runs the whole
+sign-off of `roc_partition`, `roc_top` and `roc_top_burst` and then the
+project's own checks:
 insertion, skew, flat timing across the hierarchy, the hand-off path
 report, utilization, channels, outline, feed points, TopMetal2 spacing,
 clock slew, the scan shift simulation, the stricter antenna deck, the
 four-state check, the proofs of two reset mutants and of survivors 104
 and 30, the bench with the handshake checker, and the spare-cell items
 on the placed and final layouts of both levels (`make check-spares`).
-`make release` then builds the hand-off views (`make views`), runs the
-sign-off command with `--release` on both levels and checks the views
-against the block (`make check-views`). `make trial-metal` makes the
-metal-only trial on a copy of the routed top and times its joins, and
-`make signoff-trial-metal` judges it with the sign-off command's frozen
-and timing checks; neither is part of `make signoff` or `make release`.
-`make images` and `make spare-map` remake the pictures and the
-spare-cell map. Each stage is redone only when the content of its
+On the changed top of release 2.1 it runs insertion, skew, flat timing,
+the path report, clock slew, the four-state check of the patched RTL,
+the scan shift simulation, TopMetal2 spacing, the stricter antenna
+deck, the spare-cell items with the list of used cells, and the
+comparison of its GDS with release 2.0's by layer
+(`make check-burst-masks`). `make release` then builds the hand-off
+views (`make views`), runs the sign-off command with `--release` on
+both levels and checks the views against the block (`make
+check-views`), and does the same for release 2.1's changed top, whose
+partition views are release 2.0's. `make images`, `make
+images-roc_top_burst`, `make spare-map` and `make
+spare-map-roc_top_burst` remake the pictures and the spare-cell maps. Each stage is redone only when the content of its
 inputs changes; `build/` holds every result and is never committed.
 
 The project needs the machine's `signoff` command (version 1.6d), the
@@ -219,7 +271,8 @@ each one runs.
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/`, `top/` |
 | `model/`, `tb/` | reference model, self-checking testbenches, handshake checker, mutant and survivor proofs |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Tcl flow library (spare groups among it), the setup, floorplan, clock, route and ECO scripts of each level, the metal-only trial (`roc_top_trial`), the view writer and the list of release 1.0's critical registers |
+| `flow/` | Tcl flow library (spare groups among it), the setup, floorplan, clock, route and ECO scripts of each level, release 2.1's metal-only change (`roc_top_burst`), the view writer and the list of release 1.0's critical registers |
+| `eco/` | release 2.1's RTL and bench patches, its design file and the list of the spare cells it uses |
 | `scripts/` | the project's own checks, views, pictures and GDS merge |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tests/` | bad inputs and fault builds that show each own check failing |
