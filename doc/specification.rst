@@ -794,8 +794,11 @@ same reset as the line's register, and an OR in front of that register.
 The line register takes ``array_decision[5] | burst_tail``, so the line
 still comes straight from a register and is cleared at once by
 ``rst_n``. ``rtl/``, ``tb/`` and ``model/`` stay release 2.0's, and
-``eco/`` holds the patches of the RTL, the model and the bench, which
-the build applies to a copy. The RTL patch is written on the spare
+``eco/`` holds the patches of the RTL and the bench, which the build
+applies to a copy. The reference model does not describe the array
+lines, so it needs no patch: the bench works out ``BURST`` in every
+``clk_col`` cycle from the bursts that it starts and the resets that it
+applies, and checks it at the pins. The RTL patch is written on the spare
 instances themselves (``roc_spare_group_burst``, the same cells under
 the same names), so that the tail register and the OR are the same
 named cells in the patched RTL, its synthesized netlist and the
