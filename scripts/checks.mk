@@ -193,14 +193,6 @@ spare-map:
 	  --top $(BUILD)/roc_top/eco/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
 	  --run "$(SPARE_MAP_RUN)" --out doc/spare_map.rst
 
-# Release 2.1's map marks the cells that its change uses and tables
-# what their groups have left.
-BURST_MAP_RUN ?= run 015
-spare-map-roc_top_burst:
-	scripts/spare_map.py --partition $(BUILD)/roc_partition/eco/roc_partition.def \
-	  --top $(BURST)/change/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
-	  --used $(BURST_SPARES) --release 2.1 --target $@ --run "$(BURST_MAP_RUN)" --out doc/spare_map_2_1.rst
-
 # The list of release 1.0's critical registers is made once from the
 # flat timing sessions of a build of release 1.0 (RELEASE_1_0_CHECKS,
 # that build's checks folder) and committed.
@@ -231,21 +223,6 @@ check-scan-shift:
 	if [ -n "$$failed" ]; then echo "check-scan-shift failed:$$failed"; exit 1; fi
 
 # ===============================================================
-# Release 2.1
-# ===============================================================
-# Release 2.1 changes release 2.0's routed top in the metal layers.
-# Its checks run in a make of their own on the changed top, with the
-# list of the spare cells that the change uses and, for the reset
-# check, the patched sources. The partition is release 2.0's and its
-# GDS is judged there, so the antenna deck reads the changed top alone.
-BURST_MAKE   := $(MAKE) --no-print-directory TOP_LEVEL=roc_top_burst TOP_STAGE=change \
-                SPARES_USED=eco/burst_tail_spares.txt SIM_ROOT=$(BUILD)/roc_top_burst/src \
-                SIM_BUILD=$(BUILD)/checks/roc_top_burst/tb ANTENNA_INPUTS=$(BUILD)/roc_top_burst/gds/roc_top.gds \
-                VIEWS_STAGE=change
-BURST_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-clock-slew sim-xcheck \
-                check-scan-shift-roc_top check-tm2-spacing check-antenna check-spares check-burst-masks
-
-# ===============================================================
 # Sign-off
 # ===============================================================
 # Every level is built to GDS first; the command then runs once a
@@ -257,18 +234,14 @@ PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report
                   check-handshake check-spares
 
 signoff:
-	$(MAKE) gds-roc_partition gds-roc_top burst-sources synth-roc_top_burst gds-roc_top_burst figures-roc_top_burst
+	$(MAKE) gds-roc_partition gds-roc_top
 	@failed=""; \
-	for level in roc_partition roc_top roc_top_burst; do \
+	for level in roc_partition roc_top; do \
 	  signoff run signoff/$$level.toml --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	for check in $(BURST_CHECKS); do \
-	  echo "=== $$check (release 2.1)"; \
-	  $(BURST_MAKE) $$check || failed="$$failed $$check:roc_top_burst"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
@@ -321,13 +294,9 @@ release:
 	  signoff run signoff/$$level.toml --release --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed release:$$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
-	$(BURST_MAKE) views || failed="$$failed views:roc_top_burst"; \
-	signoff run signoff/roc_top_burst.toml --release --out $(CHECKS_SIGNOFF)/roc_top_burst -j $(THREADS) \
-	  || failed="$$failed release:roc_top_burst"; \
-	$(BURST_MAKE) check-views || failed="$$failed check-views:roc_top_burst"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
 	echo "release passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
         check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density \
-        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map spare-map-roc_top_burst
+        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map

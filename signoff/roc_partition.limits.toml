@@ -31,6 +31,22 @@ name = ["clk_col*"]
 modes = ["func"]
 period_ns = 28.5716
 
+# The 160 MHz grade, signed off on the same layout.
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func160"]
+period_ns = 6.25
+
+[[timing.clock]]
+name = ["clk_word*"]
+modes = ["func160"]
+period_ns = 12.5
+
+[[timing.clock]]
+name = ["clk_col*"]
+modes = ["func160"]
+period_ns = 25.0
+
 # Scan shift at 25 MHz from the clk_core pin.
 [[timing.clock]]
 name = ["*"]

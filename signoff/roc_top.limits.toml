@@ -31,9 +31,25 @@ name = ["clk_col*"]
 modes = ["func"]
 period_ns = 28.5716
 
+# The 160 MHz grade, signed off on the same layout.
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func160"]
+period_ns = 6.25
+
+[[timing.clock]]
+name = ["clk_word*"]
+modes = ["func160"]
+period_ns = 12.5
+
+[[timing.clock]]
+name = ["clk_col*"]
+modes = ["func160"]
+period_ns = 25.0
+
 [[timing.clock]]
 name = ["clk_ring"]
-modes = ["func"]
+modes = ["func", "func160"]
 period_ns = 100.0
 
 # Scan shift at 25 MHz from the clk_core pin.
@@ -49,25 +65,25 @@ uncertainty_ns = [0.05, 0.2]
 # Ports. Array and serializer budgets count from the forwarded clock at its pin.
 [[timing.port]]
 name = ["adc_*"]
-modes = ["func"]
+modes = ["func", "func160"]
 input_ns = [2.0, 11.4]
 against = "pin"
 
 [[timing.port]]
 name = ["array_*"]
-modes = ["func"]
+modes = ["func", "func160"]
 output_ns = [0.0, 11.4]
 against = "pin"
 
 [[timing.port]]
 name = ["lane_*"]
-modes = ["func"]
+modes = ["func", "func160"]
 output_ns = [-1.0, 6.4]
 against = "pin"
 
 [[timing.port]]
 name = ["ring_*"]
-modes = ["func"]
+modes = ["func", "func160"]
 input_ns = [0.0, 50.0]
 output_ns = [0.0, 50.0]
 against = "pin"
