@@ -74,7 +74,9 @@
       "+test=core_reset",
       "+test=both_resets",
       "+test=ring_loop",
-      "+test=idle_word"
+      "+test=idle_word",
+      "+test=burst_tail",
+      "+test=tail_reset"
     ]
   },
   "spec": "doc/specification.rst",
