@@ -12,7 +12,7 @@ PARTITION_STAGE ?= eco
 TOP_STAGE       ?= eco
 TOP_GDS         ?= $(BUILD)/$(TOP_LEVEL)/gds/roc_top.gds
 PARTITIONS      := u_partition0 u_partition1 u_partition2 u_partition3
-CHECK_MODES     := func shift
+CHECK_MODES     := func func160 shift
 CHECK_CORNERS   := slow fast
 
 roc_partition_STAGE := $(PARTITION_STAGE)

@@ -32,6 +32,10 @@ name = "func"
 sdc  = ["constraints/roc_partition.func.sdc"]
 
 [[mode]]
+name = "func160"
+sdc  = ["constraints/roc_partition.func160.sdc"]
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/roc_partition.shift.sdc"]
 
@@ -90,12 +94,18 @@ name      = ["row_start"]
 input_pct = [0.0, 25.0]
 
 # The top's scan inputs arrive 0.9 to 5.8 ns after this block's
-# clk_core edge (the top's budget counts from its registers' mean
-# clock, behind the centre's clock pads).
+# clk_core edge at 140 MHz and 0.9 to 5.3 ns at 160 MHz (the top's
+# budget counts from its registers' mean clock, behind the centre's
+# clock pads).
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
 input_ns  = [0.7, 6.07]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func160"]
+input_ns  = [0.7, 5.31]
 
 [[timing.port]]
 name      = ["scan_in*"]

@@ -27,6 +27,10 @@ name = "func"
 sdc  = ["constraints/roc_top.func.sdc"]
 
 [[mode]]
+name = "func160"
+sdc  = ["constraints/roc_top.func160.sdc"]
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/roc_top.shift.sdc"]
 

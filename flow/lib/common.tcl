@@ -20,8 +20,14 @@ proc flow_read_kit {} {
   }
 }
 
+# A block whose setup is tightest in another mode than func names it
+# as optimize_mode, and its stages are timed in that mode.
 proc flow_read_constraints {} {
-  flow_read_sdc_strict $::func_sdc
+  if {[info exists ::optimize_mode]} {
+    flow_read_mode $::optimize_mode
+  } else {
+    flow_read_sdc_strict $::func_sdc
+  }
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -121,7 +121,9 @@ proc eco_format_row {row} {
 
 # Before and after side by side, one line a mode and corner. A miss
 # (negative slack or an electrical violation) after the change stops
-# the flow.
+# the flow, unless TIMING_MISSES=record asks for a layout however
+# dirty (a first pass through sign-off); the misses are then written
+# beside the report.
 proc eco_compare {before_files after_rows report} {
   set before [dict create]
   foreach row [eco_read_figures $before_files] {
@@ -146,7 +148,15 @@ proc eco_compare {before_files after_rows report} {
   }
   close $channel
   puts [exec cat $report]
-  if {[llength $misses] > 0} {
+  set record [expr {[info exists ::env(TIMING_MISSES)] && $::env(TIMING_MISSES) eq "record"}]
+  set listing [file rootname $report].misses.txt
+  file delete $listing
+  if {[llength $misses] > 0 && $record} {
+    set channel [open $listing w]
+    puts $channel [join $misses \n]
+    close $channel
+    puts "timing misses after the change, recorded in $listing:\n[join $misses \n]"
+  } elseif {[llength $misses] > 0} {
     error "timing misses after the change:\n[join $misses \n]"
   }
 }

@@ -14,6 +14,9 @@ proc flow_read_mode {mode} {
     func {
       flow_read_sdc_strict $::func_sdc
     }
+    func160 {
+      flow_read_sdc_strict $::func160_sdc
+    }
     shift {
       unset_case_analysis [get_ports scan_en]
       flow_read_sdc_strict $::shift_sdc

@@ -1,17 +1,24 @@
 # ---------------------------------------------------------------
 # block.mk : roc_partition stages and checks
 # ---------------------------------------------------------------
-PARTITION_SDC       := constraints/roc_partition.func.sdc
-PARTITION_SHIFT_SDC := constraints/roc_partition.shift.sdc
+PARTITION_SDC         := constraints/roc_partition.func.sdc
+PARTITION_FUNC160_SDC := constraints/roc_partition.func160.sdc
+PARTITION_SHIFT_SDC   := constraints/roc_partition.shift.sdc
+PARTITION_MODE_SDCS   := $(PARTITION_SDC) $(PARTITION_FUNC160_SDC) $(PARTITION_SHIFT_SDC)
 
-roc_partition_LAYOUT_ENV = FUNC_SDC=$(abspath $(PARTITION_SDC)) SHIFT_SDC=$(abspath $(PARTITION_SHIFT_SDC))
+# TIMING_MISSES=record lets a layout with timing misses reach its GDS
+TIMING_MISSES ?= stop
 
-$(eval $(call synth_block,roc_partition,$(RTL_PARTITION),$(PARTITION_SDC),))
+roc_partition_LAYOUT_ENV = FUNC_SDC=$(abspath $(PARTITION_SDC)) FUNC160_SDC=$(abspath $(PARTITION_FUNC160_SDC)) \
+                           SHIFT_SDC=$(abspath $(PARTITION_SHIFT_SDC)) TIMING_MISSES=$(TIMING_MISSES)
 
-$(eval $(call layout_stage,roc_partition,floorplan,$(roc_partition_NETLIST) $(PARTITION_SDC) flow/roc_partition/grid.tcl))
-$(eval $(call layout_stage,roc_partition,place,$(roc_partition_floorplan_DB) $(PARTITION_SDC)))
-$(eval $(call layout_stage,roc_partition,clock,$(roc_partition_place_DB) $(PARTITION_SDC) $(PARTITION_SHIFT_SDC)))
-$(eval $(call layout_stage,roc_partition,route,$(roc_partition_clock_DB) $(PARTITION_SDC)))
+# synthesis meets the faster grade
+$(eval $(call synth_block,roc_partition,$(RTL_PARTITION),$(PARTITION_FUNC160_SDC),))
+
+$(eval $(call layout_stage,roc_partition,floorplan,$(roc_partition_NETLIST) $(PARTITION_MODE_SDCS) flow/roc_partition/grid.tcl))
+$(eval $(call layout_stage,roc_partition,place,$(roc_partition_floorplan_DB) $(PARTITION_MODE_SDCS)))
+$(eval $(call layout_stage,roc_partition,clock,$(roc_partition_place_DB) $(PARTITION_MODE_SDCS)))
+$(eval $(call layout_stage,roc_partition,route,$(roc_partition_clock_DB) $(PARTITION_MODE_SDCS)))
 
 # ---------------------------------------------------------------
 # ECO
@@ -21,7 +28,7 @@ $(eval $(call layout_stage,roc_partition,route,$(roc_partition_clock_DB) $(PARTI
 # stops the flow ahead of the GDS and the views.
 PARTITION_ECO          := $(BUILD)/roc_partition/eco
 PARTITION_JUDGE_INPUTS := flow/roc_partition/eco_timing.tcl flow/roc_partition/setup.tcl \
-                          $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(FLOW_LIB) $(KIT_FILES) $(LAYOUT_INPUTS)
+                          $(PARTITION_MODE_SDCS) $(FLOW_LIB) $(KIT_FILES) $(LAYOUT_INPUTS)
 PARTITION_ECO_BEFORE   := $(foreach corner,slow fast,$(PARTITION_ECO)/timing/route.$(corner)/timing.tsv)
 PARTITION_ECO_AFTER    := $(foreach corner,slow fast,$(PARTITION_ECO)/timing/eco.$(corner)/timing.tsv)
 PARTITION_ECO_REPORT   := $(PARTITION_ECO)/reports/timing.txt
@@ -35,7 +42,7 @@ $(PARTITION_ECO)/timing/$(1).$(2)/timing.tsv: $(PARTITION_ECO)/timing/$(1).$(2)/
 endef
 $(foreach stage,route eco,$(foreach corner,slow fast,$(eval $(call partition_judge,$(stage),$(corner)))))
 
-$(eval $(call layout_stage,roc_partition,eco,$(roc_partition_route_DB) $(PARTITION_SDC) $(PARTITION_SHIFT_SDC) $(PARTITION_ECO_BEFORE)))
+$(eval $(call layout_stage,roc_partition,eco,$(roc_partition_route_DB) $(PARTITION_MODE_SDCS) $(PARTITION_ECO_BEFORE)))
 
 $(PARTITION_ECO_REPORT): $(PARTITION_ECO_AFTER)
 	@mkdir -p $(@D)

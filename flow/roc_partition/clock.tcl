@@ -19,7 +19,7 @@ clock_tree_synthesis -buf_list $tree_buffers -sink_clustering_size $tree_fanout 
 report_cts -out_file $results/reports/cts.rpt
 
 set ::clock_tree_built 1
-flow_read_mode func
+flow_read_mode $optimize_mode
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------
@@ -100,7 +100,7 @@ foreach clock $clock_ports {
 flow_clock_report $results/reports/tree_built.rpt
 
 # ---------------------------------------------------------------
-# Repair, functional mode
+# Repair, functional modes
 # ---------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -138,6 +138,12 @@ proc partition_crossing_hold_margin {} {
 partition_crossing_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# The 140 MHz grade has the same hold checks, so this finds little.
+flow_read_mode func
+partition_macro_hold_margin
+partition_crossing_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+
 # ---------------------------------------------------------------
 # Repair, shift mode
 # ---------------------------------------------------------------
@@ -151,7 +157,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Back to the functional mode, which must still hold. Setup is
 # repaired again only if it fell under the margin, and never by
 # taking out buffers, which would undo the shift mode's hold cells.
-flow_read_mode func
+flow_read_mode $optimize_mode
 partition_macro_hold_margin
 partition_crossing_hold_margin
 if {[sta::worst_slack -max] < $setup_margin} {
@@ -166,15 +172,18 @@ flow_check_supplies {VDD VSS}
 # ---------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------
+set setup_wns {}
 set hold_wns {}
-foreach mode {shift func} {
+foreach mode [list shift {*}$function_modes] {
   flow_read_mode $mode
   estimate_parasitics -placement
   report_checks -path_delay min -group_path_count 5 -digits 3 > $results/reports/${mode}_hold_paths.rpt
   foreach corner {slow fast} {
+    lappend setup_wns "$mode/$corner [format %.3f [sta::worst_slack -max -corner $corner]]"
     lappend hold_wns "$mode/$corner [format %.3f [sta::worst_slack -min -corner $corner]]"
   }
 }
+puts "setup_wns_ns [join $setup_wns {, }]"
 puts "hold_wns_ns [join $hold_wns {, }]"
 
 set figures [flow_clock_report $results/reports/clock.rpt]

@@ -57,10 +57,13 @@ if {[llength $shortfalls] == 0} {
   }
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
+  flow_read_mode func
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
   flow_read_mode shift
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
-  flow_read_mode func
+  flow_read_mode $optimize_mode
   if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }

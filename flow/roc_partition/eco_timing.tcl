@@ -18,7 +18,7 @@ flow_read_constraints
 eco_extract $results [list $corner $corner]
 
 set rows {}
-foreach mode {func shift} {
+foreach mode [list {*}$function_modes shift] {
   flow_read_mode $mode
   lappend rows [eco_figures $mode $corner]
   puts "eco timing $stage: [eco_format_row [lindex $rows end]]"

@@ -46,8 +46,15 @@ set rc_script $::env(PLATFORM)/setRC.tcl
 # ---------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------
-set func_sdc  [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/roc_partition.func.sdc"}]
-set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/roc_partition.shift.sdc"}]
+set func_sdc    [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/roc_partition.func.sdc"}]
+set func160_sdc [expr {[info exists ::env(FUNC160_SDC)] ? $::env(FUNC160_SDC) : "constraints/roc_partition.func160.sdc"}]
+set shift_sdc   [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/roc_partition.shift.sdc"}]
+
+# Every setup check of the 160 MHz grade is tighter than its 140 MHz
+# twin and hold is the same in both, so placement and repair work in
+# func160 and the other modes are repaired for hold.
+set optimize_mode  func160
+set function_modes {func func160}
 
 # ---------------------------------------------------------------
 # Cells

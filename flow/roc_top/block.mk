@@ -2,7 +2,9 @@
 # block.mk : roc_top stages and partition views
 # ---------------------------------------------------------------
 TOP_SDC           ?= constraints/roc_top.func.sdc
+TOP_FUNC160_SDC   := constraints/roc_top.func160.sdc
 TOP_SHIFT_SDC     := constraints/roc_top.shift.sdc
+TOP_MODE_SDCS     := $(TOP_SDC) $(TOP_FUNC160_SDC) $(TOP_SHIFT_SDC)
 TOP_ABSTRACT      := $(BUILD)/roc_top/abstract
 ABSTRACT_CORNERS  := slow typ fast
 ABSTRACT_LIBS     := $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_ABSTRACT)/$(corner)/roc_partition.lib)
@@ -16,7 +18,8 @@ ABSTRACT_DB       := $(BUILD)/roc_partition/$(ABSTRACT_SOURCE)/roc_partition.odb
 ABSTRACT_JUDGED   := $(if $(filter eco,$(ABSTRACT_SOURCE)),$(PARTITION_ECO_REPORT))
 
 roc_top_BLOCK_LIBS_SLOW = $(abspath $(TOP_ABSTRACT)/slow/roc_partition.lib)
-roc_top_LAYOUT_ENV      = FUNC_SDC=$(abspath $(TOP_SDC)) SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) \
+roc_top_LAYOUT_ENV      = FUNC_SDC=$(abspath $(TOP_SDC)) FUNC160_SDC=$(abspath $(TOP_FUNC160_SDC)) \
+                          SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) TIMING_MISSES=$(TIMING_MISSES) \
                           PARTITION_ABSTRACT=$(abspath $(TOP_ABSTRACT)) \
                           PARTITION_DB=$(abspath $(ABSTRACT_DB)) PARTITION_SDC=$(abspath $(PARTITION_SDC))
 
@@ -36,14 +39,15 @@ abstract-roc_top: $(ABSTRACT_VIEWS)
 # ---------------------------------------------------------------
 # Synthesis and layout
 # ---------------------------------------------------------------
-$(eval $(call synth_block,roc_top,$(RTL_TOP),$(TOP_SDC),roc_partition))
+# synthesis meets the faster grade
+$(eval $(call synth_block,roc_top,$(RTL_TOP),$(TOP_FUNC160_SDC),roc_partition))
 $(BUILD)/roc_top/synth/roc_top.v: $(TOP_ABSTRACT)/slow/roc_partition.lib
 
-$(eval $(call layout_stage,roc_top,floorplan,$(roc_top_NETLIST) $(TOP_SDC) $(ABSTRACT_VIEWS) flow/roc_top/pdn.tcl))
-$(eval $(call layout_stage,roc_top,place,$(roc_top_floorplan_DB) $(TOP_SDC) $(ABSTRACT_VIEWS) flow/roc_top/scan.tcl))
+$(eval $(call layout_stage,roc_top,floorplan,$(roc_top_NETLIST) $(TOP_MODE_SDCS) $(ABSTRACT_VIEWS) flow/roc_top/pdn.tcl))
+$(eval $(call layout_stage,roc_top,place,$(roc_top_floorplan_DB) $(TOP_MODE_SDCS) $(ABSTRACT_VIEWS) flow/roc_top/scan.tcl))
 
-$(eval $(call layout_stage,roc_top,clock,$(roc_top_place_DB) $(TOP_SDC) $(TOP_SHIFT_SDC) $(ABSTRACT_VIEWS)))
-$(eval $(call layout_stage,roc_top,route,$(roc_top_clock_DB) $(TOP_SDC) $(TOP_SHIFT_SDC) $(ABSTRACT_VIEWS)))
+$(eval $(call layout_stage,roc_top,clock,$(roc_top_place_DB) $(TOP_MODE_SDCS) $(ABSTRACT_VIEWS)))
+$(eval $(call layout_stage,roc_top,route,$(roc_top_clock_DB) $(TOP_MODE_SDCS) $(ABSTRACT_VIEWS)))
 
 cts-roc_top: clock-roc_top
 .PHONY: cts-roc_top
@@ -55,7 +59,7 @@ cts-roc_top: clock-roc_top
 # session, repaired where it misses the margins, and timed again, and
 # a miss after the change stops the flow ahead of the GDS.
 TOP_ECO          := $(BUILD)/roc_top/eco
-TOP_JUDGE_INPUTS := flow/roc_top/eco_timing.tcl flow/roc_top/setup.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) \
+TOP_JUDGE_INPUTS := flow/roc_top/eco_timing.tcl flow/roc_top/setup.tcl $(TOP_MODE_SDCS) \
                     $(ABSTRACT_VIEWS) $(FLOW_LIB) $(KIT_FILES) $(LAYOUT_INPUTS)
 TOP_ECO_BEFORE   := $(foreach corner,slow fast,$(TOP_ECO)/timing/route.$(corner)/timing.tsv)
 TOP_ECO_AFTER    := $(foreach corner,slow fast,$(TOP_ECO)/timing/eco.$(corner)/timing.tsv)
@@ -70,7 +74,7 @@ $(TOP_ECO)/timing/$(1).$(2)/timing.tsv: $(TOP_ECO)/timing/$(1).$(2)/inputs.sha $
 endef
 $(foreach stage,route eco,$(foreach corner,slow fast,$(eval $(call top_judge,$(stage),$(corner)))))
 
-$(eval $(call layout_stage,roc_top,eco,$(roc_top_route_DB) $(TOP_SDC) $(TOP_SHIFT_SDC) $(ABSTRACT_VIEWS) $(TOP_ECO_BEFORE)))
+$(eval $(call layout_stage,roc_top,eco,$(roc_top_route_DB) $(TOP_MODE_SDCS) $(ABSTRACT_VIEWS) $(TOP_ECO_BEFORE)))
 
 $(TOP_ECO_REPORT): $(TOP_ECO_AFTER)
 	@mkdir -p $(@D)

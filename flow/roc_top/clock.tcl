@@ -823,11 +823,11 @@ top_save_step tree
 # Timing repair
 # ---------------------------------------------------------------
 # The scan budgets count from the registers' mean clock once the tree
-# stands, so the constraints are read again, with the shift mode.
+# stands, so the constraints are read again, with the other modes.
 set ::clock_tree_built 1
 flow_read_constraints
 set_propagated_clock [all_clocks]
-top_read_shift_mode
+top_read_other_modes
 estimate_parasitics -placement
 
 repair_design

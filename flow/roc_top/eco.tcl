@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/roc_top/setup.tcl
 set ::clock_tree_built 1
 top_load_stage route
 set_propagated_clock [all_clocks]
-top_read_shift_mode
+top_read_other_modes
 file mkdir $results/reports
 
 set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -18,7 +18,7 @@ set hold_margin  0.05
 # ---------------------------------------------------------------
 # The judgement comes from the sessions of one corner each, since
 # the dividers' generated clocks would mix the corners here. The
-# repair itself sees all four scenes at once.
+# repair itself sees all six scenes at once.
 set before [eco_read_figures [lmap corner {slow fast} {string cat $results/timing/route.$corner/timing.tsv}]]
 set shortfalls {}
 foreach row $before {
@@ -37,7 +37,7 @@ if {[llength $shortfalls] == 0} {
   eco_write_changes $results/reports/changes.txt [dict create added {} resized {} moved {} removed {}] {} 0 0
 } else {
   puts "eco: to repair [join $shortfalls {, }]"
-  eco_extract $results/parasitics {slow slow fast fast slow_shift slow fast_shift fast}
+  eco_extract $results/parasitics {slow slow fast fast slow_func slow fast_func fast slow_shift slow fast_shift fast}
 
   # The dividers, the trunk and the lane delay cells keep their cells.
   set held [top_dividers]

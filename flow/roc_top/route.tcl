@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/roc_top/setup.tcl
 set ::clock_tree_built 1
 top_load_stage clock
 set_propagated_clock [all_clocks]
-top_read_shift_mode
+top_read_other_modes
 
 set top [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }

@@ -42,8 +42,13 @@ set rc_script $::env(PLATFORM)/setRC.tcl
 # Netlist and constraints
 # ---------------------------------------------------------------
 set netlist  [top_setting TOP_NETLIST $build_dir/roc_top/synth/roc_top.v]
-set func_sdc  [top_setting FUNC_SDC constraints/roc_top.func.sdc]
-set shift_sdc [top_setting SHIFT_SDC constraints/roc_top.shift.sdc]
+set func_sdc    [top_setting FUNC_SDC constraints/roc_top.func.sdc]
+set func160_sdc [top_setting FUNC160_SDC constraints/roc_top.func160.sdc]
+set shift_sdc   [top_setting SHIFT_SDC constraints/roc_top.shift.sdc]
+
+# Every setup check of the 160 MHz grade is tighter than its 140 MHz
+# twin and hold is the same in both, so the stages work in func160.
+set optimize_mode func160
 
 # ---------------------------------------------------------------
 # Cells
@@ -136,20 +141,25 @@ proc top_load_stage {stage} {
     }
   }
   read_db $::build_dir/$::block/$stage/$::block.odb
-  set_mode func
+  set_mode $::optimize_mode
   flow_read_constraints
 }
 
-# The shift mode beside the functional one, at every corner, so that
-# repairs see both. Commands go back to the functional mode.
-proc top_read_shift_mode {} {
-  set_mode shift
-  dict for {corner libs} $::corner_libs {
-    define_scene ${corner}_shift -mode shift -liberty $libs
+# The 140 MHz grade and the shift mode beside the 160 MHz one, at
+# every corner, so that repairs see all three. Their scenes are named
+# CORNER_MODE. Commands go back to the 160 MHz mode.
+set other_modes {func shift}
+
+proc top_read_other_modes {} {
+  foreach mode $::other_modes {
+    set_mode $mode
+    dict for {corner libs} $::corner_libs {
+      define_scene ${corner}_$mode -mode $mode -liberty $libs
+    }
+    flow_read_sdc_strict [set ::${mode}_sdc]
+    set_propagated_clock [all_clocks]
   }
-  flow_read_sdc_strict $::shift_sdc
-  set_propagated_clock [all_clocks]
-  set_mode func
+  set_mode $::optimize_mode
 }
 
 # worst setup and hold slack of every mode and corner
