@@ -27,7 +27,11 @@ foreach block $BLOCKS {
 
 set ::clock_tree_built $TREE_BUILT
 read_sdc -echo $SDC
-set_propagated_clock [all_clocks]
+
+# Before the tree the clocks are ideal, as the placer saw them.
+if {$TREE_BUILT} {
+  set_propagated_clock [all_clocks]
+}
 
 # ===============================================================
 # Spare cells in use
