@@ -13,10 +13,9 @@ SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 # The divider register's own model goes first: it replaces the kit's
-# model of that cell, as it does in sign-off's simulations. A copy of
-# the sources may bring a model of the scan flop, whose kit model
-# Verilator holds in reset through an undriven delayed net; it serves
-# the spare flops that a metal-only change puts to use.
+# model of that cell, as it does in sign-off's simulations. The bench's
+# model of the scan flop replaces the kit's, which Verilator holds in
+# reset through an undriven delayed net.
 OWN_MODELS   := tb/models/sg13g2_dfrbp_1.v $(wildcard $(SIM_ROOT)/tb/models/sg13g2_sdfrbpq_1.v)
 KIT_MODELS   := $(OWN_MODELS) \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -32,7 +31,7 @@ BENCH_EXTRA  ?=
 BENCH_FILES  := $(SIM_ROOT)/tb/roc_tb_pkg.sv $(SIM_ROOT)/tb/roc_tb.sv $(BENCH_EXTRA)
 BENCH_HEADER := $(SIM_ROOT)/tb/roc_partition_bench.svh
 BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring_loop idle_word \
-                partition_workload partition_stall partition_reset
+                burst_tail tail_reset partition_workload partition_stall partition_reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
                    -DFUNCTIONAL -j $(SIM_THREADS)
