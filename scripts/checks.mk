@@ -272,7 +272,7 @@ prove-survivors:
 # checker bound to every roc_partition (mutant top 95, which sign-off's
 # bench cannot reach); at least one handshake must have been seen.
 HANDSHAKE      := $(BUILD)/tb/handshake
-HANDSHAKE_RUNS := workload rows config swap ring_reset core_reset both_resets ring_loop idle_word \
+HANDSHAKE_RUNS := workload rows config swap ring_reset core_reset both_resets ring_loop idle_word burst_tail tail_reset \
                   partition_workload partition_stall partition_reset
 
 check-handshake:

@@ -113,3 +113,36 @@ proc flow_clock_report {file} {
   }
   return $figures
 }
+
+# ---------------------------------------------------------------
+# Reset distribution
+# ---------------------------------------------------------------
+# Nets from a reset port through its buffers and delay cells to the
+# registers' reset pins. The shift mode's hold repair leaves them
+# alone, since every delay put there is paid again by recovery in the
+# functional modes, which repair their own removal.
+proc flow_reset_nets {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set nets {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}

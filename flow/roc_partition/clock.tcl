@@ -148,11 +148,16 @@ repair_timing -hold -hold_margin $hold_margin
 # Repair, shift mode
 # ---------------------------------------------------------------
 # scan_en is free here, so the shift paths and the gates' test
-# enables get their hold repair.
+# enables get their hold repair. The reset distribution is held as
+# the functional modes left it.
 flow_read_mode shift
 partition_macro_hold_margin
 partition_crossing_hold_margin
+set reset_nets [get_nets [flow_reset_nets rst_n]]
+puts "reset distribution held in the shift repair: [llength $reset_nets] nets"
+set_dont_touch $reset_nets
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $reset_nets
 
 # Back to the functional mode, which must still hold. Setup is
 # repaired again only if it fell under the margin, and never by

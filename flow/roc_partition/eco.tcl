@@ -61,7 +61,10 @@ if {[llength $shortfalls] == 0} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
   flow_read_mode shift
+  set reset_nets [get_nets [flow_reset_nets rst_n]]
+  set_dont_touch $reset_nets
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  unset_dont_touch $reset_nets
 
   flow_read_mode $optimize_mode
   if {[sta::worst_slack -max] < $setup_margin} {
