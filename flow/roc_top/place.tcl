@@ -225,7 +225,9 @@ proc build_fences {} {
 
 # Hubs sit under the clock pins of their partition in the top rows of
 # the bottom band; hub 4 and the centre logic lie between quarters 1
-# and 2, where the clk_core pin enters.
+# and 2, where the clk_core pin enters. Each hub holds its own stage of
+# the reset pipeline: left free, timing at 160 MHz drew the stage of
+# hub 0 half way along its 2.3 mm route, 421 um from any spare group.
 set hub_width  60.0
 set hub_height [expr {8 * $row_height}]
 foreach inst $partitions {
@@ -233,12 +235,14 @@ foreach inst $partitions {
   set box [[$inst findITerm clk_core] getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   fence hub$quarter [expr {$x - $hub_width / 2}] [expr {$partition_y0 - $row_height - $hub_height}] \
-    [expr {$x + $hub_width / 2}] [expr {$partition_y0 - $row_height}] [list u_hub$quarter.*]
+    [expr {$x + $hub_width / 2}] [expr {$partition_y0 - $row_height}] \
+    [list u_hub$quarter.* "u_reset_tree.hub_stage_n*${quarter}*\\]*"]
 }
 
 set middle [um [[[$top findBTerm clk_core] getBBox] xMin]]
 fence hub4 [expr {$middle - $hub_width / 2}] [expr {$partition_y0 - $row_height - $hub_height}] \
-  [expr {$middle + $hub_width / 2}] [expr {$partition_y0 - $row_height}] {u_hub4.*}
+  [expr {$middle + $hub_width / 2}] [expr {$partition_y0 - $row_height}] \
+  [list u_hub4.* "u_reset_tree.hub_stage_n*4*\\]*"]
 set centre_width 600.0
 fence centre [expr {$middle - $centre_width / 2}] $core_y0 \
   [expr {$middle + $centre_width / 2}] [expr {$partition_y0 - $row_height - $hub_height}] \
