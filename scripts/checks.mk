@@ -233,11 +233,15 @@ PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report
                   check-scan-shift check-antenna sim-xcheck prove-mutants prove-survivors \
                   check-handshake check-spares
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
+# moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) gds-roc_partition gds-roc_top
 	@failed=""; \
 	for level in roc_partition roc_top; do \
-	  signoff run signoff/$$level.toml --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed signoff:$$level"; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed signoff:$$level"; \
 	done; \
 	for check in $(PROJECT_CHECKS); do \
 	  echo "=== $$check"; \
