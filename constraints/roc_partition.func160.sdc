@@ -109,14 +109,21 @@ set core_outputs [get_ports {ped_ack ped_half scan_out[*]}]
 set_input_delay  -clock clk_core -max [expr {0.5 * $core_period}] $core_inputs
 set_input_delay  -clock clk_core -min 0.0                         $core_inputs
 
-# The top's scan inputs count from its registers' mean clock, which the
-# centre's clock pads set 1.7 ns (slow) and 0.7 ns (fast) after this
-# block's clk_core pin. With the top's half period (3.1 ns) and its
-# port buffer, scan_in arrives here up to 5.3 ns after the edge, which
-# leaves the first flop of each chain 0.9 ns, and at least 0.9 ns after
-# it (0.7 ns kept).
-set_input_delay  -clock clk_core -max [expr {0.85 * $core_period}] [get_ports {scan_in[*]}]
-set_input_delay  -clock clk_core -min 0.7                          [get_ports {scan_in[*]}]
+# scan_in counts from this block's registers' mean clock, as the top's
+# scan budget counts from its own. The two mean clocks lie within
+# 0.05 ns of each other, 1.7 ns (slow) and 0.7 ns (fast) behind this
+# block's clk_core pin, and the top's port buffer and wire add up to
+# 0.8 ns. From the pin, the budget was right at the fast corner alone:
+# at the slow corner its 0.7 ns minimum had the hold repair put two
+# delay cells in front of each chain, which the functional modes paid
+# for in setup.
+set scan_clock [list -clock clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source /opt/signoff/sdc.tcl
+  set scan_clock [at_mean_arrival clk_core]
+}
+set_input_delay  {*}$scan_clock -max [expr {0.5 * $core_period + 1.0}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_clock -min 0.0                                [get_ports {scan_in[*]}]
 set_output_delay -clock clk_core -max [expr {0.5 * $core_period}] $core_outputs
 set_output_delay -clock clk_core -min 0.0                         $core_outputs
 

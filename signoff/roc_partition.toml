@@ -93,24 +93,23 @@ input_ns = [-0.8, 1.0]
 name      = ["row_start"]
 input_pct = [0.0, 25.0]
 
-# The top's scan inputs arrive 0.9 to 5.8 ns after this block's
-# clk_core edge at 140 MHz and 0.9 to 5.3 ns at 160 MHz (the top's
-# budget counts from its registers' mean clock, behind the centre's
-# clock pads).
+# The top's scan inputs count from its registers' mean clock, and so
+# do these: half the period and up to 0.8 ns of the top's buffer and
+# wire, 1.0 ns kept.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.7, 6.07]
+input_ns  = [0.0, 4.57]
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func160"]
-input_ns  = [0.7, 5.31]
+input_ns  = [0.0, 4.12]
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.7, 20.0]
+input_ns  = [0.0, 21.0]
 
 # Every other synchronous port gets half its clock's period on each
 # side of the boundary.
