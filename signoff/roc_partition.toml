@@ -100,16 +100,19 @@ input_pct = [0.0, 25.0]
 name      = ["scan_in*"]
 modes     = ["func"]
 input_ns  = [0.0, 4.57]
+against   = "mean"
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func160"]
 input_ns  = [0.0, 4.12]
+against   = "mean"
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
 input_ns  = [0.0, 21.0]
+against   = "mean"
 
 # Every other synchronous port gets half its clock's period on each
 # side of the boundary.
