@@ -102,18 +102,17 @@ set_input_delay  -clock clk_core -min 0.0                         $core_inputs
 
 # scan_in counts from this block's registers' mean clock, as the top's
 # scan budget counts from its own. The two mean clocks lie within
-# 0.05 ns of each other, 1.7 ns (slow) and 0.7 ns (fast) behind this
-# block's clk_core pin, and the top's port buffer and wire add up to
-# 0.8 ns. From the pin, the budget was right at the fast corner alone:
-# at the slow corner its 0.7 ns minimum had the hold repair put two
-# delay cells in front of each chain, which the functional modes paid
-# for in setup.
+# 0.1 ns of each other and the top's port buffer and wire add up to
+# 0.9 ns, so the top's half period gets 1.2 ns more. Counted from the
+# pin, a minimum right at the fast corner had the slow corner's hold
+# repair put two delay cells in front of every chain, which the
+# functional modes paid for in setup.
 set scan_clock [list -clock clk_core]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   source /opt/signoff/sdc.tcl
   set scan_clock [at_mean_arrival clk_core]
 }
-set_input_delay  {*}$scan_clock -max [expr {0.5 * $core_period + 1.0}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_clock -max [expr {0.5 * $core_period + 1.2}] [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan_clock -min 0.0                                [get_ports {scan_in[*]}]
 set_output_delay -clock clk_core -max [expr {0.5 * $core_period}] $core_outputs
 set_output_delay -clock clk_core -min 0.0                         $core_outputs

@@ -94,24 +94,24 @@ name      = ["row_start"]
 input_pct = [0.0, 25.0]
 
 # The top's scan inputs count from its registers' mean clock, and so
-# do these: half the period and up to 0.8 ns of the top's buffer and
-# wire, 1.0 ns kept.
+# do these: half the period, up to 0.1 ns between the two mean clocks
+# and up to 0.9 ns of the top's buffer and wire, 1.2 ns kept.
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 4.57]
+input_ns  = [0.0, 4.77]
 against   = "mean"
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func160"]
-input_ns  = [0.0, 4.12]
+input_ns  = [0.0, 4.32]
 against   = "mean"
 
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.0, 21.0]
+input_ns  = [0.0, 21.2]
 against   = "mean"
 
 # Every other synchronous port gets half its clock's period on each
