@@ -194,14 +194,19 @@ clean:
 # ---------------------------------------------------------------
 # Pictures of the routed layouts, committed with the documents
 # ---------------------------------------------------------------
+# IMAGES_RELEASE names the pictures; release 2.0's (roc_top.png,
+# roc_top_q0.png, roc_partition.png) were made at its commit.
+IMAGES_RELEASE ?= 3_0
+
 images: $(BUILD)/roc_top/gds/roc_top.gds $(BUILD)/roc_partition/gds/roc_partition.gds
 	scripts/spare_map.py --partition $(BUILD)/roc_partition/eco/roc_partition.def \
 	  --top $(BUILD)/roc_top/eco/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
 	  --run "$(SPARE_MAP_RUN)" --out $(BUILD)/images/spare_map.rst --marks $(BUILD)/images/spares
-	klayout -zz -r scripts/gds_image.py -rd gds=$(BUILD)/roc_top/gds/roc_top.gds -rd image=doc/images/roc_top.png -rd width=1600 \
+	klayout -zz -r scripts/gds_image.py -rd gds=$(BUILD)/roc_top/gds/roc_top.gds \
+	  -rd image=doc/images/roc_top_$(IMAGES_RELEASE).png -rd width=1600 -rd marks=$(BUILD)/images/spares.roc_top.tsv
+	klayout -zz -r scripts/gds_image.py -rd gds=$(BUILD)/roc_top/gds/roc_top.gds \
+	  -rd image=doc/images/roc_top_$(IMAGES_RELEASE)_q0.png -rd width=1600 -rd box=0,0,1600,700 \
 	  -rd marks=$(BUILD)/images/spares.roc_top.tsv
-	klayout -zz -r scripts/gds_image.py -rd gds=$(BUILD)/roc_top/gds/roc_top.gds -rd image=doc/images/roc_top_q0.png -rd width=1600 \
-	  -rd box=0,0,1600,700 -rd marks=$(BUILD)/images/spares.roc_top.tsv
-	klayout -zz -r scripts/gds_image.py -rd gds=$(BUILD)/roc_partition/gds/roc_partition.gds -rd image=doc/images/roc_partition.png -rd width=1200 \
-	  -rd marks=$(BUILD)/images/spares.roc_partition.tsv
+	klayout -zz -r scripts/gds_image.py -rd gds=$(BUILD)/roc_partition/gds/roc_partition.gds \
+	  -rd image=doc/images/roc_partition_$(IMAGES_RELEASE).png -rd width=1200 -rd marks=$(BUILD)/images/spares.roc_partition.tsv
 .PHONY: images

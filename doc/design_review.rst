@@ -207,3 +207,79 @@ M3   minor     The OR as ``mux2_2`` would put a load on the group's   The OR is 
                tie-high, and a tie cell may lose loads but takes      unused pin stays on its tie
                none
 ===  ========  =====================================================  =============================================  ================================================
+
+1.8 Release 3.0
+---------------
+
+The plan of release 3.0 (one layout signed off at 140 MHz and 160 MHz,
+release 2.1's function in the RTL, release 2.1's testbench and model
+unchanged for the release) was reviewed against the limits with the new
+``func160`` mode, the testbench, the Specification's schedule and
+budgets, release 2.0's path summary and run records, and the SRAM
+Liberty. Each ``func160`` clock and port entry of the limits comes
+before the shift and wildcard entries, so it binds. At 6.25 ns the
+crossings from ``clk_core`` to the divided clocks keep +0.22 to
++0.53 ns, the lane outputs +1.9 ns, the ADC and array windows over
+10 ns and the table read 0.12 ns (0.42 ns with the macro clock lead).
+The SRAM's only clock limit is a 0.4 ns pulse width, insertion and skew
+are unchanged in ns, and static drop scales to about 0.30%. The
+testbench was also run on release 2.1's patched RTL at both periods.
+The findings are listed below.
+
+===  ========  =====================================================  =============================================  ================================================
+Row  Severity  Failing case                                           Fix                                            Covered by
+===  ========  =====================================================  =============================================  ================================================
+F1   serious   The testbench fixes the schedule to the cycle, so no   Release 2.x's cycle schedule is kept exactly,  the testbench at both levels (11 runs each,
+               pipeline stage can be added. It fails any row latency  so both grades are the same machine cycle for  three of them the partition's own), run at
+               other than 20, a ``row_start`` other than 138 edges    cycle. Timing is bought by moving logic        7.1429 ns by sign-off's bench item, and the
+               after the capture of conversion 0, a first word other  across the existing registers, the macro       path report at 160 MHz (run 017)
+               than 6 edges after ``row_start`` and a divider         clock lead, placement, sizing and corrected
+               release other than edge 5 after ``rst_n``. A register  constraints (Specification, section 10.1)
+               that splits the lane's multiply makes the latency 22,
+               within the 28-cycle limit, and fails every row of
+               every run
+F2   medium    Release 2.0's partition reset recovery, +0.602 ns, is  The release stays on its edge. The shift       recovery and removal in the path report at
+               -0.29 ns in ``func160``. Removing the 0.20 ns that     mode's hold repair is kept off the functional  160 MHz before RTL freeze, and sign-off's slack
+               the shift mode's hold repair added leaves about        reset paths, and the partition's reset         check (run 017)
+               -0.09 ns, and an added reset stage would move the      distribution is a buffered tree budgeted
+               divider release off edge 5 and fail the testbench      against 6.25 ns less the recovery time
+                                                                      (Specification, section 10.3)
+F3   medium    Release 2.0's 100 um spare rule does not protect a     The groups stay at release 2.0's sites and     the spare-cell check's distances and the list
+               metal-only change at 160 MHz. It let a join of about   rules. The Specification gives a join's cost   from the final ``func160`` slacks (open until
+               17 fF cost 0.17 to 0.22 ns against registers with      by distance, and the registers whose           release)
+               over 0.3 ns of slack. A bank read register closed at   ``func160`` slack cannot pay for a join from
+               +0.05 ns and 90 um from a group falls to about         their nearest group are listed, as a limit of
+               -0.15 ns once a spare is joined to it. Taking the      a metal-only change in the faster grade
+               100 um set from the 160 MHz slacks takes in every      (Specification, section 10.4, and Integration
+               register under about 1.5 ns of slack at 140 MHz, all   Notes, section 12)
+               176 macro read registers among them, and needs about
+               eleven more groups a partition
+F4   medium    The testbench fails at 6.25 ns on its own event        Sign-off runs the testbench at the ``func``    the testbench in sign-off at 7.1429 ns, and the
+               timing. On release 2.1's patched RTL it passes every   period, 7.1429 ns, which covers both grades    recorded run at 6.25 ns (run 017)
+               run at 7.1429 ns, but at 6.25 ns three fail: ``swap``  because they share every cycle (F1). The run
+               ("exact ring frame missed its cycle"), ``core_reset``  at 6.25 ns is recorded with its cause and
+               and ``both_resets`` ("clk_word_out first rose at       listed as the testbench's weakness, and its
+               clk_core edge 4 after rst_n rose, expected 5").        fix waits for the next update of the
+               6.25 ns divides the bench's round event times (the     testbench
+               100 ns ring period and the reset releases), so events
+               fall in the time step of a ``clk_core`` edge, where
+               the bench's guard against an event on a clock edge
+               depends on the order of its processes
+===  ========  =====================================================  =============================================  ================================================
+
+Run 017 read the causes of F4 from the bench's logs. In ``core_reset``
+and ``both_resets`` a 400 ns reset pulse that starts on a ``clk_core``
+edge ends on one at 6.25 ns (64 periods), so ``rst_n`` rises in the
+time step of a ``clk_core`` rise. The bench's guard against such a
+release reads the time of the last rise, which another process writes
+in the same step, so whether the release is judged depends on process
+order. Once judged, the count starts one edge late and reads 4. At
+7.1429 ns the release falls 2 to 3 ps before the rise. ``swap`` is no
+ordering effect. Its first SWAP frame targets frame 6, whose boundary
+lies 5,100 ns after the first row at 6.25 ns, and a 48-bit ring frame
+with its margin needs 5,400 ns, so two of its frames are sent late. The
+bench needs resets released a quarter period after a ``clk_core`` rise,
+a guard computed from the clock's own formula, and a first target frame
+derived from both periods. Moving the two releases by 0.1 ns, or
+starting the SWAP loop at frame 7, made the runs pass on copies of the
+bench that are not part of the project.

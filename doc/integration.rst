@@ -59,7 +59,8 @@ strap for more than 50 um, the two must stay 5 um apart.
 4. Clocks
 =========
 
-``clk_core`` (140 MHz, 7.1429 ns) clocks the block. Each of the four
+``clk_core`` clocks the block at 140 MHz (7.1429 ns), or at 160 MHz
+(6.25 ns) in release 3.0's faster grade (section 12). Each of the four
 quarters forwards its divided clocks, ``clk_col_out[Q]`` (``clk_core``
 divided by four) and ``clk_word_out[Q]`` (divided by two), which are the
 timing references of the array and the serializers. Each high or low
@@ -68,6 +69,8 @@ while the reset is applied or released. ``clk_ring`` (10 MHz) is
 asynchronous to ``clk_core``.
 
 The array and serializer timing is given below, at the block's pins.
+Every figure in ns holds in both grades, and only the lanes' latest
+change moves with the ``clk_word`` period.
 
 ============================  ==============================================================
 Interface                     Timing
@@ -75,7 +78,8 @@ Interface                     Timing
 ``adc_*`` of quarter Q        valid from 2.0 ns to 11.4 ns after ``clk_col_out[Q]`` rises
 ``array_ctl`` of quarter Q    output delay 11.4 ns before the next rising ``clk_col_out[Q]``
 ``lane_data`` of quarter Q    changes 1.0 ns to 7.69 ns after ``clk_word_out[Q]`` rises
-                              (6.4 ns setup in 14.2858 ns, 1.0 ns hold)
+                              (6.4 ns setup in 14.2858 ns, 1.0 ns hold), and 1.0 ns to
+                              6.1 ns at 160 MHz (6.4 ns setup in 12.5 ns)
 ``ring_in``                   may change 0 ns to 50 ns after ``clk_ring`` rises
 ``ring_out``                  changes within 50 ns after ``clk_ring`` rises
 ============================  ==============================================================
@@ -161,7 +165,8 @@ Chip constraints              ``roc_top.<mode>.chip.sdc``                      m
 Partition constraints         ``roc_partition.<mode>.sdc``                     mode
 ============================  ===============================================  ================================
 
-The modes are ``func`` and ``shift``, and the corners are ``slow``
+The modes are ``func`` and ``shift``, with ``func160`` from release
+3.0 on (section 12), and the corners are ``slow``
 (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C).
 Each timing view comes from its own session of one mode and one corner,
 and the top's views are built over the partition's views of the same
@@ -206,9 +211,9 @@ array and serializers.
 ----------
 
 The block bounds ``rst_n`` and ``ring_rst_n`` only by a maximum delay of
-one core period (7.1429 ns in the functional mode, 40 ns in the shift
-mode) to the reset synchronizers, with clock latency ignored. These
-resets have no hold check. The view therefore gives each reset a
+one core period (7.1429 ns in the functional mode, 6.25 ns in
+``func160``, 40 ns in the shift mode) to the reset synchronizers, with
+clock latency ignored. These resets have no hold check. The view therefore gives each reset a
 ``setup_rising`` arc that holds the internal path plus the recovery
 time of the worst synchronizer with no clock latency taken off. The
 arc depends only on the reset's own transition. At 0.02 ns transition
@@ -219,7 +224,8 @@ The chip must bound the whole path from its reset source to each reset
 pin with the same maximum delay and ``-ignore_clock_latency``, and must
 false-path its hold, as the chip constraints do. The chip's own delay
 to the pin is then taken from the block's slack (3.63 ns at the slow
-corner in the functional mode). If the view is timed against
+corner in the functional mode, and less by the 0.89 ns that the period
+loses in ``func160``). If the view is timed against
 ``clk_core`` with the latency counted instead, it is optimistic by the
 internal clock latency at the synchronizer (about 1.1 ns slow).
 
@@ -348,8 +354,8 @@ with under 0.6 ns of setup slack in release 1.0 within 100 um.
   spare on a weak driver costs more than the estimate above.
 - Checks. The project's scan, skew, insertion and spare-cell checks
   leave ``u_spare_*`` out by name. A change names the cells it uses in
-  one committed list (``eco/burst_tail_spares.txt`` in release 2.1),
-  which every such check reads, so that a used flop joins the sink
+  one committed list (``eco/burst_tail_spares.txt`` in release 2.1's
+  commit), which every such check reads, so that a used flop joins the sink
   lists and leaves the spare-cell check with the used gates.
 
 11. Release 2.1: BURST tail
@@ -369,14 +375,16 @@ as before.
 
 The partitions' views, the top's LEF abstract, outline, pins, pin
 order, power grid and feed points are release 2.0's. The top's GDS,
-netlists, SPEF, Liberty views and SDCs are new and are written into
-``build/views/roc_top_burst/`` by ``make views TOP_LEVEL=roc_top_burst
-VIEWS_STAGE=change`` inside ``make release``; the partition files there
-are copies of release 2.0's. The masks that change are the nine given
-below. Every other layer of the GDS, the base layers and the top
-metals included, is release 2.0's, by sign-off's ``[frozen]`` check and
-by a comparison of the two GDS layer by layer (``make
-check-burst-masks``, run 015).
+netlists, SPEF, Liberty views and SDCs are new. Release 2.1 is built
+from its own commit (``72efd6b``), where ``make views
+TOP_LEVEL=roc_top_burst VIEWS_STAGE=change`` inside ``make release``
+writes them into ``build/views/roc_top_burst/`` beside copies of
+release 2.0's partition files. The main line carries the same function
+in its RTL from release 3.0 on (section 12). The masks that change are
+the nine given below. Every other layer of the GDS, the base layers and
+the top metals included, is release 2.0's, by sign-off's ``[frozen]``
+check and by a comparison of the two GDS layer by layer (that commit's
+``make check-burst-masks``, run 015).
 
 =======================  ============================================================
 Masks                    Why
@@ -398,3 +406,42 @@ untouched. The joined nets are now at 7 loads (the four ``clk_col``
 leaves), 3 to 6 (the reset nets) and 4 and 5 (the two decision nets),
 so each can still take one load within Liberty's 8. The Spare-Cell Map
 of release 2.1 marks the used cells.
+
+12. Release 3.0: the 160 MHz grade
+==================================
+
+Release 3.0 is the next base revision of the block, built in full, and
+carries release 2.1's function in its RTL. ``BURST`` ends as in release
+2.1 (Interface, section 1.3), and every other pin, packet and cycle is
+release 2.1's. The spare cells that release 2.1 joined are unused
+again. An integrator takes all of release 3.0's views anew.
+
+One layout is signed off in two speed grades, 140 MHz and 160 MHz. The
+two are the same machine cycle for cycle, and every port budget in ns
+is the same in both (Specification, section 10.2). The block is timed in
+the three modes given below, each with its own constraints at both
+levels in ``constraints/``.
+
+===========  ==========================  ================================  ======================================
+Mode         Clocks                      Top constraints                   Partition constraints
+===========  ==========================  ================================  ======================================
+``func``     140 MHz, 7.1429 ns          ``roc_top.func.sdc``              ``roc_partition.func.sdc``
+``func160``  160 MHz, 6.25 ns            ``roc_top.func160.sdc``           ``roc_partition.func160.sdc``
+``shift``    25 MHz scan shift           ``roc_top.shift.sdc``             ``roc_partition.shift.sdc``
+===========  ==========================  ================================  ======================================
+
+A chip times the block in ``func`` or in ``func160``, as its grade, with
+the timing views and chip constraints of that mode, and in ``shift`` for
+scan. ``clk_word_out`` and ``clk_col_out`` keep their ratios of 2 and 4,
+and ``clk_ring`` stays at 10 MHz in both grades.
+
+Release 2.0's outline, pins and pin order stay if release 3.0's netlist
+fills a partition to 54.0% within 0.5 points. Otherwise the outline is
+solved again and given at RTL freeze (Specification, section 10.5).
+The spare-cell groups keep release 2.0's sites and rules (section 10).
+At 160 MHz a join can cost more than a register's setup slack
+(Specification, section 10.4), so a metal-only change in the faster
+grade cannot reach every register from its nearest group. The list of
+registers that such a change cannot join without a setup failure at
+160 MHz is made from the final ``func160`` slacks and follows at
+release.

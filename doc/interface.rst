@@ -16,7 +16,10 @@ where the order matters.
 Time is counted in ``clk_core`` cycles unless stated. Edge *n* is the
 *n*-th rising edge of ``clk_core`` and cycle *n* is the period that it
 starts. ``clk_word`` and ``clk_col`` rise on ``clk_core`` edges, so every
-stage below is given as a ``clk_core`` edge.
+stage below is given as a ``clk_core`` edge. From release 3.0 the block
+has two speed grades on one layout, 140 MHz and 160 MHz (section 1.6).
+They are the same cycle for cycle, so every count of cycles below holds
+in both.
 
 1. Block ports
 ==============
@@ -30,7 +33,7 @@ column bus belongs to column quarter ``Q = b / (width / 4)``.
 ================  =====  ===  ===============================================
 Port              Width  Dir  Function
 ================  =====  ===  ===============================================
-``clk_core``      1      in   140 MHz master clock (7.1429 ns)
+``clk_core``      1      in   master clock, 140 MHz or 160 MHz (section 1.6)
 ``rst_n``         1      in   core reset, active low, asynchronous assertion
 ``clk_ring``      1      in   10 MHz ring clock, asynchronous to ``clk_core``
 ``ring_rst_n``    1      in   ring reset, active low, asynchronous assertion
@@ -67,8 +70,8 @@ low gain    ``adc_low[12G+11:12G]``   unsigned 12-bit conversion
 
 Conversion *k* (0 to 31) of a row comes from column ``32G + k`` of every
 group. The inputs of quarter ``Q`` are valid from 2.0 ns to 11.4 ns after
-the rising edge of ``clk_col_out[Q]`` and are captured at the next rising
-edge of ``clk_col``.
+the rising edge of ``clk_col_out[Q]`` in both grades and are captured at
+the next rising edge of ``clk_col``.
 
 1.3 Array control outputs
 -------------------------
@@ -89,13 +92,14 @@ Line  Name             High in
 3     ``ROW_NEXT``     cycle 32 of every row: advance the row address
 4     ``PIX_RESET``    cycle 33 of every row: reset the pixels just read
 5     ``BURST``        every cycle from cycle 0 of the burst's first row to cycle 33 of its last row
-                       (releases 1.0 to 2.0; release 2.1 below)
+                       (releases 1.0 to 2.0; releases 2.1 and 3.0 below)
 ====  ===============  =============================================================================
 
 Outside a burst every line is low, but for ``BURST``'s last cycle in
-release 2.1. ``BURST`` enables the array's column circuits. From release
-2.1 on it stays high one ``clk_col`` cycle longer, so that the column
-circuits stay on through the cycle after the last pixel reset. Its rise
+releases 2.1 and 3.0. ``BURST`` enables the array's column circuits.
+From release 2.1 on it stays high one ``clk_col`` cycle longer, so that
+the column circuits stay on through the cycle after the last pixel
+reset. Its rise
 and the other five lines are the same in every release, as given in the
 table below.
 
@@ -107,10 +111,11 @@ Release    ``BURST`` high in                                       ``BURST`` in 
 2.1        cycle 0 of the burst's first row to the cycle after     as release 2.0: low at once, also in the
            cycle 33 of its last row (cycle 0 of the row that       cycle after the burst's last row if
            would follow)                                           ``rst_n`` fell before it
+3.0        as release 2.1                                          as release 2.1
 =========  ======================================================  ==========================================
 
-In release 2.1 ``BURST`` is high in every cycle after a cycle in which
-release 2.0's ``BURST`` was high, as well as in every cycle in which
+In releases 2.1 and 3.0 ``BURST`` is high in every cycle after a cycle
+in which release 2.0's ``BURST`` was high, as well as in every cycle in which
 release 2.0's was high, however the burst ends. ``PIX_RESET`` and
 ``BURST`` are then high together in cycle 33 of the last row, and
 ``BURST`` alone in the next cycle, in which every other line is low. Rows follow each other with no gap,
@@ -127,10 +132,12 @@ cycle ``c + ARRAY_LAT - 1``, so ``ARRAY_LAT`` is the number of
 ----------------
 
 Lane ``L`` is ``lane_data[16L+15:16L]``. Lanes ``4Q`` to ``4Q+3`` carry
-quarter ``Q`` and are timed against ``clk_word_out[Q]``: each lane bit
+quarter ``Q`` and are timed against ``clk_word_out[Q]``. The output
+delay is 6.4 ns and the hold 1.0 ns in both grades, so each lane bit
 changes between 1.0 ns and 7.69 ns after the rising edge of
-``clk_word_out[Q]`` at the pins (6.4 ns output delay in a 14.2858 ns
-period, 1.0 ns hold). A word is held for one ``clk_word`` cycle.
+``clk_word_out[Q]`` at the pins at 140 MHz (14.2858 ns period), and
+between 1.0 ns and 6.1 ns at 160 MHz (12.5 ns period). A word is held
+for one ``clk_word`` cycle.
 
 In every ``clk_word`` cycle in which a lane carries no header, pixel
 word or CRC, it carries its idle word. The idle word depends on the
@@ -147,9 +154,11 @@ Release  Idle word   Lanes in and after ``rst_n``
                      first rising edge of ``clk_word_out[Q]`` after its
                      release; ``0xAAAA`` from that edge on
 2.0      ``0xAAAA``  as release 1.1
+2.1      ``0xAAAA``  as release 1.1
+3.0      ``0xAAAA``  as release 1.1
 =======  ==========  ======================================================
 
-The idle word of releases 1.1 and 2.0 alternates ones and zeros, so a lane
+The idle word of releases 1.1 and later alternates ones and zeros, so a lane
 toggles in every bit time also between packets, and its first bit out
 (bit 15) is a one. It is not part of a packet: the CRC covers the
 header and the 64 data words only, and the packet timing is the same in
@@ -161,9 +170,31 @@ every release. Note that a header, pixel or CRC word can equal
 
 ``clk_col_out[Q]`` and ``clk_word_out[Q]`` are the divided clocks of
 clock hub ``Q``, forwarded with their own quarter. Each high or low
-phase lasts at least one ``clk_core`` period (7.14 ns), also when
-``rst_n`` is asserted or released. While the dividers are held in reset
-both forwarded clocks are low.
+phase lasts at least one ``clk_core`` period (7.14 ns at 140 MHz,
+6.25 ns at 160 MHz), also when ``rst_n`` is asserted or released. While
+the dividers are held in reset both forwarded clocks are low.
+
+1.6 Speed grades
+----------------
+
+Release 3.0 is signed off in two speed grades on one layout. A chip
+uses one of them, and its clocks are given below.
+
+==================  ==========================  ==========================
+Clock               140 MHz grade               160 MHz grade
+==================  ==========================  ==========================
+``clk_core``        7.1429 ns                   6.25 ns
+``clk_word_out``    14.2858 ns                  12.5 ns
+``clk_col_out``     28.5716 ns                  25.0 ns
+``clk_ring``        100 ns                      100 ns
+==================  ==========================  ==========================
+
+The two grades are the same cycle for cycle. Packets, the cycle of
+every stage, the latency in cycles and the reset sequence are
+identical, and only the time of a cycle differs. Every port budget
+given in ns (sections 1.2 to 1.4 and 3.4) has the same value in both,
+so of the port windows only the lanes' latest change moves with the
+``clk_word`` period. Releases 1.0 to 2.1 have the 140 MHz grade only.
 
 2. Packets
 ==========
@@ -236,8 +267,9 @@ that are kept).
 -----------
 
 The header of a row's packet is on the lanes 20 ``clk_core`` cycles
-after the ``clk_col`` edge that captured the row's last conversion. The
-specification's bound is 28 cycles.
+after the ``clk_col`` edge that captured the row's last conversion,
+142.9 ns at 140 MHz and 125.0 ns at 160 MHz. The specification's bound
+is 28 cycles.
 
 3. Ring
 =======
@@ -477,8 +509,8 @@ pipeline stages. While it is asserted:
 - every ``clk_core``, ``clk_word`` and ``clk_col`` register that holds
   state is cleared: the burst stops, ``array_ctl`` and ``lane_data`` are
   0, the buffers hold no rows, ``busy`` and ``swap_pending`` are 0 and the
-  active half is 0 (releases 1.1 and 2.0 send the idle word from the first
-  rising edge of ``clk_word_out`` after the release, section 1.4);
+  active half is 0 (releases 1.1 and later send the idle word from the
+  first rising edge of ``clk_word_out`` after the release, section 1.4);
 - the core registers answer ``NOT_EXEC``;
 - the ring domain keeps running: holding registers, ``LOST``, ``stale``
   and frames in flight are kept, and frames for other nodes pass on.

@@ -11,11 +11,13 @@ Bidasoa-ROC Specification
 
 Bidasoa-ROC is the readout controller of a 1,024-column X-ray imaging
 detector chip. It lies in an 8:1 strip between the column ADC array
-above it and 16 serializers below it, in IHP SG13G2, and runs at
-140 MHz at the slow corner (1.08 V, 125 C). Four identical partitions
-(``roc_partition``, instances ``u_partition0`` to ``u_partition3``, column
-quarters 0 to 3 from left to right) each serve 256 columns through eight
-ADC groups. The top (``roc_top``) holds the four partitions, five clock
+above it and 16 serializers below it, in IHP SG13G2. One layout is
+signed off in two speed grades at the slow corner (1.08 V, 125 C):
+140 MHz, the mission's clock, and 160 MHz from release 3.0 on
+(section 10). Both grades run the same cycle schedule. Four identical
+partitions (``roc_partition``, instances ``u_partition0`` to
+``u_partition3``, column quarters 0 to 3 from left to right) each serve
+256 columns through eight ADC groups. The top (``roc_top``) holds the four partitions, five clock
 hubs, the reset tree, the row sequencer, the framer and the master of
 the slow-control ring.
 
@@ -38,7 +40,8 @@ Item                Name
 ==================  =========================================================
 Top level           ``roc_top``
 Partition           ``roc_partition``, placed four times
-Modes               ``func`` (main), ``shift`` (scan shift at 25 MHz)
+Modes               ``func`` (140 MHz), ``func160`` (160 MHz, release 3.0),
+                    ``shift`` (scan shift at 25 MHz)
 Sizing parameter    ``LANES`` of ``roc_partition``, 2 to 4
 ==================  =========================================================
 
@@ -49,9 +52,10 @@ A row is 32 conversions in each of the 32 groups, followed by a pause of
 two ``clk_col`` cycles, so it takes 34 ``clk_col`` cycles or 136
 ``clk_core`` cycles. Each partition receives eight samples per
 ``clk_col`` cycle during conversions, which is two samples per
-``clk_core`` cycle (35 Msample/s per group). Every stage of the
-partition runs at that rate with no stall, and the framer sends a row in
-66 of the 68 ``clk_word`` cycles that the array takes to deliver it.
+``clk_core`` cycle (35 Msample/s per group at 140 MHz, 40 Msample/s at
+160 MHz). Every stage of the partition runs at that rate with no stall,
+and the framer sends a row in 66 of the 68 ``clk_word`` cycles that the
+array takes to deliver it.
 
 2. Clocks and resets
 ====================
@@ -59,18 +63,21 @@ partition runs at that rate with no stall, and the framer sends a row in
 2.1 Clocks
 ----------
 
-The clocks are listed below with their names in the constraints.
+The block has two speed grades on one layout, 140 MHz (mode ``func``)
+and 160 MHz (mode ``func160``). The clocks are listed below with their
+names in the constraints and their periods in each grade.
 
-====================  ===========  ========================================  =====================================
-Clock                 Period (ns)  Source                                    Drives
-====================  ===========  ========================================  =====================================
-``clk_core``          7.1429       pin ``clk_core``                          lanes, buffers, table, control
-``clk_word_N``        14.2858      divide-by-2 of hub N, after its mux       output stage, framer, lane registers
-``clk_col_N``         28.5716      divide-by-4 of hub N, after its mux       capture, sequencer, array control
-``clk_word_outQ``     14.2858      port ``clk_word_out[Q]``                  forwarded with lanes 4Q to 4Q+3
-``clk_col_outQ``      28.5716      port ``clk_col_out[Q]``                   forwarded to quarter Q
-``clk_ring``          100          pin ``clk_ring``                          ring master
-====================  ===========  ========================================  =====================================
+====================  =======  =======  ========================================  =====================================
+Clock                 140 MHz  160 MHz  Source                                    Drives
+                      (ns)     (ns)
+====================  =======  =======  ========================================  =====================================
+``clk_core``          7.1429   6.25     pin ``clk_core``                          lanes, buffers, table, control
+``clk_word_N``        14.2858  12.5     divide-by-2 of hub N, after its mux       output stage, framer, lane registers
+``clk_col_N``         28.5716  25.0     divide-by-4 of hub N, after its mux       capture, sequencer, array control
+``clk_word_outQ``     14.2858  12.5     port ``clk_word_out[Q]``                  forwarded with lanes 4Q to 4Q+3
+``clk_col_outQ``      28.5716  25.0     port ``clk_col_out[Q]``                   forwarded to quarter Q
+``clk_ring``          100      100      pin ``clk_ring``                          ring master
+====================  =======  =======  ========================================  =====================================
 
 The divider pair is built five times, one clock hub under each partition
 (hubs 0 to 3) and one at the centre (hub 4, for the sequencer and the
@@ -415,7 +422,9 @@ any other antenna rule, fails.
 
 Setup is checked at the slow corner and hold at the slow and fast
 corners, with 5% on-chip variation, 0.2 ns setup and 0.05 ns hold
-uncertainty. The main budgets follow.
+uncertainty. The budgets of this section are those of the 140 MHz
+grade, and section 10.3 derives them again for 160 MHz. The main
+budgets follow.
 
 ============================================  ======================
 Item                                          Budget
@@ -516,14 +525,23 @@ strip, are loaded with 20 fF.
 
 The top's scan ports get half the period on each side, counted from its
 registers' mean clock, which the clock pads of the centre put 1.7 ns
-(slow) and 0.7 ns (fast) after a partition's ``clk_core`` pin. With the
-top's port buffer a partition's ``scan_in`` therefore arrives 0.9 to
-5.8 ns after its own ``clk_core`` edge, and its budget is 0.7 to
+(slow) and 0.7 ns (fast) after a partition's ``clk_core`` pin. A
+partition's own registers' mean clock lies within 0.1 ns of it at both
+corners (flat timing, run 017), so a partition's ``scan_in`` budget
+counts from that mean clock too: 0.0 ns to half the period plus 1.2 ns,
+which covers the difference of the two mean clocks and the top's port
+buffer and wire (up to 0.9 ns). That is 0.0 to 4.77 ns at 140 MHz,
+0.0 to 4.32 ns at 160 MHz and 0.0 to 21.2 ns in the shift mode.
+
+Up to release 2.1 the budget counted from the partition's pin, 0.7 to
 6.07 ns (0.85 of the period) in the functional mode and 0.7 to 20 ns in
-the shift mode. With half the period, as the other ports have, the
-partition kept up to 1.2 ns between the pin and the first flop of a
-chain, and the top's functional timing missed by up to 0.11 ns (release
-2.0's first layouts).
+the shift mode. Its minimum is right at the fast corner alone, and at
+the slow corner it had the hold repair put two delay cells (about
+1.1 ns slow) in front of every chain, which the functional modes paid
+for in setup (run 017). With half the period from the pin, as the other
+ports have, the partition kept up to 1.2 ns between the pin and the
+first flop of a chain, and the top's functional timing missed by up to
+0.11 ns (release 2.0's first layouts).
 
 7. Release 1.1
 ==============
@@ -793,10 +811,12 @@ decision for one ``clk_col`` cycle and is reset by ``rst_n`` through the
 same reset as the line's register, and an OR in front of that register.
 The line register takes ``array_decision[5] | burst_tail``, so the line
 still comes straight from a register and is cleared at once by
-``rst_n``. ``rtl/``, ``tb/`` and ``model/`` stay release 2.0's, and
-``eco/`` holds the patches of the RTL and the bench, which the build
-applies to a copy. The reference model does not describe the array
-lines, so it needs no patch: the bench works out ``BURST`` in every
+``rst_n``. Release 2.1 is built from its own commit (``72efd6b``), in
+which ``rtl/``, ``tb/`` and ``model/`` are release 2.0's and ``eco/``
+holds the patches of the RTL and the bench, which the build applies to
+a copy. Release 3.0 carries the same function in its RTL (section
+10.1). The reference model does not describe the array lines, so it
+needs no patch: the bench works out ``BURST`` in every
 ``clk_col`` cycle from the bursts that it starts and the resets that it
 applies, and checks it at the pins. The RTL patch is written on the spare
 instances themselves (``roc_spare_group_burst``, the same cells under
@@ -809,9 +829,9 @@ changed layout.
 
 Each quarter ``Q`` takes its cells from its own array-control group
 ``u_spare_array<Q>``, which lies 16 to 98 um from the quarter's control
-registers. The cells used are listed in ``eco/burst_tail_spares.txt``,
-which the change stage and every check that leaves spare cells out by
-name read.
+registers. The cells used are listed in ``eco/burst_tail_spares.txt``
+of release 2.1's commit, which the change stage and every check that
+leaves spare cells out by name read.
 
 ============================  ====================  ==============================================
 Cell                          Kit cell              Role
@@ -866,8 +886,8 @@ Metal4 and Metal5 segments and Via4 cuts. The base layers, TopVia1,
 TopMetal1, TopVia2 and TopMetal2 are release 2.0's. Sign-off's
 ``[frozen]`` table keeps the base layers, ports, pins, pin order,
 outline, placement and clock tree, with the four tail flops as new sinks
-of the ``clk_col`` trees, and the top metals, and ``make
-check-burst-masks`` compares the two GDS layer by layer.
+of the ``clk_col`` trees, and the top metals, and that commit's
+``make check-burst-masks`` compares the two GDS layer by layer.
 
 9.4 Cost
 --------
@@ -891,3 +911,228 @@ like every ``clk_col`` register, but they can be neither loaded nor
 observed by scan, and the OR's inputs from them are controlled only
 through functional cycles. Their stuck-at faults and those of the OR
 stay untested by scan.
+
+10. Release 3.0
+===============
+
+10.1 Change
+-----------
+
+Release 3.0 is the next base revision of both levels, built in full from
+RTL to GDS, and adds a faster speed grade. The same layout is signed
+off at 140 MHz in mode ``func`` and at 160 MHz in mode ``func160``, and
+in mode ``shift`` at 25 MHz as before. Its function is release 2.1's.
+Each quarter's ``roc_array_control`` (``u_array_control0`` to
+``u_array_control3``) holds ``burst_tail`` as an ordinary register and
+the OR in front of the ``BURST`` line register (section 9.1), so the
+spare-cell groups of both levels are all unused again. Packets, ports,
+port budgets in ns and every other target of release 2.1 are unchanged.
+
+The cycle schedule of releases 2.0 and 2.1 is kept exactly. The two
+grades are therefore the same machine cycle for cycle, and the array
+and the readout system see the same sequence at either clock. The
+schedule is given below as ``clk_core`` edges, and the testbench checks
+the last four events to the cycle.
+
+===================================  =================================================
+Event                                Edge
+===================================  =================================================
+Capture of conversion *k*            ``4k`` (a ``clk_col`` edge)
+Transfer                             ``4k+1``
+Dispatch cycle *j*                   ``4k+2+j``
+Buffer write                         ``4k+7+j``
+``row_start`` launched (*W*)         138 after the capture of conversion 0
+First word on ``row_data``           ``W+6``
+Header on the lanes                  20 cycles after the capture of conversion 31
+First rise of the forwarded clocks   edge 5 after ``rst_n`` rises
+===================================  =================================================
+
+Timing at 160 MHz is bought without adding a cycle. Each long path is
+fixed at its cause, as the path report at 160 MHz shows it, by moving
+logic across the existing registers, by the macro clock lead (section
+6.2), by placement and sizing, or by correcting a wrong constraint. No
+exception is added between the synchronous clocks, and a multicycle
+path inside one clock carries its proof. The partition's reset release
+stays on its edge. The shift mode's hold repair is kept off the
+functional reset paths, and the partition's reset distribution is a
+buffered tree with the budget of section 10.3.
+
+The testbench and the reference model are release 2.1's and are not
+changed for this release. The bench is cycle-based and runs without
+delays, so sign-off runs it at the ``func`` period, 7.1429 ns, which
+covers both grades because they share every cycle. At 6.25 ns three of
+its runs fail on the bench's own event timing (Design Review, section
+1.8, F4).
+
+Release 3.0 is built in two steps. The first ends at RTL freeze with a
+full pass at 160 MHz through sign-off in every mode, and the second
+closes the layouts and releases them. Releases 2.0 and 2.1 are built
+from their own commits (``d1aef5b`` and ``72efd6b``).
+
+10.2 Grades
+-----------
+
+The two grades are compared below. Uncertainty, on-chip variation,
+corners, utilization, aspect, channels, the static drop limit and the
+routing layers are the same in both.
+
+============================================  ===================  =====================
+Figure                                        140 MHz (``func``)   160 MHz (``func160``)
+============================================  ===================  =====================
+``clk_core`` period                           7.1429 ns            6.25 ns
+``clk_word``, ``clk_word_out``                14.2858 ns           12.5 ns
+``clk_col``, ``clk_col_out``                  28.5716 ns           25.0 ns
+``clk_ring``                                  100 ns               100 ns
+Group rate                                    35.0 Msample/s       40.0 Msample/s
+Partition samples per ``clk_core`` cycle      2                    2
+Row, 136 ``clk_core`` cycles                  971.4 ns             850.0 ns
+Row latency, 20 cycles by design              142.9 ns             125.0 ns
+Row latency limit, 28 cycles                  200.0 ns             175.0 ns
+Insertion limit                               5.1 ns               5.1 ns
+Skew within a partition, per domain           0.6 ns               0.6 ns
+Skew block-wide and at crossings              0.8 ns               0.8 ns
+============================================  ===================  =====================
+
+10.3 Budgets at 6.25 ns
+-----------------------
+
+The budgets of section 6 are derived again for a 6.25 ns ``clk_core``
+period. Every figure in ns that the constraints give against a port or
+a forwarded clock keeps its value, and a budget given as a share of a
+period scales with it. The derived figures are given in the following
+table, beside those of the 140 MHz grade.
+
+===================================================  ===============  ===============  ================================================
+Item                                                 140 MHz          160 MHz          Derivation at 160 MHz
+===================================================  ===============  ===============  ================================================
+Table read, left for wire and skew                   1.02 ns          0.12 ns          6.25 - 1.05 x 5.32 - 0.2 - 0.34
+Bank read, left for wire and skew                    1.15 ns          0.26 ns          6.25 - 1.05 x 5.19 - 0.2 - 0.34
+Table and bank read, with the macro clock lead       1.32, 1.45 ns    0.42, 0.56 ns    the same with the macro clock 0.3 ns early
+Macro inputs, with the lead                          5.64 ns          4.75 ns          6.25 - 0.3 - 1.0 setup - 0.2
+Crossing ``clk_core`` to ``clk_word``, ``clk_col``   7.1429 ns        6.25 ns          one ``clk_core`` period, the tightest edge pair
+Lane outputs, change after ``clk_word_out``          1.0 to 7.69 ns   1.0 to 6.1 ns    12.5 less the 6.4 ns output delay, 1.0 ns hold
+Partition reset distribution, fast / slow            1.42 / 7.10 ns   1.42 / 6.21 ns   below
+Insertion, 5.1 ns                                    71%              82%              5.1 / 6.25 of the period
+Partition ``scan_in``, from its mean clock           0.0 to 4.77 ns   0.0 to 4.32 ns   half the period and 1.2 ns
+===================================================  ===============  ===============  ================================================
+
+The memory reads bind. The clock-to-data delays (5.32 ns table, 5.19 ns
+banks, at a 0.15 ns clock slew) take the 5% derate, and 0.2 ns of
+uncertainty and 0.34 ns of scan register setup follow. The table's read
+registers and the banks' therefore stay on the macro's own pin edge, and
+the macro clock takes up to 0.3 ns of lead, which leaves 0.42 ns on the
+table. The lead is paid by the macro's inputs, whose setup in the kit's
+slow Liberty is at most 0.97 ns (``A_MEN`` and ``A_WEN`` at the largest
+slews), taken as 1.0 ns. The macro's only clock limit is a 0.4 ns
+minimum pulse width, against phases of at least 3.1 ns.
+
+``rst_n`` reaches a partition between 0.8 ns before and 1.0 ns after
+its ``clk_core`` edge, so the partition's reset distribution, from the
+port to the registers' ``RESET_B`` pins, is held to a window on both
+sides. Removal at the fast corner asks that the release reach no
+register before its clock does: the distribution's shortest delay must
+be at least 0.8 ns, plus the earliest register clock (0.65 ns), the
+0.05 ns hold uncertainty and the removal time (about -0.07 ns), which
+is 1.42 ns. Recovery at the slow corner allows at most one ``clk_core``
+period less the 1.0 ns arrival, the 0.2 ns setup uncertainty and the
+recovery time of ``sg13g2_sdfrbpq_1`` (0.31 ns), plus the earliest
+capturing register's clock (1.47 ns), which is 6.21 ns. The window
+does not depend on the period at the fast end, so the faster grade
+takes its 0.89 ns from the slow end alone. Delay cells are up to 2.6
+times slower at the slow corner than at the fast one, so the 1.42 ns
+that removal needs costs up to about 3.7 ns of the 6.21 ns. The
+distribution is therefore a chain of delay cells at the port, sized by
+the functional modes' removal repair, followed by a buffered tree, and
+the shift mode's hold repair leaves it alone. The recovery time is
+0.20 ns with sharp edges and 0.29 to 0.31 ns at the slews of the tree's
+last stage, in the kit's slow Liberty.
+
+The top's scan ports count half the period from its registers' mean
+clock, which lies 1.7 ns (slow) behind a partition's ``clk_core`` pin.
+Counted from the pin, as up to release 2.1, a partition's ``scan_in``
+would arrive about 5.35 ns after its edge at 160 MHz, 0.04 ns past a
+budget of 0.85 of the period (5.31 ns). The first pass of release 3.0
+kept that budget and its 0.7 ns minimum, and the top's flat timing
+missed by 0.092 ns at 160 MHz on these paths, of which 1.1 ns was the
+delay cells that the minimum called for at the slow corner. Counted
+from the partition's mean clock (section 6.5), the same paths keep
++0.74 ns (run 017).
+
+Release 2.0's worst setup slacks over both corners (path summary and
+sign-off of run 014) show where the faster grade binds on its layouts.
+One ``clk_core`` period is 0.893 ns shorter, one ``clk_word`` period
+1.786 ns and one ``clk_col`` period 3.572 ns. The slacks that release
+2.0 would have at 160 MHz are listed below.
+
+==================================  ===========  ============
+Paths                               140 MHz      At 6.25 ns
+==================================  ===========  ============
+Top, ``clk_core`` to ``clk_core``   +0.696 ns    -0.197 ns
+``clk_core`` to ``clk_col``         +1.110 ns    +0.217 ns
+``clk_word`` to ``clk_core``        +1.293 ns    +0.400 ns
+``clk_core`` to ``clk_word``        +1.419 ns    +0.526 ns
+Lanes, to ``clk_word_out``          +3.711 ns    +1.925 ns
+Array outputs, to ``clk_col_out``   +13.995 ns   +10.423 ns
+ADC inputs, from ``clk_col_out``    +17.132 ns   +13.560 ns
+Partition, reset recovery           +0.602 ns    -0.291 ns
+==================================  ===========  ============
+
+The partition's recovery paths lost 0.20 ns in release 2.0 to the shift
+mode's hold repair. Keeping that repair off them alone leaves about
+-0.09 ns, so the reset distribution is budgeted and built as above. In
+release 3.0's first layouts the functional modes' removal repair sets
+its delay chain and recovery keeps +0.59 ns at 160 MHz (run 017). Static drop
+scales with the clock, from release 2.0's 0.26% at the top (run 014) to
+about 0.30%, against the 1.5% limit.
+
+10.4 Spare cells at 160 MHz
+---------------------------
+
+The spare-cell groups stay at release 2.0's sites, under its rules and
+with the 7-load margin (sections 8.2 and 8.3). At 160 MHz a join can
+cost more than a register's slack, so the cost of a join by distance
+is given below, at the slow corner. The load is the wire at about
+0.17 fF/um and one input pin, taken as 3 fF (2.6 fF for a flop's ``D``,
+5.3 fF for a two-input gate, 10.6 fF for ``inv_4``). The driver columns
+use release 2.1's joins in quarter 0 (run 015), where the ``inv_4``
+decision driver slowed by 0.163 ns for 77 fF (2.1 ps/fF) and the reset
+driver by 60 ps for 13 fF (4.6 ps/fF). The last column scales section 8.2's 0.5 to
+0.65 ns for 52 fF to the load, for a path through both the spare and
+the driver it loads.
+
+============  ===========  ==============  ==============  ==============
+Distance      Load         Strong driver   Reset driver    Spare and
+                                                           driver
+============  ===========  ==============  ==============  ==============
+50 um         12 fF        0.03 ns         0.06 ns         0.12 to 0.15 ns
+100 um        20 fF        0.04 ns         0.09 ns         0.19 to 0.25 ns
+200 um        37 fF        0.08 ns         0.17 ns         0.36 to 0.46 ns
+300 um        54 fF        0.11 ns         0.25 ns         0.52 to 0.68 ns
+============  ===========  ==============  ==============  ==============
+
+Clock leaves cost less, and release 2.1's slowed by 5 to 6 ps for a
+flop's clock pin. A weak gate costs more, and the trial change of run
+013 slowed an ``a22oi_1`` by 0.167 ns for 15 fF. Release 2.0's 100 um
+rule was set for registers under 0.6 ns of slack at 140 MHz, and a
+register that closes at 160 MHz with less slack than a join from its
+nearest group costs will fail setup once it is joined. Taking the rule
+from the 160 MHz slacks instead would take in every register under
+about 1.5 ns at 140 MHz (0.6 ns and 0.893 ns), a partition's 176 macro
+read registers among them. That needs about eleven more groups a
+partition, most of the area that keeps release 2.0's outline.
+
+The registers whose final ``func160`` setup slack cannot pay for a join
+from their nearest group are listed at release, from the final
+``func160`` slacks and the distances that the spare-cell check
+measures. The integration notes give that list as a limit of a
+metal-only change in the 160 MHz grade. It is open until then.
+
+10.5 Outline
+------------
+
+Release 2.0's outline, pins and pin order stay if release 3.0's netlist
+fills the partition to 54.0% within 0.5 points (section 5.1), so the
+160 MHz grade drops into the same chip floorplan. Otherwise the
+partition's outline is solved again at 54% and 8:1 as section 5.1
+describes, and its die-area goals follow at RTL freeze. The measured
+utilization is added at RTL freeze.

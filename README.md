@@ -10,21 +10,25 @@ group-parallel arrival into raster rows in a corner-turn buffer. The top
 (`roc_top`) holds five clock hubs, the row sequencer, the framer that
 sends one CRC-protected packet per row over 16 lanes, and the master of
 the slow-control ring. It is handed to chip integration as one hard
-block with the views listed in `doc/integration.rst`.
+block with the views listed in `doc/integration.rst`. Release 3.0, in
+work, adds a 160 MHz grade on the same layout (Specification, section
+10): its RTL is frozen and its first full pass through sign-off is run
+017.
 
 ![roc_top, routed](doc/images/roc_top.png)
 
 The picture is the routed and merged GDS of `roc_top` in release 2.0
 (5,533.92 x 691.74 um, four partitions with their SRAMs), with its 69
-spare-cell groups outlined in yellow, made by `make images`; the one
-below is its left end and quarter 0 (`doc/images/roc_top_q0.png`).
+spare-cell groups outlined in yellow, made by `make images` at release
+2.0's commit; the one below is its left end and quarter 0
+(`doc/images/roc_top_q0.png`).
 
 ![roc_top release 2.0, left end and quarter 0](doc/images/roc_top_q0.png)
 
 Release 2.1 changes only metal and vias. The picture below is its
 quarter 0 array-control corner (100 x 90 um at the top left of the
 block), with the three spare cells in use and the `BURST` register
-outlined, made by `make images-roc_top_burst`.
+outlined, made by `make images-roc_top_burst` at release 2.1's commit.
 
 ![roc_top release 2.1, quarter 0's array-control corner](doc/images/roc_top_2_1_array0.png)
 
@@ -60,10 +64,10 @@ outlined, made by `make images-roc_top_burst`.
   `inv_4` of its array-control group on release 2.0's routed top: 28
   pins, 38 nets rerouted, no cell added, removed, moved or resized, and
   nine new masks (Metal1 to Metal5, Via1 to Via4; Specification,
-  section 9). `rtl/`, `tb/` and `model/` stay release 2.0's; `eco/`
-  holds the RTL and bench patches that the build applies to a copy,
-  `flow/roc_top_burst` the change stage and `signoff/roc_top_burst.toml`
-  its sign-off configuration. Its picture is
+  section 9). At its commit, `rtl/`, `tb/` and `model/` are release
+  2.0's, `eco/` holds the RTL and bench patches that the build applies
+  to a copy, `flow/roc_top_burst` the change stage and
+  `signoff/roc_top_burst.toml` its sign-off configuration. Its picture is
   `doc/images/roc_top_2_1_array0.png` (quarter 0's array-control
   corner, the used cells and the line register outlined).
 - Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
@@ -73,8 +77,9 @@ outlined, made by `make images-roc_top_burst`.
   there adds the views. The ECO of release 1.1 (`flow/roc_top_idle`,
   `signoff/roc_top_idle.toml` and its patches) lives only in its
   commit, since it builds from release 1.0's RTL, and so does release
-  2.0's metal-only trial (`make trial-metal` at `d1aef5b`). The main
-  line builds releases 2.0 and 2.1 together.
+  2.0's metal-only trial (`make trial-metal` at `d1aef5b`). Releases
+  2.0 and 2.1 build from their commits as well (`git checkout 72efd6b &&
+  make signoff` builds both). The main line holds release 3.0.
 
 ## Targets and results
 
@@ -224,8 +229,7 @@ What is open or weaker than it reads:
 
 The test command is `make ci`; `.ci/run` installs what it needs and
 calls it. It runs the sign-off command's lock, design, bench, coverage
-and mutant checks at both levels, lock, design and bench of release
-2.1's patched sources, the partition's flow through
+and mutant checks at both levels, the partition's flow through
 placement with its own fault checks, the equivalence proof of the
 synthesized and placed partition against the RTL, the early sign-off
 run of each level and the floorplan check with its spare-cell items on
@@ -233,29 +237,28 @@ the placed partition. It ends with a line that counts the steps that
 passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (with
-the ECO stage after routing), makes release 2.1's change on a copy of
-the routed top with its GDS and the timing of its joins, runs the whole
-sign-off of `roc_partition`, `roc_top` and `roc_top_burst` and then the
-project's own checks:
-insertion, skew, flat timing across the hierarchy, the hand-off path
-report, utilization, channels, outline, feed points, TopMetal2 spacing,
-clock slew, the scan shift simulation, the stricter antenna deck, the
-four-state check, the proofs of two reset mutants and of survivors 104
-and 30, the bench with the handshake checker, and the spare-cell items
-on the placed and final layouts of both levels (`make check-spares`).
-On the changed top of release 2.1 it runs insertion, skew, flat timing,
-the path report, clock slew, the four-state check of the patched RTL,
-the scan shift simulation, TopMetal2 spacing, the stricter antenna
-deck, the spare-cell items with the list of used cells, and the
-comparison of its GDS with release 2.0's by layer
-(`make check-burst-masks`). `make release` then builds the hand-off
-views (`make views`), runs the sign-off command with `--release` on
-both levels and checks the views against the block (`make
-check-views`), and does the same for release 2.1's changed top, whose
-partition views are release 2.0's. `make images`, `make
-images-roc_top_burst`, `make spare-map` and `make
-spare-map-roc_top_burst` remake the pictures and the spare-cell maps. Each stage is redone only when the content of its
-inputs changes; `build/` holds every result and is never committed.
+the ECO stage after routing), runs the whole sign-off of
+`roc_partition` and `roc_top` in the modes `func` (140 MHz), `func160`
+(160 MHz) and `shift`, and then the project's own checks in all three
+modes: insertion, skew, flat timing across the hierarchy, the hand-off
+path report, utilization, channels, outline, feed points, TopMetal2
+spacing, clock slew, the scan shift simulation, the stricter antenna
+deck, the four-state check, the proofs of two reset mutants and of
+survivors 104 and 30, the bench with the handshake checker, and the
+spare-cell items on the placed and final layouts of both levels (`make
+check-spares`). `TIMING_MISSES=record` lets a layout with timing
+misses after its ECO stage reach its GDS, with the misses written
+beside the ECO report, for a first pass however dirty; by default such
+a miss stops the flow. `SIGNOFF_FLAGS=--record` renews the recorded
+figures (`runs/signoff.csv`). `make release` builds the hand-off views
+(`make views`), runs the sign-off command with `--release` on both
+levels and checks the views against the block (`make check-views`);
+release 3.0's views of the `func160` mode follow with its closure.
+`make images` draws release 3.0's pictures, and `python3
+scripts/path_classes.py build/checks/path_report.tsv` gives the worst
+path of each class by mode from the path report. Each stage is redone
+only when the content of its inputs changes; `build/` holds every
+result and is never committed.
 
 The project needs the machine's `signoff` command (version 1.6d), the
 in-house synthesis, layout, simulation and equivalence tools, OpenROAD,
@@ -270,9 +273,8 @@ each one runs.
 | `doc/` | specification, interface, design review, integration notes, spare-cell map, pictures |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/`, `top/` |
 | `model/`, `tb/` | reference model, self-checking testbenches, handshake checker, mutant and survivor proofs |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Tcl flow library (spare groups among it), the setup, floorplan, clock, route and ECO scripts of each level, release 2.1's metal-only change (`roc_top_burst`), the view writer and the list of release 1.0's critical registers |
-| `eco/` | release 2.1's RTL and bench patches, its design file and the list of the spare cells it uses |
+| `constraints/` | SDC by level and mode (`func`, `func160`, `shift`) |
+| `flow/` | Tcl flow library (spare groups among it), the setup, floorplan, clock, route and ECO scripts of each level, the view writer and the list of release 1.0's critical registers |
 | `scripts/` | the project's own checks, views, pictures and GDS merge |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `tests/` | bad inputs and fault builds that show each own check failing |
