@@ -199,6 +199,7 @@ clean:
 IMAGES_RELEASE ?= 3_0
 
 images: $(BUILD)/roc_top/gds/roc_top.gds $(BUILD)/roc_partition/gds/roc_partition.gds
+	@mkdir -p $(BUILD)/images
 	scripts/spare_map.py --partition $(BUILD)/roc_partition/eco/roc_partition.def \
 	  --top $(BUILD)/roc_top/eco/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
 	  --run "$(SPARE_MAP_RUN)" --out $(BUILD)/images/spare_map.rst --marks $(BUILD)/images/spares

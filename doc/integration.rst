@@ -432,12 +432,13 @@ Mode         Clocks                      Top constraints                   Parti
 
 A chip times the block in ``func`` or in ``func160``, as its grade, with
 the timing views and chip constraints of that mode, and in ``shift`` for
-scan. ``clk_word_out`` and ``clk_col_out`` keep their ratios of 2 and 4,
+scan. The views of ``func160`` are written with release 3.0's closure. ``clk_word_out`` and ``clk_col_out`` keep their ratios of 2 and 4,
 and ``clk_ring`` stays at 10 MHz in both grades.
 
-Release 2.0's outline, pins and pin order stay if release 3.0's netlist
-fills a partition to 54.0% within 0.5 points. Otherwise the outline is
-solved again and given at RTL freeze (Specification, section 10.5).
+Release 3.0's netlist fills a partition to 53.97% (run 017), within
+0.5 points of 54.0%, so release 2.0's outline, pins and pin order stay
+and the faster grade drops into the same chip floorplan
+(Specification, section 10.5).
 The spare-cell groups keep release 2.0's sites and rules (section 10).
 At 160 MHz a join can cost more than a register's setup slack
 (Specification, section 10.4), so a metal-only change in the faster

@@ -1056,7 +1056,7 @@ kept that budget and its 0.7 ns minimum, and the top's flat timing
 missed by 0.092 ns at 160 MHz on these paths, of which 1.1 ns was the
 delay cells that the minimum called for at the slow corner. Counted
 from the partition's mean clock (section 6.5), the same paths keep
-+0.74 ns (run 017).
++0.66 ns (run 017).
 
 Release 2.0's worst setup slacks over both corners (path summary and
 sign-off of run 014) show where the faster grade binds on its layouts.
@@ -1081,7 +1081,8 @@ The partition's recovery paths lost 0.20 ns in release 2.0 to the shift
 mode's hold repair. Keeping that repair off them alone leaves about
 -0.09 ns, so the reset distribution is budgeted and built as above. In
 release 3.0's first layouts the functional modes' removal repair sets
-its delay chain and recovery keeps +0.59 ns at 160 MHz (run 017). Static drop
+its delay chain, and recovery keeps +0.42 ns at 160 MHz and removal
++0.29 ns (run 017). Static drop
 scales with the clock, from release 2.0's 0.26% at the top (run 014) to
 about 0.30%, against the 1.5% limit.
 
@@ -1134,5 +1135,7 @@ Release 2.0's outline, pins and pin order stay if release 3.0's netlist
 fills the partition to 54.0% within 0.5 points (section 5.1), so the
 160 MHz grade drops into the same chip floorplan. Otherwise the
 partition's outline is solved again at 54% and 8:1 as section 5.1
-describes, and its die-area goals follow at RTL freeze. The measured
-utilization is added at RTL freeze.
+describes, and its die-area goals follow at RTL freeze. Release 3.0's
+final partition is filled to 53.97%, and the outline solved from its
+netlist is release 2.0's (1,343.52 x 585.90 um, the block 5,533.92 x
+691.74 um at 8.000:1), so outline, pins and pin order stay (run 017).

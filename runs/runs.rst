@@ -11,33 +11,36 @@ setup at the slow corner and hold at the worst corner; area is the
 standard-cell area in um2 (macros and partitions excluded). A dash means
 that the stage did not produce the figure.
 
-===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================
-Run  Level      Stage reached    WNS     TNS  Hold    Overflow  DRC  Area     Outcome
-===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================
-001  partition  synthesis        ---     ---  ---     ---       ---  96,776   ``LANES`` = 4, a third of the planned cells
-002  partition  placement        +0.626  0    -0.753  ---       ---  123,938  height held at 722 um: block only 5.17:1
-002  partition  placement        +0.928  0    -0.670  ---       ---  124,842  outline solved for 8:1 and 54%
-002  top        placement        +1.166  0    -0.904  ---       ---  118,025  first top placement, no scan
-003  partition  sign-off         +0.912  0    +0.081  0         0    134,572  SIGNOFF PASS
-004  top        sign-off         +1.037  0    +0.064  0         0    158,758  gatesim 0 of 16: divider race in simulation
-005  both       flat timing      +0.232  0    -0.105  ---       ---  ---      818 hold misses across the hierarchy (shift)
-006  partition  sign-off         +0.762  0    +0.061  0         0    142,977  SIGNOFF PASS
-006  top        sign-off         +0.249  0    +0.064  0         0    158,163  SIGNOFF PASS, own checks pass
-007  partition  sign-off         +0.804  0    +0.041  0         0    141,877  outline at 53.86%, only record fails
-007  top        sign-off         +0.327  0    +0.069  0         0    157,348  7.971:1, only record and levels fail
-008  partition  sign-off         +0.804  0    +0.051  0         0    141,906  SIGNOFF PASS, ECO stage: 4 hold buffers
-008  top        sign-off         +0.327  0    +0.069  0         0    157,348  SIGNOFF PASS, own checks and views pass
-009  both       release          +0.327  0    +0.051  0         0    ---      release 1.0 (ab77e20): both PASS with --release
-010  top 1.1    ECO patch        -0.811  ---  +0.063  0         0    ---      new loads on hub 4's crc_strobe: 4.9 ns slew
-010  top 1.1    sign-off         +0.361  0    +0.069  0         0    158,259  idle-word ECO: all but a fault's message pass
-011  all        sign-off         +0.327  0    +0.051  0         0    ---      clean clone (d586fe3): three SIGNOFF PASS, checks pass
-011  all        release          +0.327  0    +0.051  0         0    ---      release 1.1 (d586fe3): three PASS with --release
-012  partition  sign-off         +0.602  0    +0.098  0         0    148,547  release 2.0 with 12 spare groups: SIGNOFF PASS
-012  top        sign-off         +0.733  0    +0.061  0         0    166,999  release 2.0 with 21 spare groups: SIGNOFF PASS
-013  top 2.0    metal trial      +0.733  0    +0.061  0         ---  ---      frozen and timing pass: 9 nets rerouted, no cell
-014  both       sign-off         +0.602  0    +0.061  0         0    ---      clean clone (d1aef5b): both PASS, checks pass
-014  both       release          +0.602  0    +0.061  0         0    ---      release 2.0: both PASS with --release
-015  top 2.1    metal change     +0.733  0    +0.061  0         0    166,999  BURST tail from spares: 38 nets, no cell; PASS
-016  all        sign-off         +0.602  0    +0.061  0         0    ---      clean clone (72efd6b): three PASS, checks pass
-016  all        release          +0.602  0    +0.061  0         0    ---      release 2.1: three PASS with --release
-===  =========  ===============  ======  ===  ======  ========  ===  =======  ==============================================
+===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================
+Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     Outcome
+===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================
+001  partition  synthesis        ---     ---    ---     ---       ---  96,776   ``LANES`` = 4, a third of the planned cells
+002  partition  placement        +0.626  0      -0.753  ---       ---  123,938  height held at 722 um: block only 5.17:1
+002  partition  placement        +0.928  0      -0.670  ---       ---  124,842  outline solved for 8:1 and 54%
+002  top        placement        +1.166  0      -0.904  ---       ---  118,025  first top placement, no scan
+003  partition  sign-off         +0.912  0      +0.081  0         0    134,572  SIGNOFF PASS
+004  top        sign-off         +1.037  0      +0.064  0         0    158,758  gatesim 0 of 16: divider race in simulation
+005  both       flat timing      +0.232  0      -0.105  ---       ---  ---      818 hold misses across the hierarchy (shift)
+006  partition  sign-off         +0.762  0      +0.061  0         0    142,977  SIGNOFF PASS
+006  top        sign-off         +0.249  0      +0.064  0         0    158,163  SIGNOFF PASS, own checks pass
+007  partition  sign-off         +0.804  0      +0.041  0         0    141,877  outline at 53.86%, only record fails
+007  top        sign-off         +0.327  0      +0.069  0         0    157,348  7.971:1, only record and levels fail
+008  partition  sign-off         +0.804  0      +0.051  0         0    141,906  SIGNOFF PASS, ECO stage: 4 hold buffers
+008  top        sign-off         +0.327  0      +0.069  0         0    157,348  SIGNOFF PASS, own checks and views pass
+009  both       release          +0.327  0      +0.051  0         0    ---      release 1.0 (ab77e20): both PASS with --release
+010  top 1.1    ECO patch        -0.811  ---    +0.063  0         0    ---      new loads on hub 4's crc_strobe: 4.9 ns slew
+010  top 1.1    sign-off         +0.361  0      +0.069  0         0    158,259  idle-word ECO: all but a fault's message pass
+011  all        sign-off         +0.327  0      +0.051  0         0    ---      clean clone (d586fe3): three SIGNOFF PASS, checks pass
+011  all        release          +0.327  0      +0.051  0         0    ---      release 1.1 (d586fe3): three PASS with --release
+012  partition  sign-off         +0.602  0      +0.098  0         0    148,547  release 2.0 with 12 spare groups: SIGNOFF PASS
+012  top        sign-off         +0.733  0      +0.061  0         0    166,999  release 2.0 with 21 spare groups: SIGNOFF PASS
+013  top 2.0    metal trial      +0.733  0      +0.061  0         ---  ---      frozen and timing pass: 9 nets rerouted, no cell
+014  both       sign-off         +0.602  0      +0.061  0         0    ---      clean clone (d1aef5b): both PASS, checks pass
+014  both       release          +0.602  0      +0.061  0         0    ---      release 2.0: both PASS with --release
+015  top 2.1    metal change     +0.733  0      +0.061  0         0    166,999  BURST tail from spares: 38 nets, no cell; PASS
+016  all        sign-off         +0.602  0      +0.061  0         0    ---      clean clone (72efd6b): three PASS, checks pass
+016  all        release          +0.602  0      +0.061  0         0    ---      release 2.1: three PASS with --release
+017  both       placement        -0.303  ---    ---     ---       ---  ---      160 MHz (func160): partition +0.181, top -0.303
+017  both       flat timing      -0.092  -0.33  +0.053  ---       ---  ---      first pass: scan_in padded for slow hold, fixed
+017  both       sign-off         +0.143  0      +0.060  0         0    ---      RTL freeze (782074c): both PASS in 3 modes
+===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

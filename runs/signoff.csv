@@ -2,34 +2,34 @@ name,figure,value
 roc_partition,bench_cycles,94167
 roc_partition,bench_row_latency_cycles,20
 roc_partition,bench_samples_per_core_cycle,2
-roc_partition,cell_area_um2,148547
+roc_partition,cell_area_um2,149385
 roc_partition,core_area_um2,774791
 roc_partition,die_area_um2,787168
 roc_partition,excepted_endpoints,0
-roc_partition,exceptions,1
-roc_partition,hold_slack_ns,0.097615
+roc_partition,exceptions,2
+roc_partition,hold_slack_ns,0.060935
 roc_partition,period_ns,7.1429
-roc_partition,power_mw,5.20549
-roc_partition,setup_slack_ns,0.602435
-roc_partition,synth_cells,5306
-roc_partition,timed_endpoints,7480
-roc_partition,wire_length_um,548304
+roc_partition,power_mw,5.18458
+roc_partition,setup_slack_ns,0.221218
+roc_partition,synth_cells,5311
+roc_partition,timed_endpoints,10595
+roc_partition,wire_length_um,550195
 roc_top,bench_cycles,94167
 roc_top,bench_row_latency_cycles,20
 roc_top,bench_samples_per_core_cycle,2
-roc_top,cell_area_um2,166999
+roc_top,cell_area_um2,168264
 roc_top,core_area_um2,3.7862e+06
 roc_top,die_area_um2,3.82803e+06
-roc_top,excepted_endpoints,280
-roc_top,exceptions,11
-roc_top,hold_slack_ns,0.061261
-roc_top,max_delays_ns,47.1429
+roc_top,excepted_endpoints,532
+roc_top,exceptions,19
+roc_top,hold_slack_ns,0.059752
+roc_top,max_delays_ns,53.3929
 roc_top,period_ns,7.1429
-roc_top,power_mw,26.0763
-roc_top,setup_slack_ns,0.732861
-roc_top,synth_cells,6151
-roc_top,timed_endpoints,10240
-roc_top,wire_length_um,1.0552e+06
+roc_top,power_mw,25.9715
+roc_top,setup_slack_ns,0.143497
+roc_top,synth_cells,6172
+roc_top,timed_endpoints,14829
+roc_top,wire_length_um,1.07389e+06
 roc_top_burst,bench_cycles,94167
 roc_top_burst,bench_row_latency_cycles,20
 roc_top_burst,bench_samples_per_core_cycle,2

@@ -150,6 +150,32 @@ design to reach a size.
 
 ## Status
 
+Release 3.0 has reached RTL freeze at commit `782074c` (the RTL has
+not changed since `c0ed689`), after a full pass at 160 MHz through
+sign-off in every mode (run 017, `runs/017_release_3_0_freeze.rst`).
+Its closure and release follow; until then the releases table above
+and the figures below stay those of the releases signed off. From a
+clean clone of the freeze commit, `make signoff` rebuilt both levels
+and gave `SIGNOFF PASS` for `roc_partition` (29 checks) and `roc_top`
+(30) in the modes `func`, `func160` and `shift`, with every project
+check passing ("signoff passed" in 37 min 12 s; `lock` has nothing to
+compare in a clone and passes in the working checkout). Its main
+figures are listed below.
+
+| Figure | Limit | `func` (140 MHz) | `func160` (160 MHz) | `shift` |
+|---|---|---|---|---|
+| Setup, slow corner: partition / top | 0 | +1.005 / +1.036 ns | +0.221 / +0.143 ns | +12.901 / +12.690 ns |
+| Hold, fast corner: partition / top | 0 (50 ps uncertainty) | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns |
+| Partition reset: recovery (slow) / removal (fast) | 0 | +1.311 / +0.286 ns | +0.418 / +0.286 ns | +34.168 / +0.286 ns |
+| Flat setup (slow) / hold (fast) across the hierarchy | 0 | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +4.951 / +0.053 ns |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.25 ns | 4.25 ns | 4.74 ns |
+| Skew block-wide | 0.8 ns | 0.39 ns | 0.39 ns | 0.39 ns |
+
+The partition is filled to 53.97%, so release 2.0's outline, pins and
+pin order stay. Review rows F1 to F4 are in the design review with the
+test or run that covers each. What the closure step must do is listed
+at the end of the open items.
+
 What is closed, with the run that closed it:
 
 - Specification, interface and review table (`doc/`), reference model,
@@ -184,8 +210,9 @@ What is open or weaker than it reads:
 
 - Mutant survivors at the top: 95 (`ped_req` cut to one cycle) is
   caught by the project's handshake checker at the partitions' ports
-  (`make check-handshake`), which sign-off's bench may not hold, so
-  sign-off still counts it as a survivor; 30 and 104 are proved unable
+  (`make check-handshake`), which sign-off's bench may not hold; up to
+  release 2.1 sign-off counted it as a survivor, and on release 3.0's
+  RTL it proves it equivalent at the block's ports (run 017); 30 and 104 are proved unable
   to change the design under assumptions that the specification states
   (`make prove-survivors`), and the proof of 30 is not shown to need its
   assumption that the partitions are in step; 97 (the core command
@@ -224,6 +251,21 @@ What is open or weaker than it reads:
 - Not run: an ATPG of the scan chains and a gate simulation with
   delays. The block carries no metal fill; the kit's density rules are
   read for information only (`make density`).
+- Release 3.0, left for its closure step: the hand-off views of
+  `func160` (`make views` writes `func` and `shift`) and `make release`
+  with the view check at 160 MHz; the list of registers that a
+  metal-only change cannot join at 160 MHz from their nearest spare
+  group, from the final `func160` slacks (review row F3); the spare-cell
+  map of release 3.0's layouts (`doc/spare_map.rst` is release 2.0's);
+  margin on the tightest classes at 160 MHz (pedestal writes from the
+  core port +0.156 ns flat, table read +0.204, bank read +0.236, lane
+  arithmetic +0.380 ns); the partition's reset window is met by a
+  delay chain that the removal repair sets, not by a tree built to a
+  delay target. The locked bench fails three runs at 6.25 ns on its own
+  event timing (review row F4, run 017) until the lock is next updated.
+  The layouts move with small changes of the constraints (0.2 ns of
+  `scan_in` budget moved the top's ECO-stage slack by 0.5 ns in a
+  trial).
 
 ## Building and testing
 
