@@ -172,7 +172,9 @@ figures are listed below.
 | Skew block-wide | 0.8 ns | 0.39 ns | 0.39 ns | 0.39 ns |
 
 The partition is filled to 53.97%, so release 2.0's outline, pins and
-pin order stay. Review rows F1 to F4 are in the design review with the
+pin order stay. The freeze layouts are pictured in
+`doc/images/roc_top_3_0.png`, `roc_top_3_0_q0.png` and
+`roc_partition_3_0.png` (`make images`). Review rows F1 to F4 are in the design review with the
 test or run that covers each. What the closure step must do is listed
 at the end of the open items.
 
