@@ -16,7 +16,12 @@ used 6 threads and ``TIMING_MISSES=record``, which no layout of this run
 needed: no ECO stage was left with a miss. The final pass ran from a
 clean clone of ``782074c`` with ``make signoff
 SIGNOFF_FLAGS=--record``, which renewed ``runs/signoff.csv``. The RTL
-has not changed since ``c0ed689`` and is frozen at ``782074c``.
+has not changed since ``c0ed689`` and is frozen at ``782074c``. A
+second clean clone, of ``870bc2f`` with the renewed figures, ran ``make
+signoff`` again: "signoff passed" in 36 min 53 s, ``record`` passed at
+both levels and the routed DEFs of both levels equal the first clone's
+byte for byte. CI (``.ci/run`` on a clean clone with an empty ``HOME``)
+gave "ci: 11 passed, 0 failed" in 10 min 9 s on ``340a7d3``.
 
 1. Function and locked files
 ============================

@@ -159,7 +159,9 @@ clean clone of the freeze commit, `make signoff` rebuilt both levels
 and gave `SIGNOFF PASS` for `roc_partition` (29 checks) and `roc_top`
 (30) in the modes `func`, `func160` and `shift`, with every project
 check passing ("signoff passed" in 37 min 12 s; `lock` has nothing to
-compare in a clone and passes in the working checkout). Its main
+compare in a clone and passes in the working checkout). A second clean
+clone repeated it with the recorded figures compared (`record` passes)
+and the same routed layouts byte for byte. Its main
 figures are listed below.
 
 | Figure | Limit | `func` (140 MHz) | `func160` (160 MHz) | `shift` |
