@@ -3,8 +3,14 @@
 # check_views.py : the top's timing view against its layout
 # ---------------------------------------------------------------
 """Time roc_top from its own timing view, in a wrapper as a chip would
-place it, and from its routed layout with sign-off's parasitics; the
-worst slack of each port group must agree within the tolerance."""
+place it, and flat from its routed layout with sign-off's parasitics,
+each partition's netlist and parasitics under its instance; the worst
+slack of each port group must agree within the tolerance.
+
+Both sides take the view's own constraints, whose budgets count from
+the mean clock measured on the top with the partitions' views. Timed
+flat, the top's constraints would measure the mean over the
+partitions' registers as well and move every such budget."""
 import argparse
 import concurrent.futures
 import csv
@@ -133,9 +139,11 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True, help="path with {corner} for the corner")
+    parser.add_argument("--block-netlist", required=True, help="the partition's routed netlist")
+    parser.add_argument("--block-spef", required=True, help="the partition's parasitics, with {corner}")
+    parser.add_argument("--blocks", nargs="+", required=True, help="the partition instances")
     parser.add_argument("--libs", action="append", required=True)
     parser.add_argument("--corner-name", action="append", required=True)
-    parser.add_argument("--sdc-dir", required=True)
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--cpus", default="")
     args = parser.parse_args()
@@ -148,7 +156,7 @@ def main():
 
     runs = [(mode, corner) for mode in args.modes for corner in args.corners]
     for mode, corner in runs:
-        for path in (args.spef.format(corner=corner),
+        for path in (args.spef.format(corner=corner), args.block_spef.format(corner=corner), args.block_netlist,
                      os.path.join(args.views, f"{TOP}.{mode}.{corner}.lib"),
                      os.path.join(args.views, f"{TOP}.{mode}.{corner}.sdc"),
                      os.path.join(args.views, f"{TOP}.{mode}.chip.sdc")):
@@ -157,10 +165,11 @@ def main():
 
     def block(run):
         mode, corner = run
-        session("block", {"TOP": TOP, "LIBS": libs[corner] + f" {args.views}/roc_partition.{mode}.{corner}.lib",
-                          "NETLISTS": args.netlist,
+        session("block", {"TOP": TOP, "LIBS": libs[corner],
+                          "NETLISTS": f"{args.block_netlist} {args.netlist}",
                           "SPEF": args.spef.format(corner=corner),
-                          "SDC": os.path.join(args.sdc_dir, f"{TOP}.{mode}.sdc")},
+                          "BLOCK_SPEF": args.block_spef.format(corner=corner), "BLOCKS": " ".join(args.blocks),
+                          "SDC": os.path.join(args.views, f"{TOP}.{mode}.{corner}.sdc")},
                 os.path.join(args.out, f"{mode}.{corner}", "block"), args.cpus)
 
     def view(run):
@@ -170,7 +179,7 @@ def main():
         wrapper_sdc(os.path.join(args.views, f"{TOP}.{mode}.{corner}.sdc"),
                     os.path.join(args.views, f"{TOP}.{mode}.chip.sdc"), sdc)
         session("view", {"TOP": "chip", "LIBS": libs[corner] + f" {args.views}/{TOP}.{mode}.{corner}.lib",
-                         "NETLISTS": wrapper, "SPEF": "", "SDC": sdc},
+                         "NETLISTS": wrapper, "SPEF": "", "BLOCK_SPEF": "", "BLOCKS": "", "SDC": sdc},
                 os.path.join(folder, "view"), args.cpus)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:

@@ -2,8 +2,9 @@
 # check_views.tcl : worst slack at each port, block or view
 # ---------------------------------------------------------------
 # Runs in sta, one mode and corner. ROLE block times the routed top
-# with its parasitics; ROLE view times a wrapper around its timing view.
-foreach name {ROLE TOP LIBS NETLISTS SPEF SDC OUT} {
+# flat, each partition's netlist and parasitics under its instance;
+# ROLE view times a wrapper around its timing view.
+foreach name {ROLE TOP LIBS NETLISTS SPEF BLOCK_SPEF BLOCKS SDC OUT} {
   set $name $::env($name)
 }
 file mkdir $OUT
@@ -17,6 +18,9 @@ foreach netlist $NETLISTS {
 link_design $TOP
 if {$SPEF ne ""} {
   read_spef $SPEF
+}
+foreach block $BLOCKS {
+  read_spef -path $block $BLOCK_SPEF
 }
 set ::clock_tree_built 1
 read_sdc -echo $SDC

@@ -9,7 +9,7 @@ VIEWS         := $(BUILD)/views$(if $(filter-out roc_top,$(TOP_LEVEL)),/$(TOP_LE
 VIEWS_WORK    := $(VIEWS)/work
 VIEWS_STAGE   ?= eco
 VIEWS_LEVELS  := roc_partition roc_top
-VIEWS_MODES   := func shift
+VIEWS_MODES   := func func160 shift
 VIEWS_CORNERS := slow typ fast
 
 # sign-off's corner names, and the kit's views of each corner
@@ -192,8 +192,9 @@ views: $(VIEWS)/MANIFEST.tsv
 # View check
 # ===============================================================
 # The top is timed by its own views in a wrapper, as a chip would
-# place it, and by its layout, per port group, mode and corner.
-CHECK_VIEWS_CORNERS ?= slow fast
+# place it, and flat by its layout with the partitions' own netlists
+# and parasitics, per port group, mode and corner.
+CHECK_VIEWS_CORNERS ?= slow typ fast
 CHECK_VIEWS_OUT     := $(CHECKS)/views
 # CHECK_VIEWS_BUILD = 0 judges the views folder as it stands, with the
 # parasitics copied into it, and remakes nothing.
@@ -201,12 +202,13 @@ CHECK_VIEWS_BUILD   ?= 1
 CHECK_VIEWS_INPUTS  := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(CHECK_VIEWS_CORNERS), \
                          $(VIEWS)/roc_top.$(mode).$(corner).lib $(VIEWS)/roc_top.$(mode).$(corner).sdc \
                          $(VIEWS)/roc_partition.$(mode).$(corner).lib) $(VIEWS)/roc_top.$(mode).chip.sdc) \
-                       $(foreach corner,$(CHECK_VIEWS_CORNERS),$(VIEWS)/roc_top.$(corner).spef)
+                       $(foreach corner,$(CHECK_VIEWS_CORNERS),$(VIEWS)/roc_top.$(corner).spef $(VIEWS)/roc_partition.$(corner).spef)
 
 check-views: $(if $(filter 1,$(CHECK_VIEWS_BUILD)),$(CHECK_VIEWS_INPUTS)) scripts/check_views.tcl scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS) --out $(CHECK_VIEWS_OUT) --modes $(VIEWS_MODES) \
 	  --corners $(CHECK_VIEWS_CORNERS) --netlist $(call views_stage_netlist,roc_top) \
-	  --spef '$(VIEWS)/roc_top.{corner}.spef' $(foreach corner,$(CHECK_VIEWS_CORNERS), \
+	  --spef '$(VIEWS)/roc_top.{corner}.spef' --block-netlist $(call views_stage_netlist,roc_partition) \
+	  --block-spef '$(VIEWS)/roc_partition.{corner}.spef' --blocks $(PARTITIONS) $(foreach corner,$(CHECK_VIEWS_CORNERS), \
 	  --libs $(corner)="$(call views_kit_libs,$(corner))" --corner-name $(corner)=$(VIEWS_CORNER_$(corner))) \
-	  --sdc-dir constraints --tolerance 0.020 $(if $(CPUS),--cpus $(CPUS))
+	  --tolerance 0.020 $(if $(CPUS),--cpus $(CPUS))
 .PHONY: check-views

@@ -13,7 +13,8 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "slow, 1.08 V, 125 C", "typ": "typical, 1.20 V, 25 C", "fast": "fast, 1.32 V, -40 C"}
-MODES = {"func": "functional mode", "shift": "scan shift mode"}
+MODES = {"func": "functional mode, 140 MHz grade", "func160": "functional mode, 160 MHz grade",
+         "shift": "scan shift mode"}
 
 
 def describe(name, stage, spef_from, runs):

@@ -154,11 +154,15 @@ needs   = ["build/roc_top/floorplan/roc_top.def", "build/roc_top/place/roc_top.d
 # View check fault
 # ===============================================================
 # One arc of the built timing view is moved 0.3 ns, which the view
-# check must see against the block's own timing.
+# check must see against the block's flat timing. Only the mode and
+# corner of the damaged arc are compared.
 [[fault]]
 name    = "view_arc"
 build   = "python3 tests/faults/view_arc.py"
-command = "make check-views CHECK_VIEWS_BUILD=0"
+command = "make check-views CHECK_VIEWS_BUILD=0 VIEWS_MODES=func CHECK_VIEWS_CORNERS=slow"
 says    = "check_views: FAIL"
-needs   = ["build/views/work/roc_top/func.slow/roc_top.lib", "build/views/roc_top.slow.spef", "build/views/roc_top.fast.spef", "build/views/roc_top.func.slow.lib", "build/views/roc_top.func.fast.lib", "build/views/roc_top.shift.slow.lib", "build/views/roc_top.shift.fast.lib", "build/views/roc_partition.func.slow.lib", "build/views/roc_partition.func.fast.lib", "build/views/roc_partition.shift.slow.lib", "build/views/roc_partition.shift.fast.lib"]
+needs   = ["build/views/work/roc_top/func.slow/roc_top.lib", "build/views/roc_top.func.slow.lib",
+           "build/views/roc_partition.func.slow.lib", "build/views/roc_top.slow.spef",
+           "build/views/roc_partition.slow.spef", "build/roc_top/eco/roc_top.v",
+           "build/roc_partition/eco/roc_partition.v"]
 release = true
