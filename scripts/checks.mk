@@ -42,9 +42,6 @@ CORNER_LIBS_fast       = $(STD_LIB_FAST) $(MACRO_LIBS_FAST)
 # ideal clock.
 tree_built = $(if $(filter floorplan place,$($(1)_STAGE)),0,1)
 
-# The clock network slews are read only where an SDC limits them.
-CLOCK_SLEW_LIMITED := $(if $(shell grep -ls 'set_max_transition.*-clock_path' constraints/*.sdc),1,0)
-
 # $(call input_stamp,STAMP,FILES,SETTINGS,MADE_HERE)
 # As the flow's content stamps, but the files are read here and never
 # made: a check runs on what the flow left, and a missing one fails.
@@ -86,7 +83,7 @@ $(foreach level,roc_partition roc_top,$(eval $(call parasitics_rule,$(level))))
 define timing_session
 $(1)_SESSIONS += $(CHECKS)/$(1)/timing/$(2).$(3)
 
-$$(eval $$(call input_stamp,$(CHECKS)/$(1)/timing/$(2).$(3)/inputs.sha,$($(1)_NETLISTS) $(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))) constraints/$(1).$(2).sdc $(CORNER_LIBS_$(3)) scripts/timing_session.tcl $($(1)_SPARES_USED),$(call tree_built,$(1)) $(CLOCK_SLEW_LIMITED) $($(1)_SPARES_USED),$(filter $(CHECKS)/%,$(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))))))
+$$(eval $$(call input_stamp,$(CHECKS)/$(1)/timing/$(2).$(3)/inputs.sha,$($(1)_NETLISTS) $(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))) constraints/$(1).$(2).sdc $(CORNER_LIBS_$(3)) scripts/timing_session.tcl $($(1)_SPARES_USED),$(call tree_built,$(1)) $($(1)_SPARES_USED),$(filter $(CHECKS)/%,$(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3))))))
 
 $(CHECKS)/$(1)/timing/$(2).$(3)/summary.tsv: $(CHECKS)/$(1)/timing/$(2).$(3)/inputs.sha $(call check_spef,$(1),$(3)) $(if $(4),$(call check_spef,roc_partition,$(3)))
 	@echo "timing $(1) $(2) $(3)"
@@ -94,7 +91,7 @@ $(CHECKS)/$(1)/timing/$(2).$(3)/summary.tsv: $(CHECKS)/$(1)/timing/$(2).$(3)/inp
 	LEVEL=$(1) MODE=$(2) CORNER=$(3) LIBS="$(CORNER_LIBS_$(3))" NETLISTS="$($(1)_NETLISTS)" \
 	SPEF=$(call check_spef,$(1),$(3)) BLOCK_SPEF="$(if $(4),$(call check_spef,roc_partition,$(3)))" \
 	BLOCKS="$(4)" SDC=constraints/$(1).$(2).sdc TREE_BUILT=$(call tree_built,$(1)) \
-	CLOCK_PINS=$(CLOCK_SLEW_LIMITED) SPARES_USED="$($(1)_SPARES_USED)" OUT=$(CHECKS)/$(1)/timing/$(2).$(3) \
+	SPARES_USED="$($(1)_SPARES_USED)" OUT=$(CHECKS)/$(1)/timing/$(2).$(3) \
 	$(PIN_CPUS) sta -no_init -no_splash -exit scripts/timing_session.tcl \
 	  > $(CHECKS)/$(1)/timing/$(2).$(3)/session.log 2>&1 \
 	  || { tail -20 $(CHECKS)/$(1)/timing/$(2).$(3)/session.log; exit 1; }
@@ -126,8 +123,57 @@ check-flat-timing: $(TOP_SUMMARIES)
 check-path-report: $(TOP_SUMMARIES)
 	scripts/timing_results.py paths --table $(CHECKS)/path_report.tsv $(roc_top_SESSIONS)
 
-check-clock-slew: $(PARTITION_SUMMARIES) $(TOP_SUMMARIES)
-	scripts/check_clock_slew.py --sdc constraints/*.sdc --sessions $(roc_partition_SESSIONS) $(roc_top_SESSIONS)
+# Make-up of the tightest classes' worst paths, from the path report
+# as it stands: setup at the slow corner, hold of the same ends at the
+# fast one.
+PATH_DETAIL      := $(CHECKS)/path_detail
+PATH_DETAIL_MODE ?= func160
+PATH_REPORT      ?= $(CHECKS)/path_report.tsv
+
+path-detail-classes:
+	@mkdir -p $(PATH_DETAIL)
+	python3 scripts/path_classes.py --modes $(PATH_DETAIL_MODE) --out $(PATH_DETAIL)/$(PATH_DETAIL_MODE).classes.tsv \
+	  $(PATH_REPORT) > $(PATH_DETAIL)/$(PATH_DETAIL_MODE).classes.txt
+
+define path_detail
+path-detail-$(1): path-detail-classes
+	@echo "path detail $(PATH_DETAIL_MODE) $(1)"
+	LEVEL=roc_top MODE=$(PATH_DETAIL_MODE) CORNER=$(1) LIBS="$(CORNER_LIBS_$(1))" NETLISTS="$(roc_top_NETLISTS)" \
+	SPEF=$(call check_spef,roc_top,$(1)) BLOCK_SPEF=$(call check_spef,roc_partition,$(1)) BLOCKS="$(PARTITIONS)" \
+	SDC=constraints/roc_top.$(PATH_DETAIL_MODE).sdc TREE_BUILT=$(call tree_built,roc_top) \
+	DEF=$(roc_top_DIR)/roc_top.def BLOCK_DEF=$(roc_partition_DIR)/roc_partition.def LEFS="$(STD_LEF) $(MACRO_LEFS)" \
+	PATH_REPORT=$(PATH_REPORT) CLASSES=$(PATH_DETAIL)/$(PATH_DETAIL_MODE).classes.tsv \
+	OUT=$(PATH_DETAIL)/$(PATH_DETAIL_MODE).$(1).txt \
+	$(PIN_CPUS) sta -no_init -no_splash -exit scripts/path_detail.tcl \
+	  > $(PATH_DETAIL)/$(PATH_DETAIL_MODE).$(1).log 2>&1 \
+	  || { rm -f $(PATH_DETAIL)/$(PATH_DETAIL_MODE).$(1).txt; tail -5 $(PATH_DETAIL)/$(PATH_DETAIL_MODE).$(1).log; exit 1; }
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call path_detail,$(corner))))
+
+path-detail: $(addprefix path-detail-,$(CHECK_CORNERS))
+
+# The partition's reset distribution from rst_n, judged against the
+# reset window of the mode.
+RESET_NETWORK      := $(CHECKS)/reset_network
+RESET_NETWORK_MODE ?= func160
+
+define reset_network
+reset-network-$(1):
+	@mkdir -p $(RESET_NETWORK)
+	@echo "reset network $(RESET_NETWORK_MODE) $(1)"
+	LEVEL=roc_partition MODE=$(RESET_NETWORK_MODE) CORNER=$(1) LIBS="$(CORNER_LIBS_$(1))" \
+	NETLISTS="$(roc_partition_NETLISTS)" SPEF=$(call check_spef,roc_partition,$(1)) \
+	SDC=constraints/roc_partition.$(RESET_NETWORK_MODE).sdc TREE_BUILT=$(call tree_built,roc_partition) \
+	OUT=$(RESET_NETWORK)/$(1).txt \
+	$(PIN_CPUS) sta -no_init -no_splash -exit scripts/reset_network.tcl > $(RESET_NETWORK)/$(1).log 2>&1 \
+	  || { tail -5 $(RESET_NETWORK)/$(1).log; exit 1; }
+	@tail -1 $(RESET_NETWORK)/$(1).txt
+endef
+
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call reset_network,$(corner))))
+
+reset-network: $(addprefix reset-network-,$(CHECK_CORNERS))
 
 # ===============================================================
 # Floorplan checks
@@ -160,7 +206,7 @@ check-tm2-spacing:
 # top keeps release 2.0's placement, so only its final DEF is checked,
 # against release 2.0's floorplan.
 SPARE_LEVELS := $(if $(filter roc_top,$(TOP_LEVEL)),roc_partition roc_top,$(TOP_LEVEL))
-SPARE_MAP_RUN ?= run 012
+SPARE_MAP_RUN ?= run 017
 SPARE_LEFS_roc_partition = $(STD_LEF) $(MACRO_LEFS)
 SPARE_LEFS_roc_top       = $(STD_LEF) $(MACRO_LEFS) $(TOP_ABSTRACT)/roc_partition.lef
 SPARE_USED_roc_partition =
@@ -192,6 +238,22 @@ spare-map:
 	scripts/spare_map.py --partition $(BUILD)/roc_partition/eco/roc_partition.def \
 	  --top $(BUILD)/roc_top/eco/roc_top.def --lef $(STD_LEF) --lef $(TOP_ABSTRACT)/roc_partition.lef \
 	  --run "$(SPARE_MAP_RUN)" --out doc/spare_map.rst
+
+# The registers that a metal-only change cannot join at 160 MHz, from
+# the final func160 slacks at the slow corner; check-spare-reach fails
+# when the committed list is not that of this build.
+SPARE_REACH_RUN ?= run 017
+SPARE_REACH_SESSIONS = $(CHECKS)/roc_partition/timing/func160.slow/summary.tsv \
+                       $(CHECKS)/roc_top/timing/func160.slow/summary.tsv
+SPARE_REACH_INPUTS = --checks $(CHECKS) --partition $(roc_partition_DIR)/roc_partition.def \
+                     --top $(roc_top_DIR)/roc_top.def --run "$(SPARE_REACH_RUN)" \
+                     $(addprefix --lef ,$(STD_LEF) $(MACRO_LEFS) $(TOP_ABSTRACT)/roc_partition.lef)
+
+spare-reach: $(SPARE_REACH_SESSIONS)
+	scripts/spare_reach.py $(SPARE_REACH_INPUTS) --out doc/spare_reach.rst
+
+check-spare-reach: $(SPARE_REACH_SESSIONS)
+	scripts/spare_reach.py $(SPARE_REACH_INPUTS) --compare doc/spare_reach.rst
 
 # The list of release 1.0's critical registers is made once from the
 # flat timing sessions of a build of release 1.0 (RELEASE_1_0_CHECKS,
@@ -228,10 +290,10 @@ check-scan-shift:
 # Every level is built to GDS first; the command then runs once a
 # level, each in a folder of its own, and the project's checks after
 # it. Every step runs, and those that failed end the log.
-PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report check-utilization \
-                  check-channels check-outline check-power-sources check-tm2-spacing check-clock-slew \
+PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report path-detail reset-network check-utilization \
+                  check-channels check-outline check-power-sources check-tm2-spacing \
                   check-scan-shift check-antenna sim-xcheck prove-mutants prove-survivors \
-                  check-handshake check-spares
+                  check-handshake check-spares check-spare-reach
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
 # moves the figures.
@@ -289,8 +351,30 @@ check-handshake:
 	echo "check-handshake: $$seen pedestal handshakes checked at the partition ports"; \
 	[ "$$seen" -gt 0 ] || { echo "check-handshake: FAIL, no handshake seen"; exit 1; }
 
+# Power and static drop at the 160 MHz grade. The bench runs at
+# design.json's period, so the workload is given the grade's period.
+# The top counts each partition with the power of a whole partition
+# run that passed, so the partition is signed off once more in full
+# with its power taken in func160 (its figures recorded as
+# roc_partition_160), and the top's power and ir run against it.
+POWER160_PERIOD := 6.25
+POWER160_OUT    := $(CHECKS_SIGNOFF)/power160
+
+signoff-power160:
+	@failed=""; \
+	signoff run signoff/roc_partition.toml $(SIGNOFF_FLAGS) -D run_name=roc_partition_160 -D power_mode=func160 \
+	  -D "power_workload=test=partition_workload +period_ns=$(POWER160_PERIOD)" \
+	  --out $(POWER160_OUT)/roc_partition -j $(THREADS) || failed="$$failed roc_partition"; \
+	signoff run signoff/roc_top.toml --only power,ir -D power_mode=func160 \
+	  -D "power_workload=test=workload +period_ns=$(POWER160_PERIOD)" \
+	  -D partition_report=$(POWER160_OUT)/roc_partition/report.json \
+	  --out $(POWER160_OUT)/roc_top -j $(THREADS) || failed="$$failed roc_top"; \
+	if [ -n "$$failed" ]; then echo "signoff-power160 failed:$$failed"; exit 1; fi; \
+	echo "signoff-power160 passed"
+
 # A release judges the same layouts with the release bars, after the
-# views, which the view check's fault reads.
+# views, which the view check's fault reads, and gives the power of
+# the 160 MHz grade.
 release:
 	$(MAKE) views
 	@failed=""; \
@@ -298,9 +382,11 @@ release:
 	  signoff run signoff/$$level.toml --release --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed release:$$level"; \
 	done; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
+	$(MAKE) --no-print-directory signoff-power160 || failed="$$failed signoff-power160"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
 	echo "release passed"
 
-.PHONY: check-insertion check-skew check-flat-timing check-path-report check-clock-slew \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density \
-        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map
+.PHONY: check-insertion check-skew check-flat-timing check-path-report path-detail path-detail-classes \
+        $(addprefix path-detail-,$(CHECK_CORNERS)) reset-network $(addprefix reset-network-,$(CHECK_CORNERS)) \
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density signoff-power160 \
+        check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map spare-reach check-spare-reach

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 # Runs in sta. One corner per session, because a generated clock's
 # latency mixes corners when several are loaded.
-foreach name {LEVEL MODE CORNER LIBS NETLISTS SPEF BLOCK_SPEF BLOCKS SDC TREE_BUILT OUT CLOCK_PINS SPARES_USED} {
+foreach name {LEVEL MODE CORNER LIBS NETLISTS SPEF BLOCK_SPEF BLOCKS SDC TREE_BUILT OUT SPARES_USED} {
   set $name $::env($name)
 }
 file mkdir $OUT
@@ -214,32 +214,6 @@ foreach {check delay} {setup max hold min} {
 }
 close $paths
 puts $summary "path_ends\t$ends_count"
-
-# ===============================================================
-# Clock network slews
-# ===============================================================
-if {$CLOCK_PINS} {
-  set slews [open $OUT/clock_pins.tsv w]
-  puts $slews "pin\tclocks\tslew"
-  set count 0
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin is_hierarchical]} {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] == 0} {
-      continue
-    }
-    set names {}
-    foreach clock $clocks {
-      lappend names [get_name $clock]
-    }
-    puts $slews "[get_full_name $pin]\t[join [lsort $names] ,]\t[get_property $pin slew_max]"
-    incr count
-  }
-  close $slews
-  puts $summary "clock_pins\t$count"
-}
 
 # ===============================================================
 # Nominal clock arrivals

@@ -2,10 +2,20 @@
 # roc_partition.toml : partition sign-off configuration
 # ---------------------------------------------------------------
 include = "signoff/roc_partition.limits.toml"
+name    = "$run_name"
 design  = "designs/roc_partition.json"
 
 # The hub divides clk_core and aligns the three clocks at the ports.
 related_clocks = [["clk_core", "clk_word", "clk_col"]]
+
+# The mode and the bench run that give power and IR drop. The 160 MHz
+# grade's whole run (make signoff-power160) sets power_mode=func160,
+# adds +period_ns=6.25 to the workload and records its figures under
+# a name of its own.
+[vars]
+run_name       = "roc_partition"
+power_mode     = "func"
+power_workload = "test=partition_workload"
 
 # ===============================================================
 # Files
@@ -46,7 +56,8 @@ sdc  = ["constraints/roc_partition.shift.sdc"]
 # full partition workload in this run, while the top's four partitions
 # stay clocked and idle.
 [power]
-workload = "test=partition_workload"
+mode     = "$power_mode"
+workload = "$power_workload"
 
 # ===============================================================
 # Simulation

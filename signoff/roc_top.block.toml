@@ -18,6 +18,7 @@ name = "roc_partition"
 lef  = "$partition_views/roc_partition.lef"
 gds  = "build/roc_partition/gds/roc_partition.gds"
 lib  = { slow = "$partition_views/slow/roc_partition.lib", typical = "$partition_views/typ/roc_partition.lib", fast = "$partition_views/fast/roc_partition.lib" }
+report = "$partition_report"
 
 # ===============================================================
 # Modes

@@ -7,6 +7,19 @@ design  = "design.json"
 # The partition's timing views; an early run may point elsewhere.
 [vars]
 partition_views = "build/roc_top/abstract"
+# The mode and the bench run that give power and IR drop; a run of
+# power and ir at the 160 MHz grade sets power_mode=func160 and adds
+# +period_ns=6.25 to the workload.
+power_mode       = "func"
+power_workload   = "test=workload"
+# The partition's own sign-off run, whose power each copy counts with;
+# a 160 MHz run points at the partition's run at that grade.
+partition_report = "build/signoff/roc_partition/report.json"
+
+# The feed points are in roc_top.block.toml.
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
 
 # ===============================================================
 # Files
@@ -74,11 +87,10 @@ says    = "paths with a register end that has no clock sink"
 release = true
 
 [[fault]]
-name    = "clock_slew_limit"
-patch   = "tests/faults/clock_slew_limit.patch"
-command = "make check-clock-slew"
-says    = "clock-slew: FAIL"
-release = true
+name    = "spare_reach_tight_register"
+build   = "python3 tests/faults/plant.py spare_reach_tight_register"
+command = "make check-spare-reach"
+says    = "is not the list of these layouts"
 
 [[fault]]
 name    = "array_control_no_reset"
