@@ -86,11 +86,15 @@ command = "make check-path-report"
 says    = "paths with a register end that has no clock sink"
 release = true
 
+# The list of registers out of spare reach is written from the
+# func160 sessions, and an unread slack stops it. (Its comparison with
+# the committed list needs sign-off's own parasitics, which a fault's
+# copy of the project does not hold.)
 [[fault]]
-name    = "spare_reach_tight_register"
-build   = "python3 tests/faults/plant.py spare_reach_tight_register"
-command = "make check-spare-reach"
-says    = "is not the list of these layouts"
+name    = "spare_reach_bad_slack"
+build   = "python3 tests/faults/plant.py spare_reach_bad_slack"
+command = "make spare-reach"
+says    = "slack 'none' is no number"
 
 [[fault]]
 name    = "array_control_no_reset"
