@@ -231,32 +231,32 @@ Row  Severity  Failing case                                           Fix       
 ===  ========  =====================================================  =============================================  ================================================
 F1   serious   The testbench fixes the schedule to the cycle, so no   Release 2.x's cycle schedule is kept exactly,  the testbench at both levels (11 runs each,
                pipeline stage can be added. It fails any row latency  so both grades are the same machine cycle for  three of them the partition's own), run at
-               other than 20, a ``row_start`` other than 138 edges    cycle. Timing is bought by moving logic        7.1429 ns by sign-off's bench item, and the
-               after the capture of conversion 0, a first word other  across the existing registers, the macro       path report at 160 MHz (run 017)
-               than 6 edges after ``row_start`` and a divider         clock lead, placement, sizing and corrected
+               other than 20, a ``row_start`` other than 138 edges    cycle. Timing is bought by moving logic        7.1429 ns by sign-off's bench item, and the path
+               after the capture of conversion 0, a first word other  across the existing registers, the macro       report and path make-up at 160 MHz (runs 017 and
+               than 6 edges after ``row_start`` and a divider         clock lead, placement, sizing and corrected    018)
                release other than edge 5 after ``rst_n``. A register  constraints (Specification, section 10.1)
                that splits the lane's multiply makes the latency 22,
                within the 28-cycle limit, and fails every row of
                every run
-F2   medium    Release 2.0's partition reset recovery, +0.602 ns, is  The release stays on its edge. The shift       recovery and removal in the path report at
-               -0.29 ns in ``func160``. Removing the 0.20 ns that     mode's hold repair is kept off the functional  160 MHz before RTL freeze, and sign-off's slack
-               the shift mode's hold repair added leaves about        reset paths, and the partition's reset         check (run 017)
+F2   medium    Release 2.0's partition reset recovery, +0.602 ns, is  The release stays on its edge. The shift       recovery and removal in sign-off's slack check,
+               -0.29 ns in ``func160``. Removing the 0.20 ns that     mode's hold repair is kept off the functional  and the reset network traced against the window
+               the shift mode's hold repair added leaves about        reset paths, and the partition's reset         by make reset-network (run 018)
                -0.09 ns, and an added reset stage would move the      distribution is a buffered tree budgeted
                divider release off edge 5 and fail the testbench      against 6.25 ns less the recovery time
                                                                       (Specification, section 10.3)
-F3   medium    Release 2.0's 100 um spare rule does not protect a     The groups stay at release 2.0's sites and     the spare-cell check's distances and the list
-               metal-only change at 160 MHz. It let a join of about   rules. The Specification gives a join's cost   from the final ``func160`` slacks (open until
-               17 fF cost 0.17 to 0.22 ns against registers with      by distance, and the registers whose           release)
-               over 0.3 ns of slack. A bank read register closed at   ``func160`` slack cannot pay for a join from
+F3   medium    Release 2.0's 100 um spare rule does not protect a     The groups stay at release 2.0's sites and     the spare-cell check's distances, and Spare
+               metal-only change at 160 MHz. It let a join of about   rules. The Specification gives a join's cost   Reach at 160 MHz from the final func160 slacks,
+               17 fF cost 0.17 to 0.22 ns against registers with      by distance, and the registers whose           compared with the layouts by make
+               over 0.3 ns of slack. A bank read register closed at   ``func160`` slack cannot pay for a join from   check-spare-reach (run 018)
                +0.05 ns and 90 um from a group falls to about         their nearest group are listed, as a limit of
                -0.15 ns once a spare is joined to it. Taking the      a metal-only change in the faster grade
                100 um set from the 160 MHz slacks takes in every      (Specification, section 10.4, and Integration
                register under about 1.5 ns of slack at 140 MHz, all   Notes, section 12)
                176 macro read registers among them, and needs about
                eleven more groups a partition
-F4   medium    The testbench fails at 6.25 ns on its own event        Sign-off runs the testbench at the ``func``    the testbench in sign-off at 7.1429 ns, and the
-               timing. On release 2.1's patched RTL it passes every   period, 7.1429 ns, which covers both grades    recorded run at 6.25 ns (run 017)
-               run at 7.1429 ns, but at 6.25 ns three fail: ``swap``  because they share every cycle (F1). The run
+F4   medium    The testbench fails at 6.25 ns on its own event        Sign-off runs the testbench at the ``func``    the testbench in sign-off at 7.1429 ns (run
+               timing. On release 2.1's patched RTL it passes every   period, 7.1429 ns, which covers both grades    018), and the recorded run at 6.25 ns (run 017);
+               run at 7.1429 ns, but at 6.25 ns three fail: ``swap``  because they share every cycle (F1). The run   open until the testbench is updated
                ("exact ring frame missed its cycle"), ``core_reset``  at 6.25 ns is recorded with its cause and
                and ``both_resets`` ("clk_word_out first rose at       listed as the testbench's weakness, and its
                clk_core edge 4 after rst_n rose, expected 5").        fix waits for the next update of the
@@ -283,3 +283,16 @@ a guard computed from the clock's own formula, and a first target frame
 derived from both periods. Moving the two releases by 0.1 ns, or
 starting the SWAP loop at frame 7, made the runs pass on copies of the
 bench that are not part of the project.
+
+The closure step (run 018) corrected F2's window. Recovery is timed
+against the capturing register's early clock, which is 1.25 ns at the
+earliest at the slow corner, so the window's slow end is 5.99 ns at
+160 MHz rather than the 6.21 ns that the late arrival gave. The built
+distribution reaches its last pin in 5.59 ns and keeps +0.39 ns of
+recovery, so the correction changes no layout. The same step found
+that the flow's repair left a pair of ``inv_1`` in front of a bank read
+register, which section 6.2 of the Specification keeps free of logic
+(0.097 ns on a +0.236 ns path), and that the top's constraints, timed
+flat, measure the registers' mean clock over the partitions' registers
+as well, so the view check compares both sides under the view's
+standalone constraints.

@@ -165,8 +165,8 @@ Chip constraints              ``roc_top.<mode>.chip.sdc``                      m
 Partition constraints         ``roc_partition.<mode>.sdc``                     mode
 ============================  ===============================================  ================================
 
-The modes are ``func`` and ``shift``, with ``func160`` from release
-3.0 on (section 12), and the corners are ``slow``
+The modes are ``func`` (140 MHz), ``func160`` (160 MHz, from release
+3.0 on, section 12) and ``shift``, and the corners are ``slow``
 (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C).
 Each timing view comes from its own session of one mode and one corner,
 and the top's views are built over the partition's views of the same
@@ -233,30 +233,42 @@ internal clock latency at the synchronizer (about 1.1 ns slow).
 -------------------------------
 
 ``make check-views`` times the top's view in a wrapper with the block's
-port budgets and the chip constraints, and times the routed block with
-the sign-off parasitics. For each port group, mode, corner and check,
-the worst slacks are compared after each side's clock reconvergence
-pessimism removal credit is taken off. The two must agree within
-20 ps.
+port budgets and the chip constraints, and times the routed block flat,
+with each partition's own netlist and sign-off parasitics under its
+instance. For each port group, mode, corner and check, the worst slacks
+are compared after each side's clock reconvergence pessimism removal
+credit is taken off. The two must agree within 20 ps in every mode
+(``func``, ``func160`` and ``shift``) and at every corner that the
+views are written for (slow, typical and fast).
 
-The block takes this credit on the ADC, array and lane paths, because
+Both sides take the view's standalone constraints
+(``roc_top.<mode>.<corner>.sdc``), whose scan and ring budgets count
+from the registers' mean clock as measured on the top with the
+partitions' views. Timed flat, the block's own constraints would take
+that mean over the partitions' registers as well and move those budgets
+(by 48 ps on ``ring_in`` in the shift mode and by up to 0.37 ns on the
+scan ports in the functional modes), which is no error of the view.
+
+The block takes the credit on the ADC, array and lane paths, because
 the forwarded clock and the capturing or launching register share the
 ``clk_core`` trunk inside it. A Liberty view cannot carry it, so the
 chip sees these ports pessimistic by the credit given in the following
-table.
+table (run 018).
 
 ==============  ==================  ==================
 Corner          Credit, setup (ns)  Credit, hold (ns)
 ==============  ==================  ==================
-slow            0.195 to 0.209      0.199 to 0.214
-fast            0.085 to 0.090      0.085 to 0.090
+slow            0.202 to 0.218      0.204 to 0.218
+typical         0.128 to 0.140      0.129 to 0.140
+fast            0.087 to 0.093      0.088 to 0.094
 ==============  ==================  ==================
 
-With the credit taken off, every item agreed within 20 ps. The largest
-difference was 16.9 ps (ADC hold, functional mode, slow corner). These
-figures are from ``make check-views`` in run 014 (release 2.0); release
-1.0's largest difference was 18.7 ps. The typical corner is not
-compared.
+With the credit taken off, all 243 compared items agreed within 20 ps
+in run 018 (81 in each mode; the reset ports' hold is untimed on both
+sides). The largest difference was 16.6 ps (ADC hold, ``func`` and
+``func160``, slow corner), 8.3 ps at the typical corner and 3.8 ps at
+the fast one. Up to release 2.1 the check timed the block over the
+partitions' views rather than flat and left the typical corner out.
 
 8.6 Path report
 ---------------
@@ -308,7 +320,9 @@ takes all of its views anew.
 
 Release 2.0 carries 12 groups of spare cells in each partition and 21
 in the top's own logic, 69 in the block. The Spare-Cell Map gives each
-group's site, box and cells and each partition's origin; the
+group's site, box and cells and each partition's origin, as release
+3.0's layouts place them (release 2.0's map, with the same sites, is
+kept at its commit); the
 Specification, section 8.2, gives the rules that placed them. A group
 holds two ``sg13g2_sdfrbpq_1``, two each of ``nand2_2``, ``nor2_2`` and
 ``inv_4``, one each of ``a21oi_2``, ``o21ai_1``, ``xor2_1`` and
@@ -407,8 +421,8 @@ leaves), 3 to 6 (the reset nets) and 4 and 5 (the two decision nets),
 so each can still take one load within Liberty's 8. The Spare-Cell Map
 of release 2.1 marks the used cells.
 
-12. Release 3.0: the 160 MHz grade
-==================================
+12. Release 3.0: two speed grades
+=================================
 
 Release 3.0 is the next base revision of the block, built in full, and
 carries release 2.1's function in its RTL. ``BURST`` ends as in release
@@ -416,33 +430,82 @@ carries release 2.1's function in its RTL. ``BURST`` ends as in release
 release 2.1's. The spare cells that release 2.1 joined are unused
 again. An integrator takes all of release 3.0's views anew.
 
+Release 3.0's netlist fills a partition to 53.97% (run 017), within
+0.5 points of 54.0%, so release 2.0's outline, pins, pin order and
+feed points stay and either grade drops into the same chip floorplan
+(Specification, section 10.5).
+
+12.1 Grades
+-----------
+
 One layout is signed off in two speed grades, 140 MHz and 160 MHz. The
 two are the same machine cycle for cycle, and every port budget in ns
-is the same in both (Specification, section 10.2). The block is timed in
-the three modes given below, each with its own constraints at both
-levels in ``constraints/``.
+is the same in both (Specification, section 10.2). A chip times the
+block in ``func`` or in ``func160``, as its grade, with the views and
+chip constraints of that mode, and in ``shift`` for scan. The views
+are those of section 8, written by ``make views`` for all three modes.
+The two grades are compared in the following table.
 
-===========  ==========================  ================================  ======================================
-Mode         Clocks                      Top constraints                   Partition constraints
-===========  ==========================  ================================  ======================================
-``func``     140 MHz, 7.1429 ns          ``roc_top.func.sdc``              ``roc_partition.func.sdc``
-``func160``  160 MHz, 6.25 ns            ``roc_top.func160.sdc``           ``roc_partition.func160.sdc``
-``shift``    25 MHz scan shift           ``roc_top.shift.sdc``             ``roc_partition.shift.sdc``
-===========  ==========================  ================================  ======================================
+====================================  ==================================  ==================================
+Item                                  140 MHz                             160 MHz
+====================================  ==================================  ==================================
+Mode                                  ``func``                            ``func160``
+Block constraints (``constraints/``)  ``roc_top.func.sdc``                ``roc_top.func160.sdc``
+Partition constraints                 ``roc_partition.func.sdc``          ``roc_partition.func160.sdc``
+Timing views                          ``<level>.func.<corner>.lib``       ``<level>.func160.<corner>.lib``
+Standalone and chip constraints       ``roc_top.func.<corner>.sdc``,      ``roc_top.func160.<corner>.sdc``,
+                                      ``roc_top.func.chip.sdc``           ``roc_top.func160.chip.sdc``
+``clk_core``                          7.1429 ns                           6.25 ns
+``clk_word_out``, ``clk_col_out``     14.2858 ns, 28.5716 ns              12.5 ns, 25.0 ns
+``clk_ring``                          100 ns                              100 ns
+ADC inputs, after ``clk_col_out``     valid 2.0 to 11.4 ns                valid 2.0 to 11.4 ns
+``array_ctl``                         11.4 ns before ``clk_col_out``      11.4 ns before ``clk_col_out``
+Lanes, after ``clk_word_out``         1.0 to 7.69 ns                      1.0 to 6.1 ns
+``rst_n``, ``ring_rst_n``             7.1429 ns maximum delay             6.25 ns maximum delay
+Row latency, 20 cycles                142.9 ns                            125.0 ns
+Power, typical corner (run 018)       25.97 mW                            29.62 mW
+Static drop (run 018)                 0.26% (3.13 mV)                     0.30% (3.58 mV)
+====================================  ==================================  ==================================
 
-A chip times the block in ``func`` or in ``func160``, as its grade, with
-the timing views and chip constraints of that mode, and in ``shift`` for
-scan. The views of ``func160`` are written with release 3.0's closure. ``clk_word_out`` and ``clk_col_out`` keep their ratios of 2 and 4,
-and ``clk_ring`` stays at 10 MHz in both grades.
+The power is sign-off's, on the testbench's workload at each grade's
+period with each partition's own workload inside it, and the drop is
+taken at the 44 feed points of section 3. The scan shift mode is the
+same in both grades (25 MHz). The chip constraints hold the forwarded
+clocks, the multicycles of the divided clocks and the reset bounds of
+the mode.
 
-Release 3.0's netlist fills a partition to 53.97% (run 017), within
-0.5 points of 54.0%, so release 2.0's outline, pins and pin order stay
-and the faster grade drops into the same chip floorplan
-(Specification, section 10.5).
-The spare-cell groups keep release 2.0's sites and rules (section 10).
-At 160 MHz a join can cost more than a register's setup slack
-(Specification, section 10.4), so a metal-only change in the faster
-grade cannot reach every register from its nearest group. The list of
-registers that such a change cannot join without a setup failure at
-160 MHz is made from the final ``func160`` slacks and follows at
-release.
+12.2 Metal-only changes by grade
+--------------------------------
+
+The spare-cell groups keep release 2.0's sites, and the rules of
+section 10.2 hold in both grades, with the Spare-Cell Map of release
+3.0's layouts (run 017). At 160 MHz a join can cost more than a
+register's setup slack (Specification, section 10.4), so the faster
+grade adds the following rules.
+
+- Registers out of reach. ``Spare Reach at 160 MHz`` lists the registers
+  whose final ``func160`` setup slack at the slow corner cannot pay for
+  a join from their nearest group into their data input, by the cost of
+  a path through a spare gate and the driver that it loads. It lists 65
+  registers of ``roc_partition`` (of 1,249 timed) and none of the top's
+  (of 828 timed). The partition's are 48 of the pedestal table's read
+  registers, 14 bank read registers and 3 of the lanes' stage 2
+  product registers. A change at 160 MHz must not add logic in front of
+  them, and one that must can serve only the 140 MHz grade. The list is
+  made by ``make spare-reach`` and checked against the layouts by
+  ``make check-spare-reach``.
+- Taps and loads. The list covers joins at a register's data input. A
+  new load on a register's output, or on a net in a tight path, is
+  timed in ``func160`` before the change is taken.
+- Reset distribution. The partition's reset window (Specification,
+  section 10.3) rests on the trunk of seven delay cells and a
+  ``buf_8`` at its ``rst_n`` port, which the functional modes' removal
+  repair sized and the shift mode's hold repair leaves alone. A change
+  must keep that trunk and its nets, and a new reset load inside a
+  partition joins the tree behind it, never the port's net.
+- Timing. Both grades are signed off after a change, ``func160`` with
+  its own constraints, and the views of both are written again.
+
+At 140 MHz every timed register can pay for a join of up to 300 um,
+whose cost is at most 0.68 ns, since the worst setup slack in ``func``
+is +1.005 ns (run 018).

@@ -1011,7 +1011,7 @@ Table and bank read, with the macro clock lead       1.32, 1.45 ns    0.42, 0.56
 Macro inputs, with the lead                          5.64 ns          4.75 ns          6.25 - 0.3 - 1.0 setup - 0.2
 Crossing ``clk_core`` to ``clk_word``, ``clk_col``   7.1429 ns        6.25 ns          one ``clk_core`` period, the tightest edge pair
 Lane outputs, change after ``clk_word_out``          1.0 to 7.69 ns   1.0 to 6.1 ns    12.5 less the 6.4 ns output delay, 1.0 ns hold
-Partition reset distribution, fast / slow            1.42 / 7.10 ns   1.42 / 6.21 ns   below
+Partition reset distribution, fast / slow            1.42 / 6.88 ns   1.42 / 5.99 ns   below
 Insertion, 5.1 ns                                    71%              82%              5.1 / 6.25 of the period
 Partition ``scan_in``, from its mean clock           0.0 to 4.77 ns   0.0 to 4.32 ns   half the period and 1.2 ns
 ===================================================  ===============  ===============  ================================================
@@ -1036,11 +1036,14 @@ be at least 0.8 ns, plus the earliest register clock (0.65 ns), the
 is 1.42 ns. Recovery at the slow corner allows at most one ``clk_core``
 period less the 1.0 ns arrival, the 0.2 ns setup uncertainty and the
 recovery time of ``sg13g2_sdfrbpq_1`` (0.31 ns), plus the earliest
-capturing register's clock (1.47 ns), which is 6.21 ns. The window
-does not depend on the period at the fast end, so the faster grade
-takes its 0.89 ns from the slow end alone. Delay cells are up to 2.6
-times slower at the slow corner than at the fast one, so the 1.42 ns
-that removal needs costs up to about 3.7 ns of the 6.21 ns. The
+capturing register's early clock (1.25 ns with its derate), which is
+5.99 ns. Recovery is timed against the early clock, so the late
+arrival of 1.47 ns that release 3.0's first step took here overstated
+the window by 0.22 ns (6.21 ns). The window does not depend on the
+period at the fast end, so the faster grade takes its 0.89 ns from the
+slow end alone. Delay cells are up to 2.6 times slower at the slow
+corner than at the fast one, so the 1.42 ns that removal needs costs up
+to about 3.7 ns of the 5.99 ns. The
 distribution is therefore a chain of delay cells at the port, sized by
 the functional modes' removal repair, followed by a buffered tree, and
 the shift mode's hold repair leaves it alone. The recovery time is
@@ -1084,7 +1087,101 @@ release 3.0's first layouts the functional modes' removal repair sets
 its delay chain, and recovery keeps +0.42 ns at 160 MHz and removal
 +0.29 ns (run 017). Static drop
 scales with the clock, from release 2.0's 0.26% at the top (run 014) to
-about 0.30%, against the 1.5% limit.
+about 0.30%, against the 1.5% limit. On release 3.0's layouts sign-off
+gives 25.97 mW and 0.26% at 140 MHz and 29.62 mW and 0.30% at 160 MHz
+for the block (typical corner, run 018).
+
+Tight paths
+~~~~~~~~~~~
+
+Four path classes keep under 0.4 ns at 160 MHz on release 3.0's final
+layouts, and the worst path of each ends in partition 0. ``make
+path-detail`` times each of them again in the flat ``func160`` session
+at the slow corner and takes it apart, as given in the following table
+(ns, run 018). The skew on the path is the capture clock less the
+launch clock with the derates, and the lead is the nominal clock
+difference, positive where the macro's clock is the earlier one.
+
+============================  ==================  ==================  ==================  ==================
+Item                          Pedestal write      Table read          Bank read           Lane arithmetic
+============================  ==================  ==================  ==================  ==================
+Launch                        ``u_core_port``     table ``A_DOUT``    bank 1 ``A_DOUT``   ``ratio[2]``
+Capture                       ``held_data[11]``   ``pedestal_word``   ``bank_data[32]``   ``stage2_value``
+Launch clock                  4.188               3.930               3.958               4.188
+Clock to output, access       0.665               5.557               5.417               0.437
+Cells (count)                 4.239 (8)           0 (0)               0.097 (2)           4.731 (30)
+Delay cells among them        1.608 (3)           0                   0                   0
+Wire                          0.154               0                   0                   0.025
+Capture clock                 3.659               3.634               3.611               3.724
+Skew on the path, CRPR        -0.529, +0.023      -0.296, +0.331      -0.347, +0.362      -0.464, +0.331
+Macro clock lead, nominal     \-                  +0.133              +0.074              \-
+Setup, uncertainty            0.331, 0.200        0.324, 0.200        0.315, 0.200        0.344, 0.200
+Slack                         +0.156              +0.204              +0.236              +0.380
+Distance, end to end (um)     1,988               23                  19                  321
+============================  ==================  ==================  ==================  ==================
+
+The pedestal write crosses 1,988 um from the core port to partition
+0's holding register. Its top part takes 2.169 ns in a ``buf_2`` and
+two inverters of drive 1 and 2 on the long net, and its partition part
+2.224 ns, of which 1.608 ns are three delay cells that the hold repair
+put behind the register's enable multiplexer. The two ends share little
+of the tree, so the clock derates cost about 0.42 ns and CRPR returns
+0.02 ns. The delay cells answer the partition's own input hold at
+``ped_data`` (0.0 ns at the pin, +0.17 ns left at the fast corner with
+them in place), while in the block this path keeps +1.62 ns of hold.
+A later change can buy margin here by counting the partition's core
+inputs' minimum from its registers' mean clock, as ``scan_in`` does
+(section 6.5), which lets the repair drop up to 1.6 ns of delay. The
+register's enable loop runs through the same cells and would then keep
+about 0.36 ns of hold at the fast corner, which a partition build must
+confirm. Sizing the two inverters or placing the core port's pedestal
+registers nearer partition 0 buys a smaller share of the 2.17 ns.
+
+The table and bank reads are set by the access time. Their registers
+sit 23 um and 19 um from the macro pin. The table's has no cell in
+front, and the bank's has a pair of ``inv_1`` that the repair added
+(0.097 ns), although section 6.2 keeps these registers free of logic.
+Of the 0.3 ns clock lead that the budget allows, the table takes 0.133
+ns and the bank 0.074 ns, so about 0.17 ns and 0.23 ns are left for a
+later clock tree to take, paid from the macro inputs' setup slack
+(at least +3.92 ns table and +2.97 ns bank). Removing the bank's
+inverter pair adds 0.1 ns.
+
+The lane arithmetic path runs from ``ratio[2]`` through 30 cells of
+the stage 2 multiply, 23 of them of drive 1, over 491 um of cell to
+cell distance for 321 um end to end. Sizing this cone or a copy of the
+ratio register nearer each lane buys margin. A later capture clock is
+limited by the end's worst hold, +0.315 ns at the fast corner.
+
+Reset network as built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's ``rst_n`` reaches its 155 ``RESET_B`` pins through a
+trunk of seven delay cells (six ``dlygate4sd3_1`` and one
+``dlygate4sd2_1``) and a ``buf_8`` at the port, followed by a tree of
+30 ``buf_1``. There is no inverter, ``SET_B`` pin or other load. Every
+pin lies 9 to 12 cells from the port. ``make reset-network`` traces it
+in the partition's ``func160`` session, and its figures (run 018) are
+given below against the window derived above.
+
+=======================================  ==============  ==============  ===================
+Figure                                   Slow            Fast            Window at 160 MHz
+=======================================  ==============  ==============  ===================
+Trunk delay, shortest to longest         3.759 - 4.173   1.601 - 1.781
+Port to pin, shortest                    3.950           1.683           at least 1.42 (fast)
+Port to pin, longest                     5.590           2.346           at most 5.99 (slow)
+Register clock, early                    1.251 - 1.381   0.483 - 0.550
+Recovery slack, worst                    +0.391          +3.080
+Removal slack, worst                     +1.841          +0.272
+=======================================  ==============  ==============  ===================
+
+The trunk sets the short end, since the tree adds 0.08 ns to it at the
+fast corner, and the window is met with 0.26 ns at the fast end and
+0.40 ns at the slow end. The trunk was sized by the functional modes'
+removal repair and not built to a delay target, and the shift mode's
+hold repair leaves these nets alone. The slacks here lie 0.014 to
+0.027 ns under sign-off's for the same checks (recovery +0.418 ns,
+removal +0.286 ns), a difference that was not traced.
 
 10.4 Spare cells at 160 MHz
 ---------------------------
@@ -1123,10 +1220,14 @@ read registers among them. That needs about eleven more groups a
 partition, most of the area that keeps release 2.0's outline.
 
 The registers whose final ``func160`` setup slack cannot pay for a join
-from their nearest group are listed at release, from the final
-``func160`` slacks and the distances that the spare-cell check
-measures. The integration notes give that list as a limit of a
-metal-only change in the 160 MHz grade. It is open until then.
+from their nearest group, by the last column's upper figure, are listed
+in Spare Reach at 160 MHz, generated from the final ``func160`` slacks
+at the slow corner and the distances that the spare-cell check
+measures. On release 3.0's layouts these are 65 of the partition's
+1,249 timed registers (48 of the table's read registers, 14 bank read
+registers and 3 lane product registers) and none of the top's 828
+(run 018). The integration notes give that list as a limit of a
+metal-only change in the 160 MHz grade.
 
 10.5 Outline
 ------------

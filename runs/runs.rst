@@ -43,4 +43,7 @@ Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     
 017  both       placement        -0.303  ---    ---     ---       ---  ---      160 MHz (func160): partition +0.181, top -0.303
 017  both       flat timing      -0.092  -0.33  +0.053  ---       ---  ---      first pass: scan_in padded for slow hold, fixed
 017  both       sign-off         +0.143  0      +0.060  0         0    ---      RTL freeze (782074c): both PASS in 3 modes
+018  both       release          +0.143  0      +0.060  0         0    ---      first try (9d4d908): top faults 17 of 18, stale patch
+018  both       sign-off         +0.143  0      +0.060  0         0    ---      clean clone (4d5ff4a): both PASS, lock compared
+018  both       release          +0.143  0      +0.060  0         0    ---      release 3.0: both PASS with --release, views 252
 ===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

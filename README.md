@@ -10,20 +10,20 @@ group-parallel arrival into raster rows in a corner-turn buffer. The top
 (`roc_top`) holds five clock hubs, the row sequencer, the framer that
 sends one CRC-protected packet per row over 16 lanes, and the master of
 the slow-control ring. It is handed to chip integration as one hard
-block with the views listed in `doc/integration.rst`. Release 3.0, in
-work, adds a 160 MHz grade on the same layout (Specification, section
-10): its RTL is frozen and its first full pass through sign-off is run
-017.
+block with the views listed in `doc/integration.rst`. Release 3.0, the
+current one, is signed off on one layout at 140 MHz and at 160 MHz
+(Specification, section 10).
 
-![roc_top, routed](doc/images/roc_top.png)
+![roc_top release 3.0, routed](doc/images/roc_top_3_0.png)
 
-The picture is the routed and merged GDS of `roc_top` in release 2.0
+The picture is the routed and merged GDS of `roc_top` in release 3.0
 (5,533.92 x 691.74 um, four partitions with their SRAMs), with its 69
-spare-cell groups outlined in yellow, made by `make images` at release
-2.0's commit; the one below is its left end and quarter 0
-(`doc/images/roc_top_q0.png`).
+spare-cell groups outlined in yellow, made by `make images`; the one
+below is its left end and quarter 0 (`doc/images/roc_top_3_0_q0.png`),
+and `doc/images/roc_partition_3_0.png` shows the partition. Release
+2.0's pictures are `doc/images/roc_top.png` and `roc_top_q0.png`.
 
-![roc_top release 2.0, left end and quarter 0](doc/images/roc_top_q0.png)
+![roc_top release 3.0, left end and quarter 0](doc/images/roc_top_3_0_q0.png)
 
 Release 2.1 changes only metal and vias. The picture below is its
 quarter 0 array-control corner (100 x 90 um at the top left of the
@@ -40,6 +40,7 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
 | 1.1 | `d586fe3` | release 1.0's layout with the lane idle word `0xAAAA` put in as an ECO | 010, 011 |
 | 2.0 | `d1aef5b` (release run at `18731ca`) | the next base revision: release 1.1's function in the RTL, spare cells in the base layers of both levels | 012, 013, 014 |
 | 2.1 | `72efd6b` | release 2.0's layout with `BURST` one `clk_col` cycle longer, made in the metal layers alone from spare cells | 015, 016 |
+| 3.0 | `4d5ff4a` | the next base revision: release 2.1's function in the RTL, one layout signed off at 140 MHz and 160 MHz | 017, 018 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -70,6 +71,14 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
   `signoff/roc_top_burst.toml` its sign-off configuration. Its picture is
   `doc/images/roc_top_2_1_array0.png` (quarter 0's array-control
   corner, the used cells and the line register outlined).
+- Release 3.0 rebuilds both levels from RTL that holds release 2.1's
+  function, keeps release 2.0's outline, pins and spare-cell sites, and
+  signs the same layout off in two grades: 140 MHz (`func`) and 160 MHz
+  (`func160`), the same machine cycle for cycle with the same port
+  budgets in ns (Specification, section 10; Integration Notes, section
+  12). Its views cover both grades and the scan shift mode. At 160 MHz
+  a metal-only change cannot join 65 of the partition's registers from
+  their nearest spare group (Spare Reach at 160 MHz).
 - Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
   ab77e20 && make signoff` rebuilds release 1.0 and `git checkout
   d586fe3 && make signoff` both 1.0 and the ECO of 1.1, each with its
@@ -99,37 +108,49 @@ project check of both releases passing, in 52 min, and `make release`
 gave `SIGNOFF PASS` for all three with `--release` (faults 12 of 12,
 18 of 18 and 2 of 2) and 112 of 112 items of the view check within
 20 ps for each top, in 36 min (run 016, `runs/016_release_2_1.rst`; the change itself
-is run 015). "Own" marks a
+is run 015). Release 3.0's layouts and figures come from commit `4d5ff4a`,
+and later commits change documents only. From a clean clone placed
+beside the lock, `make signoff` rebuilt both levels and gave `SIGNOFF
+PASS` for `roc_partition` (31 checks) and `roc_top` (32), `lock`
+included, in `func`, `func160` and `shift`, with every project check
+passing, in 41 min, and `make release` gave `SIGNOFF PASS` for both
+levels with `--release` (faults 12 of 12 and 18 of 18, `lock`
+included), the view check against flat timing in all
+three modes at three corners and the power of the 160 MHz grade, in
+49 min (run 018, `runs/018_release_3_0.rst`; the routed layouts are
+run 017's byte for byte). "(140 MHz)" marks a figure
+of the 160 MHz grade that is the 140 MHz one, since the layout is the
+same. "Own" marks a
 project script; every other figure is the sign-off command's. Release
 1.0's figures are run 008's and release 1.1's run 010's (their own
 skew per partition domain from run 011's rebuild of the same layouts);
 "(1.0)" marks a figure that release 1.1 shares with release 1.0.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Judged by |
-|---|---|---|---|---|---|---|
-| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | sign-off slack |
-| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | sign-off slack |
-| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | own |
-| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | own scan simulation |
-| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | own |
-| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | own |
-| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | own |
-| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | sign-off goals |
-| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | sign-off goals; own |
-| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | own |
-| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | sign-off ir, at the feed points |
-| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | own |
-| DRC, LVS, antennas | no marker | clean | clean | clean | clean | sign-off drc, lvs, antenna |
-| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | own |
-| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | sign-off slack |
-| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | own |
-| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | own |
-| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | own view check |
-| Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | sign-off power |
-| Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | sign-off power |
-| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0, 140 MHz (`func`) | Release 3.0, 160 MHz (`func160`) | Judged by |
+|---|---|---|---|---|---|---|---|---|
+| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | +1.005 / +1.036 ns | +0.221 / +0.143 ns (6.25 ns) | sign-off slack |
+| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns | sign-off slack |
+| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | +1.048 / +0.053 ns | +0.156 / +0.053 ns | own |
+| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | 16 chains, every scan register outside the spares | (140 MHz) | own scan simulation |
+| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 (125.0 ns) | testbench workload |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | 4.25 ns (shift 4.74 ns) | 4.25 ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | 0.29 ns | (140 MHz) | own |
+| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | 0.39 / 0.16 ns | 0.39 / 0.16 ns | own |
+| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | 53.97% | (140 MHz) | own |
+| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | (2.0) | (2.0) | sign-off goals |
+| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | (2.0) | (2.0) | sign-off goals; own |
+| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | 20.16 um | (140 MHz) | own |
+| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | 0.06% / 0.26% | 0.07% / 0.30% | sign-off ir, at the feed points |
+| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | none closer | (140 MHz) | own |
+| DRC, LVS, antennas | no marker | clean | clean | clean | clean | clean | (140 MHz) | sign-off drc, lvs, antenna |
+| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | no marker | (140 MHz) | own |
+| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | +0.133 ns | +0.133 ns | sign-off slack |
+| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | own |
+| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | own |
+| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | own view check |
+| Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | sign-off power |
+| Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | sign-off power |
+| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | sign-off |
 
 The sizes below compare the plan's estimate with what was built; spare
 cells are counted apart and are no part of the planned size. The plan
@@ -150,35 +171,27 @@ design to reach a size.
 
 ## Status
 
-Release 3.0 has reached RTL freeze at commit `782074c` (the RTL has
-not changed since `c0ed689`), after a full pass at 160 MHz through
-sign-off in every mode (run 017, `runs/017_release_3_0_freeze.rst`).
-Its closure and release follow; until then the releases table above
-and the figures below stay those of the releases signed off. From a
-clean clone of the freeze commit, `make signoff` rebuilt both levels
-and gave `SIGNOFF PASS` for `roc_partition` (29 checks) and `roc_top`
-(30) in the modes `func`, `func160` and `shift`, with every project
-check passing ("signoff passed" in 37 min 12 s; `lock` has nothing to
-compare in a clone and passes in the working checkout). A second clean
-clone repeated it with the recorded figures compared (`record` passes)
-and the same routed layouts byte for byte. Its main
-figures are listed below.
+Release 3.0 is released at commit `4d5ff4a` (RTL frozen since
+`c0ed689`, run 017; released in run 018, `runs/018_release_3_0.rst`).
+Both levels are signed off in every mode on one layout: 140 MHz in
+`func`, 160 MHz in `func160`, scan shift in `shift`. Its worst slacks
+from sign-off (run 018) are listed below.
 
 | Figure | Limit | `func` (140 MHz) | `func160` (160 MHz) | `shift` |
 |---|---|---|---|---|
 | Setup, slow corner: partition / top | 0 | +1.005 / +1.036 ns | +0.221 / +0.143 ns | +12.901 / +12.690 ns |
 | Hold, fast corner: partition / top | 0 (50 ps uncertainty) | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns |
-| Partition reset: recovery (slow) / removal (fast) | 0 | +1.311 / +0.286 ns | +0.418 / +0.286 ns | +34.168 / +0.286 ns |
+| Recovery (slow): partition / top | 0 | +1.311 / +2.854 ns | +0.418 / +1.962 ns | +34.168 / +35.687 ns |
+| Removal (fast): partition / top | 0 | +0.286 / +0.281 ns | +0.286 / +0.281 ns | +0.286 / +0.281 ns |
 | Flat setup (slow) / hold (fast) across the hierarchy | 0 | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +4.951 / +0.053 ns |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.25 ns | 4.25 ns | 4.74 ns |
-| Skew block-wide | 0.8 ns | 0.39 ns | 0.39 ns | 0.39 ns |
+| View check against flat timing, largest difference | 20 ps | 16.6 ps | 16.6 ps | 12.0 ps |
+| Power / static drop, block (typical corner) | 1.5% | 25.97 mW / 0.26% | 29.62 mW / 0.30% | --- |
 
 The partition is filled to 53.97%, so release 2.0's outline, pins and
-pin order stay. The freeze layouts are pictured in
-`doc/images/roc_top_3_0.png`, `roc_top_3_0_q0.png` and
-`roc_partition_3_0.png` (`make images`). Review rows F1 to F4 are in the design review with the
-test or run that covers each. What the closure step must do is listed
-at the end of the open items.
+pin order stay. The layouts are pictured in `doc/images/roc_top_3_0.png`,
+`roc_top_3_0_q0.png` and `roc_partition_3_0.png` (`make images`).
+Review rows F1 to F4 are in the design review with the run that covers
+each.
 
 What is closed, with the run that closed it:
 
@@ -209,6 +222,15 @@ What is closed, with the run that closed it:
   changed top with the project's checks, and its views (runs 015 and
   016). Review rows M1 to M3 are in the design review with their
   checks.
+- Release 3.0: release 2.1's function in the RTL, the 160 MHz grade on
+  release 2.0's outline with the cycle schedule kept, the reset window
+  of the partition budgeted and traced, the `scan_in` budget from the
+  registers' mean clock, views of all three modes checked against the
+  block's flat timing at three corners, power and drop at both grades
+  from sign-off, the list of registers out of spare reach at 160 MHz,
+  the make-up of the tightest paths, and both levels signed off and
+  released (runs 017 and 018). Review rows F1 to F4 are in the design
+  review.
 
 What is open or weaker than it reads:
 
@@ -239,15 +261,20 @@ What is open or weaker than it reads:
   two long decision nets gave the change Metal4, Metal5, Via3 and Via4
   masks that a change with short joins alone would not need. The four
   tail flops are in no scan chain, so they and the OR are untested by
-  scan (6,070 of 6,074 scan flops in function use are chained). The
-  clock network's slew is limited by no SDC, so the project's clock
-  slew check has nothing to judge on their clock pins.
+  scan (6,070 of 6,074 scan flops in function use are chained). No
+  SDC and no figure of the specification limits the clock network's
+  slew; sign-off's clocks and electrical checks hold the clock pins to
+  Liberty's limits, and the project's own clock slew check, which had
+  nothing to judge, was taken out in release 3.0.
 - The partition's setup slack fell from +0.804 to +0.602 ns against
   release 1.0, on reset recovery paths that the shift mode's hold
   repair pads; it stands at the target with OCV and uncertainty.
 - The block's timing view is pessimistic by the block's clock
   reconvergence credit on the ADC, array and lane ports (0.20 to
-  0.22 ns slow); the typical corner is not compared by the view check.
+  0.22 ns slow, 0.13 to 0.14 ns typical, 0.09 ns fast). The view check
+  compares both sides under the view's standalone constraints, since
+  the block's own SDC measures the mean clock over the partitions'
+  registers when timed flat.
 - After a ring reset, a new core request is kept from the end of an
   abandoned core action by timing, not by the handshake.
 - The divider registers are simulated by the project's own model of
@@ -255,21 +282,41 @@ What is open or weaker than it reads:
 - Not run: an ATPG of the scan chains and a gate simulation with
   delays. The block carries no metal fill; the kit's density rules are
   read for information only (`make density`).
-- Release 3.0, left for its closure step: the hand-off views of
-  `func160` (`make views` writes `func` and `shift`) and `make release`
-  with the view check at 160 MHz; the list of registers that a
-  metal-only change cannot join at 160 MHz from their nearest spare
-  group, from the final `func160` slacks (review row F3); the spare-cell
-  map of release 3.0's layouts (`doc/spare_map.rst` is release 2.0's);
-  margin on the tightest classes at 160 MHz (pedestal writes from the
-  core port +0.156 ns flat, table read +0.204, bank read +0.236, lane
-  arithmetic +0.380 ns); the partition's reset window is met by a
-  delay chain that the removal repair sets, not by a tree built to a
-  delay target. The locked bench fails three runs at 6.25 ns on its own
-  event timing (review row F4, run 017) until the lock is next updated.
-  The layouts move with small changes of the constraints (0.2 ns of
+- Release 3.0 at 160 MHz: the margins are thin on four classes
+  (pedestal writes from the core port +0.156 ns flat and +0.143 ns in
+  the top's sign-off, table read +0.204, bank read +0.236, lane
+  arithmetic +0.380 ns). The Specification, section 10.3, gives what
+  each is made of and what a later change could buy without a cycle
+  (1.6 ns of hold delay cells on the pedestal path, 0.17 to 0.23 ns of
+  unused macro clock lead, a pair of `inv_1` in front of a bank read
+  register that section 6.2 keeps free of logic); none was tried.
+- The partition's reset window is met by a trunk of seven delay cells
+  that the removal repair sized, not by a tree built to a delay target
+  (5.59 ns slow against 5.99 ns, 1.68 ns fast against 1.42 ns). A
+  metal-only change must keep it (Integration Notes, section 12.2). The
+  project's trace of it reads recovery and removal 14 to 27 ps below
+  sign-off's figures; the difference was not traced.
+- Spare reach at 160 MHz: 65 of the partition's registers cannot take
+  a join from their nearest group, and the list covers joins at a data
+  input only, not taps on a register's output. It is made with
+  sign-off's parasitics; the project's own extraction gives 63, so the
+  comparison with the layouts runs only where sign-off has run, and the
+  fault of the list shows its generator failing, not its comparison.
+- The locked testbench fails three runs at 6.25 ns on its own event
+  timing (review row F4, run 017): `core_reset` and `both_resets`
+  release `rst_n` in the time step of a `clk_core` rise, where its guard
+  depends on process order, and `swap` targets a ring frame that lies
+  too close at 6.25 ns. It needs resets released a quarter period after
+  a `clk_core` rise, a guard from the clock's own formula and a first
+  target frame derived from both periods. Sign-off runs it at
+  7.1429 ns, which covers both grades cycle for cycle; the passes at
+  7.1429 ns rest on 2 to 3 ps between events and one seed.
+- The power of the 160 MHz grade counts each partition with its own
+  workload at 6.25 ns; the top's workload is paced by the ring, so its
+  length in ns is the same at both grades.
+- The layouts move with small changes of the constraints (0.2 ns of
   `scan_in` budget moved the top's ECO-stage slack by 0.5 ns in a
-  trial).
+  trial of run 017).
 
 ## Building and testing
 
@@ -287,19 +334,25 @@ the ECO stage after routing), runs the whole sign-off of
 `roc_partition` and `roc_top` in the modes `func` (140 MHz), `func160`
 (160 MHz) and `shift`, and then the project's own checks in all three
 modes: insertion, skew, flat timing across the hierarchy, the hand-off
-path report, utilization, channels, outline, feed points, TopMetal2
-spacing, clock slew, the scan shift simulation, the stricter antenna
-deck, the four-state check, the proofs of two reset mutants and of
-survivors 104 and 30, the bench with the handshake checker, and the
-spare-cell items on the placed and final layouts of both levels (`make
-check-spares`). `TIMING_MISSES=record` lets a layout with timing
+path report, the make-up of the tightest 160 MHz paths (`make
+path-detail`), the partition's reset network against its window (`make
+reset-network`), utilization, channels, outline, feed points, TopMetal2
+spacing, the scan shift simulation, the stricter antenna deck, the
+four-state check, the proofs of two reset mutants and of survivors 104
+and 30, the bench with the handshake checker, the spare-cell items on
+the placed and final layouts of both levels (`make check-spares`) and
+the list of registers out of spare reach at 160 MHz against the
+layouts (`make check-spare-reach`; `make spare-reach` writes it). `TIMING_MISSES=record` lets a layout with timing
 misses after its ECO stage reach its GDS, with the misses written
 beside the ECO report, for a first pass however dirty; by default such
 a miss stops the flow. `SIGNOFF_FLAGS=--record` renews the recorded
 figures (`runs/signoff.csv`). `make release` builds the hand-off views
-(`make views`), runs the sign-off command with `--release` on both
-levels and checks the views against the block (`make check-views`);
-release 3.0's views of the `func160` mode follow with its closure.
+of the three modes (`make views`), runs the sign-off command with
+`--release` on both levels, checks the views against the block's flat
+timing at the slow, typical and fast corners (`make check-views`) and
+gives the power and static drop of the 160 MHz grade from the sign-off
+command (`make signoff-power160`: the partition signed off in full with
+its power taken in `func160`, then the top's power and IR drop).
 `make images` draws release 3.0's pictures, and `python3
 scripts/path_classes.py build/checks/path_report.tsv` gives the worst
 path of each class by mode from the path report. Each stage is redone
