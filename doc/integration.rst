@@ -468,8 +468,8 @@ Static drop (run 018)                 0.26% (3.13 mV)                     0.30% 
 ====================================  ==================================  ==================================
 
 The power is sign-off's, on the testbench's workload at each grade's
-period with each partition's own workload inside it, and the drop is
-taken at the 44 feed points of section 3. The scan shift mode is the
+period, with each partition counted at the power of its own workload at
+that period, and the drop is taken at the 44 feed points of section 3. The scan shift mode is the
 same in both grades (25 MHz). The chip constraints hold the forwarded
 clocks, the multicycles of the divided clocks and the reset bounds of
 the mode.
@@ -483,7 +483,7 @@ section 10.2 hold in both grades, with the Spare-Cell Map of release
 register's setup slack (Specification, section 10.4), so the faster
 grade adds the following rules.
 
-- Registers out of reach. ``Spare Reach at 160 MHz`` lists the registers
+- Registers out of reach. Spare Reach at 160 MHz lists the registers
   whose final ``func160`` setup slack at the slow corner cannot pay for
   a join from their nearest group into their data input, by the cost of
   a path through a spare gate and the driver that it loads. It lists 65

@@ -369,7 +369,7 @@ each one runs.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes, spare-cell map, pictures |
+| `doc/` | specification, interface, design review, integration notes, spare-cell map, registers out of spare reach at 160 MHz, pictures |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/`, `top/` |
 | `model/`, `tb/` | reference model, self-checking testbenches, handshake checker, mutant and survivor proofs |
 | `constraints/` | SDC by level and mode (`func`, `func160`, `shift`) |
