@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 include = "signoff/roc_partition.limits.toml"
 name    = "$run_name"
-design  = "designs/roc_partition.json"
+design  = "$design_file"
 
 # The hub divides clk_core and aligns the three clocks at the ports.
 related_clocks = [["clk_core", "clk_word", "clk_col"]]
@@ -11,8 +11,10 @@ related_clocks = [["clk_core", "clk_word", "clk_col"]]
 # The mode and the bench run that give power and IR drop. The 160 MHz
 # grade's whole run (make signoff-power160) sets power_mode=func160,
 # adds +period_ns=6.25 to the workload and records its figures under
-# a name of its own.
+# a name of its own. Its bench runs at the 160 MHz grade with a design
+# file of that period (make signoff-bench160).
 [vars]
+design_file    = "designs/roc_partition.json"
 run_name       = "roc_partition"
 power_mode     = "func"
 power_workload = "test=partition_workload"

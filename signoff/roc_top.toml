@@ -2,10 +2,13 @@
 # roc_top.toml : top-level sign-off configuration
 # ---------------------------------------------------------------
 include = ["signoff/roc_top.limits.toml", "signoff/roc_top.block.toml"]
-design  = "design.json"
+design  = "$design_file"
 
-# The partition's timing views; an early run may point elsewhere.
+# The partition's timing views; an early run may point elsewhere. The
+# bench runs at the 160 MHz grade with a design file of that period
+# (make signoff-bench160).
 [vars]
+design_file     = "design.json"
 partition_views = "build/roc_top/abstract"
 # The mode and the bench run that give power and IR drop; a run of
 # power and ir at the 160 MHz grade sets power_mode=func160 and adds
