@@ -140,6 +140,8 @@ include $(sort $(wildcard flow/*/block.mk))
 include scripts/checks.mk
 include scripts/antenna.mk
 include scripts/views.mk
+include scripts/sdf.mk
+include scripts/gatesim.mk
 
 # ---------------------------------------------------------------
 # Sign-off runs
@@ -185,6 +187,7 @@ help:
 	@echo "blocks: $(BLOCKS)"
 	@echo "stages: synth floorplan place clock route eco gds (as STAGE-BLOCK), abstract-roc_top"
 	@echo "checks: equiv-BLOCK equiv-place-BLOCK check-floorplan-BLOCK signoff-design-BLOCK signoff-early-BLOCK ci"
+	@echo "sdf: sdf sdf-fault sdf-period check-sdf-inputs sim-sdf-annotation sim-sdf"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/flow

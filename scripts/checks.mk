@@ -372,9 +372,27 @@ signoff-power160:
 	if [ -n "$$failed" ]; then echo "signoff-power160 failed:$$failed"; exit 1; fi; \
 	echo "signoff-power160 passed"
 
+# Sign-off's own bench at the 160 MHz grade: each level's design file
+# copied with the grade's clk_core period (the divided clocks follow),
+# and only the design and bench checks run on it.
+BENCH160_OUT := $(CHECKS_SIGNOFF)/bench160
+
+signoff-bench160:
+	@mkdir -p $(BENCH160_OUT)
+	python3 scripts/design_grade.py --design design.json --period $(POWER160_PERIOD) --out $(BENCH160_OUT)/roc_top.json
+	python3 scripts/design_grade.py --design designs/roc_partition.json --period $(POWER160_PERIOD) \
+	  --out $(BENCH160_OUT)/roc_partition.json
+	@failed=""; \
+	for level in roc_partition roc_top; do \
+	  signoff run signoff/$$level.toml -D design_file=$(BENCH160_OUT)/$$level.json --only design,bench \
+	    --out $(BENCH160_OUT)/$$level -j $(THREADS) || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-bench160 failed:$$failed"; exit 1; fi; \
+	echo "signoff-bench160 passed"
+
 # A release judges the same layouts with the release bars, after the
-# views, which the view check's fault reads, and gives the power of
-# the 160 MHz grade.
+# views, which the view check's fault reads, gives the power of the
+# 160 MHz grade and simulates the final netlists with delays.
 release:
 	$(MAKE) views
 	@failed=""; \
@@ -383,10 +401,11 @@ release:
 	done; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory signoff-power160 || failed="$$failed signoff-power160"; \
+	$(MAKE) --no-print-directory gatesim || failed="$$failed gatesim"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
 	echo "release passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report path-detail path-detail-classes \
         $(addprefix path-detail-,$(CHECK_CORNERS)) reset-network $(addprefix reset-network-,$(CHECK_CORNERS)) \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density signoff-power160 \
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density signoff-power160 signoff-bench160 \
         check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map spare-reach check-spare-reach
