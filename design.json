@@ -76,7 +76,8 @@
       "+test=ring_loop",
       "+test=idle_word",
       "+test=burst_tail",
-      "+test=tail_reset"
+      "+test=tail_reset",
+      "+test=late_request"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,10 +60,13 @@ module roc_tb;
 
   real     core_period   = 7.1429;
   real     ring_period   = 100.0;
-  real     ring_phase    = 23.917;
+  real     ring_phase    = 30.0;
+  real     ring_in_delay = 40.0;
   string   test_name     = "workload";
   int      seed          = 1;
   bit      bad_model     = 1'b0;
+  bit      plant_late    = 1'b0;
+  bit      trace_crossings = 1'b0;
   int      ring_delay    = 3;
   int      host_window   = 2;
   real     watchdog_us   = 4000.0;
@@ -72,7 +75,6 @@ module roc_tb;
   int      error_count   = 0;
   longint  ring_cycle    = 0;
   longint  core_cycle    = 0;
-  realtime ring_edge_time = 0.0;
 
   function automatic void fail(string text);
     error_count++;
@@ -80,6 +82,7 @@ module roc_tb;
   endfunction
 
   task automatic finish_bench();
+    print_phases();
     if (error_count > 0) begin
       $display("BENCH: %0d errors", error_count);
       $display("BENCH FAIL");
@@ -93,50 +96,170 @@ module roc_tb;
   // Clocks
   // ===============================================================
 
+  // clk_core runs in segments of one period each. A segment starts at a
+  // falling edge of the one before, so its edges lie at start + k * period / 2.
+  realtime core_segment_start[$];
+  real     core_segment_period[$];
+  bit      clocks_ready = 1'b0;
+
+  // clk_ring is detuned from 100 ns by 0.2% to 0.8% and its first edge
+  // drawn across a clk_core period, both from the seed, so that its
+  // edges sweep the clk_core cycle in every run.
+  function automatic void setup_clocks();
+    logic [31:0] draw;
+    real         detune;
+    void'($value$plusargs("period_ns=%f", core_period));
+    draw        = mix32(32'(seed) ^ 32'h52494E47);
+    detune      = 0.002 + 0.006 * real'(draw[15:0]) / 65536.0;
+    ring_period = 100.0 * (draw[31] ? 1.0 + detune : 1.0 - detune);
+    ring_phase  = 30.0 + core_period * real'(draw[30:16]) / 32768.0;
+    void'($value$plusargs("ring_ns=%f", ring_period));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
+    // ring_in within the interface's 50 ns, a quarter period from both edges
+    ring_in_delay = 0.4 * ring_period;
+    core_segment_start.push_back(0.0);
+    core_segment_period.push_back(core_period);
+    clocks_ready = 1'b1;
+  endfunction
+
   // absolute edge times, so the period does not drift by rounding
   initial begin
+    int      segment;
     longint  edge_index;
     realtime next_edge;
-    #0;
-    void'($value$plusargs("period_ns=%f", core_period));
+    wait (clocks_ready);
+    segment    = 0;
     edge_index = 0;
     forever begin
       edge_index++;
-      next_edge = edge_index * (core_period / 2.0);
+      next_edge = core_segment_start[segment] + edge_index * (core_segment_period[segment] / 2.0);
       #(next_edge - $realtime);
       if (!clk_core) core_cycle++;
       clk_core = ~clk_core;
+      if (!clk_core && segment + 1 < core_segment_start.size() &&
+          next_edge > core_segment_start[segment + 1] - 0.001) begin
+        segment++;
+        edge_index = 0;
+      end
     end
   end
 
   initial begin
     longint  edge_index;
     realtime next_edge;
-    #0;
-    void'($value$plusargs("ring_ns=%f", ring_period));
-    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
+    wait (clocks_ready);
     edge_index = 0;
     forever begin
       next_edge = ring_phase + edge_index * (ring_period / 2.0);
       #(next_edge - $realtime);
-      if (!clk_ring) begin
-        ring_cycle++;
-        ring_edge_time = $realtime;
-      end
+      if (!clk_ring) ring_cycle++;
       clk_ring = ~clk_ring;
       edge_index++;
     end
   end
 
-  // first rising edge of clk_ring at or after a time
-  function automatic longint ring_cycle_at(realtime when);
-    real cycles;
-    cycles = (when - ring_edge_time) / ring_period;
-    return ring_cycle + longint'($ceil(cycles - 1.0e-6));
+  // ---------------------------------------------------------------
+  // Edge formulas
+  // ---------------------------------------------------------------
+
+  function automatic int core_segment_at(realtime when);
+    int segment;
+    segment = 0;
+    while (segment + 1 < core_segment_start.size() && when >= core_segment_start[segment + 1]) segment++;
+    return segment;
   endfunction
 
+  function automatic real core_period_at(realtime when);
+    return core_segment_period[core_segment_at(when)];
+  endfunction
+
+  // first rising edge of clk_core at or after a time
+  function automatic realtime core_rise_from(realtime when);
+    int      segment;
+    real     period;
+    realtime rise;
+    segment = core_segment_at(when);
+    period  = core_segment_period[segment];
+    rise    = core_segment_start[segment] +
+              ($ceil((when - core_segment_start[segment]) / period - 0.5 - 1.0e-9) + 0.5) * period;
+    if (segment + 1 < core_segment_start.size() && rise > core_segment_start[segment + 1])
+      rise = core_segment_start[segment + 1] + core_segment_period[segment + 1] / 2.0;
+    return rise;
+  endfunction
+
+  // last rising edge of clk_core at or before a time, or -1 before the first
+  function automatic realtime core_rise_until(realtime when);
+    int  segment;
+    real period;
+    real count;
+    segment = core_segment_at(when);
+    period  = core_segment_period[segment];
+    count   = $floor((when - core_segment_start[segment]) / period - 0.5 + 1.0e-9);
+    if (count >= 0.0) return core_segment_start[segment] + (count + 0.5) * period;
+    if (segment == 0) return -1.0;
+    return core_segment_start[segment] - core_segment_period[segment - 1] / 2.0;
+  endfunction
+
+  // the n-th rising edge of clk_core after a time
+  function automatic realtime core_rise_after(realtime when, int count = 1);
+    realtime rise;
+    rise = when;
+    for (int i = 0; i < count; i++) rise = core_rise_from(rise + 0.0005);
+    return rise;
+  endfunction
+
+  function automatic real core_edge_distance(realtime when);
+    realtime last_rise;
+    real     ahead;
+    last_rise = core_rise_until(when);
+    ahead     = core_rise_from(when) - when;
+    if (last_rise < 0.0) return ahead;
+    return (when - last_rise < ahead) ? when - last_rise : ahead;
+  endfunction
+
+  // position of a time in its clk_core cycle, in sixteenths
+  function automatic int core_phase_bin(realtime when);
+    int bin;
+    bin = int'($floor(16.0 * (when - core_rise_until(when)) / core_period_at(when)));
+    return bin > 15 ? 15 : bin;
+  endfunction
+
+  // clk_ring rises at ring_phase + k * ring_period; ring_cycle counts them from 1
   function automatic realtime ring_time_of(longint cycle);
-    return ring_edge_time + (cycle - ring_cycle) * ring_period;
+    return ring_phase + (cycle - 1) * ring_period;
+  endfunction
+
+  // first rising edge of clk_ring at or after a time
+  function automatic longint ring_cycle_at(realtime when);
+    if (when <= ring_phase) return 1;
+    return longint'($ceil((when - ring_phase - 0.002) / ring_period)) + 1;
+  endfunction
+
+  function automatic real ring_edge_distance(realtime when);
+    real offset;
+    if (when <= ring_phase) return ring_phase - when;
+    offset = (when - ring_phase) - ring_period * $floor((when - ring_phase) / ring_period);
+    return (offset < ring_period - offset) ? offset : ring_period - offset;
+  endfunction
+
+  // first falling edge of clk_core at or after a time
+  function automatic realtime core_fall_from(realtime when);
+    realtime rise;
+    rise = core_rise_from(when - core_period_at(when) / 2.0);
+    return rise + core_period_at(rise) / 2.0;
+  endfunction
+
+  // Switches clk_core to another period from its first falling edge at
+  // or after a time, at least one cycle ahead, and returns that edge.
+  function automatic realtime switch_core_period(realtime earliest, real period);
+    realtime start;
+    if (earliest < $realtime + core_period_at($realtime)) earliest = $realtime + core_period_at($realtime);
+    start = core_fall_from(earliest);
+    if (start <= core_segment_start[core_segment_start.size() - 1])
+      fail("bench: clk_core period switched inside an earlier segment");
+    core_segment_start.push_back(start);
+    core_segment_period.push_back(period);
+    return start;
   endfunction
 
   task automatic wait_ring(int cycles);
@@ -149,6 +272,151 @@ module roc_tb;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
+  endtask
+
+  // ===============================================================
+  // Stimulus timing
+  // ===============================================================
+
+  // Every input changes at least a quarter period from the rising edges
+  // of the clock that samples it. The ADC inputs are judged against the
+  // clk_col_out rises, the other inputs against the edge formulas of
+  // clk_core and clk_ring. TIME_STEP allows for the 1 ps rounding of
+  // the bench's delays.
+  localparam real TIME_STEP = 0.002;
+
+  localparam int STIMULUS_ADC      = 0;
+  localparam int STIMULUS_RING_IN  = 1;
+  localparam int STIMULUS_RST      = 2;
+  localparam int STIMULUS_RING_RST = 3;
+  localparam int STIMULUS_MODE     = 4;
+  localparam int STIMULI           = 5;
+
+  string   stimulus_name[STIMULI] = '{"ADC inputs", "ring_in", "rst_n", "ring_rst_n", "test_mode and scan"};
+  longint  stimulus_changes[STIMULI];
+  real     stimulus_least[STIMULI];
+  realtime col_rise_time[4];
+  realtime adc_change_time[4];
+
+  function automatic void stimulus_check(int kind, real distance, real limit);
+    stimulus_changes[kind]++;
+    if (distance < stimulus_least[kind]) stimulus_least[kind] = distance;
+    if (distance < limit - TIME_STEP)
+      fail($sformatf("%s changed %0.3f ns from a rising edge of the sampling clock, less than a quarter period (%0.3f ns)",
+                     stimulus_name[kind], distance, limit));
+  endfunction
+
+  initial begin
+    for (int kind = 0; kind < STIMULI; kind++) begin
+      stimulus_changes[kind] = 0;
+      stimulus_least[kind]   = 1.0e9;
+    end
+    for (int q = 0; q < 4; q++) begin
+      col_rise_time[q]   = -1.0;
+      adc_change_time[q] = -1.0;
+    end
+  end
+
+  always @(ring_in) if (clocks_ready && $realtime > 0.0)
+    stimulus_check(STIMULUS_RING_IN, ring_edge_distance($realtime), ring_period / 4.0);
+
+  always @(ring_rst_n) if (clocks_ready && $realtime > 0.0)
+    stimulus_check(STIMULUS_RING_RST, ring_edge_distance($realtime), ring_period / 4.0);
+
+  always @(rst_n) if (clocks_ready && $realtime > 0.0)
+    stimulus_check(STIMULUS_RST, core_edge_distance($realtime), core_period_at($realtime) / 4.0);
+
+  always @(test_mode or scan_en or scan_in) if (clocks_ready && $realtime > 0.0)
+    stimulus_check(STIMULUS_MODE, core_edge_distance($realtime), core_period_at($realtime) / 4.0);
+
+  // A clk_col cycle is four clk_core cycles, which the formula gives
+  // also where clk_core changes its period.
+  for (genvar q = 0; q < 4; q++) begin : g_adc_timing
+    wire [207:0] quarter_inputs = {adc_high[96 * q +: 96], adc_low[96 * q +: 96], adc_flag[16 * q +: 16]};
+
+    always @(quarter_inputs) begin
+      if (col_rise_time[q] >= 0.0 && $realtime > adc_change_time[q])
+        stimulus_check(STIMULUS_ADC, $realtime - col_rise_time[q],
+                       (core_rise_after(col_rise_time[q], 4) - col_rise_time[q]) / 4.0);
+      adc_change_time[q] = $realtime;
+    end
+
+    always @(posedge clk_col_out[q]) begin
+      if (col_rise_time[q] >= 0.0 && adc_change_time[q] > col_rise_time[q])
+        stimulus_check(STIMULUS_ADC, $realtime - adc_change_time[q], ($realtime - col_rise_time[q]) / 4.0);
+      col_rise_time[q] = $realtime;
+    end
+  end
+
+  function automatic void stimulus_summary();
+    for (int kind = 0; kind < STIMULI; kind++) begin
+      if (stimulus_changes[kind] > 0)
+        $display("BENCH: %0d changes of %s, the closest %0.3f ns from a sampling edge", stimulus_changes[kind],
+                 stimulus_name[kind], stimulus_least[kind]);
+    end
+  endfunction
+
+  // ===============================================================
+  // Resets
+  // ===============================================================
+
+  // A reset is asserted where the clock that samples it leaves a quarter
+  // period on either side, and released a quarter clk_core period after
+  // a clk_core rise. ring_rst_n also keeps a quarter clk_ring period from
+  // every clk_ring rise.
+  function automatic bit core_clear(realtime when);
+    return core_edge_distance(when) >= core_period_at(when) / 4.0 - TIME_STEP;
+  endfunction
+
+  function automatic bit ring_clear(realtime when);
+    return ring_edge_distance(when) >= ring_period / 4.0 - TIME_STEP;
+  endfunction
+
+  function automatic realtime reset_release_time(realtime earliest, bit ring_side);
+    realtime when;
+    when = core_rise_from(earliest - core_period_at(earliest) / 4.0);
+    when = when + core_period_at(when) / 4.0;
+    while (ring_side && !ring_clear(when)) begin
+      when = core_rise_after(when);
+      when = when + core_period_at(when) / 4.0;
+    end
+    return when;
+  endfunction
+
+  function automatic realtime assert_time(realtime earliest, bit ring_side);
+    if (ring_side ? ring_clear(earliest) : core_clear(earliest)) return earliest;
+    return reset_release_time(earliest, ring_side);
+  endfunction
+
+  function automatic void core_reset_times(realtime earliest, real length_ns, output realtime fall,
+                                           output realtime rise);
+    fall = assert_time(earliest, 1'b0);
+    rise = reset_release_time(fall + length_ns, 1'b0);
+  endfunction
+
+  task automatic pulse_core_reset(real length_ns);
+    realtime fall, rise;
+    core_reset_times($realtime, length_ns, fall, rise);
+    #(fall - $realtime);
+    rst_n = 1'b0;
+    #(rise - $realtime);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring_reset(real length_ns);
+    realtime fall, rise;
+    fall = assert_time($realtime, 1'b1);
+    rise = reset_release_time(fall + length_ns, 1'b1);
+    #(fall - $realtime);
+    ring_rst_n = 1'b0;
+    #(rise - $realtime);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic set_both_resets(logic level, realtime earliest);
+    #(reset_release_time(earliest, 1'b1) - $realtime);
+    rst_n      = level;
+    ring_rst_n = level;
   endtask
 
   // ===============================================================
@@ -431,6 +699,8 @@ module roc_tb;
     end
   endtask
 
+  // The ADC inputs change half a clk_col period after the edge, midway
+  // between the two edges that capture them.
   task automatic array_edge(int quarter);
     realtime    edge_time;
     logic [5:0] lines;
@@ -446,7 +716,7 @@ module roc_tb;
       driven_record[quarter] = null;
     end
     control_step(quarter, lines, edge_time);
-    #3;
+    #((edge_time + core_rise_after(edge_time, 4)) / 2.0 - $realtime);
     if (!rst_n) return;
     drive_quarter(quarter);
   endtask
@@ -495,16 +765,12 @@ module roc_tb;
   end
 
   // The dividers leave reset four clk_core cycles after rst_n rises and
-  // start at the next edge. A release in the time step of a clk_core
-  // edge is not judged.
-  realtime core_rise_time = 0.0;
-
-  always @(posedge clk_core) core_rise_time = $realtime;
-
+  // start at the next edge. A release within 50 ps of a clk_core rise,
+  // by the clock's own formula, is not judged.
   always @(posedge rst_n) begin
     int edges;
     bit judged;
-    judged = bench_armed && !test_mode && $realtime - core_rise_time > 0.05;
+    judged = bench_armed && !test_mode && core_edge_distance($realtime) > 0.05;
     edges  = 0;
     while (rst_n && edges < 8 && clk_word_out[0] !== 1'b1) begin
       @(posedge clk_core);
@@ -579,11 +845,13 @@ module roc_tb;
   endfunction
 
   // Packets are framed by time, because a header, pixel or CRC word can
-  // equal the idle word.
+  // equal the idle word. The lanes are sampled an eighth of a clk_core
+  // period after the edge, ahead of any input change, which keeps a
+  // quarter period from the edge.
   always @(posedge clk_word_out[0]) begin
     realtime edge_time;
     edge_time = $realtime;
-    #2;
+    #(core_period / 8.0);
     lane_sample(edge_time);
   end
 
@@ -644,7 +912,7 @@ module roc_tb;
   end
 
   always @(posedge clk_core) begin
-    #2;
+    #(core_period / 8.0);
     reset_lane_sample();
   end
 
@@ -1015,6 +1283,7 @@ module roc_tb;
     edge_time = $realtime;
     #75;
     ring_receive(cycle, edge_time);
+    crossing_update(cycle);
   end
 
   function automatic void ring_receive(longint cycle, realtime edge_time);
@@ -1059,6 +1328,7 @@ module roc_tb;
   // frame from the master, then the other nodes in ring order
   function automatic void ring_frame_done(ring_frame_t frame, longint end_cycle, realtime start_time);
     tx_entry entry;
+    note_slot(frame, rx_start_cycle);
     if (^frame === 1'bx) begin
       fail("unknown bits in a ring_out frame");
       return;
@@ -1096,11 +1366,12 @@ module roc_tb;
   tx_entry tx_current;
   int      tx_index = 0;
   longint  tx_last_end = -10;
+  longint  tx_last_bit = -10;
 
   always @(posedge clk_ring) begin
     longint cycle;
     cycle = ring_cycle;
-    #20;
+    #(ring_in_delay);
     ring_transmit(cycle);
   end
 
@@ -1161,7 +1432,9 @@ module roc_tb;
         tx_current = tx_queue[pick];
         tx_queue.delete(pick);
         tx_index = 0;
+        tx_last_bit = cycle + RING_FRAME_BITS - 1;
         count_lost(tx_current.frame);
+        note_arrival(tx_current.frame, cycle);
       end
     end
 
@@ -1170,7 +1443,7 @@ module roc_tb;
       tx_index++;
       if (tx_index == RING_FRAME_BITS) begin
         if (tx_current.request != null)
-          tx_current.request.sent_end_time = $realtime - 20.0 + ring_period;
+          tx_current.request.sent_end_time = ring_time_of(cycle + 1);
         tx_current = null;
         tx_last_end = cycle;
       end
@@ -1185,6 +1458,173 @@ module roc_tb;
     if (frame.dest == ABSENT_NODE) return;
     if (frame.lap) lost_expected++;
     else if (frame.dest == 0 && frame.kind != KIND_WRITE && frame.kind != KIND_READ) lost_expected++;
+  endfunction
+
+  // An exact frame placed this many cycles ahead always clears a frame
+  // already on ring_in and its gap.
+  localparam int RING_LEAD_CYCLES = 2 * RING_FRAME_BITS + 3;
+
+  // first clk_ring cycle, at least lead cycles ahead, at which an exact
+  // frame can start behind the frame now on ring_in
+  function automatic longint ring_free_cycle(int lead);
+    longint cycle;
+    cycle = ring_cycle + lead;
+    if (tx_current != null && cycle < tx_last_bit + 2) cycle = tx_last_bit + 2;
+    return cycle;
+  endfunction
+
+  // ===============================================================
+  // Clock crossings, phase at capture
+  // ===============================================================
+
+  // The bench places the clk_ring edge of each crossing in the clk_core
+  // cycle, in sixteenths, from pin events alone.
+  //   request      the clk_ring edge that raises core_request: one cycle
+  //                after the master queues a core access, when the queue
+  //                was empty and the last handshake ended
+  //   acknowledge  the first clk_ring edge after the clk_core edge that
+  //                raises core_acknowledge, the fourth after the request
+  //                for START, SWAP and the core's reads
+  //   core_ready   the first clk_ring edge after the clk_core edge at
+  //                which clk_word_out first rises after rst_n
+  // A frame whose start bit is driven in cycle c is queued at the rising
+  // edge of cycle c + 51: two input registers, 47 more bits, the frame's
+  // done flag and the push. Pedestal writes wait for the table and give
+  // no acknowledge edge at the pins. Only crossings at the grade's own
+  // clk_core period are counted.
+  localparam int CROSS_REQUEST     = 0;
+  localparam int CROSS_ACKNOWLEDGE = 1;
+  localparam int CROSS_READY       = 2;
+  localparam int CROSSINGS         = 3;
+  localparam int QUEUE_CYCLES      = RING_FRAME_BITS + 3;
+
+  typedef struct {
+    longint start_cycle;
+    longint push_cycle;
+    bit     core_access;
+    bit     fixed_acknowledge;
+  } master_arrival_t;
+
+  string           crossing_name[CROSSINGS] = '{"request", "acknowledge", "core_ready"};
+  int              phase_count[CROSSINGS][16];
+  master_arrival_t arrivals[$];
+  longint          slot_pops[$];
+  int              queue_depth          = 0;
+  longint          last_pop_cycle       = -100;
+  realtime         core_ready_since     = 1.0e18;
+  realtime         ring_fall_time       = -1.0e18;
+  realtime         ring_rise_time       = -1.0e18;
+  bit              ready_pending        = 1'b0;
+  int              queue_model_errors   = 0;
+
+  function automatic bit in_grade(realtime first, realtime last);
+    return core_segment_at(first) == core_segment_at(last) && core_period_at(first) == core_period;
+  endfunction
+
+  function automatic void count_phase(int kind, realtime when);
+    phase_count[kind][core_phase_bin(when)]++;
+    if (trace_crossings)
+      $display("BENCH: %s crossing at %0.3f ns, phase %0d", crossing_name[kind], when, core_phase_bin(when));
+  endfunction
+
+  function automatic void note_arrival(ring_frame_t frame, longint start_cycle);
+    master_arrival_t arrival;
+    bit              to_master;
+    bit              core_read;
+    if (frame.kind == KIND_EMPTY || frame.lap) return;
+    to_master = frame.dest == 0;
+    if (to_master && frame.kind != KIND_WRITE && frame.kind != KIND_READ) return;
+    core_read = (frame.addr >= ADDR_STATUS && frame.addr <= ADDR_ROW) ||
+                (frame.addr >= ADDR_WROWS && frame.addr <= ADDR_WLAT);
+    arrival.start_cycle       = start_cycle;
+    arrival.push_cycle        = start_cycle + QUEUE_CYCLES;
+    arrival.fixed_acknowledge = to_master && (frame.kind == KIND_WRITE ?
+                                              (frame.addr == ADDR_START || frame.addr == ADDR_SWAP) : core_read);
+    arrival.core_access       = arrival.fixed_acknowledge ||
+                                (to_master && frame.kind == KIND_WRITE && frame.addr[15:11] == 5'b00010);
+    arrivals.push_back(arrival);
+  endfunction
+
+  function automatic void take_pop();
+    last_pop_cycle = slot_pops.pop_front();
+    queue_depth--;
+    if (queue_depth < 0) begin
+      queue_depth = 0;
+      queue_model_errors++;
+    end
+  endfunction
+
+  // Each arrival is judged once every slot that starts by its push has
+  // been read off ring_out, so the queue depth at the push is known.
+  function automatic void crossing_update(longint cycle);
+    master_arrival_t arrival;
+    bit              full;
+    realtime         launch;
+    realtime         raised;
+    realtime         capture;
+    while (arrivals.size() > 0 && arrivals[0].push_cycle + RING_FRAME_BITS <= cycle) begin
+      arrival = arrivals.pop_front();
+      while (slot_pops.size() > 0 && slot_pops[0] < arrival.push_cycle) take_pop();
+      full = queue_depth >= 2;
+      while (slot_pops.size() > 0 && slot_pops[0] == arrival.push_cycle) take_pop();
+      if (full) continue;
+      queue_depth++;
+      if (!arrival.core_access || queue_depth != 1 || last_pop_cycle > arrival.push_cycle - 3) continue;
+      if (ring_fall_time > ring_time_of(arrival.start_cycle) || core_ready_since > ring_time_of(arrival.push_cycle))
+        continue;
+      launch = ring_time_of(arrival.push_cycle + 1);
+      if (!in_grade(launch - core_period, launch)) continue;
+      count_phase(CROSS_REQUEST, launch);
+      if (!arrival.fixed_acknowledge || core_edge_distance(launch) < TIME_STEP) continue;
+      raised  = core_rise_after(launch, 4);
+      capture = ring_time_of(ring_cycle_at(raised + TIME_STEP));
+      if (in_grade(launch, capture) && ring_edge_distance(raised) >= TIME_STEP)
+        count_phase(CROSS_ACKNOWLEDGE, capture);
+    end
+  endfunction
+
+  function automatic void note_slot(ring_frame_t frame, longint start_cycle);
+    if (frame.kind != KIND_EMPTY) slot_pops.push_back(start_cycle);
+  endfunction
+
+  always @(negedge ring_rst_n) begin
+    ring_fall_time = $realtime;
+    arrivals.delete();
+    slot_pops.delete();
+    queue_depth = 0;
+  end
+
+  always @(posedge ring_rst_n) ring_rise_time = $realtime;
+
+  always @(negedge rst_n) begin
+    core_ready_since = 1.0e18;
+    ready_pending    = 1'b0;
+  end
+
+  always @(posedge rst_n) ready_pending = !test_mode;
+
+  always @(posedge clk_word_out[0]) begin
+    realtime capture;
+    if (ready_pending && rst_n && !test_mode) begin
+      ready_pending    = 1'b0;
+      capture          = ring_time_of(ring_cycle_at($realtime + TIME_STEP));
+      core_ready_since = capture + ring_period;
+      if (ring_rst_n && capture > ring_rise_time + 3.0 * ring_period && in_grade($realtime, capture) &&
+          ring_edge_distance($realtime) >= TIME_STEP)
+        count_phase(CROSS_READY, capture);
+    end
+  end
+
+  function automatic void print_phases();
+    string line;
+    for (int kind = 0; kind < CROSSINGS; kind++) begin
+      line = $sformatf("BENCH PHASES %s", crossing_name[kind]);
+      for (int bin = 0; bin < 16; bin++) line = {line, $sformatf(" %0d", phase_count[kind][bin])};
+      $display("%s", line);
+    end
+    if (queue_model_errors > 0)
+      fail($sformatf("bench: ring_out carried %0d frames that the model of the master's queue never took",
+                     queue_model_errors));
   endfunction
 
   // ===============================================================
@@ -1436,6 +1876,8 @@ module roc_tb;
     int      tag;
     tag = request.no_response ? int'(request.frame.tag) : allocate_tag();
     if (tag < 0) fail("bench: no free ring tag");
+    if (start_cycle < ring_free_cycle(0))
+      fail($sformatf("bench: exact ring frame for cycle %0d placed over the frame on ring_in", start_cycle));
     request.frame.tag   = 3'(tag);
     request.sent        = 1'b1;
     request.exact_cycle = start_cycle;
@@ -1670,20 +2112,8 @@ module roc_tb;
   endfunction
 
   // ===============================================================
-  // Resets
+  // Bring-up
   // ===============================================================
-
-  task automatic pulse_core_reset(real length_ns);
-    rst_n = 1'b0;
-    #(length_ns);
-    rst_n = 1'b1;
-  endtask
-
-  task automatic pulse_ring_reset(real length_ns);
-    ring_rst_n = 1'b0;
-    #(length_ns);
-    ring_rst_n = 1'b1;
-  endtask
 
   task automatic wait_first_slot();
     longint limit;
@@ -1697,15 +2127,10 @@ module roc_tb;
   // start an internal reset net may already be low, and a clear that
   // waits for its falling edge acts only on the second assertion.
   task automatic bring_up();
-    #0.5;
-    rst_n      = 1'b0;
-    ring_rst_n = 1'b0;
-    #600;
-    rst_n      = 1'b1;
-    ring_rst_n = 1'b1;
-    #600;
-    rst_n      = 1'b0;
-    ring_rst_n = 1'b0;
+    realtime rst_rise;
+    set_both_resets(1'b0, 0.5);
+    set_both_resets(1'b1, $realtime + 600.0);
+    set_both_resets(1'b0, $realtime + 600.0);
     #300;
     bench_armed = 1'b1;
     core_reset_flush();
@@ -1714,9 +2139,14 @@ module roc_tb;
       fail("outputs not quiet during the first reset");
     #700;
     @(posedge clk_ring);
-    #31;
+    #(reset_release_time($realtime + 31.0, 1'b1) - $realtime);
     ring_rst_n = 1'b1;
-    #143;
+
+    // +plant_late_stimulus releases rst_n a sixteenth of a period after
+    // a clk_core rise, to show the stimulus check failing
+    rst_rise = reset_release_time($realtime + 143.0, 1'b0);
+    if (plant_late) rst_rise = rst_rise - 3.0 * core_period / 16.0;
+    #(rst_rise - $realtime);
     rst_n = 1'b1;
     wait_first_slot();
     wait_ring(6);
@@ -1762,6 +2192,7 @@ module roc_tb;
         fail($sformatf("quarter %0d: %0d captured rows never sent", q, rows_pending[q].size()));
     end
     judge_status();
+    stimulus_summary();
     foreach (ped_state[q, h, c, g]) begin
       if (ped_state[q][h][c][g] == 2) begin
         unsettled++;
@@ -1985,6 +2416,7 @@ module roc_tb;
     ring_request request;
     burst_config config_now;
     realtime     boundary;
+    int          first_target;
     int          target;
     int          flips_before;
 
@@ -2015,9 +2447,13 @@ module roc_tb;
     wait_host_idle();
 
     // SWAP around frame boundaries: one row per frame, the request lands
-    // at seven phases of clk_ring against the row and three clk_ring cycles
+    // at seven phases of clk_ring against the row and three clk_ring
+    // cycles. The first target leaves room, from the first row, for a
+    // frame already on ring_in and for the request ending five cycles
+    // before the boundary.
+    first_target = int'($ceil((RING_LEAD_CYCLES + 6) * ring_period / (136 * core_period)));
     for (int i = 0; i < 21; i++) begin
-      target = 6 + (i % 7);
+      target = first_target + (i % 7);
       configure(1, target + 3, random_ratio(), 4);
       launch_burst(config_now);
       wait_started(config_now);
@@ -2061,7 +2497,7 @@ module roc_tb;
       target = 2 * ((d + 2) % 8);
       gain   = ((d + 2) / 8) % 2;
       wait_host_idle();
-      start = ring_cycle + 3;
+      start = ring_free_cycle(3);
       request = pedestal_request(rich_quarter[target], rich_column[target], gain,
                                  ped_value[rich_quarter[target]][1 - active_half][rich_column[target]][gain] ^ 12'h5A1);
       request.allowed = '{KIND_ACK};
@@ -2128,7 +2564,7 @@ module roc_tb;
     ring_request request;
     longint      start;
     wait_host_idle();
-    start = ring_cycle + 3;
+    start = ring_free_cycle(3);
     case (kind)
       0: begin
         request = pedestal_request(rich_quarter[(d + 1) % 16], rich_column[(d + 1) % 16],
@@ -2210,10 +2646,11 @@ module roc_tb;
     // access in the first clk_ring cycle after rst_n ends
     for (int i = 0; i < 2; i++) begin
       longint  fall_cycle;
+      realtime fall_time;
       realtime release_time;
       wait_host_idle();
       fall_cycle   = ring_cycle + 60;
-      release_time = ring_time_of(fall_cycle) + 41.0 + 400.0;
+      core_reset_times(ring_time_of(fall_cycle) + 41.0, 400.0, fall_time, release_time);
       release_cycle = ring_cycle_at(release_time);
       if (i == 0) begin
         request = status_request();
@@ -2311,7 +2748,7 @@ module roc_tb;
     // both resets in each clk_ring cycle of a pedestal write
     for (int d = -1; d < 9; d++) begin
       wait_host_idle();
-      start = ring_cycle + 3;
+      start = ring_free_cycle(3);
       request = pedestal_request(rich_quarter[d + 5], rich_column[d + 5], (d + 1) % 2,
                                  random_pedestal());
       request.allowed = '{KIND_ACK, KIND_NOT_EXEC};
@@ -2433,7 +2870,7 @@ module roc_tb;
 
     // frames arriving faster than slots: each is counted once
     passes_before = absent_passes;
-    start = ring_cycle + 4;
+    start = ring_free_cycle(4);
     for (int i = 0; i < 14; i++) begin
       request = loose_frame(KIND_READ, 1'b0, ABSENT_NODE, 16'(i), 16'd0, "burst of frames");
       inject_request(request, start + i * (RING_FRAME_BITS + 1));
@@ -2594,6 +3031,7 @@ module roc_tb;
     ring_request request;
     realtime     last_row;
     realtime     crc_due;
+    int          rows;
     int          accepted_at;
     int          refused_at;
 
@@ -2609,9 +3047,11 @@ module roc_tb;
     run_burst(1, 1, random_ratio(), 15);
 
     // START swept over the last CRC word, one clk_ring cycle per burst,
-    // up to the first one accepted. The burst is long enough for the
-    // 48 clk_ring cycles of the START frame.
-    configure(8, 1, random_ratio(), 2);
+    // up to the first one accepted. The burst is long enough to place the
+    // earliest START frame, 12 cycles before the CRC word, behind a frame
+    // already on ring_in.
+    rows = int'($ceil(((RING_LEAD_CYCLES + 13) * ring_period / core_period - 146.0) / 136.0));
+    configure(rows < 8 ? 8 : rows, 1, random_ratio(), 2);
     accepted_at = 99;
     refused_at  = -99;
     for (int offset = -12; offset <= 4 && accepted_at == 99; offset++) begin
@@ -2708,6 +3148,76 @@ module roc_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // New request at the end of an action cut by ring_rst_n
+  // ---------------------------------------------------------------
+
+  // At either grade a request sent after ring_rst_n reaches the core a
+  // whole frame after the release, long after any core action taken
+  // before it has ended. Here clk_core is slowed to about 40 clk_ring
+  // periods for four rises, so that a STATUS read cut by ring_rst_n is
+  // still in the core when a SWAP sent after the release is raised: the
+  // read is taken at slow rise 2 and acknowledged at rise 3, and the
+  // SWAP's request rises before rise 3. The core leaves its acknowledge
+  // state at the next rise with the SWAP's request already synchronized,
+  // and must carry out the SWAP with its own command.
+  task automatic test_late_request();
+    ring_request cut_read;
+    ring_request swap;
+    longint      start;
+    realtime     first_rise;
+    realtime     slow_start;
+    real         slow_period;
+    realtime     raised;
+
+    bring_up();
+    queue_status();
+    wait_host_idle();
+
+    // slow rise 0 comes 5.5 clk_ring cycles after the read is raised
+    start       = ring_free_cycle(3);
+    first_rise  = ring_time_of(start + QUEUE_CYCLES + 1) + 5.5 * ring_period;
+    slow_start  = core_fall_from(first_rise - 20.0 * ring_period - core_period);
+    slow_period = 2.0 * (first_rise - slow_start);
+    void'(switch_core_period(slow_start, slow_period));
+    void'(switch_core_period(first_rise + 3.0 * slow_period + 1.0, core_period));
+
+    cut_read = status_request();
+    cut_read.label = "STATUS cut by ring_rst_n";
+    inject_request(cut_read, start);
+
+    // ring_rst_n from between slow rises 0 and 1 to a quarter of the slow
+    // period after rise 1
+    wait_ring_until(start + QUEUE_CYCLES + 31);
+    #37;
+    pulse_ring_reset(200.0);
+    if (ring_fall_time <= first_rise || ring_fall_time >= first_rise + 2.0 * slow_period)
+      fail("bench: ring_rst_n not between slow clk_core rises 0 and 2");
+    hold_rows   = RESET_ROWS;
+    hold_frames = RESET_FRAMES;
+    hold_ratio  = RESET_RATIO;
+    hold_lat    = RESET_LAT;
+
+    // SWAP sent right after the release, raised between slow rises 2 and 3
+    swap = new_request(KIND_WRITE, 0, ADDR_SWAP, 16'd1, "SWAP raised as the cut read ends");
+    swap.is_swap = 1'b1;
+    swap.swaps_at_send = swaps_seen;
+    swap_possible = 1'b1;
+    start = ring_cycle + 2;
+    inject_request(swap, start);
+    raised = ring_time_of(start + QUEUE_CYCLES + 1);
+    if (raised <= first_rise + 2.0 * slow_period || raised >= first_rise + 3.0 * slow_period)
+      fail("bench: SWAP not raised between slow clk_core rises 2 and 3");
+    wait_request(swap);
+    $display("BENCH: SWAP raised at %0.1f ns, slow clk_core rises at %0.1f, %0.1f, %0.1f and %0.1f ns, answered %s",
+             raised, first_rise, first_rise + slow_period, first_rise + 2.0 * slow_period,
+             first_rise + 3.0 * slow_period, swap.done ? kind_name(swap.response.kind) : "nothing");
+
+    // STATUS shows the swap pending
+    queue_status();
+    wait_host_idle();
+  endtask
+
+  // ---------------------------------------------------------------
   // Partition at its own ports
   // ---------------------------------------------------------------
 
@@ -2739,6 +3249,7 @@ module roc_tb;
       "idle_word":   test_idle_word();
       "burst_tail":  test_burst_tail();
       "tail_reset":  test_tail_reset();
+      "late_request": test_late_request();
       "partition_workload", "partition_stall", "partition_reset": test_partition();
       "model":       bring_up();
       default:       fail($sformatf("unknown test %s", name));
@@ -2750,7 +3261,10 @@ module roc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    bad_model = $test$plusargs("bad_model");
+    bad_model       = $test$plusargs("bad_model");
+    plant_late      = $test$plusargs("plant_late_stimulus");
+    trace_crossings = $test$plusargs("trace_crossings");
+    setup_clocks();
     void'($urandom(seed));
     for (int q = 0; q < 4; q++) begin
       in_burst[q] = 1'b0;
@@ -2793,8 +3307,8 @@ module roc_tb;
       end
     join_none
 
-    $display("BENCH: test %s, seed %0d, clk_core %0.4f ns, clk_ring %0.3f ns", test_name, seed,
-             core_period, ring_period);
+    $display("BENCH: test %s, seed %0d, clk_core %0.4f ns, clk_ring %0.4f ns from %0.3f ns", test_name, seed,
+             core_period, ring_period, ring_phase);
     run_test(test_name);
     final_checks();
     finish_bench();
