@@ -168,7 +168,7 @@ signoff-early-%: $$(call early_database,$$*)
 # Continuous integration
 # ---------------------------------------------------------------
 # Every step runs, and the list of those that failed ends the log.
-CI_STEPS := check-tools signoff-design-roc_top signoff-design-roc_partition \
+CI_STEPS := check-tools signoff-design-roc_top signoff-design-roc_partition signoff-bench160 bench-grades \
             place-roc_partition check-faults-roc_partition check-floorplan-roc_partition \
             equiv-roc_partition equiv-place-roc_partition \
             signoff-early-roc_partition synth-roc_top signoff-early-roc_top

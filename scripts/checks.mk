@@ -293,7 +293,7 @@ check-scan-shift:
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report path-detail reset-network check-utilization \
                   check-channels check-outline check-power-sources check-tm2-spacing \
                   check-scan-shift check-antenna sim-xcheck prove-mutants prove-survivors \
-                  check-handshake check-spares check-spare-reach
+                  check-handshake check-spares check-spare-reach bench-grades signoff-bench160
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
 # moves the figures.
