@@ -6,6 +6,7 @@ SIM_BUILD    ?= build/tb
 SIM_THREADS  ?= 4
 SIM_SEED     ?= 1
 PERIOD_NS    ?= 7.1429
+PHASE_BINS   ?= scripts/bench_phases.py
 # SIM_ROOT names another copy of the sources to simulate
 SIM_ROOT     ?= .
 
@@ -31,12 +32,12 @@ BENCH_EXTRA  ?=
 BENCH_FILES  := $(SIM_ROOT)/tb/roc_tb_pkg.sv $(SIM_ROOT)/tb/roc_tb.sv $(BENCH_EXTRA)
 BENCH_HEADER := $(SIM_ROOT)/tb/roc_partition_bench.svh
 BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring_loop idle_word \
-                burst_tail tail_reset partition_workload partition_stall partition_reset
+                burst_tail tail_reset late_request partition_workload partition_stall partition_reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
                    -DFUNCTIONAL -j $(SIM_THREADS)
 
-.PHONY: sim-bench sim-run sim-random sim-xcheck sim-lanes sim-clean
+.PHONY: sim-bench sim-run sim-random sim-xcheck sim-lanes sim-clean bench-grades
 
 # ===============================================================
 # Top-level bench, as sign-off runs it
@@ -61,6 +62,38 @@ sim-bench: $(SIM_BUILD)/bench/Vroc_tb
 
 sim-run: $(SIM_BUILD)/bench/Vroc_tb
 	$(SIM_BUILD)/bench/Vroc_tb +test=$(TEST) +seed=$(SIM_SEED) +period_ns=$(PERIOD_NS)
+
+# ===============================================================
+# Bench at both grades and several seeds
+# ===============================================================
+# One build serves every period and seed. Each grade's runs together
+# must fill every phase bin of each crossing.
+GRADE_PERIODS ?= 7.1429 6.25
+GRADE_SEEDS   ?= 1 2 3
+GRADE_TESTS   ?= $(BENCH_TESTS)
+GRADES        := $(SIM_BUILD)/grades
+
+bench-grades: $(SIM_BUILD)/bench/Vroc_tb
+	@rm -rf $(GRADES); mkdir -p $(GRADES); status=0; \
+	printf "%-20s %-8s %-4s %-11s %s\n" test period seed result seconds | tee $(GRADES)/runs.txt; \
+	for period in $(GRADE_PERIODS); do \
+	  for seed in $(GRADE_SEEDS); do \
+	    mkdir -p $(GRADES)/$$period/$$seed; \
+	    for test in $(GRADE_TESTS); do \
+	      log=$(GRADES)/$$period/$$seed/$$test.log; \
+	      start=$$(date +%s.%N); \
+	      $(SIM_BUILD)/bench/Vroc_tb +test=$$test +seed=$$seed +period_ns=$$period > $$log 2>&1; \
+	      end=$$(date +%s.%N); \
+	      result=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+	      [ -n "$$result" ] || result="BENCH NONE"; \
+	      seconds=$$(awk -v start=$$start -v end=$$end 'BEGIN { printf "%.2f", end - start }'); \
+	      printf "%-20s %-8s %-4s %-11s %6s\n" $$test $$period $$seed "$$result" $$seconds | tee -a $(GRADES)/runs.txt; \
+	      [ "$$result" = "BENCH PASS" ] || status=1; \
+	    done; \
+	  done; \
+	  python3 $(PHASE_BINS) $(GRADES)/$$period/*/*.log || status=1; \
+	done; \
+	[ $$status -eq 0 ] && echo "bench-grades: every run passed" || { echo "bench-grades: FAIL"; exit 1; }
 
 # Random start state, as the gate-level runs of sign-off use it
 $(SIM_BUILD)/random/Vroc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(BENCH_HEADER)
