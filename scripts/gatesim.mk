@@ -29,16 +29,20 @@ $(GATESIM_LISTS)/exclusions.tsv: $(GATESIM_NETLISTS) constraints/roc_top.func.sd
 # Plusargs of each corner
 # ===============================================================
 # The bench counts a reset release from the edge at which its
-# synchronizer sees it: the pin time plus the clock's insertion to the
-# synchronizer, from static timing on the SDF (late at slow, early at
-# fast).
+# synchronizer sees it: the pin time plus the reset input's delay to
+# the synchronizer, against the clock's insertion to it, both from
+# static timing on the SDF (late at slow, early at fast).
 $(GATESIM)/%.plusargs: $(SDF_OUT)/period.%/summary.tsv
 	@mkdir -p $(GATESIM)
 	@column=$(if $(filter fast,$*),3,4); \
 	core=$$(awk -F'\t' -v c=$$column '$$1 == "clk_core" { print $$c; exit }' $(SDF_OUT)/period.$*/insertion.tsv); \
 	ring=$$(awk -F'\t' -v c=$$column '$$1 == "clk_ring" { print $$c; exit }' $(SDF_OUT)/period.$*/insertion.tsv); \
-	[ -n "$$core" ] && [ -n "$$ring" ] || { echo "no insertion in $(SDF_OUT)/period.$*/insertion.tsv"; exit 1; }; \
-	printf "+pin_timing\n+core_sync_ns=%s\n+ring_sync_ns=%s\n+seed=$(GATESIM_SEED)\n" $$core $$ring > $@
+	core_reset=$$(awk -F'\t' -v c=$$column '$$1 == "rst_n" { print $$c; exit }' $(SDF_OUT)/period.$*/reset_inputs.tsv); \
+	ring_reset=$$(awk -F'\t' -v c=$$column '$$1 == "ring_rst_n" { print $$c; exit }' $(SDF_OUT)/period.$*/reset_inputs.tsv); \
+	[ -n "$$core" ] && [ -n "$$ring" ] && [ -n "$$core_reset" ] && [ -n "$$ring_reset" ] \
+	  || { echo "no insertion or reset input delay in $(SDF_OUT)/period.$*"; exit 1; }; \
+	printf "+pin_timing\n+core_sync_ns=%s\n+ring_sync_ns=%s\n+core_reset_ns=%s\n+ring_reset_ns=%s\n+seed=$(GATESIM_SEED)\n" \
+	  $$core $$ring $$core_reset $$ring_reset > $@
 
 # The tight run takes static timing's shortest period less 0.2 ns.
 $(GATESIM)/tight.plusargs: $(SDF_OUT)/period.slow/summary.tsv

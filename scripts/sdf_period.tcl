@@ -92,6 +92,39 @@ foreach kind {delays checks} {
   }
 }
 
+# Reset input delay: from each reset port to its synchronizer's reset
+# pins, which the testbench adds to a release before the clock's
+# insertion. It is read before the constraints, which leave the first
+# stage's release untimed.
+create_clock -name clk_core -period 10 [get_ports clk_core]
+create_clock -name clk_ring -period 100 [get_ports clk_ring]
+set_propagated_clock [all_clocks]
+file mkdir $OUT
+set table [open $OUT/reset_inputs.tsv w]
+puts $table "port\tpin\tmin_delay\tmax_delay"
+foreach {port clock instance} {rst_n clk_core u_reset_tree.u_core_sync ring_rst_n clk_ring u_reset_tree.u_ring_sync} {
+  set pins [get_pins -quiet $instance.*/RESET_B]
+  if {[llength $pins] != 2} {
+    puts "Error: $instance has [llength $pins] reset pins, not 2"
+    exit 1
+  }
+  set_input_delay 0 -clock [get_clocks $clock] [get_ports $port]
+  foreach pin $pins {
+    set delays {}
+    foreach delay {min max} {
+      set path_end [lindex [find_timing_paths -from [get_ports $port] -to $pin -path_delay $delay] 0]
+      if {$path_end eq ""} {
+        puts "Error: no path from $port to [get_full_name $pin]"
+        exit 1
+      }
+      lappend delays [format %.3f [get_property [lindex [get_property $path_end points] end] arrival]]
+    }
+    puts $table "$port\t[get_full_name $pin]\t[join $delays \t]"
+    puts "sdf_period: reset input $port to [get_full_name $pin] [join $delays { }] ns"
+  }
+}
+close $table
+
 # ===============================================================
 # Constraints
 # ===============================================================
@@ -370,5 +403,6 @@ foreach {clock instance} $synchronizers {
   }
 }
 close $table
+
 close $summary
 puts "sdf_period: $CORNER complete"

@@ -71,6 +71,16 @@ module roc_tb;
   int      host_window   = 2;
   real     watchdog_us   = 4000.0;
 
+  // Pin timing, for netlists with delays. The insertion delays and
+  // reset paths come from static timing for each corner.
+  bit      pin_timing    = 1'b0;
+  real     core_sync_ns  = 0.0;
+  real     core_reset_ns = 0.0;
+  real     ring_sync_ns  = 0.0;
+  real     ring_reset_ns = 0.0;
+  // set from each release of the reset sweep to the next assertion
+  bit      sweep_release = 1'b0;
+
   bit      bench_armed   = 1'b0;
   int      error_count   = 0;
   longint  ring_cycle    = 0;
@@ -83,6 +93,7 @@ module roc_tb;
 
   task automatic finish_bench();
     print_phases();
+    if (pin_timing) print_windows();
     if (error_count > 0) begin
       $display("BENCH: %0d errors", error_count);
       $display("BENCH FAIL");
@@ -317,16 +328,19 @@ module roc_tb;
     end
   end
 
-  always @(ring_in) if (clocks_ready && $realtime > 0.0)
+  // With pin timing the inputs follow the Interface's windows instead,
+  // counted from the clocks at the pins. The reset sweep puts rst_n on
+  // every phase of clk_core, edges included, to test the synchronizer.
+  always @(ring_in) if (clocks_ready && !pin_timing && $realtime > 0.0)
     stimulus_check(STIMULUS_RING_IN, ring_edge_distance($realtime), ring_period / 4.0);
 
-  always @(ring_rst_n) if (clocks_ready && $realtime > 0.0)
+  always @(ring_rst_n) if (clocks_ready && !pin_timing && $realtime > 0.0)
     stimulus_check(STIMULUS_RING_RST, ring_edge_distance($realtime), ring_period / 4.0);
 
-  always @(rst_n) if (clocks_ready && $realtime > 0.0)
+  always @(rst_n) if (clocks_ready && !pin_timing && !sweep_release && $realtime > 0.0)
     stimulus_check(STIMULUS_RST, core_edge_distance($realtime), core_period_at($realtime) / 4.0);
 
-  always @(test_mode or scan_en or scan_in) if (clocks_ready && $realtime > 0.0)
+  always @(test_mode or scan_en or scan_in) if (clocks_ready && !pin_timing && $realtime > 0.0)
     stimulus_check(STIMULUS_MODE, core_edge_distance($realtime), core_period_at($realtime) / 4.0);
 
   // A clk_col cycle is four clk_core cycles, which the formula gives
@@ -335,14 +349,14 @@ module roc_tb;
     wire [207:0] quarter_inputs = {adc_high[96 * q +: 96], adc_low[96 * q +: 96], adc_flag[16 * q +: 16]};
 
     always @(quarter_inputs) begin
-      if (col_rise_time[q] >= 0.0 && $realtime > adc_change_time[q])
+      if (!pin_timing && col_rise_time[q] >= 0.0 && $realtime > adc_change_time[q])
         stimulus_check(STIMULUS_ADC, $realtime - col_rise_time[q],
                        (core_rise_after(col_rise_time[q], 4) - col_rise_time[q]) / 4.0);
       adc_change_time[q] = $realtime;
     end
 
     always @(posedge clk_col_out[q]) begin
-      if (col_rise_time[q] >= 0.0 && adc_change_time[q] > col_rise_time[q])
+      if (!pin_timing && col_rise_time[q] >= 0.0 && adc_change_time[q] > col_rise_time[q])
         stimulus_check(STIMULUS_ADC, $realtime - adc_change_time[q], ($realtime - col_rise_time[q]) / 4.0);
       col_rise_time[q] = $realtime;
     end
@@ -418,6 +432,150 @@ module roc_tb;
     rst_n      = level;
     ring_rst_n = level;
   endtask
+
+  // ===============================================================
+  // Pin timing
+  // ===============================================================
+
+  // Port budgets in ns, the same in both grades. ring_in changes one
+  // time step after its edge at the earliest, so that a frame placed by
+  // a test at that edge is taken up before the bit is chosen.
+  localparam real ADC_EARLIEST     = 2.0;
+  localparam real ADC_LATEST       = 11.4;
+  localparam real ARRAY_OUTPUT     = 11.4;
+  localparam real LANE_OUTPUT      = 6.4;
+  localparam real LANE_HOLD        = 1.0;
+  localparam real RING_IN_EARLIEST = 0.001;
+  localparam real RING_IN_LATEST   = 49.99;
+  localparam real RING_OUT_LATEST  = 50.0;
+
+  // Tolerances of the pin checks. The four copies of a forwarded clock,
+  // and clk_col_out against clk_word_out, differ by the skew between
+  // the hubs and their output paths. A phase differs from the clk_core
+  // period by the rise and fall delays of one path.
+  localparam real FORWARD_SKEW    = 0.5;
+  localparam real FORWARD_PHASE   = 0.1;
+
+  // A release this close to a synchronizer's clock edge may be taken at
+  // that edge or the next, within the recovery and removal times of
+  // its first register.
+  localparam real SEEN_MARGIN     = 0.3;
+
+  // rst_n clears the outputs through the partitions' reset distribution
+  // (at most 5.99 ns at 160 MHz) and the output drivers.
+  localparam real RESET_CLEAR     = 10.0;
+
+  // Timing draws use a generator of their own and take nothing from
+  // the test's random stream.
+  int unsigned timing_state = 32'h1F2E3D4C;
+
+  // A point of a window, each end once in eight draws
+  function automatic real draw_offset(real low, real high);
+    int unsigned choice;
+    timing_state = timing_state * 32'd1664525 + 32'd1013904223;
+    choice = timing_state >> 29;
+    if (choice == 0) return low;
+    if (choice == 1) return high;
+    return low + (high - low) * real'((timing_state >> 8) % 1000) / 1000.0;
+  endfunction
+
+  // clk_core rises by their index, as the generator places them
+  realtime core_pin_rise  = 0.0;
+  longint  core_pin_cycle = 0;
+
+  always @(posedge clk_core) begin
+    core_pin_rise  = $realtime;
+    core_pin_cycle = core_cycle;
+  end
+
+  function automatic realtime core_rise_of(longint cycle);
+    return core_pin_rise + (cycle - core_pin_cycle) * core_period;
+  endfunction
+
+  // Clock edges that may take a reset release at the pins first. An
+  // edge samples the release at its pin time plus the insertion delay
+  // to the synchronizer, less the reset input's own path.
+  function automatic longint seen_edges(realtime release_time, realtime anchor, longint anchor_cycle,
+                                        real period, real lead, output longint first, output longint last);
+    longint cycle;
+    cycle = anchor_cycle - 8;
+    while (anchor + (cycle - anchor_cycle) * period + lead <= release_time) cycle++;
+    first = cycle;
+    last  = cycle;
+    if (anchor + (cycle - anchor_cycle) * period + lead - release_time < SEEN_MARGIN) last = cycle + 1;
+    if (release_time - (anchor + (cycle - 1 - anchor_cycle) * period + lead) < SEEN_MARGIN) first = cycle - 1;
+    return cycle;
+  endfunction
+
+  // returns the edge that takes the release at the nominal delays
+  function automatic longint core_seen(realtime release_time, output longint first, output longint last);
+    return seen_edges(release_time, core_pin_rise, core_pin_cycle, core_period, core_sync_ns - core_reset_ns,
+                      first, last);
+  endfunction
+
+  function automatic longint ring_seen(realtime release_time, output longint first, output longint last);
+    return seen_edges(release_time, ring_time_of(ring_cycle), ring_cycle, ring_period, ring_sync_ns - ring_reset_ns,
+                      first, last);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Reset and mode windows
+  // ---------------------------------------------------------------
+
+  // Intervals in which a reset or a test_mode change is in progress.
+  // A core reset ends two clk_core periods after the last edge that may
+  // take its release, a ring reset two clk_ring periods after its own,
+  // and a test_mode interval two clk_core periods after test_mode falls.
+  string   window_kind[$];
+  realtime window_start[$];
+  realtime window_end[$];
+  realtime core_fall_time = -1.0;
+  realtime ring_window_fall = -1.0;
+  realtime mode_rise_time = -1.0;
+  realtime mode_fall_time = -1.0;
+
+  function automatic void add_window(string kind, realtime start, realtime stop);
+    int index;
+    index = window_start.size();
+    while (index > 0 && window_start[index - 1] > start) index--;
+    window_kind.insert(index, kind);
+    window_start.insert(index, start);
+    window_end.insert(index, stop);
+  endfunction
+
+  always @(negedge rst_n) core_fall_time = $realtime;
+  always @(negedge ring_rst_n) ring_window_fall = $realtime;
+
+  always @(test_mode) begin
+    if (test_mode) begin
+      mode_rise_time = $realtime;
+    end else begin
+      mode_fall_time = $realtime;
+      if (pin_timing && mode_rise_time >= 0.0) add_window("test_mode", mode_rise_time, $realtime + 2 * core_period);
+    end
+  end
+
+  // The clock multiplexers switch some time after test_mode at the pins.
+  function automatic bit mode_settled();
+    if (!pin_timing) return !test_mode;
+    return !test_mode && (mode_fall_time < 0.0 || $realtime >= mode_fall_time + 2 * core_period);
+  endfunction
+
+  always @(posedge ring_rst_n) begin
+    longint first, last;
+    if (pin_timing && ring_window_fall >= 0.0) begin
+      void'(ring_seen($realtime, first, last));
+      add_window("ring_reset", ring_window_fall, ring_time_of(last) + 2 * ring_period);
+    end
+  end
+
+  function automatic void print_windows();
+    if (!rst_n && core_fall_time >= 0.0) add_window("core_reset", core_fall_time, $realtime);
+    if (!ring_rst_n && ring_window_fall >= 0.0) add_window("ring_reset", ring_window_fall, $realtime);
+    if (test_mode && mode_rise_time >= 0.0) add_window("test_mode", mode_rise_time, $realtime);
+    foreach (window_kind[i])
+      $display("BENCH WINDOW %s %0.3f %0.3f", window_kind[i], window_start[i], window_end[i]);
+  endfunction
 
   // ===============================================================
   // Model state
@@ -661,7 +819,7 @@ module roc_tb;
     return sample;
   endfunction
 
-  task automatic drive_quarter(int quarter);
+  task automatic drive_quarter(int quarter, longint cycle);
     int          slot;
     int          conversion;
     int          column;
@@ -669,7 +827,7 @@ module roc_tb;
     row_record   record;
     adc_sample_t sample;
     logic [31:0] hash;
-    slot = int'(col_cycle[quarter] % 16);
+    slot = int'(cycle % 16);
     record = due_record[quarter][slot];
     if (record != null) begin
       due_record[quarter][slot] = null;
@@ -718,11 +876,73 @@ module roc_tb;
     control_step(quarter, lines, edge_time);
     #((edge_time + core_rise_after(edge_time, 4)) / 2.0 - $realtime);
     if (!rst_n) return;
-    drive_quarter(quarter);
+    drive_quarter(quarter, col_cycle[quarter]);
   endtask
 
+  // With pin timing the lines are read at the next clk_col_out edge,
+  // before that edge's values arrive, and the ADC inputs change at a
+  // drawn point of their window. A conversion driven after edge n is
+  // captured at edge n + 1, whose lines are taken one edge later.
+  bit          array_pending[4];
+  realtime     array_launch[4];
+  row_record   capture_record[4][2];
+  int          capture_column[4][2];
+  real         adc_offset_low  = 1.0e9;
+  real         adc_offset_high = -1.0e9;
+
+  task automatic array_edge_pin(int quarter);
+    longint cycle;
+    real    offset;
+    if (array_pending[quarter]) array_take(quarter, 1'b1);
+    array_pending[quarter] = bench_armed && rst_n;
+    array_launch[quarter]  = $realtime;
+    if (!array_pending[quarter]) return;
+    cycle  = col_cycle[quarter] + 1;
+    offset = draw_offset(ADC_EARLIEST, ADC_LATEST);
+    if (offset < adc_offset_low) adc_offset_low = offset;
+    if (offset > adc_offset_high) adc_offset_high = offset;
+    #(offset);
+    if (!rst_n) return;
+    drive_quarter(quarter, cycle);
+    capture_record[quarter][(cycle + 1) % 2] = driven_record[quarter];
+    capture_column[quarter][(cycle + 1) % 2] = driven_column[quarter];
+    driven_record[quarter] = null;
+  endtask
+
+  // lines of the cycle launched at array_launch; when they cannot have
+  // settled, the checker steps on the lines it expects
+  function automatic void array_take(int quarter, bit settled);
+    logic [5:0] lines;
+    int         slot;
+    array_pending[quarter] = 1'b0;
+    if (settled) lines = array_ctl[6 * quarter +: 6];
+    else if (in_burst[quarter])
+      lines = {1'b1, seq_cycle[quarter] == 33, seq_cycle[quarter] == 32,
+               seq_cycle[quarter] == 0 && seq_row[quarter] == 0, seq_cycle[quarter] == 0, seq_cycle[quarter] < 32};
+    else lines = {burst_before[quarter], 5'b00000};
+    col_cycle[quarter]++;
+    slot = int'(col_cycle[quarter] % 2);
+    if (capture_record[quarter][slot] != null) begin
+      capture_record[quarter][slot].capture_time[capture_column[quarter][slot]] = array_launch[quarter];
+      capture_record[quarter][slot].delivered++;
+      conversions_delivered[quarter]++;
+      capture_record[quarter][slot] = null;
+    end
+    control_step(quarter, lines, array_launch[quarter]);
+  endfunction
+
+  // rst_n stops clk_col, so the cycle in progress is taken as it falls.
+  // Its lines are judged once past their output delay.
+  function automatic void array_flush();
+    for (int q = 0; q < 4; q++)
+      if (array_pending[q]) array_take(q, $realtime >= array_launch[q] + 4 * core_period - ARRAY_OUTPUT);
+  endfunction
+
   for (genvar q = 0; q < 4; q++) begin : g_array
-    always @(posedge clk_col_out[q]) array_edge(q);
+    always @(posedge clk_col_out[q]) begin
+      if (pin_timing) array_edge_pin(q);
+      else array_edge(q);
+    end
   end
 
   // ===============================================================
@@ -742,7 +962,8 @@ module roc_tb;
     always @(forwarded_clocks[b]) begin
       realtime width;
       width = $realtime - clock_change[b];
-      if (bench_armed && !test_mode && clock_change[b] > 0.0 && width < core_period - 0.01)
+      if (bench_armed && mode_settled() && clock_change[b] > 0.0 &&
+          width < core_period - (pin_timing ? FORWARD_PHASE : 0.01))
         clock_problem($sformatf("forwarded clock bit %0d phase of %0.3f ns", b, width));
       clock_change[b] = $realtime;
     end
@@ -751,7 +972,7 @@ module roc_tb;
   // the four copies of each forwarded clock move together
   always @(forwarded_clocks) begin
     #0.01;
-    if (bench_armed && !test_mode &&
+    if (!pin_timing && bench_armed && !test_mode &&
         (clk_word_out != {4{clk_word_out[0]}} || clk_col_out != {4{clk_col_out[0]}}))
       clock_problem($sformatf("forwarded clocks out of step: clk_word_out %04b clk_col_out %04b",
                               clk_word_out, clk_col_out));
@@ -760,7 +981,7 @@ module roc_tb;
   // every rising edge of clk_col_out is one of clk_word_out
   always @(posedge clk_col_out[0]) begin
     #0.01;
-    if (bench_armed && !test_mode && $realtime - clock_change[0] > 0.02)
+    if (!pin_timing && bench_armed && !test_mode && $realtime - clock_change[0] > 0.02)
       clock_problem("clk_col_out rose without clk_word_out");
   end
 
@@ -770,7 +991,7 @@ module roc_tb;
   always @(posedge rst_n) begin
     int edges;
     bit judged;
-    judged = bench_armed && !test_mode && core_edge_distance($realtime) > 0.05;
+    judged = !pin_timing && bench_armed && !test_mode && core_edge_distance($realtime) > 0.05;
     edges  = 0;
     while (rst_n && edges < 8 && clk_word_out[0] !== 1'b1) begin
       @(posedge clk_core);
@@ -780,6 +1001,138 @@ module roc_tb;
     if (judged && rst_n && edges != 5)
       fail($sformatf("clk_word_out first rose at clk_core edge %0d after rst_n rose, expected 5", edges));
   end
+
+  // ---------------------------------------------------------------
+  // Forwarded clocks at the pins
+  // ---------------------------------------------------------------
+
+  realtime word_rise[4];
+  realtime col_rise[4];
+  bit      word_running[4];
+  bit      col_running[4];
+  realtime forward_change[8];
+  real     forward_rise_delay = 0.0;
+  real     forward_delay_low  = 1.0e9;
+  real     forward_delay_high = -1.0e9;
+  real     phase_least        = 1.0e9;
+  real     copy_skew_most     = 0.0;
+  real     col_word_most      = 0.0;
+  realtime copy_start[2];
+  bit      copy_moving[2];
+  int      releases_judged    = 0;
+  int      releases_ambiguous = 0;
+
+  function automatic real absolute(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  for (genvar q = 0; q < 4; q++) begin : g_forward
+    always @(posedge clk_word_out[q]) begin
+      word_rise[q]    = $realtime;
+      word_running[q] = rst_n && !test_mode;
+    end
+
+    always @(posedge clk_col_out[q]) begin
+      col_rise[q]    = $realtime;
+      col_running[q] = rst_n && !test_mode;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    for (int q = 0; q < 4; q++) begin
+      word_running[q] = 1'b0;
+      col_running[q]  = 1'b0;
+    end
+  end
+
+  // delay from the clk_core pin, and the narrowest phase
+  for (genvar b = 0; b < 8; b++) begin : g_forward_delay
+    always @(forwarded_clocks[b]) begin
+      real delay;
+      delay = $realtime - core_pin_rise;
+      if (rst_n && mode_settled() && b == 0 && forwarded_clocks[0]) forward_rise_delay = delay;
+      if (bench_armed && rst_n && mode_settled()) begin
+        if (delay < forward_delay_low) forward_delay_low = delay;
+        if (delay > forward_delay_high) forward_delay_high = delay;
+        if (forward_change[b] > 0.0 && $realtime - forward_change[b] < phase_least)
+          phase_least = $realtime - forward_change[b];
+      end
+      forward_change[b] = $realtime;
+    end
+  end
+
+  // The four copies of a clock must meet again within FORWARD_SKEW.
+  always @(clk_word_out) if (pin_timing) copies_moved(0, clk_word_out);
+  always @(clk_col_out) if (pin_timing) copies_moved(1, clk_col_out);
+
+  function automatic void copies_moved(int group, logic [3:0] copies);
+    real skew;
+    bit  judged;
+    judged = bench_armed && rst_n && mode_settled();
+    if (!copy_moving[group]) begin
+      copy_start[group]  = $realtime;
+      copy_moving[group] = (copies != {4{copies[0]}});
+      return;
+    end
+    skew = $realtime - copy_start[group];
+    if (judged && skew > FORWARD_SKEW)
+      clock_problem($sformatf("forwarded clocks out of step for %0.3f ns: clk_word_out %04b clk_col_out %04b",
+                              skew, clk_word_out, clk_col_out));
+    if (copies != {4{copies[0]}}) return;
+    copy_moving[group] = 1'b0;
+    if (judged && skew > copy_skew_most) copy_skew_most = skew;
+  endfunction
+
+  always @(posedge clk_col_out[0]) begin
+    realtime rise;
+    real     gap;
+    if (pin_timing) begin
+      rise = $realtime;
+      #(FORWARD_SKEW);
+      gap = absolute(rise - word_rise[0]);
+      if (bench_armed && rst_n && mode_settled()) begin
+        if (gap > col_word_most) col_word_most = gap;
+        if (clk_word_out[0] !== 1'b1 || gap > FORWARD_SKEW)
+          clock_problem($sformatf("clk_col_out rose %0.3f ns from clk_word_out", gap));
+      end
+    end
+  end
+
+  // With pin timing the count starts at the edge that takes the release
+  // at the synchronizer, and the first rise of clk_word_out lies its
+  // forwarding delay after the pin time of the fifth edge.
+  always @(posedge rst_n) if (pin_timing) core_release_pin();
+
+  task automatic core_release_pin();
+    realtime release_time;
+    realtime limit;
+    real     delay;
+    longint  first, last, nominal;
+    int      edge_number;
+    bit      judged;
+    bit      on_time;
+    release_time = $realtime;
+    judged = bench_armed && !test_mode;
+    delay  = forward_rise_delay;
+    nominal = core_seen(release_time, first, last);
+    if (core_fall_time >= 0.0) add_window("core_reset", core_fall_time, core_rise_of(last) + 2 * core_period);
+    limit = release_time + 12 * core_period;
+    while (rst_n && word_rise[0] <= release_time && $realtime < limit) @(posedge clk_core);
+    if (!judged || !rst_n) return;
+    releases_judged++;
+    if (first != last) releases_ambiguous++;
+    if (word_rise[0] <= release_time) begin
+      fail("clk_word_out did not rise within 12 clk_core cycles after rst_n rose");
+      return;
+    end
+    edge_number = int'($floor((word_rise[0] - delay - core_rise_of(nominal)) / core_period + 0.5)) + 1;
+    on_time = 1'b0;
+    for (longint cycle = first; cycle <= last; cycle++)
+      if (absolute(word_rise[0] - core_rise_of(cycle + 4) - delay) <= FORWARD_SKEW) on_time = 1'b1;
+    if (!on_time)
+      fail($sformatf("clk_word_out first rose at clk_core edge %0d after the synchronizer took rst_n, expected 5 (%0d edges may take it)",
+                     edge_number, last - first + 1));
+  endtask
 
   // ===============================================================
   // Lane monitor
@@ -844,6 +1197,11 @@ module roc_tb;
                      expected));
   endfunction
 
+  // With pin timing the word launched at one clk_word_out edge is read
+  // at the next. A word in flight when rst_n falls is not read.
+  bit      lane_pending = 1'b0;
+  realtime lane_launch;
+
   // Packets are framed by time, because a header, pixel or CRC word can
   // equal the idle word. The lanes are sampled an eighth of a clk_core
   // period after the edge, ahead of any input change, which keeps a
@@ -851,9 +1209,18 @@ module roc_tb;
   always @(posedge clk_word_out[0]) begin
     realtime edge_time;
     edge_time = $realtime;
-    #(core_period / 8.0);
-    lane_sample(edge_time);
+    if (pin_timing) begin
+      if (lane_pending) lane_sample(lane_launch);
+      lane_pending = bench_armed && rst_n && !test_mode;
+      lane_launch  = edge_time;
+      if (!lane_pending) lane_sample(edge_time);
+    end else begin
+      #(core_period / 8.0);
+      lane_sample(edge_time);
+    end
   end
+
+  always @(negedge rst_n) lane_pending = 1'b0;
 
   function automatic void lane_sample(realtime edge_time);
     if (!bench_armed || !rst_n || test_mode) begin
@@ -912,8 +1279,60 @@ module roc_tb;
   end
 
   always @(posedge clk_core) begin
-    #(core_period / 8.0);
-    reset_lane_sample();
+    if (pin_timing) begin
+      reset_lane_sample_pin();
+    end else begin
+      #(core_period / 8.0);
+      reset_lane_sample();
+    end
+  end
+
+  // With pin timing the lanes are read at clk_core rises, from
+  // RESET_CLEAR after rst_n falls up to the first clk_word_out[Q] edge
+  // after its release, and the word launched at that edge at the next
+  // one. A fall of rst_n in the time step of a rise is judged from the
+  // rise after, because core_fall_time may not be written yet.
+  int word_edges[4];
+  bit reset_held = 1'b0;
+
+  always @(negedge rst_n) begin
+    for (int q = 0; q < 4; q++) word_edges[q] = 0;
+  end
+
+  function automatic void reset_lane_sample_pin();
+    int lane;
+    bit held;
+    held       = reset_held;
+    reset_held = !rst_n;
+    if (!bench_armed || test_mode) return;
+    for (int q = 0; q < 4; q++) begin
+      if (rst_n ? word_edges[q] > 0 : !held || $realtime - core_fall_time < RESET_CLEAR) continue;
+      for (int i = 0; i < 4; i++) begin
+        lane = 4 * q + i;
+        if (lane_data[16 * lane +: 16] !== RESET_WORD)
+          lane_word_error(lane, RESET_WORD, rst_n ? WRONG_BEFORE : WRONG_IN_RESET,
+                          rst_n ? "after rst_n before the first clk_word_out edge" : "during rst_n");
+      end
+      if (rst_n) release_words[q] += 4;
+      else reset_words += 4;
+    end
+  endfunction
+
+  for (genvar q = 0; q < 4; q++) begin : g_first_word
+    always @(posedge clk_word_out[q]) begin
+      int lane;
+      if (pin_timing && bench_armed && rst_n && !test_mode) begin
+        word_edges[q]++;
+        for (int i = 0; i < 4 && word_edges[q] <= 2; i++) begin
+          lane = 4 * q + i;
+          if (word_edges[q] == 1 && lane_data[16 * lane +: 16] !== RESET_WORD)
+            lane_word_error(lane, RESET_WORD, WRONG_BEFORE, "at the first clk_word_out edge after rst_n");
+          if (word_edges[q] == 2 && lane_data[16 * lane +: 16] !== IDLE_WORD)
+            lane_word_error(lane, IDLE_WORD, WRONG_FIRST_EDGE, "launched at the first clk_word_out edge after rst_n");
+        end
+        if (word_edges[q] == 2) release_edges[q]++;
+      end
+    end
   end
 
   function automatic void reset_lane_sample();
@@ -1139,7 +1558,8 @@ module roc_tb;
 
     // timing against the capture of the row's last conversion
     for (int q = 0; q < 4; q++) begin
-      if (record[q].capture_time[31] != record[0].capture_time[31])
+      if (pin_timing ? absolute(record[q].capture_time[31] - record[0].capture_time[31]) > FORWARD_SKEW :
+                       record[q].capture_time[31] != record[0].capture_time[31])
         fail($sformatf("quarter %0d captured conversion 31 at %0.3f ns, quarter 0 at %0.3f ns",
                        q, record[q].capture_time[31], record[0].capture_time[31]));
       samples_sent[q] += 256;
@@ -1194,6 +1614,7 @@ module roc_tb;
   // ===============================================================
 
   always @(negedge rst_n) begin
+    if (pin_timing) array_flush();
     if (bench_armed) core_reset_flush();
   end
 
@@ -1206,6 +1627,8 @@ module roc_tb;
       rows_pending[q].delete();
       for (int s = 0; s < 16; s++) due_record[q][s] = null;
       driven_record[q] = null;
+      capture_record[q][0] = null;
+      capture_record[q][1] = null;
       current_row[q]   = null;
       in_burst[q]      = 1'b0;
       last_record[q]   = null;
@@ -1233,12 +1656,14 @@ module roc_tb;
   // BURST cleared by rst_n itself, with clk_col stopped
   always @(negedge rst_n) begin
     int state;
+    if (pin_timing) array_flush();
     state = line_state[0];
-    #1;
+    #(pin_timing ? RESET_CLEAR : 1.0);
     if (bench_armed && !rst_n && !test_mode) begin
       resets_met[state]++;
       for (int q = 0; q < 4; q++) begin
-        if (array_ctl[6 * q + 5] !== 1'b0) control_error(q, "BURST still high 1 ns after rst_n fell");
+        if (array_ctl[6 * q + 5] !== 1'b0)
+          control_error(q, $sformatf("BURST still high %0.1f ns after rst_n fell", pin_timing ? RESET_CLEAR : 1.0));
         line_state[q] = LINES_IDLE;
       end
     end
@@ -1281,10 +1706,27 @@ module roc_tb;
     realtime edge_time;
     cycle = ring_cycle;
     edge_time = $realtime;
-    #75;
-    ring_receive(cycle, edge_time);
-    crossing_update(cycle);
+    if (pin_timing) begin
+      ring_receive_pin(cycle, edge_time);
+    end else begin
+      #75;
+      ring_receive(cycle, edge_time);
+      crossing_update(cycle);
+    end
   end
+
+  // With pin timing ring_out is read at the next clk_ring edge, which
+  // gives the bit launched at the edge before.
+  bit      rx_pending = 1'b0;
+  longint  rx_launch_cycle;
+  realtime rx_launch_time;
+
+  function automatic void ring_receive_pin(longint cycle, realtime edge_time);
+    if (rx_pending) ring_receive(rx_launch_cycle, rx_launch_time);
+    rx_pending      = 1'b1;
+    rx_launch_cycle = cycle;
+    rx_launch_time  = edge_time;
+  endfunction
 
   function automatic void ring_receive(longint cycle, realtime edge_time);
     if (!bench_armed) return;
@@ -1368,11 +1810,32 @@ module roc_tb;
   longint  tx_last_end = -10;
   longint  tx_last_bit = -10;
 
+  // With pin timing the bit is chosen just after the clk_ring edge, once
+  // a test has placed its frames for that edge, and driven at a drawn
+  // point of the ring_in window.
+  logic    ring_next;
+  real     ring_offset_low  = 1.0e9;
+  real     ring_offset_high = -1.0e9;
+
   always @(posedge clk_ring) begin
-    longint cycle;
+    longint  cycle;
+    realtime edge_time;
+    real     offset;
     cycle = ring_cycle;
-    #(ring_in_delay);
-    ring_transmit(cycle);
+    edge_time = $realtime;
+    if (pin_timing) begin
+      #(RING_IN_EARLIEST);
+      ring_transmit(cycle, edge_time);
+      offset = draw_offset(RING_IN_EARLIEST, RING_IN_LATEST);
+      if (offset < ring_offset_low) ring_offset_low = offset;
+      if (offset > ring_offset_high) ring_offset_high = offset;
+      #(offset - RING_IN_EARLIEST);
+      ring_in = ring_next;
+    end else begin
+      #(ring_in_delay);
+      ring_transmit(cycle, edge_time);
+      ring_in = ring_next;
+    end
   end
 
   function automatic void lose_request(ring_request request);
@@ -1382,7 +1845,7 @@ module roc_tb;
     request.abandon_time = $realtime;
   endfunction
 
-  function automatic void ring_transmit(longint cycle);
+  function automatic void ring_transmit(longint cycle, realtime edge_time);
     int     pick;
     longint next_exact;
     if (!ring_rst_n) begin
@@ -1400,7 +1863,7 @@ module roc_tb;
           tx_queue.delete(i);
         end
       end
-      ring_in = 1'b0;
+      ring_next = 1'b0;
       return;
     end
 
@@ -1439,7 +1902,7 @@ module roc_tb;
     end
 
     if (tx_current != null) begin
-      ring_in = tx_current.frame[RING_FRAME_BITS - 1 - tx_index];
+      ring_next = tx_current.frame[RING_FRAME_BITS - 1 - tx_index];
       tx_index++;
       if (tx_index == RING_FRAME_BITS) begin
         if (tx_current.request != null)
@@ -1448,7 +1911,7 @@ module roc_tb;
         tx_last_end = cycle;
       end
     end else begin
-      ring_in = 1'b0;
+      ring_next = 1'b0;
     end
   endfunction
 
@@ -1847,8 +2310,15 @@ module roc_tb;
     lost_expected = 0;
   endfunction
 
+  // With pin timing the count starts at the clk_ring edge that takes the
+  // release at the synchronizer, as ring_cycle does without delays.
   always @(posedge ring_rst_n) begin
+    longint first, last;
     ring_release_cycle = ring_cycle;
+    if (pin_timing) begin
+      void'(ring_seen($realtime, first, last));
+      ring_release_cycle = first - 1;
+    end
   end
 
   // ===============================================================
@@ -1902,6 +2372,11 @@ module roc_tb;
     limit = ring_cycle + 6000;
     while ((host_queue.size() > 0 || host_outstanding.size() > 0) && ring_cycle < limit)
       @(posedge clk_ring);
+    // With pin timing a response arrives one clk_ring cycle later, which
+    // can leave a frame passed on from the master under way when a test
+    // places its own at an exact cycle right after this. That frame is
+    // let end first.
+    if (pin_timing) while (tx_current != null && ring_cycle < limit) @(posedge clk_ring);
     if (host_queue.size() > 0 || host_outstanding.size() > 0) begin
       fail($sformatf("host still has %0d queued and %0d open requests",
                      host_queue.size(), host_outstanding.size()));
@@ -2153,6 +2628,117 @@ module roc_tb;
   endtask
 
   // ===============================================================
+  // Outputs at the pins
+  // ===============================================================
+
+  // With pin timing every output change is timed from the forwarded or
+  // ring clock edge that launched it. A change in the time step of its
+  // edge comes from a model without delays, whose hold is not judged.
+  real     lane_change_low   = 1.0e9;
+  real     lane_change_high  = -1.0e9;
+  real     array_change_low  = 1.0e9;
+  real     array_change_high = -1.0e9;
+  real     ring_change_high  = -1.0e9;
+  real     reset_clear_high  = -1.0e9;
+  longint  same_step_changes = 0;
+  int      timing_errors[3];
+  bit      ring_running      = 1'b0;
+  bit      output_xcheck     = 1'b0;
+  int      unknown_errors    = 0;
+
+  // lanes, array_ctl and ring_out are reported apart
+  function automatic void timing_error(int port, string text);
+    timing_errors[port]++;
+    if (timing_errors[port] <= 3) fail(text);
+  endfunction
+
+  function automatic void reset_change();
+    if (bench_armed && !rst_n && core_fall_time >= 0.0 && $realtime - core_fall_time < 100.0 &&
+        $realtime - core_fall_time > reset_clear_high)
+      reset_clear_high = $realtime - core_fall_time;
+  endfunction
+
+  for (genvar q = 0; q < 4; q++) begin : g_output_timing
+    always @(lane_data[64 * q +: 64]) begin
+      real delay;
+      if (pin_timing) reset_change();
+      if (pin_timing && bench_armed && rst_n && !test_mode && word_running[q]) begin
+        delay = $realtime - word_rise[q];
+        if (delay == 0.0) same_step_changes++;
+        else begin
+          if (delay < lane_change_low) lane_change_low = delay;
+          if (delay > lane_change_high) lane_change_high = delay;
+          if (delay < LANE_HOLD)
+            timing_error(0, $sformatf("lanes of quarter %0d changed %0.3f ns after clk_word_out, hold %0.1f ns",
+                                      q, delay, LANE_HOLD));
+        end
+        if (delay > 2 * core_period - LANE_OUTPUT)
+          timing_error(0, $sformatf("lanes of quarter %0d changed %0.3f ns after clk_word_out, %0.3f ns before the next edge",
+                                    q, delay, 2 * core_period - delay));
+      end
+    end
+
+    always @(array_ctl[6 * q +: 6]) begin
+      real delay;
+      if (pin_timing) reset_change();
+      if (pin_timing && bench_armed && rst_n && !test_mode && col_running[q]) begin
+        delay = $realtime - col_rise[q];
+        if (delay == 0.0) same_step_changes++;
+        else begin
+          if (delay < array_change_low) array_change_low = delay;
+          if (delay > array_change_high) array_change_high = delay;
+        end
+        if (delay > 4 * core_period - ARRAY_OUTPUT)
+          timing_error(1, $sformatf("array_ctl of quarter %0d changed %0.3f ns after clk_col_out, %0.3f ns before the next edge",
+                                    q, delay, 4 * core_period - delay));
+      end
+    end
+  end
+
+  always @(posedge clk_ring) ring_running = ring_rst_n && !test_mode;
+  always @(negedge ring_rst_n) ring_running = 1'b0;
+
+  always @(ring_out) begin
+    real delay;
+    if (pin_timing && bench_armed && ring_rst_n && !test_mode && ring_running) begin
+      delay = $realtime - ring_time_of(ring_cycle);
+      if (delay > ring_change_high) ring_change_high = delay;
+      if (delay > RING_OUT_LATEST)
+        timing_error(2, $sformatf("ring_out changed %0.3f ns after clk_ring", delay));
+    end
+  end
+
+  // No output is unknown once the first reset has acted.
+  wire [304:0] watched_outputs = {ring_out, array_ctl, clk_col_out, lane_data, clk_word_out, scan_out};
+
+  always @(watched_outputs) begin
+    if ((pin_timing || output_xcheck) && bench_armed && $isunknown(watched_outputs)) begin
+      unknown_errors++;
+      if (unknown_errors <= 3)
+        fail($sformatf("unknown output: ring_out %b array_ctl %06h clk_col_out %04b clk_word_out %04b scan_out %04h, lane_data unknown %0b",
+                       ring_out, array_ctl, clk_col_out, clk_word_out, scan_out, $isunknown(lane_data)));
+    end
+  end
+
+  function automatic void pin_figures();
+    if (forward_delay_low <= forward_delay_high)
+      $display("FIGURE pin_forward_delay_ns %0.3f %0.3f", forward_delay_low, forward_delay_high);
+    $display("FIGURE pin_forward_phase_least_ns %0.3f", phase_least);
+    $display("FIGURE pin_forward_copy_skew_ns %0.3f", copy_skew_most);
+    $display("FIGURE pin_col_word_skew_ns %0.3f", col_word_most);
+    if (lane_change_low <= lane_change_high)
+      $display("FIGURE pin_lane_change_ns %0.3f %0.3f", lane_change_low, lane_change_high);
+    if (array_change_low <= array_change_high)
+      $display("FIGURE pin_array_change_ns %0.3f %0.3f", array_change_low, array_change_high);
+    if (ring_change_high >= 0.0) $display("FIGURE pin_ring_out_change_ns %0.3f", ring_change_high);
+    if (reset_clear_high >= 0.0) $display("FIGURE pin_reset_clear_ns %0.3f", reset_clear_high);
+    $display("FIGURE pin_adc_offset_ns %0.3f %0.3f", adc_offset_low, adc_offset_high);
+    $display("FIGURE pin_ring_in_offset_ns %0.3f %0.3f", ring_offset_low, ring_offset_high);
+    $display("BENCH: %0d rst_n releases judged at the pins, %0d of them within %0.1f ns of the synchronizer's edge; %0d output changes in the time step of their edge",
+             releases_judged, releases_ambiguous, SEEN_MARGIN, same_step_changes);
+  endfunction
+
+  // ===============================================================
   // Status reads, judged once the histories are complete
   // ===============================================================
 
@@ -2216,6 +2802,7 @@ module roc_tb;
     $display("BENCH: BURST checked in %0d tail cycles after %0d burst ends and in %0d first cycles after rst_n; rst_n met BURST %0d times in other rows, %0d in a last row, %0d in a tail cycle",
              tail_cycles[0], bursts_ended[0], release_cycles[0], resets_met[LINES_BURST],
              resets_met[LINES_LAST_ROW], resets_met[LINES_TAIL]);
+    if (pin_timing) pin_figures();
   endtask
 
   // ===============================================================
@@ -2788,12 +3375,13 @@ module roc_tb;
         #100;
         @(negedge clk_core);
         test_mode = 1'b1;
+        // with pin timing each phase is read just before its end
         for (int i = 0; i < 16; i++) begin
           @(posedge clk_core);
-          #(core_period / 4.0);
+          #(pin_timing ? core_period / 2.0 - 0.01 : core_period / 4.0);
           if (clk_word_out !== 4'hF || clk_col_out !== 4'hF) wrong++;
           @(negedge clk_core);
-          #(core_period / 4.0);
+          #(pin_timing ? core_period / 2.0 - 0.01 : core_period / 4.0);
           if (clk_word_out !== 4'h0 || clk_col_out !== 4'h0) wrong++;
         end
         if (ring_out !== 1'b0) fail("ring_out not 0 in test_mode during ring_rst_n");
@@ -3012,16 +3600,29 @@ module roc_tb;
   // ---------------------------------------------------------------
 
   // returns once the line checker has taken the cycle after a
-  // clk_col_out edge as the given state (and cycle of the row)
+  // clk_col_out edge as the given state (and cycle of the row). With
+  // pin timing the checker takes a cycle one edge late, so the cycle
+  // that has just started is the one its state leads to.
   task automatic wait_line_cycle(int state, int cycle, output realtime edge_time);
     realtime limit;
+    int      now_state;
+    int      now_cycle;
     limit = $realtime + 100_000.0;
     do begin
       @(posedge clk_col_out[0]);
       edge_time = $realtime;
       #2;
-    end while (!(line_state[0] == state && (state == LINES_TAIL || line_cycle[0] == cycle)) &&
-               $realtime < limit);
+      now_state = line_state[0];
+      now_cycle = line_cycle[0];
+      if (pin_timing) begin
+        now_cycle = seq_cycle[0];
+        if (in_burst[0])
+          now_state = (seq_frame[0] == current_burst[0].frames - 1 && seq_row[0] == current_burst[0].rows - 1) ?
+                      LINES_LAST_ROW : LINES_BURST;
+        else
+          now_state = burst_before[0] ? LINES_TAIL : LINES_IDLE;
+      end
+    end while (!(now_state == state && (state == LINES_TAIL || now_cycle == cycle)) && $realtime < limit);
     if ($realtime >= limit) fail($sformatf("line state %0d cycle %0d never reached", state, cycle));
   endtask
 
@@ -3218,6 +3819,79 @@ module roc_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // rst_n released at every phase of clk_core
+  // ---------------------------------------------------------------
+
+  localparam real SWEEP_STEP = 0.25;
+
+  task automatic test_reset_sweep();
+    int      steps;
+    real     offset;
+    realtime release_time;
+    realtime limit;
+    longint  first, last, nominal;
+    longint  edges_before[4];
+    longint  errors_before;
+    int      edge_number;
+    bit      on_time;
+    string   note;
+
+    bring_up();
+    output_xcheck = 1'b1;
+    steps = int'($floor(core_period / SWEEP_STEP - 1.0e-6)) + 1;
+    for (int step = 0; step < steps; step++) begin
+      offset = step * SWEEP_STEP;
+      for (int q = 0; q < 4; q++) edges_before[q] = release_edges[q];
+      errors_before = idle_errors;
+      @(posedge clk_core);
+      #(core_period / 4.0);
+      sweep_release = 1'b0;
+      rst_n = 1'b0;
+      #400.0;
+      @(posedge clk_core);
+      #(offset);
+      sweep_release = 1'b1;
+      release_time  = $realtime;
+      rst_n = 1'b1;
+      nominal = core_seen(release_time, first, last);
+
+      // dividers from the edge that took the release; word_rise holds
+      // the first rise until one clk_word period later
+      limit = release_time + 12 * core_period;
+      while (word_rise[0] <= release_time && $realtime < limit) @(posedge clk_core);
+      on_time = 1'b0;
+      for (longint cycle = first; cycle <= last; cycle++)
+        if (absolute(word_rise[0] - core_rise_of(cycle + 4) - forward_rise_delay) <= FORWARD_SKEW) on_time = 1'b1;
+      edge_number = int'($floor((word_rise[0] - forward_rise_delay - core_rise_of(nominal)) / core_period + 0.5)) + 1;
+      if (word_rise[0] <= release_time) begin
+        fail($sformatf("sweep step %0d: clk_word_out did not rise after rst_n", step));
+      end else begin
+        if (!on_time)
+          fail($sformatf("sweep step %0d: clk_word_out first rose at clk_core edge %0d, expected 5 (%0d edges may take rst_n)",
+                         step, edge_number, last - first + 1));
+        for (int q = 0; q < 4; q++)
+          if (absolute(word_rise[q] - word_rise[0]) > FORWARD_SKEW || absolute(col_rise[q] - word_rise[0]) > FORWARD_SKEW)
+            fail($sformatf("sweep step %0d: clk_word_out[%0d] or clk_col_out[%0d] started apart from clk_word_out[0]",
+                           step, q, q));
+      end
+
+      // reset word, then the idle word, and quiet array lines
+      wait_core(12);
+      for (int q = 0; q < 4; q++)
+        if (release_edges[q] != edges_before[q] + 1)
+          fail($sformatf("sweep step %0d: quarter %0d lanes not checked at the first clk_word_out edge", step, q));
+      if (idle_errors != errors_before) fail($sformatf("sweep step %0d: wrong lane words after the release", step));
+      if (array_ctl !== '0) fail($sformatf("sweep step %0d: array_ctl %06h after the release", step, array_ctl));
+      note = "";
+      if (first < nominal) note = ", the edge before may take it";
+      if (last > nominal) note = ", the next edge may take it";
+      $display("BENCH: sweep step %0d: rst_n %0.2f ns after a clk_core rise, clk_word_out from edge %0d%s", step,
+               offset, edge_number, note);
+    end
+    sweep_release = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------
   // Partition at its own ports
   // ---------------------------------------------------------------
 
@@ -3250,6 +3924,7 @@ module roc_tb;
       "burst_tail":  test_burst_tail();
       "tail_reset":  test_tail_reset();
       "late_request": test_late_request();
+      "reset_sweep": test_reset_sweep();
       "partition_workload", "partition_stall", "partition_reset": test_partition();
       "model":       bring_up();
       default:       fail($sformatf("unknown test %s", name));
@@ -3264,6 +3939,12 @@ module roc_tb;
     bad_model       = $test$plusargs("bad_model");
     plant_late      = $test$plusargs("plant_late_stimulus");
     trace_crossings = $test$plusargs("trace_crossings");
+    pin_timing = $test$plusargs("pin_timing");
+    void'($value$plusargs("core_sync_ns=%f", core_sync_ns));
+    void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
+    void'($value$plusargs("ring_sync_ns=%f", ring_sync_ns));
+    void'($value$plusargs("ring_reset_ns=%f", ring_reset_ns));
+    timing_state = timing_state ^ 32'(seed);
     setup_clocks();
     void'($urandom(seed));
     for (int q = 0; q < 4; q++) begin
@@ -3309,6 +3990,9 @@ module roc_tb;
 
     $display("BENCH: test %s, seed %0d, clk_core %0.4f ns, clk_ring %0.4f ns from %0.3f ns", test_name, seed,
              core_period, ring_period, ring_phase);
+    if (pin_timing)
+      $display("BENCH: pin timing; synchronizer clocks %0.3f ns (core) and %0.3f ns (ring) after their pins, reset inputs %0.3f ns and %0.3f ns",
+               core_sync_ns, ring_sync_ns, core_reset_ns, ring_reset_ns);
     run_test(test_name);
     final_checks();
     finish_bench();
