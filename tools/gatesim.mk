@@ -5,7 +5,7 @@ GATESIM_THREADS ?= 3
 GATESIM_NETLISTS = $(VIEWS)/roc_partition.routed.v $(VIEWS)/roc_top.routed.v
 GATESIM_FILES    = $(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v) \
                    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CELL_MODELS) \
-                   $(GATESIM_NETLISTS) $(MODEL_FILES) $(BENCH_FILES)
+                   $(GATESIM_NETLISTS) $(MODEL_FILES) $(BENCH_FILES) tb/roc_gate_memories.sv
 
 # the slow corner takes the SDF's maximum delays, the fast its minimum
 gatesim_delays = $(if $(filter fast,$(1)),min,max)
@@ -22,7 +22,7 @@ define gatesim_run
 	@rm -f $(4)/tchk.rpt $(4)/violations.tsv $(4)/verdict.tsv
 	@printf "%s\n" $(GATESIM_FILES) > $(4)/files.f
 	@start=$$(date +%s.%N); status=0; \
-	poppy sim -f $(4)/files.f --top roc_tb -sdf $(call gatesim_delays,$(2)):roc_tb.dut=$(1) -sdf_port_wires \
+	poppy sim -f $(4)/files.f --top roc_tb --top roc_gate_memories -sdf $(call gatesim_delays,$(2)):roc_tb.dut=$(1) -sdf_port_wires \
 	  -neg_tchk --violations warn -tchk_report $(4)/tchk.rpt --threads $(GATESIM_THREADS) \
 	  --build-threads $(GATESIM_THREADS) --cache $(4)/cache $(3) > $(4)/run.log 2>&1 || status=$$?; \
 	awk -v start=$$start -v end=$$(date +%s.%N) -v status=$$status \
