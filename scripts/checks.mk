@@ -390,6 +390,14 @@ signoff-bench160:
 	if [ -n "$$failed" ]; then echo "signoff-bench160 failed:$$failed"; exit 1; fi; \
 	echo "signoff-bench160 passed"
 
+# Release 3.0.1 changes no layout: its views must equal release 3.0's
+# (runs/views_3_0.tsv, from run 018's views) but for the times of
+# writing in the GDS and the parasitics.
+VIEWS_REFERENCE ?= runs/views_3_0.tsv
+
+check-views-release:
+	python3 scripts/views_compare.py --views $(VIEWS) --against $(VIEWS_REFERENCE)
+
 # A release judges the same layouts with the release bars, after the
 # views, which the view check's fault reads, gives the power of the
 # 160 MHz grade and simulates the final netlists with delays.
@@ -399,6 +407,7 @@ release:
 	for level in roc_partition roc_top; do \
 	  signoff run signoff/$$level.toml --release --out $(CHECKS_SIGNOFF)/$$level -j $(THREADS) || failed="$$failed release:$$level"; \
 	done; \
+	$(MAKE) --no-print-directory check-views-release || failed="$$failed check-views-release"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
 	$(MAKE) --no-print-directory signoff-power160 || failed="$$failed signoff-power160"; \
 	$(MAKE) --no-print-directory gatesim || failed="$$failed gatesim"; \
@@ -407,5 +416,5 @@ release:
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report path-detail path-detail-classes \
         $(addprefix path-detail-,$(CHECK_CORNERS)) reset-network $(addprefix reset-network-,$(CHECK_CORNERS)) \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density signoff-power160 signoff-bench160 \
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density signoff-power160 signoff-bench160 check-views-release \
         check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map spare-reach check-spare-reach
