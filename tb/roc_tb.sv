@@ -306,8 +306,8 @@ module roc_tb;
   string   stimulus_name[STIMULI] = '{"ADC inputs", "ring_in", "rst_n", "ring_rst_n", "test_mode and scan"};
   longint  stimulus_changes[STIMULI];
   real     stimulus_least[STIMULI];
-  realtime col_rise_time[4];
-  realtime adc_change_time[4];
+  realtime col_rise_time[4]   = '{-1.0, -1.0, -1.0, -1.0};
+  realtime adc_change_time[4] = '{-1.0, -1.0, -1.0, -1.0};
 
   function automatic void stimulus_check(int kind, real distance, real limit);
     stimulus_changes[kind]++;
@@ -321,10 +321,6 @@ module roc_tb;
     for (int kind = 0; kind < STIMULI; kind++) begin
       stimulus_changes[kind] = 0;
       stimulus_least[kind]   = 1.0e9;
-    end
-    for (int q = 0; q < 4; q++) begin
-      col_rise_time[q]   = -1.0;
-      adc_change_time[q] = -1.0;
     end
   end
 
@@ -349,7 +345,7 @@ module roc_tb;
     wire [207:0] quarter_inputs = {adc_high[96 * q +: 96], adc_low[96 * q +: 96], adc_flag[16 * q +: 16]};
 
     always @(quarter_inputs) begin
-      if (!pin_timing && col_rise_time[q] >= 0.0 && $realtime > adc_change_time[q])
+      if (!pin_timing && $realtime > 0.0 && col_rise_time[q] >= 0.0 && $realtime > adc_change_time[q])
         stimulus_check(STIMULUS_ADC, $realtime - col_rise_time[q],
                        (core_rise_after(col_rise_time[q], 4) - col_rise_time[q]) / 4.0);
       adc_change_time[q] = $realtime;
@@ -2603,7 +2599,13 @@ module roc_tb;
   // waits for its falling edge acts only on the second assertion.
   task automatic bring_up();
     realtime rst_rise;
-    set_both_resets(1'b0, 0.5);
+
+    // The first assertion comes before the first clk_core rise, so that
+    // no register of the block is clocked from its power-up state. The
+    // first clk_ring rise is 30 ns or more away.
+    #0.5;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
     set_both_resets(1'b1, $realtime + 600.0);
     set_both_resets(1'b0, $realtime + 600.0);
     #300;
