@@ -147,6 +147,19 @@ def excused_by_window(kind, domain):
 # ===============================================================
 # Classification
 # ===============================================================
+# A core reset asserted before any clock can rise (the first clk_core
+# rise comes half a period after time 0, 2.75 ns at the shortest period
+# run) is the power-up reset. No register holds a state yet while it
+# lasts, so the registers that keep their state through a later reset
+# are judged only after it.
+POWER_UP_PS = 1000.0
+
+
+def power_up_end(windows):
+    ends = [end for kind, start, end in windows if kind == "core_reset" and start <= POWER_UP_PS]
+    return min(ends) if ends else None
+
+
 def classify(violation, domains, exclusions, released, windows):
     instance = violation["instance"]
     check = violation["check"]
@@ -154,6 +167,9 @@ def classify(violation, domains, exclusions, released, windows):
         return "failing", "not a cell of the lists"
     if check in RESET_CHECKS and instance in released:
         return "failing", f"released by {released[instance]}"
+    power_up = power_up_end(windows)
+    if power_up is not None and violation["time"] <= power_up:
+        return "window", "power_up"
     # The report names no pin, so a check listed on one pin of a cell
     # covers that check on all of the cell's pins.
     listed = exclusions.get(instance, {}).get(check)
