@@ -256,7 +256,8 @@ F3   medium    Release 2.0's 100 um spare rule does not protect a     The groups
                eleven more groups a partition
 F4   medium    The testbench fails at 6.25 ns on its own event        Sign-off runs the testbench at the ``func``    the testbench in sign-off at 7.1429 ns (run
                timing. On release 2.1's patched RTL it passes every   period, 7.1429 ns, which covers both grades    018), and the recorded run at 6.25 ns (run 017);
-               run at 7.1429 ns, but at 6.25 ns three fail: ``swap``  because they share every cycle (F1). The run   open until the testbench is updated
+               run at 7.1429 ns, but at 6.25 ns three fail: ``swap``  because they share every cycle (F1). The run   closed in release 3.0.1: every run passes at
+                                                                                                                     both periods from three seeds (run 019)
                ("exact ring frame missed its cycle"), ``core_reset``  at 6.25 ns is recorded with its cause and
                and ``both_resets`` ("clk_word_out first rose at       listed as the testbench's weakness, and its
                clk_core edge 4 after rst_n rose, expected 5").        fix waits for the next update of the
@@ -296,3 +297,49 @@ register, which section 6.2 of the Specification keeps free of logic
 flat, measure the registers' mean clock over the partitions' registers
 as well, so the view check compares both sides under the view's
 standalone constraints.
+
+1.9 Release 3.0.1
+-----------------
+
+The plan of release 3.0.1 (release 3.0's layouts unchanged, the
+testbench mended at both periods, survivor 97 tested, and the final
+netlists simulated with SDF delays at the slow and fast corners) was
+reviewed against the constraints of both levels, the testbench, the
+simulator's settings, the kit's cell and SRAM models and their Liberty
+limits, the Specification's clocking, reset and interface sections,
+and runs 017 and 018. The review looked for runs that pass while the
+block is wrong at one grade or corner, or fail for reasons that are not
+the block's. The findings are listed below.
+
+===  ========  =====================================================  =============================================  ================================================
+Row  Severity  Failing case                                           Fix                                            Covered by
+===  ========  =====================================================  =============================================  ================================================
+V1   serious   The timing-check exclusions miss events that the       Lists built from the netlist (every check      ``core_reset`` and ``both_resets`` passing at
+               block allows. Both resets and the ``clk_ring``         reached from a reset port, or from another     both corners and periods, and the planted late
+               crossings are timed by maximum delay with no hold      clock's register before one of the receiving   reset release in the first partition failing
+               check. The raw ``rst_n`` also clears 11 registers      clock), each with its reason; during a reset   (run 019)
+               and ``ring_rst_n`` one, whose removal is untimed with  or a mode change only the registers that
+               D at its reset value. While the partition's clear      must keep their state are judged; recovery
+               spreads over 1.68 to 5.59 ns, registers without reset  and removal stay judged at every pin that a
+               and the lane clock gates see setup and hold failures   synchronizer releases
+V2   serious   The testbench times its checks from the ``clk_core``   In the runs with delays every check is timed   ``reset_sweep`` (the ``core_reset`` release
+               pin. At the slow corner the synchronizer's clock       from the forwarded clocks and the Interface's  swept over one period in 0.25 ns steps) at both
+               arrives 3.99 ns after the pin edge, more than a        budgets, each output read just before the      corners and periods (run 019)
+               quarter period, so the divider's start edge depends    next forwarded edge and checked to hold, and
+               on the corner, and ``array_ctl`` changes 0.8 to        a reset release counted from the edge at
+               2.5 ns after ``clk_col_out``, where it was read        which its synchronizer sees it
+V3   serious   The bench's models take no delays, so the read paths   A file list of its own for the runs with       every SDF entry applied in every run; the
+               pass at any period. The SRAM model takes its checks    delays, with the kit's models and no           planted slower table read (run 019)
+               only without the functional switch, and the fast       functional switch, negative limits acting,
+               corner's hold and removal limits are negative          and an unapplied SDF entry failing the run
+V4   serious   At 160 MHz the ring crossings are simulated at one     The ring's phase drawn per seed across a       the bench's phase bins, all 16 filled for each
+               phase: 100 ns is 16 periods of 6.25 ns, so every       ``clk_core`` period and ``clk_ring`` detuned   crossing at each grade over seeds 1 to 3
+               ``clk_ring`` rise falls 2.042 ns after a ``clk_core``  by 0.2 to 0.8%, so that every run sweeps the   (make bench-grades, run 019)
+               rise and each crossing takes one of its two            phase
+               synchronizer latencies
+V5   minor     The planned failing run is not calibrated. The SDF     Static timing on the SDF's own delays gives    the run at the shortest period less 0.2 ns and
+               holds neither the 0.2 ns uncertainty nor the 5%        the period; the bench derives its frame        its endpoint comparison (run 019)
+               derate, so a period just below the ``func160`` slack   timing for any period; the violations at that
+               shows nothing                                          period less 0.2 ns must lie at endpoints
+                                                                      that static timing lists
+===  ========  =====================================================  =============================================  ================================================

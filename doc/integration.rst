@@ -509,3 +509,64 @@ grade adds the following rules.
 At 140 MHz every timed register can pay for a join of up to 300 um,
 whose cost is at most 0.68 ns, since the worst setup slack in ``func``
 is +1.005 ns (run 018).
+
+12.3 Simulation with delays
+---------------------------
+
+Release 3.0.1 simulates release 3.0's final netlists, the top with its
+four partitions (``<level>.routed.v`` of section 8.1), with SDF written
+from sign-off's own parasitics. An integrator can run the same
+simulations on the hand-off files from the release commit:
+
+- ``make sdf`` writes the flat SDF of the block at the slow corner
+  (1.08 V, 125 C, maximum delays) and the fast corner (1.32 V, -40 C,
+  minimum delays) into ``build/sdf/``. ``roc_top.<corner>.sdf`` is the
+  timer's own file, and ``roc_top.<corner>.models.sdf`` the same delays
+  fitted to the kit's simulation models, with every rewrite listed in
+  ``roc_top.<corner>.models.tsv``. The fit drops the data-side
+  condition of the SRAMs' checks (the model tests its condition at the
+  clock edge), checks the byte masks on writes only as the model does,
+  gives the tied-off BIST clock the read delay of the functional clock,
+  and drops the wires to the top's output ports that round to zero at
+  1 ps.
+- ``make gatesim`` runs the short runs of the testbench in its pin-timing
+  mode at 7.1429 ns and 6.25 ns at both corners, the scan shift at
+  25 MHz at both corners, and the calibrated failing runs, and writes
+  ``build/gatesim/summary.tsv``. A run fails on an SDF entry that the
+  simulator did not apply, a timing-check violation that the lists
+  below do not excuse, a testbench error or an unknown output after
+  reset.
+
+The cells and SRAMs run from the kit's own models with their timing
+blocks, without the functional switch, with negative limits acting and
+with timing checks that report without driving X. Every SRAM word is
+drawn at random at time 0, as in the RTL runs, because the block reads
+unloaded pedestal words and the unused half of a bank word and discards
+them. ``make gatesim`` builds the exclusion lists from the netlist
+(``build/gatesim/lists/``), and each entry carries one of the reasons
+in the following table.
+
+==================  ==============================================  ======================================================
+Reason              Checks                                          Registers
+==================  ==============================================  ======================================================
+reset_sync_first    recovery and removal                            first stage of each reset synchronizer (2)
+raw_release         recovery and removal                            registers cleared by the raw reset with D at its
+                                                                    reset value: the core synchronizer's second stage,
+                                                                    the hub stages and hub resets (11), the ring
+                                                                    synchronizer's second stage (1)
+sync_first          setup and hold on D                             first stage of the request, acknowledge and
+                                                                    ``core_ready`` synchronizers (3)
+held_word           setup and hold on D                             words held by the other clock across the handshake
+                                                                    (core port command, address, data and settings, the
+                                                                    ring master's frame and ``stale``)
+scan_crossing       setup and hold on the scan input                scan inputs fed by a register of the other clock
+==================  ==============================================  ======================================================
+
+While ``rst_n`` or ``ring_rst_n`` is asserted, and while ``test_mode``
+changes under both resets, the testbench prints the interval, and in it
+only the registers that keep their state through it are judged (the
+core port's response registers, the ring master's held words). In the
+power-up reset, asserted before any clock can rise, no register holds a
+state yet, and no check is judged until it ends. Recovery and removal
+are judged at every reset pin that a synchronizer releases, at all
+times.

@@ -313,6 +313,12 @@ under way. The margin is in the timing instead. A new request needs a
 whole frame received after the release, at least 48 ``clk_ring`` cycles
 (4.8 us), while the longest core action, a pedestal write waiting for a
 free table cycle, takes at most 129 ``clk_core`` cycles (0.92 us).
+Where the margin is taken away, as the testbench's ``late_request`` run
+does by slowing ``clk_core`` far below either grade for four cycles,
+the new request arrives as the core leaves its acknowledge state, and
+the core still carries out the new request with its own command,
+because it copies the command in the cycle in which it first sees the
+request.
 
 Core commands reach the partitions as follows: a pedestal write becomes
 the ``ped_req`` handshake of partition ``Q``; START loads the working
@@ -962,7 +968,7 @@ changed for this release. The bench is cycle-based and runs without
 delays, so sign-off runs it at the ``func`` period, 7.1429 ns, which
 covers both grades because they share every cycle. At 6.25 ns three of
 its runs fail on the bench's own event timing (Design Review, section
-1.8, F4).
+1.8, F4). Release 3.0.1 mends the bench (section 11).
 
 Release 3.0 is built in two steps. The first ends at RTL freeze with a
 full pass at 160 MHz through sign-off in every mode, and the second
@@ -1240,3 +1246,54 @@ describes, and its die-area goals follow at RTL freeze. Release 3.0's
 final partition is filled to 53.97%, and the outline solved from its
 netlist is release 2.0's (1,343.52 x 585.90 um, the block 5,533.92 x
 691.74 um at 8.000:1), so outline, pins and pin order stay (run 017).
+
+11. Release 3.0.1
+=================
+
+Release 3.0.1 verifies release 3.0's layouts at both grades and changes
+nothing in them. The RTL, constraints, flow scripts, routed layouts and
+hand-off views are release 3.0's, and so are its sign-off figures. The
+testbench is mended at both periods, and the final netlists are
+simulated with the layout's delays.
+
+11.1 Testbench at both grades
+-----------------------------
+
+Every stimulus of the testbench lies at least a quarter period from the
+rising edges of the clock that samples it, and the bench fails
+otherwise. Both resets are released a quarter ``clk_core`` period after
+a ``clk_core`` rise, every guard that keeps a stimulus off an edge is
+computed from the clock's own formula, and exact ring frames and the
+swap's first target frame are placed from the period in use. The ADC
+inputs change midway between two ``clk_col_out`` rises. ``clk_ring``
+is detuned from 100 ns by 0.2 to 0.8% and its first edge drawn across a
+``clk_core`` period, both from the seed, so that every run sweeps the
+ring's phase. The bench places each crossing's capture (request,
+acknowledge, ``core_ready``) in 16 bins of the ``clk_core`` period from
+pin events alone, and every bin must be filled at each grade over the
+runs of that grade. ``make bench-grades`` runs every test at 7.1429 ns
+and 6.25 ns from seeds 1 to 3, and ``make signoff-bench160`` runs
+sign-off's own bench at 6.25 ns from a copy of the design file with
+that period.
+
+11.2 Simulation with delays
+---------------------------
+
+The final netlists of both levels run with SDF written from sign-off's
+parasitics at the slow corner (maximum delays) and the fast corner
+(minimum delays), with the kit's own cell and SRAM models. The
+testbench then samples at the pins. Each output is read just before the
+next forwarded edge and checked against its output delay and hold
+budget, the ADC inputs change at a point drawn inside their window, and
+``ring_in`` changes at a point drawn inside its 50 ns. A reset release
+is counted from the ``clk_core`` edge at which its synchronizer sees
+it, which is the release's pin time plus the reset input's delay,
+against the clock's insertion to the synchronizer. Timing checks are
+turned off only by the lists and windows that the Integration Notes,
+section 12.3, give.
+
+Static timing on the SDF's own delays, with no uncertainty and no
+derate, gives the slow corner's shortest ``clk_core`` period. The run
+at that period less 0.2 ns must fail, at endpoints that static timing
+lists.
+

@@ -46,4 +46,8 @@ Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     
 018  both       release          +0.143  0      +0.060  0         0    ---      first try (9d4d908): top faults 17 of 18, stale patch
 018  both       sign-off         +0.143  0      +0.060  0         0    ---      clean clone (4d5ff4a): both PASS, lock compared
 018  both       release          +0.143  0      +0.060  0         0    ---      release 3.0: both PASS with --release, views 252
+019  both       sign-off         +0.143  0      +0.060  0         0    ---      first try (52c14c7): partition gatesim, bench's start
+019  both       sign-off         +0.143  0      +0.060  0         0    ---      clean clone (5f47f37): both PASS, bench at 2 grades
+019  both       release          +0.143  0      +0.060  0         0    ---      5f47f37: all but gatesim (power-up judge)
+019  top        gatesim          ---     ---    ---     ---       ---  ---      release 3.0.1 (43cad7f): 28 of 28, scan both
 ===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

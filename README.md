@@ -41,6 +41,7 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
 | 2.0 | `d1aef5b` (release run at `18731ca`) | the next base revision: release 1.1's function in the RTL, spare cells in the base layers of both levels | 012, 013, 014 |
 | 2.1 | `72efd6b` | release 2.0's layout with `BURST` one `clk_col` cycle longer, made in the metal layers alone from spare cells | 015, 016 |
 | 3.0 | `4d5ff4a` | the next base revision: release 2.1's function in the RTL, one layout signed off at 140 MHz and 160 MHz | 017, 018 |
+| 3.0.1 | `43cad7f` | release 3.0's layouts and views unchanged; the testbench mended at both grades, and the final netlists simulated with SDF delays at the slow and fast corners | 019 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -193,6 +194,19 @@ pin order stay. The layouts are pictured in `doc/images/roc_top_3_0.png`,
 Review rows F1 to F4 are in the design review with the run that covers
 each.
 
+Release 3.0.1 (commit `43cad7f`, run 019, `runs/019_release_3_0_1.rst`;
+its sign-off and release runs are of `5f47f37`, which differs in the
+timing-check judge alone) verifies these layouts without changing them: the RTL, constraints,
+flow scripts, routed layouts, views and sign-off figures are release
+3.0's, and `make check-views-release` compares the views with release
+3.0's. The testbench passes every run at 7.1429 ns and 6.25 ns from
+seeds 1 to 3 (`make bench-grades`, 96 runs) and sign-off's own bench
+passes at 6.25 ns as well (`make signoff-bench160`). The final
+netlists of both levels pass the short runs at both periods and both
+corners with SDF delays, the scan shift at 25 MHz at both corners,
+and the three calibrated failing runs (`make gatesim`, section 12.3 of
+the integration notes).
+
 What is closed, with the run that closed it:
 
 - Specification, interface and review table (`doc/`), reference model,
@@ -231,6 +245,15 @@ What is closed, with the run that closed it:
   the make-up of the tightest paths, and both levels signed off and
   released (runs 017 and 018). Review rows F1 to F4 are in the design
   review.
+- Release 3.0.1: the testbench's event timing from the clocks' own
+  formulas (review row F4 closed), a check that every stimulus lies a
+  quarter period from its sampling clock's edges, the ring's phase
+  swept in every run with each crossing's capture phase filled in 16
+  bins at each grade, a run that catches survivor 97 (`late_request`),
+  sign-off's bench at 6.25 ns, and the final netlists simulated with
+  SDF delays at both corners and periods with timing-check exclusion
+  lists built from the netlist (run 019). Review rows V1 to V5 are in
+  the design review.
 
 What is open or weaker than it reads:
 
@@ -243,7 +266,9 @@ What is open or weaker than it reads:
   (`make prove-survivors`), and the proof of 30 is not shown to need its
   assumption that the partitions are in step; 97 (the core command
   copied while idle, hidden by the ring's frame timing after a ring
-  reset) has no test or proof. Top 23 and partition 101, lost resets,
+  reset) is caught by the run `late_request` from release 3.0.1 on,
+  which reaches it only with `clk_core` slowed far below either grade
+  for four cycles. Top 23 and partition 101, lost resets,
   are proved equal to the RTL for every reset that spans a `clk_core`
   edge (`make prove-mutants`), not for any reset. The handshake checker
   runs on the RTL only.
@@ -279,9 +304,9 @@ What is open or weaker than it reads:
   abandoned core action by timing, not by the handshake.
 - The divider registers are simulated by the project's own model of
   their cell (run 004); the gate simulations rest on that model.
-- Not run: an ATPG of the scan chains and a gate simulation with
-  delays. The block carries no metal fill; the kit's density rules are
-  read for information only (`make density`).
+- Not run: an ATPG of the scan chains. The block carries no metal
+  fill; the kit's density rules are read for information only (`make
+  density`).
 - Release 3.0 at 160 MHz: the margins are thin on four classes
   (pedestal writes from the core port +0.156 ns flat and +0.143 ns in
   the top's sign-off, table read +0.204, bank read +0.236, lane
@@ -302,15 +327,25 @@ What is open or weaker than it reads:
   sign-off's parasitics; the project's own extraction gives 63, so the
   comparison with the layouts runs only where sign-off has run, and the
   fault of the list shows its generator failing, not its comparison.
-- The locked testbench fails three runs at 6.25 ns on its own event
-  timing (review row F4, run 017): `core_reset` and `both_resets`
-  release `rst_n` in the time step of a `clk_core` rise, where its guard
-  depends on process order, and `swap` targets a ring frame that lies
-  too close at 6.25 ns. It needs resets released a quarter period after
-  a `clk_core` rise, a guard from the clock's own formula and a first
-  target frame derived from both periods. Sign-off runs it at
-  7.1429 ns, which covers both grades cycle for cycle; the passes at
-  7.1429 ns rest on 2 to 3 ps between events and one seed.
+- Simulation with delays (run 019): the runs are short (a few rows,
+  each reset, the ring, a swap, a reset sweep); the workload's long
+  runs, the typical corner and the 160 MHz scan capture are not
+  simulated with delays. The timing-check report names no pin, so a
+  check excluded on a cell's data input also excuses the same check on
+  its scan input. In the power-up reset no check is judged but recovery
+  and removal at the pins that a synchronizer releases. The `held_word` exclusions rest on the handshake
+  holding those words steady, which the bench's protocol checks judge,
+  not the lists. The SDF fit narrows the SRAMs' byte-mask checks to
+  writes, as the kit's model has them, and raises 20 address hold
+  limits at the slow corner by up to 50 ps where the model cannot
+  realize both edges' negative windows. SRAM words start at random
+  values, as in the RTL runs, since the block reads words it never
+  wrote and discards them. The plan's 0.5 ns slower table read stays
+  inside the read's 0.745 ns margin on the SDF's delays at 6.25 ns and
+  passes, so the planted fault uses the delay that static timing gives
+  for a 0.2 ns failure (0.945 ns). At the shortest period less 0.2 ns,
+  80 of the 472 endpoints that static timing lists are not reached by
+  the short run.
 - The power of the 160 MHz grade counts each partition with its own
   workload at 6.25 ns; the top's workload is paced by the ring, so its
   length in ns is the same at both grades.
@@ -326,7 +361,8 @@ and mutant checks at both levels, the partition's flow through
 placement with its own fault checks, the equivalence proof of the
 synthesized and placed partition against the RTL, the early sign-off
 run of each level and the floorplan check with its spare-cell items on
-the placed partition. It ends with a line that counts the steps that
+the placed partition, sign-off's bench at 6.25 ns and the bench at both
+grades from three seeds. It ends with a line that counts the steps that
 passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (with
@@ -353,7 +389,13 @@ timing at the slow, typical and fast corners (`make check-views`) and
 gives the power and static drop of the 160 MHz grade from the sign-off
 command (`make signoff-power160`: the partition signed off in full with
 its power taken in `func160`, then the top's power and IR drop).
-`make images` draws release 3.0's pictures, and `python3
+Release 3.0.1 adds to `make release` the comparison of the views with
+release 3.0's (`make check-views-release`) and the simulations with
+delays (`make gatesim`: SDF, exclusion lists, the short runs at both
+periods and corners, the scan shift, and the calibrated failing runs).
+`make signoff` and `make ci` run the bench at both grades from three
+seeds (`make bench-grades`) and sign-off's bench at 6.25 ns (`make
+signoff-bench160`). `make images` draws release 3.0's pictures, and `python3
 scripts/path_classes.py build/checks/path_report.tsv` gives the worst
 path of each class by mode from the path report. Each stage is redone
 only when the content of its inputs changes; `build/` holds every
