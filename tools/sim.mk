@@ -37,7 +37,7 @@ BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
                    -DFUNCTIONAL -j $(SIM_THREADS)
 
-.PHONY: sim-bench sim-run sim-random sim-xcheck sim-lanes sim-clean bench-grades
+.PHONY: sim-bench sim-run sim-random sim-xcheck sim-lanes sim-clean bench-grades macro-count-bench macro-count
 
 # ===============================================================
 # Top-level bench, as sign-off runs it
@@ -62,6 +62,54 @@ sim-bench: $(SIM_BUILD)/bench/Vroc_tb
 
 sim-run: $(SIM_BUILD)/bench/Vroc_tb
 	$(SIM_BUILD)/bench/Vroc_tb +test=$(TEST) +seed=$(SIM_SEED) +period_ns=$(PERIOD_NS)
+
+# ===============================================================
+# SRAM access counts in a window of the workload
+# ===============================================================
+# The counter is bound into both SRAM wrappers of this build only, and
+# never into sign-off's bench. The window is read from the workload's
+# FIGURE lines named by COUNT_FROM and COUNT_TO, unless COUNT_FROM_NS
+# and COUNT_TO_NS give it in ns; the count run then has the window.
+COUNT_BUILD   ?= $(SIM_BUILD)/macro_count
+COUNT_OUT     ?= $(COUNT_BUILD)
+COUNT_FROM    ?= readout_start_ns
+COUNT_TO      ?= readout_end_ns
+COUNT_FROM_NS ?=
+COUNT_TO_NS   ?=
+COUNT_RUN     := +test=workload +seed=1 +period_ns=$(PERIOD_NS)
+
+$(COUNT_BUILD)/Vroc_tb: $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(BENCH_HEADER) $(SIM_ROOT)/tb/roc_macro_count.sv
+	mkdir -p $(COUNT_BUILD)
+	verilator $(VERILATOR_FLAGS) --top-module roc_tb --Mdir $(COUNT_BUILD) \
+	  $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) $(SIM_ROOT)/tb/roc_macro_count.sv $(KIT_MODELS)
+
+macro-count-bench: $(COUNT_BUILD)/Vroc_tb
+
+macro-count: $(COUNT_BUILD)/Vroc_tb
+	@mkdir -p $(COUNT_OUT); from="$(COUNT_FROM_NS)"; to="$(COUNT_TO_NS)"; \
+	if [ -z "$$from" ] || [ -z "$$to" ]; then \
+	  $(COUNT_BUILD)/Vroc_tb $(COUNT_RUN) > $(COUNT_OUT)/window.log 2>&1 \
+	    || { echo "macro-count: window run failed, see $(COUNT_OUT)/window.log"; exit 1; }; \
+	  grep -qx "BENCH PASS" $(COUNT_OUT)/window.log \
+	    || { echo "macro-count: window run did not pass, see $(COUNT_OUT)/window.log"; exit 1; }; \
+	  figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name { value = $$3 } END { print value }' \
+	    $(COUNT_OUT)/window.log; }; \
+	  [ -n "$$from" ] || from=$$(figure $(COUNT_FROM)); \
+	  [ -n "$$to" ] || to=$$(figure $(COUNT_TO)); \
+	  for pair in "$(COUNT_FROM)=$$from" "$(COUNT_TO)=$$to"; do \
+	    [ -n "$${pair#*=}" ] || { echo "macro-count: no FIGURE $${pair%%=*} in $(COUNT_OUT)/window.log"; exit 1; }; \
+	  done; \
+	fi; \
+	awk -v from="$$from" -v to="$$to" 'BEGIN { exit !(from ~ /^[0-9.]+$$/ && to ~ /^[0-9.]+$$/ && to + 0 > from + 0) }' \
+	  || { echo "macro-count: window from '$$from' ns to '$$to' ns is not a time span"; exit 1; }; \
+	echo "macro-count: window $$from ns to $$to ns"; \
+	$(COUNT_BUILD)/Vroc_tb $(COUNT_RUN) +count_from_ns=$$from +count_to_ns=$$to > $(COUNT_OUT)/count.log 2>&1 \
+	  || { echo "macro-count: count run failed, see $(COUNT_OUT)/count.log"; exit 1; }; \
+	grep -qx "BENCH PASS" $(COUNT_OUT)/count.log \
+	  || { echo "macro-count: count run did not pass, see $(COUNT_OUT)/count.log"; exit 1; }; \
+	lines=$$(grep -c "^MACRO_COUNT " $(COUNT_OUT)/count.log || true); \
+	[ "$$lines" -gt 0 ] || { echo "macro-count: no MACRO_COUNT line in $(COUNT_OUT)/count.log"; exit 1; }; \
+	echo "macro-count: $$lines instances counted in $(COUNT_OUT)/count.log"
 
 # ===============================================================
 # Bench at both grades and several seeds
