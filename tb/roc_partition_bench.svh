@@ -38,12 +38,18 @@
   bit  dividers_run = 1'b0;
   longint core_edge = 0;
 
+  // In the top's workload run this partition idles with its clocks
+  // running, reset and released as a hub does it. Sign-off's power
+  // check reads the clock period from the copy of the block that
+  // reports last, and this copy reports after the top's four.
+  bit  idling = 1'b0;
+
   // the three clocks change in one step, as at the partition pins
   initial begin
     logic word_next;
     logic col_next;
     void'($value$plusargs("period_ns=%f", period));
-    wait (selected);
+    wait (selected || idling);
     forever begin
       #(period / 2.0);
       if (!clk_core) begin
@@ -285,6 +291,14 @@
     if (!rst_n) check_quiet("during rst_n");
   end
 
+  // idle outputs with the clocks running
+  always @(posedge clk_word) begin
+    #0.2;
+    if (idling && rst_n && (ped_ack !== 1'b0 || ped_half !== 1'b0 || row_ready !== 1'b0 || row_valid !== 1'b0))
+      fail($sformatf("idle partition: ped_ack %b ped_half %b row_ready %b row_valid %b", ped_ack, ped_half,
+                     row_ready, row_valid));
+  end
+
   function automatic void check_quiet(string when);
     if (rst_n) return;
     if (ped_ack !== 1'b0 || ped_half !== 1'b0 || row_ready !== 1'b0 || row_valid !== 1'b0)
@@ -485,11 +499,14 @@
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if (EMBEDDED) begin
+      if (test_name == "workload")
+        idling = 1'b1;
       if (test_name.len() > 10 && test_name.substr(0, 9) == "partition_")
         test_name = test_name.substr(10, test_name.len() - 1);
       else
         test_name = "";
     end
+    if (idling) start_up();
     if (test_name != "") begin
       selected = 1'b1;
       start_up();

@@ -66,6 +66,7 @@ module roc_tb;
   int      seed          = 1;
   bit      bad_model     = 1'b0;
   bit      plant_late    = 1'b0;
+  string   plant_window  = "";
   bit      trace_crossings = 1'b0;
   int      ring_delay    = 3;
   int      host_window   = 2;
@@ -92,6 +93,8 @@ module roc_tb;
   endfunction
 
   task automatic finish_bench();
+    if (partition_check.idling && partition_check.errors > 0)
+      fail($sformatf("idle partition at its own ports: %0d errors", partition_check.errors));
     print_phases();
     if (pin_timing) print_windows();
     if (error_count > 0) begin
@@ -632,6 +635,10 @@ module roc_tb;
   row_record   last_record[4];
   bit          undecided_chain = 1'b0;
 
+  // rows of the workload's readout burst
+  int          readout_burst = -1;
+  row_record   readout_records[4][$];
+
   // BURST tail and rst_n
   localparam int LINES_IDLE     = 0;
   localparam int LINES_BURST    = 1;
@@ -682,6 +689,7 @@ module roc_tb;
     record.delivered      = 0;
     record.previous       = last_record[quarter];
     last_record[quarter]  = record;
+    if (record.burst == readout_burst) readout_records[quarter].push_back(record);
 
     // A SWAP answered before this first row is taken here for certain.
     // One still on its way may be taken here or at a later first row.
@@ -769,6 +777,7 @@ module roc_tb;
                                        lines, expected));
 
     if (seq_cycle[quarter] == 0) start_row(quarter, when);
+    if (lines !== expected) current_row[quarter].line_faults++;
     if (seq_cycle[quarter] < 32) begin
       slot = int'((col_cycle[quarter] + current_burst[quarter].lat - 1) % 16);
       due_record[quarter][slot] = current_row[quarter];
@@ -843,7 +852,7 @@ module roc_tb;
       end
       driven_record[quarter] = record;
       driven_column[quarter] = conversion;
-    end else begin
+    end else if (!adc_held) begin
       for (int g = 0; g < 8; g++) begin
         group = 8 * quarter + g;
         adc_high[12 * group +: 12] = 12'($urandom);
@@ -1024,11 +1033,13 @@ module roc_tb;
 
   for (genvar q = 0; q < 4; q++) begin : g_forward
     always @(posedge clk_word_out[q]) begin
+      if (idle_open) idle_rise(q, word_rise[q]);
       word_rise[q]    = $realtime;
       word_running[q] = rst_n && !test_mode;
     end
 
     always @(posedge clk_col_out[q]) begin
+      if (idle_open) idle_rise(q + 4, col_rise[q]);
       col_rise[q]    = $realtime;
       col_running[q] = rst_n && !test_mode;
     end
@@ -1157,10 +1168,12 @@ module roc_tb;
   realtime     previous_header_time = 0.0;
   int          previous_serial = -10;
   int          previous_burst = -10;
+  bit          previous_framed = 1'b0;
   int          row_latency_max = 0;
   int          margin_min = 1000;
   int          rows_checked = 0;
   int          word_errors = 0;
+  realtime     packet_headers[$];
 
   bit          word_clock_seen[4];
   bit          word_clock_noted[4];
@@ -1231,6 +1244,7 @@ module roc_tb;
       monitor_word = 0;
       header_time  = edge_time;
       burst_gap    = 1'b0;
+      if (idle_open) idle_problem(IDLE_LANES, $sformatf("a packet starts at %0.3f ns", edge_time));
     end
     for (int lane = 0; lane < 16; lane++) packet_word[lane][monitor_word] = lane_data[16 * lane +: 16];
     monitor_word++;
@@ -1253,10 +1267,15 @@ module roc_tb;
     int phase;
     phase = burst_gap ? PHASE_GAP : idle_phase;
     for (int lane = 0; lane < 16; lane++) begin
-      if (lane_data[16 * lane +: 16] !== IDLE_WORD)
+      if (lane_data[16 * lane +: 16] !== IDLE_WORD) begin
         lane_word_error(lane, IDLE_WORD, WRONG_OUTSIDE, $sformatf("outside a packet (%s)", phase_name(phase)));
+        if (idle_open)
+          idle_problem(IDLE_LANES, $sformatf("lane %0d carries %04h, expected %04h", lane, lane_data[16 * lane +: 16],
+                                             IDLE_WORD));
+      end
     end
     idle_words[phase] += 16;
+    if (idle_open) idle_lane_words += 16;
   endfunction
 
   // RESET_WORD from rst_n up to the first rising clk_word_out[Q] after
@@ -1457,6 +1476,7 @@ module roc_tb;
     int          half;
     int          base;
     bit          candidate;
+    bit          framed;
     bit          all_old, all_new;
     int          latency;
     realtime     spacing;
@@ -1469,19 +1489,23 @@ module roc_tb;
         return;
       end
       record[q] = rows_pending[q].pop_front();
+      record[q].packets++;
     end
 
     // header words
+    framed = 1'b1;
     for (int q = 0; q < 4; q++) begin
       if (record[q].frame != record[0].frame || record[q].row != record[0].row)
         fail($sformatf("quarters disagree on the row of the packet at %0.3f ns", header_time));
       for (int i = 0; i < 4; i++) begin
         expected = header_word(i, 4 * q + i, record[q].frame, record[q].row,
                                record[q].last_of_burst, record[q].first_of_frame);
-        if (packet_word[4 * q + i][0] !== expected)
+        if (packet_word[4 * q + i][0] !== expected) begin
+          framed = 1'b0;
           fail($sformatf("lane %0d word 0 (header) at %0.3f ns: expected %04h actual %04h (frame %0d row %0d)",
                          4 * q + i, header_time, expected, packet_word[4 * q + i][0],
                          record[q].frame, record[q].row));
+        end
       end
       if (record[q].delivered != 32)
         fail($sformatf("quarter %0d row frame %0d row %0d sent after %0d of 32 conversions",
@@ -1492,10 +1516,13 @@ module roc_tb;
     for (int lane = 0; lane < 16; lane++) begin
       crc = 16'hFFFF;
       for (int word = 0; word <= 64; word++) crc = crc16_word(crc, packet_word[lane][word]);
-      if (packet_word[lane][65] !== crc)
+      if (packet_word[lane][65] !== crc) begin
+        framed = 1'b0;
         fail($sformatf("lane %0d word 65 (CRC) at %0.3f ns: expected %04h actual %04h",
                        lane, header_time + 130 * core_period, crc, packet_word[lane][65]));
+      end
     end
+    if (framed) packet_headers.push_back(header_time);
 
     // pixel words, with the pedestal half chosen once for all quarters
     base = (record[0].previous != null) ? record[0].previous.half : 0;
@@ -1562,6 +1589,7 @@ module roc_tb;
     end
     latency = int'((header_time - record[0].capture_time[31]) / core_period);
     if (latency > row_latency_max) row_latency_max = latency;
+    record[0].latency_met = framed && latency == ROW_LATENCY;
     if (latency != ROW_LATENCY)
       fail($sformatf("row latency %0d clk_core cycles for frame %0d row %0d (header at %0.3f ns, conversion 31 captured at %0.3f ns, conversion 0 at %0.3f ns)",
                      latency, record[0].frame, record[0].row, header_time, record[0].capture_time[31],
@@ -1570,6 +1598,8 @@ module roc_tb;
       spacing = header_time - previous_header_time;
       if (spacing < 136 * core_period - 0.5 || spacing > 136 * core_period + 0.5)
         fail($sformatf("packets %0.3f ns apart in a running burst", spacing));
+      else
+        record[0].spacing_met = framed && previous_framed;
     end
     // corner-turn margin: last bank read of this row against the first
     // write of the row two later into the same bank pair
@@ -1585,6 +1615,7 @@ module roc_tb;
     end
     previous_burst       = record[0].burst;
     previous_serial      = record[0].serial;
+    previous_framed      = framed;
     previous_header_time = header_time;
     rows_checked++;
     burst_gap            = !record[0].last_of_burst;
@@ -1726,6 +1757,7 @@ module roc_tb;
 
   function automatic void ring_receive(longint cycle, realtime edge_time);
     if (!bench_armed) return;
+    if (idle_cycle(cycle)) idle_ring_bit(cycle);
     if (!ring_rst_n) begin
       rx_count = 0;
       last_slot_cycle = -1;
@@ -1896,6 +1928,7 @@ module roc_tb;
         note_arrival(tx_current.frame, cycle);
       end
     end
+    if (idle_cycle(cycle)) idle_host_frame(cycle);
 
     if (tx_current != null) begin
       ring_next = tx_current.frame[RING_FRAME_BITS - 1 - tx_index];
@@ -2164,6 +2197,7 @@ module roc_tb;
     request.response = frame;
     request.response_start_time = start_time;
     request.done = 1'b1;
+    if (request.is_pedestal && frame.kind == KIND_ACK) pedestal_ack_times.push_back($realtime);
     check_response(request);
   endfunction
 
@@ -2465,15 +2499,20 @@ module roc_tb;
     return 12'($urandom);
   endfunction
 
-  // write every rich column, both gains, into the shadow half
-  task automatic load_pedestals();
+  // every rich column, both gains, for the shadow half
+  function automatic void queue_pedestals(int half);
     ring_request request;
     for (int i = 0; i < rich_column.size(); i++) begin
       for (int gain = 0; gain < 2; gain++) begin
         request = pedestal_request(rich_quarter[i], rich_column[i], gain, random_pedestal());
+        request.half = half;
         queue_request(request);
       end
     end
+  endfunction
+
+  task automatic load_pedestals();
+    queue_pedestals(1 - active_half);
     wait_host_idle();
   endtask
 
@@ -2808,6 +2847,338 @@ module roc_tb;
   endtask
 
   // ===============================================================
+  // Operating points of the power check
+  // ===============================================================
+
+  // ---------------------------------------------------------------
+  // Idle window
+  // ---------------------------------------------------------------
+
+  // The idle window is one slot period of clk_ring with both resets
+  // released, no burst and no access frame on the ring. It opens
+  // IDLE_LEAD cycles ahead of a slot, so the whole EMPTY frame and its
+  // return on ring_in fall inside. The ADC inputs are held, as the array
+  // is off with BURST low.
+  localparam int IDLE_LEAD   = 8;
+
+  localparam int IDLE_RING   = 0;
+  localparam int IDLE_HOST   = 1;
+  localparam int IDLE_LANES  = 2;
+  localparam int IDLE_LINES  = 3;
+  localparam int IDLE_CLOCKS = 4;
+  localparam int IDLE_KINDS  = 5;
+
+  bit      adc_held         = 1'b0;
+  bit      idle_open        = 1'b0;
+  longint  idle_first_cycle = -1;
+  longint  idle_slot_cycle  = -1;
+  realtime idle_start       = 0.0;
+  realtime idle_end         = 0.0;
+  int      idle_slots       = 0;
+  int      idle_problems[IDLE_KINDS];
+  longint  idle_lane_words  = 0;
+  tx_entry idle_host_entry;
+  int      idle_rises[8];
+  realtime idle_last_rise[8];
+
+  function automatic void idle_problem(int kind, string text);
+    idle_problems[kind]++;
+    if (idle_problems[kind] <= 3) fail({"idle window: ", text});
+  endfunction
+
+  function automatic bit idle_cycle(longint cycle);
+    return idle_first_cycle >= 0 && cycle >= idle_first_cycle && cycle < idle_first_cycle + RING_SLOT_CYCLES;
+  endfunction
+
+  function automatic string forward_name(int bit_index);
+    return bit_index < 4 ? $sformatf("clk_word_out[%0d]", bit_index) : $sformatf("clk_col_out[%0d]", bit_index - 4);
+  endfunction
+
+  function automatic real forward_period(int bit_index);
+    return (bit_index < 4 ? 2.0 : 4.0) * core_period;
+  endfunction
+
+  // ring_out carries the slot's start bit and zeros elsewhere
+  function automatic void idle_ring_bit(longint cycle);
+    longint offset;
+    offset = cycle - idle_slot_cycle;
+    if (ring_out === (offset == 0)) begin
+      if (offset == 0) idle_slots++;
+    end else if (offset == 0) begin
+      idle_problem(IDLE_RING, $sformatf("no EMPTY slot starts in clk_ring cycle %0d, %0d cycles after the slot before",
+                                        cycle, RING_SLOT_CYCLES));
+    end else if (offset > 0 && offset < RING_FRAME_BITS) begin
+      idle_problem(IDLE_RING, $sformatf("bit %0d of the slot in clk_ring cycle %0d is %b, not an EMPTY slot's 0",
+                                        RING_FRAME_BITS - 1 - offset, cycle, ring_out));
+    end else begin
+      idle_problem(IDLE_RING, $sformatf("ring_out %b between slots in clk_ring cycle %0d", ring_out, cycle));
+    end
+  endfunction
+
+  // ring_in carries nothing but the returned EMPTY slots
+  function automatic void idle_host_frame(longint cycle);
+    if (tx_current == null || tx_current.frame.kind == KIND_EMPTY || tx_current == idle_host_entry) return;
+    idle_host_entry = tx_current;
+    idle_problem(IDLE_HOST, $sformatf("ring_in carries %s in clk_ring cycle %0d", frame_text(tx_current.frame), cycle));
+  endfunction
+
+  always @(lane_data) begin
+    if (idle_open) begin
+      for (int lane = 0; lane < 16; lane++) begin
+        if (lane_data[16 * lane +: 16] !== IDLE_WORD) begin
+          idle_problem(IDLE_LANES, $sformatf("lane_data changed, lane %0d to %04h", lane, lane_data[16 * lane +: 16]));
+          break;
+        end
+      end
+    end
+  end
+
+  always @(array_ctl) if (idle_open) idle_problem(IDLE_LINES, $sformatf("array_ctl changed to %06h", array_ctl));
+
+  // every rise a whole period after the one before
+  function automatic void idle_rise(int bit_index, realtime previous);
+    real interval;
+    real slack;
+    interval = $realtime - previous;
+    slack    = pin_timing ? FORWARD_PHASE : TIME_STEP;
+    idle_rises[bit_index]++;
+    idle_last_rise[bit_index] = $realtime;
+    if (absolute(interval - forward_period(bit_index)) > slack)
+      idle_problem(IDLE_CLOCKS, $sformatf("%s rose %0.3f ns after its previous rise, expected %0.3f ns",
+                                          forward_name(bit_index), interval, forward_period(bit_index)));
+  endfunction
+
+  function automatic void open_idle();
+    idle_start = $realtime;
+    idle_open  = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      idle_rises[q]         = 0;
+      idle_rises[q + 4]     = 0;
+      idle_last_rise[q]     = word_rise[q];
+      idle_last_rise[q + 4] = col_rise[q];
+    end
+    if (array_ctl !== '0) idle_problem(IDLE_LINES, $sformatf("array_ctl %06h as the window opens", array_ctl));
+  endfunction
+
+  function automatic void judge_idle();
+    real length;
+    real slack;
+    int  fewest;
+    int  most;
+    length = idle_end - idle_start;
+    slack  = pin_timing ? FORWARD_PHASE : TIME_STEP;
+    for (int b = 0; b < 8; b++) begin
+      fewest = int'($floor(length / forward_period(b)));
+      most   = int'($ceil(length / forward_period(b)));
+      if (idle_rises[b] < fewest || idle_rises[b] > most)
+        idle_problem(IDLE_CLOCKS, $sformatf("%s rose %0d times, expected %0d to %0d", forward_name(b),
+                                            idle_rises[b], fewest, most));
+      if (idle_end - idle_last_rise[b] > forward_period(b) + slack)
+        idle_problem(IDLE_CLOCKS, $sformatf("%s last rose %0.3f ns before the window's end", forward_name(b),
+                                            idle_end - idle_last_rise[b]));
+    end
+    $display("BENCH: idle window %0.3f to %0.3f ns: %0d EMPTY slot, %0d lane words, %0d clk_word_out[0] and %0d clk_col_out[0] rises; faults on ring_out %0d, ring_in %0d, lanes %0d, array_ctl %0d, forwarded clocks %0d",
+             idle_start, idle_end, idle_slots, idle_lane_words, idle_rises[0], idle_rises[4], idle_problems[IDLE_RING],
+             idle_problems[IDLE_HOST], idle_problems[IDLE_LANES], idle_problems[IDLE_LINES], idle_problems[IDLE_CLOCKS]);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_end);
+  endfunction
+
+  // +plant_window=idle_access, idle_reset or idle_ring_reset puts an
+  // access, an rst_n pulse or a ring_rst_n pulse into the window, to show
+  // its checks failing. The access is a STATUS read answered in the
+  // window's slot and a second one sent in it.
+  task automatic idle_window();
+    longint slot;
+    if (!rst_n || !ring_rst_n || host_queue.size() > 0 || host_outstanding.size() > 0)
+      fail("bench: idle window asked for in a reset or with host requests open");
+    for (int q = 0; q < 4; q++)
+      if (in_burst[q] || rows_pending[q].size() > 0) fail("bench: idle window asked for in a burst");
+    slot = last_slot_cycle + (plant_window == "idle_access" ? 3 : 1) * RING_SLOT_CYCLES;
+    while (slot - IDLE_LEAD <= ring_cycle) slot += RING_SLOT_CYCLES;
+    idle_slot_cycle  = slot;
+    idle_first_cycle = slot - IDLE_LEAD;
+    adc_held         = 1'b1;
+    if (plant_window == "idle_access") queue_status();
+
+    wait_ring_until(idle_first_cycle);
+    open_idle();
+    if (plant_window == "idle_access") queue_status();
+    if (plant_window == "idle_reset") begin
+      wait_ring(20);
+      pulse_core_reset(400.0);
+    end
+    if (plant_window == "idle_ring_reset") begin
+      wait_ring(2);
+      pulse_ring_reset(200.0);
+    end
+    wait_ring_until(idle_first_cycle + RING_SLOT_CYCLES);
+    idle_end  = $realtime;
+    idle_open = 1'b0;
+
+    // the last ring_out bit is read one edge later with pin timing
+    wait_ring(1);
+    adc_held = 1'b0;
+    judge_idle();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Readout window
+  // ---------------------------------------------------------------
+
+  // The readout window runs over whole rows of one burst, from the
+  // capture of conversion 0 of row READOUT_FIRST to that of the burst's
+  // last row. Shadow writes are queued behind START. The first is
+  // carried out a slot after START and answered two slots later, about
+  // 13.5 us into the burst, so the burst is 20 rows long to hold that
+  // answer also at 160 MHz.
+  //
+  // The bench times rows and packets from its own row sequence, which
+  // steps 34 clk_col cycles a row once the burst has begun. A row's
+  // capture therefore counts as on time only where array_ctl followed
+  // that sequence, and a packet only where its header and CRC words
+  // were found at the time the sequence gives.
+  localparam int  READOUT_ROWS   = 5;
+  localparam int  READOUT_FRAMES = 4;
+  localparam int  READOUT_FIRST  = 2;
+  localparam int  READOUT_LEAST  = 12;
+  localparam int  ROW_CYCLES     = 136;
+  localparam real ROW_SLACK      = 0.5;
+
+  realtime pedestal_ack_times[$];
+
+  function automatic void judge_readout(burst_config config_now);
+    int        rows;
+    int        count;
+    int        off_sequence;
+    int        unchecked;
+    int        headers;
+    int        lacking;
+    int        acknowledged;
+    realtime   start;
+    realtime   stop;
+    real       gap;
+    real       slack;
+    string     answers;
+    row_record record;
+
+    rows  = config_now.rows * config_now.frames;
+    count = rows - 1 - READOUT_FIRST;
+    if (count < READOUT_LEAST) begin
+      fail($sformatf("readout window: burst %0d has %0d rows, %0d needed for %0d window rows from row %0d",
+                     config_now.serial, rows, READOUT_LEAST + READOUT_FIRST + 1, READOUT_LEAST, READOUT_FIRST));
+      return;
+    end
+    for (int q = 0; q < 4; q++) begin
+      if (readout_records[q].size() != rows) begin
+        fail($sformatf("readout window: quarter %0d started %0d of the %0d rows of burst %0d", q,
+                       readout_records[q].size(), rows, config_now.serial));
+        return;
+      end
+    end
+    start = readout_records[0][READOUT_FIRST].capture_time[0];
+    stop  = readout_records[0][rows - 1].capture_time[0];
+    if (start <= 0.0 || stop <= start) begin
+      fail($sformatf("readout window: rows %0d and %0d of burst %0d not captured", READOUT_FIRST, rows - 1,
+                     config_now.serial));
+      return;
+    end
+
+    // rows back to back in every quarter
+    slack        = pin_timing ? FORWARD_SKEW : ROW_SLACK;
+    off_sequence = 0;
+    for (int q = 0; q < 4; q++) begin
+      for (int index = READOUT_FIRST; index < rows; index++) begin
+        record = readout_records[q][index];
+        gap    = record.capture_time[0] - readout_records[q][index - 1].capture_time[0];
+        if (absolute(gap - ROW_CYCLES * core_period) > slack) begin
+          off_sequence++;
+          fail($sformatf("readout window: quarter %0d frame %0d row %0d captured %0.3f ns after the row before, expected %0d clk_core cycles (%0.3f ns)",
+                         q, record.frame, record.row, gap, ROW_CYCLES, ROW_CYCLES * core_period));
+        end
+      end
+      for (int index = READOUT_FIRST - 1; index < rows; index++) begin
+        record = readout_records[q][index];
+        if (record.line_faults > 0) begin
+          off_sequence++;
+          fail($sformatf("readout window: quarter %0d frame %0d row %0d left the row sequence in %0d of its clk_col cycles, so its capture is not %0d clk_core cycles after the row before",
+                         q, record.frame, record.row, record.line_faults, ROW_CYCLES));
+        end
+      end
+    end
+    if (absolute(stop - start - count * ROW_CYCLES * core_period) > slack)
+      fail($sformatf("readout window: %0.3f ns long, expected %0d rows of %0d clk_core cycles", stop - start, count,
+                     ROW_CYCLES));
+
+    // one packet a row
+    unchecked = 0;
+    for (int index = READOUT_FIRST; index < rows - 1; index++) begin
+      for (int q = 0; q < 4; q++) begin
+        record = readout_records[q][index];
+        if (record.packets != 1) begin
+          unchecked++;
+          fail($sformatf("readout window: quarter %0d frame %0d row %0d checked in %0d packets, expected 1",
+                         q, record.frame, record.row, record.packets));
+        end
+      end
+    end
+    headers = 0;
+    foreach (packet_headers[i])
+      if (packet_headers[i] >= start && packet_headers[i] < stop) headers++;
+    if (headers != count)
+      fail($sformatf("readout window: %0d packet headers found on time from %0.3f to %0.3f ns, expected %0d",
+                     headers, start, stop, count));
+
+    // no row stalled
+    lacking = 0;
+    for (int index = READOUT_FIRST; index < rows - 1; index++) begin
+      record = readout_records[0][index];
+      if (!record.latency_met || !record.spacing_met) begin
+        lacking++;
+        if (lacking == 1)
+          fail($sformatf("readout window: the packet of frame %0d row %0d was not both %0d clk_core cycles after conversion 31 and %0d after the packet before",
+                         record.frame, record.row, ROW_LATENCY, ROW_CYCLES));
+      end
+    end
+    if (lacking > 1) fail($sformatf("readout window: %0d of %0d rows lack their packet timing", lacking, count));
+
+    // shadow writes answered while the rows run
+    acknowledged = 0;
+    answers      = "";
+    foreach (pedestal_ack_times[i]) begin
+      if (pedestal_ack_times[i] >= start && pedestal_ack_times[i] < stop) begin
+        acknowledged++;
+        answers = {answers, $sformatf(" %0.3f", pedestal_ack_times[i])};
+      end
+    end
+    if (acknowledged == 0)
+      fail($sformatf("readout window: no pedestal write acknowledged from %0.3f to %0.3f ns", start, stop));
+
+    $display("BENCH: readout window over rows %0d to %0d of burst %0d: %0d captures off the row sequence, %0d quarter rows not checked once, %0d of %0d headers on time, %0d rows without their packet timing, %s",
+             READOUT_FIRST, rows - 2, config_now.serial, off_sequence, unchecked, headers, count, lacking,
+             acknowledged > 0 ? {"pedestal writes acknowledged at", answers, " ns"} : "no pedestal write acknowledged");
+    $display("FIGURE readout_start_ns %0.3f", start);
+    $display("FIGURE readout_end_ns %0.3f", stop);
+    $display("FIGURE readout_rows %0d", count);
+    $display("FIGURE readout_shadow_writes %0d", acknowledged);
+  endfunction
+
+  // The writes go to the half that the pending SWAP leaves as shadow
+  // at the burst's first row. +plant_window=short_burst runs two frames
+  // and +plant_window=late_writes queues the writes after the burst, to
+  // show the window checks failing.
+  task automatic run_readout(logic [15:0] ratio);
+    burst_config config_now;
+    configure(READOUT_ROWS, plant_window == "short_burst" ? 2 : READOUT_FRAMES, ratio, 4);
+    launch_burst(config_now);
+    readout_burst = config_now.serial;
+    if (plant_window != "late_writes") queue_pedestals(swap_pending ? active_half : 1 - active_half);
+    wait_burst(config_now);
+    if (plant_window == "late_writes") queue_pedestals(1 - active_half);
+    judge_readout(config_now);
+  endtask
+
+  // ===============================================================
   // Tests
   // ===============================================================
 
@@ -2885,8 +3256,16 @@ module roc_tb;
     queue_request(request);
     queue_status();
     wait_host_idle();
-    run_burst(4, 3, random_ratio(), 4);
-    load_pedestals();
+
+    // idle, then the core answers as before it
+    idle_window();
+    queue_status();
+    expect_access(KIND_READ, ADDR_LOST, 0, KIND_ACK, 16'(lost_expected), 16'hFFFF);
+    wait_host_idle();
+
+    // readout, whose shadow writes load the next pedestals
+    run_readout(random_ratio());
+    wait_host_idle();
     request_swap(KIND_ACK);
     run_burst(3, 2, random_ratio(), 9);
     queue_status();
@@ -3940,6 +4319,7 @@ module roc_tb;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     bad_model       = $test$plusargs("bad_model");
     plant_late      = $test$plusargs("plant_late_stimulus");
+    void'($value$plusargs("plant_window=%s", plant_window));
     trace_crossings = $test$plusargs("trace_crossings");
     pin_timing = $test$plusargs("pin_timing");
     void'($value$plusargs("core_sync_ns=%f", core_sync_ns));

@@ -43,6 +43,10 @@ package roc_tb_pkg;
     realtime     row_start_time;
     realtime     capture_time[32];
     int          delivered;
+    int          line_faults;
+    int          packets;
+    bit          latency_met;
+    bit          spacing_met;
   endclass
 
   // ===============================================================
