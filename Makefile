@@ -142,6 +142,9 @@ include scripts/antenna.mk
 include scripts/views.mk
 include scripts/sdf.mk
 include scripts/gatesim.mk
+include scripts/macro_power.mk
+include scripts/power.mk
+include scripts/points.mk
 
 # ---------------------------------------------------------------
 # Sign-off runs
@@ -169,6 +172,7 @@ signoff-early-%: $$(call early_database,$$*)
 # ---------------------------------------------------------------
 # Every step runs, and the list of those that failed ends the log.
 CI_STEPS := check-tools signoff-design-roc_top signoff-design-roc_partition signoff-bench160 bench-grades \
+            check-macro-energy-input \
             place-roc_partition check-faults-roc_partition check-floorplan-roc_partition \
             equiv-roc_partition equiv-place-roc_partition \
             signoff-early-roc_partition synth-roc_top signoff-early-roc_top

@@ -14,21 +14,6 @@ roc_partition,setup_slack_ns,0.221218
 roc_partition,synth_cells,5311
 roc_partition,timed_endpoints,10595
 roc_partition,wire_length_um,550195
-roc_partition_160,bench_cycles,94167
-roc_partition_160,bench_row_latency_cycles,20
-roc_partition_160,bench_samples_per_core_cycle,2
-roc_partition_160,cell_area_um2,149385
-roc_partition_160,core_area_um2,774791
-roc_partition_160,die_area_um2,787168
-roc_partition_160,excepted_endpoints,0
-roc_partition_160,exceptions,2
-roc_partition_160,hold_slack_ns,0.060935
-roc_partition_160,period_ns,7.1429
-roc_partition_160,power_mw,5.91647
-roc_partition_160,setup_slack_ns,0.221218
-roc_partition_160,synth_cells,5311
-roc_partition_160,timed_endpoints,10595
-roc_partition_160,wire_length_um,550195
 roc_top,bench_cycles,94167
 roc_top,bench_row_latency_cycles,20
 roc_top,bench_samples_per_core_cycle,2

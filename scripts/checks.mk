@@ -293,7 +293,8 @@ check-scan-shift:
 PROJECT_CHECKS := check-insertion check-skew check-flat-timing check-path-report path-detail reset-network check-utilization \
                   check-channels check-outline check-power-sources check-tm2-spacing \
                   check-scan-shift check-antenna sim-xcheck prove-mutants prove-survivors \
-                  check-handshake check-spares check-spare-reach bench-grades signoff-bench160
+                  check-handshake check-spares check-spare-reach bench-grades signoff-bench160 \
+                  check-power-points check-macro-energy-input power-breakdown check-power-breakdown-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that
 # moves the figures.
@@ -351,26 +352,7 @@ check-handshake:
 	echo "check-handshake: $$seen pedestal handshakes checked at the partition ports"; \
 	[ "$$seen" -gt 0 ] || { echo "check-handshake: FAIL, no handshake seen"; exit 1; }
 
-# Power and static drop at the 160 MHz grade. The bench runs at
-# design.json's period, so the workload is given the grade's period.
-# The top counts each partition with the power of a whole partition
-# run that passed, so the partition is signed off once more in full
-# with its power taken in func160 (its figures recorded as
-# roc_partition_160), and the top's power and ir run against it.
 POWER160_PERIOD := 6.25
-POWER160_OUT    := $(CHECKS_SIGNOFF)/power160
-
-signoff-power160:
-	@failed=""; \
-	signoff run signoff/roc_partition.toml $(SIGNOFF_FLAGS) -D run_name=roc_partition_160 -D power_mode=func160 \
-	  -D "power_workload=test=partition_workload +period_ns=$(POWER160_PERIOD)" \
-	  --out $(POWER160_OUT)/roc_partition -j $(THREADS) || failed="$$failed roc_partition"; \
-	signoff run signoff/roc_top.toml --only power,ir -D power_mode=func160 \
-	  -D "power_workload=test=workload +period_ns=$(POWER160_PERIOD)" \
-	  -D partition_report=$(POWER160_OUT)/roc_partition/report.json \
-	  --out $(POWER160_OUT)/roc_top -j $(THREADS) || failed="$$failed roc_top"; \
-	if [ -n "$$failed" ]; then echo "signoff-power160 failed:$$failed"; exit 1; fi; \
-	echo "signoff-power160 passed"
 
 # Sign-off's own bench at the 160 MHz grade: each level's design file
 # copied with the grade's clk_core period (the divided clocks follow),
@@ -399,8 +381,8 @@ check-views-release:
 	python3 scripts/views_compare.py --views $(VIEWS) --against $(VIEWS_REFERENCE)
 
 # A release judges the same layouts with the release bars, after the
-# views, which the view check's fault reads, gives the power of the
-# 160 MHz grade and simulates the final netlists with delays.
+# views, which the view check's fault reads, runs the power points and
+# simulates the final netlists with delays.
 release:
 	$(MAKE) views
 	@failed=""; \
@@ -409,12 +391,12 @@ release:
 	done; \
 	$(MAKE) --no-print-directory check-views-release || failed="$$failed check-views-release"; \
 	$(MAKE) --no-print-directory check-views || failed="$$failed check-views"; \
-	$(MAKE) --no-print-directory signoff-power160 || failed="$$failed signoff-power160"; \
+	$(MAKE) --no-print-directory power-points || failed="$$failed power-points"; \
 	$(MAKE) --no-print-directory gatesim || failed="$$failed gatesim"; \
 	if [ -n "$$failed" ]; then echo "release failed:$$failed"; exit 1; fi; \
 	echo "release passed"
 
 .PHONY: check-insertion check-skew check-flat-timing check-path-report path-detail path-detail-classes \
         $(addprefix path-detail-,$(CHECK_CORNERS)) reset-network $(addprefix reset-network-,$(CHECK_CORNERS)) \
-        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density signoff-power160 signoff-bench160 check-views-release \
+        check-utilization check-channels check-outline check-power-sources power-sources check-tm2-spacing check-scan-shift signoff release prove-mutants prove-survivors check-handshake density signoff-bench160 check-views-release \
         check-spares $(addprefix check-spares-,$(SPARE_LEVELS)) spare-critical-registers spare-map spare-reach check-spare-reach

@@ -1,23 +1,22 @@
 # ---------------------------------------------------------------
 # roc_partition.toml : partition sign-off configuration
 # ---------------------------------------------------------------
-include = "signoff/roc_partition.limits.toml"
+include = ["signoff/roc_partition.limits.toml", "$power_point"]
 name    = "$run_name"
 design  = "$design_file"
 
 # The hub divides clk_core and aligns the three clocks at the ports.
 related_clocks = [["clk_core", "clk_word", "clk_col"]]
 
-# The mode and the bench run that give power and IR drop. The 160 MHz
-# grade's whole run (make signoff-power160) sets power_mode=func160,
-# adds +period_ns=6.25 to the workload and records its figures under
-# a name of its own. Its bench runs at the 160 MHz grade with a design
-# file of that period (make signoff-bench160).
+# The power point sets the mode, bench run, window, corner and macro
+# power of the power and IR checks. The main run takes readout at the
+# typical corner at 140 MHz; make power-points runs the others, each
+# under a name of its own. make signoff-bench160 runs the bench at the
+# 160 MHz grade with a design file of that period.
 [vars]
-design_file    = "designs/roc_partition.json"
-run_name       = "roc_partition"
-power_mode     = "func"
-power_workload = "test=partition_workload"
+design_file = "designs/roc_partition.json"
+run_name    = "roc_partition"
+power_point = "signoff/power/roc_partition.readout_func_typ.toml"
 
 # ===============================================================
 # Files
@@ -50,16 +49,6 @@ sdc  = ["constraints/roc_partition.func160.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/roc_partition.shift.sdc"]
-
-# ===============================================================
-# Power
-# ===============================================================
-# The bench's fifth partition, driven at its own ports, carries the
-# full partition workload in this run, while the top's four partitions
-# stay clocked and idle.
-[power]
-mode     = "$power_mode"
-workload = "$power_workload"
 
 # ===============================================================
 # Simulation

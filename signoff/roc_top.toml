@@ -1,28 +1,24 @@
 # ---------------------------------------------------------------
 # roc_top.toml : top-level sign-off configuration
 # ---------------------------------------------------------------
-include = ["signoff/roc_top.limits.toml", "signoff/roc_top.block.toml"]
+include = ["signoff/roc_top.limits.toml", "signoff/roc_top.block.toml", "$power_point"]
+name    = "$run_name"
 design  = "$design_file"
 
-# The partition's timing views; an early run may point elsewhere. The
-# bench runs at the 160 MHz grade with a design file of that period
-# (make signoff-bench160).
+# The partition's timing views; an early run may point elsewhere.
+# make signoff-bench160 runs the bench at the 160 MHz grade with a
+# design file of that period.
 [vars]
 design_file     = "design.json"
+run_name        = "roc_top"
 partition_views = "build/roc_top/abstract"
-# The mode and the bench run that give power and IR drop; a run of
-# power and ir at the 160 MHz grade sets power_mode=func160 and adds
-# +period_ns=6.25 to the workload.
-power_mode       = "func"
-power_workload   = "test=workload"
-# The partition's own sign-off run, whose power each copy counts with;
-# a 160 MHz run points at the partition's run at that grade.
-partition_report = "build/signoff/roc_partition/report.json"
 
-# The feed points are in roc_top.block.toml.
-[power]
-mode     = "$power_mode"
-workload = "$power_workload"
+# The power point sets the mode, bench run, window and corner of the
+# power and IR checks, and each partition counts with the power of the
+# partition's run of the same point. make power-points runs the points
+# other than readout at the typical corner at 140 MHz.
+power_point      = "signoff/power/roc_top.readout_func_typ.toml"
+partition_report = "build/signoff/roc_partition/report.json"
 
 # ===============================================================
 # Files
