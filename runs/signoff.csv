@@ -1,5 +1,11 @@
 name,figure,value
-roc_partition,bench_cycles,94167
+roc_partition,bench_cycles,96423
+roc_partition,bench_idle_end_ns,281827
+roc_partition,bench_idle_start_ns,275457
+roc_partition,bench_readout_end_ns,375256
+roc_partition,bench_readout_rows,17
+roc_partition,bench_readout_shadow_writes,1
+roc_partition,bench_readout_start_ns,358741
 roc_partition,bench_row_latency_cycles,20
 roc_partition,bench_samples_per_core_cycle,2
 roc_partition,cell_area_um2,149385
@@ -9,12 +15,18 @@ roc_partition,excepted_endpoints,0
 roc_partition,exceptions,2
 roc_partition,hold_slack_ns,0.060935
 roc_partition,period_ns,7.1429
-roc_partition,power_mw,5.18458
+roc_partition,power_mw,28.38
 roc_partition,setup_slack_ns,0.221218
 roc_partition,synth_cells,5311
 roc_partition,timed_endpoints,10595
 roc_partition,wire_length_um,550195
-roc_top,bench_cycles,94167
+roc_top,bench_cycles,96423
+roc_top,bench_idle_end_ns,281827
+roc_top,bench_idle_start_ns,275457
+roc_top,bench_readout_end_ns,375256
+roc_top,bench_readout_rows,17
+roc_top,bench_readout_shadow_writes,1
+roc_top,bench_readout_start_ns,358741
 roc_top,bench_row_latency_cycles,20
 roc_top,bench_samples_per_core_cycle,2
 roc_top,cell_area_um2,168264
@@ -25,7 +37,7 @@ roc_top,exceptions,19
 roc_top,hold_slack_ns,0.059752
 roc_top,max_delays_ns,53.3929
 roc_top,period_ns,7.1429
-roc_top,power_mw,25.9715
+roc_top,power_mw,121.006
 roc_top,setup_slack_ns,0.143497
 roc_top,synth_cells,6172
 roc_top,timed_endpoints,14829
