@@ -70,7 +70,11 @@ power-points:
 power-summary:
 	python3 scripts/power_summary.py --main $(CHECKS_SIGNOFF) --points $(POINTS_OUT) --out $(POWER_BUILD)/summary
 
-# Readout beside idle at the typical corner, for each grade
+# Readout beside idle at the typical corner, for each grade; the fast
+# and slow points alone, with their own corner's Liberty
+CORNER_LIBERTY_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CORNER_LIBERTY_slow := $(STD_LIB_SLOW)
+
 power-points-breakdown:
 	$(MAKE) --no-print-directory power-breakdown POWER_BREAKDOWN=$(POWER_BUILD)/breakdown/func \
 	  POWER_RUNS_roc_partition="readout=$(CHECKS_SIGNOFF)/roc_partition idle=$(POINTS_OUT)/idle_func_typ/roc_partition" \
@@ -78,5 +82,12 @@ power-points-breakdown:
 	$(MAKE) --no-print-directory power-breakdown POWER_BREAKDOWN=$(POWER_BUILD)/breakdown/func160 \
 	  POWER_RUNS_roc_partition="readout=$(POINTS_OUT)/readout_func160_typ/roc_partition idle=$(POINTS_OUT)/idle_func160_typ/roc_partition" \
 	  POWER_RUNS_roc_top="readout=$(POINTS_OUT)/readout_func160_typ/roc_top idle=$(POINTS_OUT)/idle_func160_typ/roc_top"
+	for point in readout_func_fast readout_func160_fast idle_func_slow; do \
+	  corner=$${point##*_}; window=$${point%%_*}; \
+	  $(MAKE) --no-print-directory power-breakdown POWER_BREAKDOWN=$(POWER_BUILD)/breakdown/$$point \
+	    POWER_LIBERTY=$$( [ $$corner = fast ] && echo $(CORNER_LIBERTY_fast) || echo $(CORNER_LIBERTY_slow) ) \
+	    POWER_RUNS_roc_partition="$$window=$(POINTS_OUT)/$$point/roc_partition" \
+	    POWER_RUNS_roc_top="$$window=$(POINTS_OUT)/$$point/roc_top" || exit 1; \
+	done
 
 .PHONY: power-macro power-points-breakdown power-point-files check-power-points power-points power-summary
