@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from power_points import CORNERS, GRADES, POINTS, MAIN_POINT  # noqa: E402
+from power_points import CORNERS, GRADES, POINTS, MAIN_POINT, workload  # noqa: E402
 
 DROP_LIMIT = 1.5
 PARTITIONS = 4
@@ -51,6 +51,7 @@ def read_report(path):
         "mode": window.group(2),
         "corner": window.group(3),
         "notes": checks["power"].get("notes", []),
+        "window": next((note for note in checks["power"].get("notes", []) if note.startswith("activity is counted from")), None),
         "ir_items": checks["ir"].get("items", []),
     }
 
@@ -108,6 +109,10 @@ def main():
                 problems.append(f"{level} {name}: run in {result['mode']} at {result['corner']}")
             if result["power_status"] != "pass":
                 problems.append(f"{level} {name}: power {result['power_status']}")
+            if result["run"] != workload(mode):
+                problems.append(f"{level} {name}: power taken on the run {result['run']}, not {workload(mode)}")
+            if result["window"] is None:
+                problems.append(f"{level} {name}: the power check names no window")
             rows.append((level, name, window, mode, corner, result))
 
         # the measured copy's own clock, whatever copy sign-off's period check read
