@@ -192,6 +192,7 @@ help:
 	@echo "stages: synth floorplan place clock route eco gds (as STAGE-BLOCK), abstract-roc_top"
 	@echo "checks: equiv-BLOCK equiv-place-BLOCK check-floorplan-BLOCK signoff-design-BLOCK signoff-early-BLOCK ci"
 	@echo "sdf: sdf sdf-fault sdf-period check-sdf-inputs sim-sdf-annotation sim-sdf"
+	@echo "power: power-points power-summary power-points-breakdown power-breakdown macro-count power-point-files check-power-points"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/flow

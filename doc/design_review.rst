@@ -343,3 +343,53 @@ V5   minor     The planned failing run is not calibrated. The SDF     Static tim
                shows nothing                                          period less 0.2 ns must lie at endpoints
                                                                       that static timing lists
 ===  ========  =====================================================  =============================================  ================================================
+
+1.10 Release 3.0.2
+------------------
+
+The plan of release 3.0.2 (the power of release 3.0's layouts at
+readout and idle, at both grades, with nothing in the layouts changed)
+was reviewed against sign-off's power and IR checks, the testbench, the
+kit's SRAM Liberty, the Interface's ring section and the power figures
+of releases 1.0 to 3.0. The review looked for figures that read as
+readout or idle while the simulated block does something else, and for
+energy that sign-off's power figure leaves out. The findings are listed
+below.
+
+===  ========  =====================================================  =============================================  ================================================
+Row  Severity  Failing case                                           Fix                                            Covered by
+===  ========  =====================================================  =============================================  ================================================
+P1   serious   Every released partition figure is an idle             Both points lie in the top bench's             the partition's readout figure against its
+               partition. Sign-off takes a hardened block's power     ``workload`` run, and the partition takes      idle one and against the SRAM energy counted
+               from the instance that its design file names           its power from that run and window             from its accesses (run 020)
+               (``dut.u_partition0``), and the run that gave power
+               (``partition_workload``) drives the bench's fifth
+               partition while ``u_partition0`` only runs its
+               clocks. The block's figure was low by some 70 mW, and
+               the top's static drop was fed idle partition currents
+P2   serious   Sign-off's SRAM power undercounts the accesses. The    Each SRAM's reads and writes in the window     the comparison on one bank and the table, with
+               clock pin's energies are given per condition over      are counted and priced at the kit's Liberty    both figures, and the difference carried into
+               ``A_MEN``, ``A_WEN`` and ``A_REN``, which sign-off     energies for the corner, beside sign-off's     every readout point by the per-macro power
+               weights by the product of the pins' duties as if       instance figure, and the difference is         setting (run 020)
+               they were independent. The wrapper raises ``A_MEN``    carried into the power and drop checks
+               exactly when one of the other two is high, so a bank
+               over a write row and a read row is counted at 63% of
+               its access energy, the table at 94%
+P3   moderate  The idle point cannot occur as planned. The ring       Idle means no access frame, and the            the idle runs at both grades printing their
+               master sends a slot every 64 ``clk_ring`` cycles, an   ``EMPTY`` slots go on and are counted in the   window and passing (run 020)
+               ``EMPTY`` frame when it has nothing to send, so no     figure
+               2 us pass without a frame
+===  ========  =====================================================  =============================================  ================================================
+
+Two more findings came out of the work. The duties of the P2 example
+were listed against the wrong pins in the plan: the 13.8 pJ a cycle
+follows from ``A_MEN`` 0.706, ``A_WEN`` 0.471 and ``A_REN`` 0.235 (the
+figures as listed give 10.9 pJ). Sign-off's power check reads the clock
+period of a hardened block from the copy that reports last in the
+bench, which is the bench's own fifth partition. That copy stood still
+in the top's workload, so the partition's power check failed there
+with its four measured copies running at the signed-off period. The
+bench now keeps its own partition clocked, reset and idle through the
+``workload`` run, and checks that its outputs stay quiet, while the
+project's power summary checks the measured copy's own clock in every
+window.

@@ -463,13 +463,15 @@ ADC inputs, after ``clk_col_out``     valid 2.0 to 11.4 ns                valid 
 Lanes, after ``clk_word_out``         1.0 to 7.69 ns                      1.0 to 6.1 ns
 ``rst_n``, ``ring_rst_n``             7.1429 ns maximum delay             6.25 ns maximum delay
 Row latency, 20 cycles                142.9 ns                            125.0 ns
-Power, typical corner (run 018)       25.97 mW                            29.62 mW
+Power, run 018, idle partitions       25.97 mW                            29.62 mW
 Static drop (run 018)                 0.26% (3.13 mV)                     0.30% (3.58 mV)
 ====================================  ==================================  ==================================
 
-The power is sign-off's, on the testbench's workload at each grade's
-period, with each partition counted at the power of its own workload at
-that period, and the drop is taken at the 44 feed points of section 3. The scan shift mode is the
+The power of run 018 is sign-off's on the testbench's workload at each
+grade's period, the top averaged over a run that mostly loads pedestals
+and each partition counted at the power of an idle copy, and the drop is
+taken at the 44 feed points of section 3. Section 13 gives the power at
+readout and idle. The scan shift mode is the
 same in both grades (25 MHz). The chip constraints hold the forwarded
 clocks, the multicycles of the divided clocks and the reset bounds of
 the mode.
@@ -570,3 +572,75 @@ power-up reset, asserted before any clock can rise, no register holds a
 state yet, and no check is judged until it ends. Recovery and removal
 are judged at every reset pin that a synchronizer releases, at all
 times.
+
+13. Release 3.0.2: power budget
+===============================
+
+Release 3.0.2 keeps release 3.0's layouts, views and pins. It gives the
+block's power at two operating points of the testbench's ``workload``
+run (Specification, section 12.1). Readout is a burst at the full rate
+with shadow pedestal writes arriving over the ring, over 17 rows. Idle is
+both resets released, pedestals loaded and clocks running, with no
+burst and no access frame on the ring, over one ring slot period with
+its ``EMPTY`` slot.
+
+13.1 Block
+----------
+
+The block's power at each point is given below, from sign-off (run 020).
+It is the top's own power plus each partition's at the same point. The
+static drop is taken at the 44 feed points of section 3 and is within
+the block's 1.5% at every point.
+
+=======  =====  ===================  =========  =========  =========  ========
+Point    Grade  Corner               Power      Clock,     SRAMs,     Drop
+                                     (mW)       top (mW)   block      (%)
+                                                           (mW)
+=======  =====  ===================  =========  =========  =========  ========
+Readout  140    typical              121.0      2.23       72.8       0.54
+Idle     140    typical              23.8       2.23       0.0        0.26
+Readout  160    typical              139.0      2.54       83.2       0.62
+Idle     160    typical              27.2       2.54       0.0        0.30
+Readout  140    fast, 1.32 V         153.6      2.73       95.2       0.56
+Readout  160    fast, 1.32 V         176.5      3.11       108.8      0.64
+Idle     140    slow, 125 C          19.2       1.80       0.0        0.26
+=======  =====  ===================  =========  =========  =========  ========
+
+The top's clock is its own trunk and hubs; each partition's clock tree
+is in the partition's figure below. The block's leakage is 0.059 mW at
+125 C (0.010 mW of the top's own cells, 0.012 mW a partition, the
+SRAMs included) and 0.013 mW at 25 C.
+
+13.2 Partition
+--------------
+
+The power of one partition at each point is given below, with its own
+clock tree, its five SRAMs and its drop against the partition's own
+1.5%.
+
+=======  =====  ===================  =========  =========  =========  ========
+Point    Grade  Corner               Power      Clock      SRAMs      Drop
+                                     (mW)       (mW)       (mW)       (%)
+=======  =====  ===================  =========  =========  =========  ========
+Readout  140    typical              28.38      2.38       18.20      0.061
+Idle     140    typical              4.67       1.68       0.00       0.058
+Readout  160    typical              32.64      2.72       20.80      0.070
+Idle     160    typical              5.33       1.91       0.00       0.066
+Readout  140    fast, 1.32 V         36.12      2.92       23.81      0.059
+Readout  160    fast, 1.32 V         41.53      3.34       27.21      0.067
+Idle     140    slow, 125 C          3.75       1.36       0.00       0.060
+=======  =====  ===================  =========  =========  =========  ========
+
+13.3 What the figures leave out
+-------------------------------
+
+The figures count no glitch power, since the activity comes from a
+simulation without cell delays. The SRAMs' access energy that sign-off's
+duty weighting misses is added from the project's count of reads and
+writes, at the window's mean rate (4.78 mW a partition at readout,
+140 MHz, typical); sign-off's figure alone would be lower by that. The
+workload loads few pedestals and draws random conversions, so the data
+registers' activity is that of random data. The chip's wires to the
+block, its pads and its supply network are outside the figures. A chip
+budget should take the fast corner's readout figure at the grade it
+runs, 153.6 mW at 140 MHz or 176.5 mW at 160 MHz.

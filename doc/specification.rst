@@ -1297,3 +1297,307 @@ derate, gives the slow corner's shortest ``clk_core`` period. The run
 at that period less 0.2 ns must fail, at endpoints that static timing
 lists.
 
+
+12. Release 3.0.2: power
+========================
+
+Release 3.0.2 measures the power of release 3.0's layouts where the
+block spends it, at readout and at idle, at both grades. The RTL,
+constraints, flow scripts, routed layouts and views are release 3.0's.
+The figures below are sign-off's, from run 020, at the typical corner
+unless a corner is named.
+
+12.1 Operating points
+---------------------
+
+Both points are windows of the top testbench's ``workload`` run, at
+whatever period it runs, and the run prints each window as FIGURE lines
+(``readout_start_ns``, ``readout_end_ns``, ``idle_start_ns``,
+``idle_end_ns``). Sign-off's power and IR checks take the window named
+by the point.
+
+========  ======================================================================================
+Point     Window
+========  ======================================================================================
+Readout   A burst of 20 rows (5 rows in each of 4 frames) at the full rate, rows back to back
+          with the array's two-cycle pause and conversions drawn as in the rest of the run. The
+          next pedestal load (32 shadow writes) is queued behind START and arrives over the ring
+          during the burst. The window runs from the first capture edge of row 2 to that of row
+          19: 17 rows, 16.514 us at 140 MHz and 14.450 us at 160 MHz, with one shadow write
+          acknowledged inside it.
+Idle      Both resets released, pedestals loaded and SWAP answered, clocks running, no burst and
+          no access frame on the ring, the ADC inputs held. The window is one ring slot period
+          (64 ``clk_ring`` cycles, about 6.37 us) and holds one ``EMPTY`` slot, which the ring
+          master sends whatever it has to send.
+========  ======================================================================================
+
+Inside the readout window the testbench checks that each row's capture
+followed the one before by exactly 136 ``clk_core`` cycles with the
+array lines in sequence, that exactly one packet left per row with its
+header and CRC on time, and that a shadow write was acknowledged.
+Inside the idle window it checks that only ``EMPTY`` slots pass on the
+ring, that the lanes carry the idle word and ``array_ctl`` stays low,
+and that every forwarded clock keeps its period.
+
+The partition's power is that of ``u_partition0`` in the same run and
+window, where it reads out with the other three. The bench's own fifth
+partition idles clocked and reset through the ``workload`` run and its
+outputs are checked quiet, because sign-off's power check reads a
+block's clock period from the copy that reports last in the bench.
+
+Seven points are run at both levels. The first is the main sign-off
+run of each level (``make signoff``), and ``make power-points`` runs
+the others, each under a run name of its own.
+
+========================  =======  =======  ===========  ============================
+Point                     Window   Mode     Corner       Partition at the top
+========================  =======  =======  ===========  ============================
+``readout_func_typ``      readout  func     typical      the partition's whole run
+``idle_func_typ``         idle     func     typical      passed in from its point run
+``readout_func160_typ``   readout  func160  typical      passed in from its point run
+``idle_func160_typ``      idle     func160  typical      passed in from its point run
+``readout_func_fast``     readout  func     fast 1.32 V  passed in from its point run
+``readout_func160_fast``  readout  func160  fast 1.32 V  passed in from its point run
+``idle_func_slow``        idle     func     slow 125 C   passed in from its point run
+========================  =======  =======  ===========  ============================
+
+The block's figure is the top's own power in the window plus each
+partition's power from the partition's run of the same point. In the
+main run sign-off takes it from the partition's whole sign-off run. It
+takes a block's own figure only from a whole run that passed, so at the
+other points the partition's figure is passed in as its macro power.
+``make power-summary`` checks at every point that the top counted each
+partition at exactly that figure, that each run took the ``workload``
+run at the grade's period with its window, and that ``clk_core`` of the
+measured copy runs at the grade's period in the window.
+
+12.2 Figures
+------------
+
+The power of each point is given below, with sign-off's clock and
+macro figures and the static drop. The top's figures are the block's;
+its macro figure holds the four partitions.
+
+=============  ========================  ======  ======  ======  ========  =======
+Level          Point                     Power   Clock   Macro   Leakage   Drop
+                                         (mW)    (mW)    (mW)    (mW)      (%)
+=============  ========================  ======  ======  ======  ========  =======
+roc_partition  ``readout_func_typ``      28.38   2.38    18.20   0.0026    0.061
+roc_partition  ``idle_func_typ``         4.67    1.68    0.00    0.0025    0.058
+roc_partition  ``readout_func160_typ``   32.64   2.72    20.80   0.0026    0.070
+roc_partition  ``idle_func160_typ``      5.33    1.91    0.00    0.0025    0.066
+roc_partition  ``readout_func_fast``     36.12   2.92    23.81   0.0058    0.059
+roc_partition  ``readout_func160_fast``  41.53   3.34    27.21   0.0058    0.067
+roc_partition  ``idle_func_slow``        3.75    1.36    0.00    0.0124    0.060
+roc_top        ``readout_func_typ``      121.01  2.23    113.52  0.0022    0.539
+roc_top        ``idle_func_typ``         23.83   2.23    18.66   0.0022    0.259
+roc_top        ``readout_func160_typ``   139.05  2.54    130.55  0.0022    0.617
+roc_top        ``idle_func160_typ``      27.19   2.54    21.32   0.0022    0.296
+roc_top        ``readout_func_fast``     153.62  2.73    144.48  0.0047    0.556
+roc_top        ``readout_func160_fast``  176.50  3.11    166.12  0.0047    0.638
+roc_top        ``idle_func_slow``        19.16   1.80    15.00   0.0097    0.258
+=============  ========================  ======  ======  ======  ========  =======
+
+Every static drop is within the 1.5% of each level. The top's leakage
+is its own cells', and the partitions' leakage is inside its macro
+figure, so the block's leakage at 125 C is 0.0097 + 4 x 0.0124 =
+0.059 mW. A partition at readout draws 6.1 times its idle power at
+140 MHz, and the block 5.1 times.
+
+The power figures of releases 1.0 to 3.0 are of another workload. Their
+partition figure (5.18 mW in release 3.0) is ``u_partition0`` idle in
+the run ``partition_workload``, which reads out the bench's fifth
+partition, and their block figure (25.97 mW) is the top averaged over a
+673 us run that mostly loads pedestals over the ring.
+
+12.3 SRAM power
+---------------
+
+Sign-off prices an SRAM's clock energy by the conditions of its
+Liberty over ``A_MEN``, ``A_WEN`` and ``A_REN``, weighted by the product
+of the pins' duties as if they switched independently. The wrapper
+raises ``A_MEN`` exactly when one of the other two is high. The project
+counts each SRAM's clock edges in the window by the state of the three
+pins (``make macro-count``) and prices each edge at its own condition
+(``scripts/macro_energy.py``). In the readout window at 140 MHz each
+partition makes 2,176 table reads, 4,352 bank half-word writes and
+2,176 bank reads in 2,312 cycles (128, 256 and 128 a row). The table
+below compares the figures for bank 0 and the table of ``u_partition0``
+at the typical corner.
+
+=================  ======  ======  ============  ==============  ============
+SRAM               Reads   Writes  Counted (mW)  Weighted (mW)   Sign-off (mW)
+=================  ======  ======  ============  ==============  ============
+Bank 0             512     1152    3.140         2.032           2.265
+Table              2176    2       4.989         4.699           4.702
+=================  ======  ======  ============  ==============  ============
+
+The counted and weighted figures are of the clock pin's access energy
+alone. Sign-off's figure adds the other pins' energy (about 0.23 mW on a
+bank) to its weighted clock energy. Its weighting counts 65% of a bank's
+access energy at the clock pin and 94% of the table's. The mean difference of counted and
+weighted power of each macro of ``u_partition0`` is added to every
+instance of that macro at each readout point through sign-off's
+per-macro power setting (``signoff/power/``, written by
+``scripts/power_points.py`` and checked by ``make check-power-points``),
+so that power and drop are judged at the higher current. The difference
+is 1.122 mW on a bank and 0.290 mW on the table at 140 MHz and typical,
+4.78 mW a partition, and 1.282 / 0.332 mW at 160 MHz, 1.423 / 0.381 mW
+fast at 140 MHz and 1.627 / 0.436 mW fast at 160 MHz. Together with the
+SRAMs' own figures, the macros of a partition at readout cost
+18.20 mW, 64% of the partition.
+
+12.4 Breakdown
+--------------
+
+Every instance is placed in one unit by its hierarchy and its role in
+the netlist (``make power-breakdown``, ``scripts/power_breakdown.py``),
+and the script stops on an instance that it cannot place. A cell that
+synthesis or the router added joins the unit of the registers it
+drives. The units of the partition at 140 MHz are listed below, in mW.
+The banks and the table hold their SRAMs, and the per-macro addition of
+section 12.3 is listed apart.
+
+==============================  =======  ======
+Unit                            Readout  Idle
+==============================  =======  ======
+Banks and read registers        10.41    1.03
+Pedestal table                  5.23     0.50
+SRAM addition (12.3)            4.78     0.00
+Clock tree and gates            2.38     1.68
+Lanes                           2.08     0.15
+Capture and transfer            1.12     0.33
+Dispatch                        1.04     0.46
+Output stage                    0.72     0.26
+Write merge                     0.31     0.27
+Hold and delay cells            0.30     0.00
+Reset network, scan, spares     0.00     0.00
+Total                           28.38    4.67
+==============================  =======  ======
+
+The top's own units at 140 MHz are listed below, in mW. The four
+partitions add 113.52 mW at readout and 18.66 mW at idle.
+
+==============================  =======  ======
+Unit                            Readout  Idle
+==============================  =======  ======
+Clock trunk and hubs            2.39     2.39
+Framer control and slices       2.08     0.89
+Lane registers and delay cells  1.53     0.78
+Core port                       0.63     0.62
+Port buffers                    0.31     0.00
+Sequencer and array control     0.27     0.24
+Ring master                     0.16     0.15
+Reset tree                      0.11     0.11
+Top's own total                 7.49     5.17
+==============================  =======  ======
+
+At readout the five largest consumers of the block are the four banks
+and their read registers (4 x 10.41 mW), the four tables (4 x 5.23 mW),
+the SRAM addition (4 x 4.78 mW), the partitions' clock trees
+(4 x 2.38 mW) and the lanes (4 x 2.08 mW). At idle they are the
+partitions' clock trees (4 x 1.68 mW), the banks' read registers
+(4 x 1.03 mW), the pedestal table's registers (4 x 0.50 mW), the
+dispatch registers (4 x 0.46 mW) and the top's clock trunk and hubs
+(2.39 mW). The SRAMs draw almost nothing at idle, since an unselected
+SRAM's clock has no energy in their Liberty.
+
+12.5 Register groups
+--------------------
+
+A register group is the bits of one RTL register. Of the partition's
+1,232 clocked register pins 544 (44%) are behind a clock gate: 93% of
+the lanes', 49% of capture and transfer, 30% of the output stage and
+none elsewhere. None of the top's 1,176 is. The change share of a group
+is the share of its clock's rising edges at which its output changes.
+The units of the partition are summarized below, at 140 MHz.
+
+========================  ====  =====  ========  ==========  ========  ==========
+Unit                      Bits  Gated  Change,   Clock pins  Change,   Clock pins
+                                (%)    readout   readout     idle      idle
+                                       (%)       (uW)        (%)       (uW)
+========================  ====  =====  ========  ==========  ========  ==========
+Capture and transfer      422   49     44        543         0.9       357
+Dispatch                  76    0      35        400         0         499
+Lanes                     328   93     42        907         0         158
+Pedestal table            82    0      3         506         0         540
+Write merge               45    0      21        241         0         296
+Banks and read registers  172   0      12        917         0         1126
+Output stage              107   30     38        307         0         279
+========================  ====  =====  ========  ==========  ========  ==========
+
+The ungated groups that change at fewer than 10% of their edges in both
+windows are the candidates for a clock gate: 42 groups of 167 bits in
+the partition, whose clock pins draw 0.94 mW at readout and 1.07 mW at
+idle, led by ``u_pedestal_table.pedestal_word`` (48 bits, 0.31 mW),
+``held_data``, ``ratio`` and ``held_column``; and 86 groups of 532 bits
+at the top (1.21 mW and 1.25 mW), led by the core port's configuration
+and response registers and the sequencer's marker line. The bank read
+registers (``u_buffer.bank_data``, 128 bits, 0.68 mW at readout and
+0.84 mW at idle) change at 10% of their edges at readout and never at
+idle. ``make power-breakdown`` lists every group in each window.
+
+12.6 What the figures leave out
+-------------------------------
+
+- Glitch power. The activity comes from a simulation without cell
+  delays, so the lanes' arithmetic and the multiplexers count one
+  transition where the netlist may make several.
+- The SRAMs' access energy that sign-off's duty weighting misses is
+  added from the project's count (section 12.3), at the window's mean
+  rate and as the same figure on every instance of a macro. The
+  counted figure prices the clock pin alone, so the address, data and
+  mask pins stay at sign-off's weighting.
+- The workload loads 32 pedestal words a partition, so most table reads
+  return a word the bank has never written, and the pedestal registers
+  and the lanes' stage 1 change less often than with a full pedestal
+  load. The conversions are drawn at random, so the data registers
+  change at about half their edges, which a real image need not do.
+- Wire power of the chip's connections to the block's pins, the pads
+  and the supply network's own losses.
+
+12.7 Levers for the next base revision
+--------------------------------------
+
+The levers below are estimated from the breakdown of run 020 at the
+typical corner and 140 MHz, per partition unless stated. The savings
+scale with the clock rate at 160 MHz.
+
+===  ======================================  ===============  ===============  ================================  ====================================
+No.  Lever                                   Readout          Idle             Cost in area and at 160 MHz       Risk to function
+===  ======================================  ===============  ===============  ================================  ====================================
+1    Bank words written whole, once both     -4.4 mW          0                128 holding flops (about 4% of    the corner-turn addressing and
+     columns of a word have arrived (half                                      the partition's cells); a         masks; the read margin falls from 11
+     the bank writes)                                                          multiplexer on the bank write     to 7 edges
+                                                                               path (bank class +0.236 ns)
+2    A clock gate near the root of the       0                -3.0 to -3.5 mW  a few gates and a registered      the gate must open before a burst's
+     partition's groups that idle together                                     burst flag; skew to the ungated   first capture and after a reset
+     (capture, dispatch, table, banks,                                         registers
+     write merge, output stage)
+3    Clock gates on partition groups that    -0.9 to -1.5 mW  in lever 2       one gate a group; enables on the  a missed enable drops an update,
+     hold their value (pedestal staging,                                       table and bank read classes       which the pixel and packet checks
+     bank read registers, ``ratio``)                                                                             see
+4    Clock gates at the top: core port,      -1.2 mW          -2.1 mW          one gate a group; the lane        as lever 3; the idle word must still
+     sequencer, framer numbers, ring                                           registers' gate on the lane       leave every ``clk_word`` cycle
+     master, and the lane registers between                                    output class
+     packets (block)
+5    A clock tree with fewer buffers and     -0.3 to -0.5 mW  -0.3 to -0.5 mW  insertion and skew move, and the  none in function
+     its gates near the root                                                   thin 160 MHz classes with them
+6    Fewer hold delay cells (770 a           -0.1 to -0.3 mW  0                skew on the pedestal write path   none in function
+     partition, 0.30 mW at readout), by                                        (+0.156 ns flat at 160 MHz)
+     clock skew toward the capturing
+     registers
+7    Operand isolation of the lanes'         up to -0.3 mW    0                an AND level before lane stage 2  none if the gated operands are
+     arithmetic when not fed                                                   (lane class +0.380 ns)            unused
+8    SRAM clocks only for a real access      about -0.02 mW   about -0.02 mW   a gate on each SRAM clock; the    the SRAM's clock lead (0.13 of 0.3
+                                                                               SRAM read paths                   ns used on the table)
+9    Sizing down on paths with slack at 160  -0.1 to -0.2 mW  small            no area; the slack of classes     none in function
+     MHz after routing                                                         above +0.6 ns
+===  ======================================  ===============  ===============  ================================  ====================================
+
+Lever 8 saves little by these figures because the SRAMs'
+Liberty gives an unselected SRAM's clock no energy; in silicon its
+clock input buffer may draw more. Levers 1 and 2 are the large ones.
+The bank writes alone would take the block at
+readout from 121.0 mW to about 103 mW, and the idle gate would take it
+at idle from 23.8 mW to about 11 mW.

@@ -50,4 +50,7 @@ Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     
 019  both       sign-off         +0.143  0      +0.060  0         0    ---      clean clone (5f47f37): both PASS, bench at 2 grades
 019  both       release          +0.143  0      +0.060  0         0    ---      5f47f37: all but gatesim (power-up judge)
 019  top        gatesim          ---     ---    ---     ---       ---  ---      release 3.0.1 (43cad7f): 28 of 28, scan both
+020  both       sign-off         +0.143  0      +0.060  0         0    ---      clean clone (4e08515): both PASS, readout power
+020  both       power points     ---     ---    ---     ---       ---  ---      six points at both levels, every drop < 1.5%
+020  both       release          +0.143  0      +0.060  0         0    ---      4e08515: both PASS with --release, gatesim 28
 ===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

@@ -42,6 +42,7 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
 | 2.1 | `72efd6b` | release 2.0's layout with `BURST` one `clk_col` cycle longer, made in the metal layers alone from spare cells | 015, 016 |
 | 3.0 | `4d5ff4a` | the next base revision: release 2.1's function in the RTL, one layout signed off at 140 MHz and 160 MHz | 017, 018 |
 | 3.0.1 | `43cad7f` | release 3.0's layouts and views unchanged; the testbench mended at both grades, and the final netlists simulated with SDF delays at the slow and fast corners | 019 |
+| 3.0.2 | `4bad651` | release 3.0's layouts and views unchanged; the power at readout and idle at both grades, the partition measured in the top's workload and the SRAM access energy counted and carried into sign-off's power | 020 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -119,7 +120,15 @@ levels with `--release` (faults 12 of 12 and 18 of 18, `lock`
 included), the view check against flat timing in all
 three modes at three corners and the power of the 160 MHz grade, in
 49 min (run 018, `runs/018_release_3_0.rst`; the routed layouts are
-run 017's byte for byte). "(140 MHz)" marks a figure
+run 017's byte for byte). Release 3.0.2 adds the power of the same
+layouts at readout and idle from commit `4e08515`: from a clean clone
+placed beside the lock, `make signoff` gave `SIGNOFF PASS` for
+`roc_partition` (30 checks) and `roc_top` (31) with every project check
+passing, in 55 min, `make power-points` ran the six other points in
+18 min, and `make release` gave `SIGNOFF PASS` for both levels with
+`--release`, views equal to release 3.0's, the view check, the power
+points and the simulations with delays, in 69 min (run 020,
+`runs/020_release_3_0_2.rst`). "(140 MHz)" marks a figure
 of the 160 MHz grade that is the 140 MHz one, since the layout is the
 same. "Own" marks a
 project script; every other figure is the sign-off command's. Release
@@ -149,8 +158,12 @@ skew per partition domain from run 011's rebuild of the same layouts);
 | Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | own |
 | Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | own |
 | Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | own view check |
-| Power, workload (typical corner): partition / block | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | sign-off power |
-| Clock power: partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | sign-off power |
+| Power on each release's workload (typical corner): an idle partition / the top averaged over its run | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | sign-off power |
+| Clock power on the same workload: idle partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | sign-off power |
+| Power at readout (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 28.38 / 121.0 mW | 32.64 / 139.0 mW | sign-off power, SRAM access energy added |
+| Power at idle (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 4.67 / 23.8 mW | 5.33 / 27.2 mW | sign-off power |
+| Power at readout, fast corner (1.32 V), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 36.12 / 153.6 mW | 41.53 / 176.5 mW | sign-off power, SRAM access energy added |
+| Static drop at readout (typical / fast), run 020: partition / top | 1.5% per level | not measured | not measured | not measured | not measured | 0.061 / 0.059% and 0.54 / 0.56% | 0.070 / 0.067% and 0.62 / 0.64% | sign-off ir |
 | Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | sign-off |
 
 The sizes below compare the plan's estimate with what was built; spare
@@ -186,7 +199,7 @@ from sign-off (run 018) are listed below.
 | Removal (fast): partition / top | 0 | +0.286 / +0.281 ns | +0.286 / +0.281 ns | +0.286 / +0.281 ns |
 | Flat setup (slow) / hold (fast) across the hierarchy | 0 | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +4.951 / +0.053 ns |
 | View check against flat timing, largest difference | 20 ps | 16.6 ps | 16.6 ps | 12.0 ps |
-| Power / static drop, block (typical corner) | 1.5% | 25.97 mW / 0.26% | 29.62 mW / 0.30% | --- |
+| Power / static drop, block at readout (typical corner, run 020) | 1.5% | 121.0 mW / 0.54% | 139.0 mW / 0.62% | --- |
 
 The partition is filled to 53.97%, so release 2.0's outline, pins and
 pin order stay. The layouts are pictured in `doc/images/roc_top_3_0.png`,
@@ -206,6 +219,25 @@ netlists of both levels pass the short runs at both periods and both
 corners with SDF delays, the scan shift at 25 MHz at both corners,
 and the three calibrated failing runs (`make gatesim`, section 12.3 of
 the integration notes).
+
+Release 3.0.2 (commit `4bad651`, run 020,
+`runs/020_release_3_0_2.rst`; its sign-off and power runs are of
+`4e08515`, which differs from it in the recorded figures and the power
+tables alone; later commits add the breakdowns of the fast and slow
+points and change documents) measures the
+power of these layouts at readout and idle without changing them: the
+RTL, constraints, flow scripts, routed layouts (byte for byte) and
+views are release 3.0's, and so is every sign-off figure but power,
+static drop and the bench's figures of its longer workload run. The main sign-off runs take power and drop at readout, with the
+partition measured in the top bench's `workload` run, and six more
+points give idle, 160 MHz and the fast and slow corners
+(Specification, section 12; Integration Notes, section 13). At readout
+the block draws 121.0 mW at 140 MHz and 139.0 mW at 160 MHz (typical),
+153.6 and 176.5 mW at the fast corner, with static drops of 0.54 to
+0.64%; at idle 23.8 and 27.2 mW. A partition at readout draws
+28.38 mW, of which its SRAMs 18.20 mW, 4.78 mW of them the access
+energy that sign-off's duty weighting misses and the per-macro power
+setting adds back. Review rows P1 to P3 are in the design review.
 
 What is closed, with the run that closed it:
 
@@ -254,6 +286,14 @@ What is closed, with the run that closed it:
   SDF delays at both corners and periods with timing-check exclusion
   lists built from the netlist (run 019). Review rows V1 to V5 are in
   the design review.
+- Release 3.0.2: readout and idle windows in the testbench's
+  `workload` run with their checks, the partition's power taken from
+  the top's workload at readout, the SRAM accesses counted and priced
+  at the kit's Liberty energies with the difference carried into
+  sign-off's power and drop, seven power points at both levels, the
+  breakdown by unit, role and register group, and the levers for the
+  next base revision (run 020). Review rows P1 to P3 are in the design
+  review.
 
 What is open or weaker than it reads:
 
@@ -336,7 +376,7 @@ What is open or weaker than it reads:
   and removal at the pins that a synchronizer releases. The `held_word` exclusions rest on the handshake
   holding those words steady, which the bench's protocol checks judge,
   not the lists. The SDF fit narrows the SRAMs' byte-mask checks to
-  writes, as the kit's model has them, and raises 20 address hold
+  writes, as the kit's model has them, and raises 320 address hold
   limits at the slow corner by up to 50 ps where the model cannot
   realize both edges' negative windows. SRAM words start at random
   values, as in the RTL runs, since the block reads words it never
@@ -346,9 +386,32 @@ What is open or weaker than it reads:
   for a 0.2 ns failure (0.945 ns). At the shortest period less 0.2 ns,
   80 of the 472 endpoints that static timing lists are not reached by
   the short run.
-- The power of the 160 MHz grade counts each partition with its own
-  workload at 6.25 ns; the top's workload is paced by the ring, so its
-  length in ns is the same at both grades.
+- Power (release 3.0.2, run 020): sign-off counts no glitch power. The
+  SRAM access energy that its duty weighting misses is added from the
+  project's count as one mean figure per macro and window, for the
+  clock pin only (sign-off's weighting counts 65% of a bank's access
+  energy at the clock pin and 94% of the table's). The workload loads 32
+  pedestal words a partition and draws random conversions, so the data
+  registers change at about half their edges and the pedestal registers
+  rarely. The idle window lies while an answered SWAP is still pending,
+  and each readout window holds one acknowledged shadow write. The
+  levers of the Specification, section 12.7, are estimates; none was
+  tried.
+- Sign-off's power check reads a hardened block's clock period from the
+  copy that reports last in the bench, the bench's own fifth partition,
+  which stood still in the top's workload, so the partition's power
+  check failed with its four measured copies running at the signed-off
+  period. The bench now keeps that copy clocked, reset and idle in the
+  `workload` run, with its outputs checked quiet, and `make
+  power-summary` checks the measured copy's own clock in every window.
+  Sign-off takes a block's own power at the top only from a whole run
+  that passed, so at the six extra points the top is given each
+  partition's figure as its macro power, and the summary checks that
+  it counted exactly that.
+- The simulator's four-state run of the top bench on the RTL fails on
+  the lanes from the first packet on (19,011 errors); the cause, likely
+  the SRAM words unknown at time 0, was not confirmed. The bench's runs
+  are those of Verilator, as sign-off's.
 - The layouts move with small changes of the constraints (0.2 ns of
   `scan_in` budget moved the top's ECO-stage slack by 0.5 ns in a
   trial of run 017).
@@ -362,8 +425,8 @@ placement with its own fault checks, the equivalence proof of the
 synthesized and placed partition against the RTL, the early sign-off
 run of each level and the floorplan check with its spare-cell items on
 the placed partition, sign-off's bench at 6.25 ns and the bench at both
-grades from three seeds. It ends with a line that counts the steps that
-passed and failed.
+grades from three seeds, and the SRAM energy script's bad inputs. It
+ends with a line that counts the steps that passed and failed.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (with
 the ECO stage after routing), runs the whole sign-off of
@@ -386,16 +449,31 @@ figures (`runs/signoff.csv`). `make release` builds the hand-off views
 of the three modes (`make views`), runs the sign-off command with
 `--release` on both levels, checks the views against the block's flat
 timing at the slow, typical and fast corners (`make check-views`) and
-gives the power and static drop of the 160 MHz grade from the sign-off
-command (`make signoff-power160`: the partition signed off in full with
-its power taken in `func160`, then the top's power and IR drop).
+runs the power points (`make power-points`, below).
 Release 3.0.1 adds to `make release` the comparison of the views with
 release 3.0's (`make check-views-release`) and the simulations with
 delays (`make gatesim`: SDF, exclusion lists, the short runs at both
 periods and corners, the scan shift, and the calibrated failing runs).
 `make signoff` and `make ci` run the bench at both grades from three
 seeds (`make bench-grades`) and sign-off's bench at 6.25 ns (`make
-signoff-bench160`). `make images` draws release 3.0's pictures, and `python3
+signoff-bench160`). Release 3.0.2 takes the power and static drop of the main sign-off
+runs at readout, in a window of the top bench's `workload` run, with the
+partition measured there. `make power-points` runs six more points at
+both levels (idle at 140 MHz and 160 MHz, readout at 160 MHz, readout at
+the fast corner at both grades, idle at the slow corner), each a
+sign-off run of the power and IR checks under a name of its own, then
+checks them (`make power-summary`) and breaks them down (`make
+power-points-breakdown`). `make power-breakdown` breaks a level's power
+down by unit, cell role and register group from sign-off's power per
+instance and activity, and stops on an instance that no rule places
+(`make check-power-breakdown-fault`). `make macro-count` counts each
+SRAM's clock edges in the readout window by the state of its enable,
+write and read pins, and `scripts/macro_energy.py` prices them at the
+kit's Liberty energies beside sign-off's duty weighting (`make
+check-macro-energy-input` shows it stopping on bad inputs); `make
+power-point-files` writes the point files of `signoff/power/` from
+those counts and `make check-power-points`, in `make signoff`, compares
+them with the committed ones. `make images` draws release 3.0's pictures, and `python3
 scripts/path_classes.py build/checks/path_report.tsv` gives the worst
 path of each class by mode from the path report. Each stage is redone
 only when the content of its inputs changes; `build/` holds every
@@ -411,13 +489,13 @@ each one runs.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes, spare-cell map, registers out of spare reach at 160 MHz, pictures |
+| `doc/` | specification, interface, design review, integration notes, spare-cell map, registers out of spare reach at 160 MHz, power tables of release 3.0.2 (`doc/power/`), pictures |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `partition/`, `top/` |
-| `model/`, `tb/` | reference model, self-checking testbenches, handshake checker, mutant and survivor proofs |
+| `model/`, `tb/` | reference model, self-checking testbenches, handshake checker, SRAM access counter, mutant and survivor proofs |
 | `constraints/` | SDC by level and mode (`func`, `func160`, `shift`) |
 | `flow/` | Tcl flow library (spare groups among it), the setup, floorplan, clock, route and ECO scripts of each level, the view writer and the list of release 1.0's critical registers |
 | `scripts/` | the project's own checks, views, pictures and GDS merge |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, the power points (`signoff/power/`, generated) and the pending list |
 | `tests/` | bad inputs and fault builds that show each own check failing |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the in-house tools |
