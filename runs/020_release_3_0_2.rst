@@ -205,6 +205,8 @@ Grade      Corner  256 x 32     256 x 48
 The runs with delays (``make gatesim``) are run 019's short runs; the
 readout and idle windows were not simulated with delays, so the power
 counts no glitch. The breakdowns of the fast and slow points were made
-from this run's folders after the release commit (``caa63e7``). The
+from this run's folders after the release commit (``caa63e7``), and
+``0cf8bc0`` makes the power summary check each run's bench run and
+window as well; it passes on this run's fourteen runs. The
 levers of the Specification, section 12.7, are estimates from the
 breakdown; none was tried.

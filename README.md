@@ -224,7 +224,7 @@ Release 3.0.2 (commit `4bad651`, run 020,
 `runs/020_release_3_0_2.rst`; its sign-off and power runs are of
 `4e08515`, which differs from it in the recorded figures and the power
 tables alone; later commits add the breakdowns of the fast and slow
-points and change documents) measures the
+points and a stricter power summary, and change documents) measures the
 power of these layouts at readout and idle without changing them: the
 RTL, constraints, flow scripts, routed layouts (byte for byte) and
 views are release 3.0's, and so is every sign-off figure but power,
