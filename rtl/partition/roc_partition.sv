@@ -89,6 +89,10 @@ module roc_partition #(
   logic [3:0]                 bank_read;
   logic                       read_odd;
   logic [3:0][31:0]           bank_data;
+  logic                       gate_test;
+
+  // every clock gate of the partition is open in scan and test mode
+  assign gate_test = scan_en | test_mode;
 
   // scan chains are stitched after synthesis
   assign scan_out = 4'd0;
@@ -157,6 +161,7 @@ module roc_partition #(
   roc_pedestal_table u_pedestal_table (
     .clk_core      (clk_core),
     .rst_n         (rst_n),
+    .test_enable   (gate_test),
     .table_read    (table_read),
     .table_word    (table_word),
     .swap_flip     (swap_flip),
@@ -217,6 +222,7 @@ module roc_partition #(
   roc_buffer u_buffer (
     .clk_core        (clk_core),
     .rst_n           (rst_n),
+    .test_enable     (gate_test),
     .write_request   (write_request),
     .write_pair      (write_pair),
     .write_address   (write_address),

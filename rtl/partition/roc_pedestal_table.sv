@@ -4,6 +4,7 @@
 module roc_pedestal_table (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        table_read,
   input  logic [6:0]  table_word,
@@ -21,6 +22,10 @@ module roc_pedestal_table (
 
   logic        half_next;
   logic        request_idle;
+  logic        request_take;
+  logic        staging_clk;
+  logic        word_read;
+  logic        word_clk;
   logic        write_issue;
   logic        held;
   logic [7:0]  held_column;
@@ -38,6 +43,7 @@ module roc_pedestal_table (
 
   // shadow write handshake
   assign request_idle = ~held & ~address_write & ~ped_ack;
+  assign request_take = ped_req & request_idle;
   assign write_issue  = held & ~table_read;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -47,7 +53,7 @@ module roc_pedestal_table (
       ped_ack  <= 1'b0;
     end else begin
       ped_half <= half_next;
-      if (ped_req && request_idle) begin
+      if (request_take) begin
         held <= 1'b1;
       end else if (write_issue) begin
         held <= 1'b0;
@@ -60,12 +66,18 @@ module roc_pedestal_table (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (ped_req && request_idle) begin
-      held_column <= ped_column;
-      held_gain   <= ped_gain;
-      held_data   <= ped_data;
-    end
+  // staging registers, clocked only in the cycle that takes a request
+  roc_clock_gate u_staging_gate (
+    .clk         (clk_core),
+    .enable      (request_take),
+    .test_enable (test_enable),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    held_column <= ped_column;
+    held_gain   <= ped_gain;
+    held_data   <= ped_data;
   end
 
   // table address stage
@@ -73,9 +85,11 @@ module roc_pedestal_table (
     if (!rst_n) begin
       address_read  <= 1'b0;
       address_write <= 1'b0;
+      word_read     <= 1'b0;
       address       <= 8'd0;
     end else begin
       address_read  <= table_read;
+      word_read     <= address_read;
       address_write <= write_issue;
       if (table_read) begin
         address <= {half_next, table_word};
@@ -104,8 +118,15 @@ module roc_pedestal_table (
     .read_data  (read_data)
   );
 
-  // read register at the macro pins
-  always_ff @(posedge clk_core) begin
+  // read register at the macro pins, clocked only after a read
+  roc_clock_gate u_word_gate (
+    .clk         (clk_core),
+    .enable      (word_read),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     pedestal_word <= read_data;
   end
 

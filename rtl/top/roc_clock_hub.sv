@@ -1,15 +1,22 @@
 // ---------------------------------------------------------------
 // roc_clock_hub.sv : divided clocks and last reset stage
 // ---------------------------------------------------------------
-module roc_clock_hub (
+module roc_clock_hub #(
+  parameter bit PARTITION = 1'b1
+) (
   input  logic       clk_core,
   input  logic       rst_n,
   input  logic       reset_stage_n,
   input  logic       test_mode,
+  input  logic       scan_en,
+  input  logic       partition_enable,
   output logic       reset_n,
   output logic       clk_word,
   output logic       clk_col,
-  output logic [1:0] divider_phase
+  output logic [1:0] divider_phase,
+  output logic       partition_clk_core,
+  output logic       partition_clk_word,
+  output logic       partition_clk_col
 );
 
   logic word;
@@ -60,5 +67,40 @@ module roc_clock_hub (
     .select  (test_mode),
     .clk_out (clk_col)
   );
+
+  // Partition clocks: each of the three clocks sent to the partition
+  // passes a clock gate after the test multiplexers, open while the
+  // partition has work and in scan and test mode. The hub's own
+  // branches (framer slice, array control, forwarded clocks) stay free.
+  if (PARTITION) begin : g_partition
+    logic gate_test;
+
+    assign gate_test = scan_en | test_mode;
+
+    roc_clock_gate u_core_gate (
+      .clk         (clk_core),
+      .enable      (partition_enable),
+      .test_enable (gate_test),
+      .gated_clk   (partition_clk_core)
+    );
+
+    roc_clock_gate u_word_gate (
+      .clk         (clk_word),
+      .enable      (partition_enable),
+      .test_enable (gate_test),
+      .gated_clk   (partition_clk_word)
+    );
+
+    roc_clock_gate u_col_gate (
+      .clk         (clk_col),
+      .enable      (partition_enable),
+      .test_enable (gate_test),
+      .gated_clk   (partition_clk_col)
+    );
+  end else begin : g_no_partition
+    assign partition_clk_core = 1'b0;
+    assign partition_clk_word = 1'b0;
+    assign partition_clk_col  = 1'b0;
+  end
 
 endmodule

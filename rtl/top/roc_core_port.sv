@@ -4,6 +4,7 @@
 module roc_core_port (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // ring request, held until acknowledged
   input  logic        core_request,
@@ -21,6 +22,10 @@ module roc_core_port (
   output logic        core_ready,
   output logic        response_error,
   output logic [15:0] response_data,
+
+  // partition clock enables: the burst and each quarter's pedestal wake
+  output logic        burst_active,
+  output logic [3:0]  ped_wake,
 
   // burst
   output logic        start_toggle,
@@ -68,6 +73,13 @@ module roc_core_port (
   logic [1:0]  quarter;
   logic        all_flipped;
   logic [15:0] read_value;
+  logic        request_take;
+  logic        start_take;
+  logic        execute;
+  logic        ped_enter;
+  logic        request_clk;
+  logic        config_clk;
+  logic        response_clk;
   logic [10:0] rows_clipped;
   logic [15:0] frames_clipped;
   logic [3:0]  lat_clipped;
@@ -111,30 +123,76 @@ module roc_core_port (
   assign frames_clipped = (held_frames == 16'd0) ? 16'd1 : held_frames;
   assign lat_clipped    = (held_lat < 4'd2) ? 4'd2 : held_lat;
 
+  // load conditions of the held request, the working copy and the
+  // response, each the enable of its group's clock gate
+  assign request_take = (state == IDLE) & request_sync;
+  assign execute      = state == EXECUTE;
+  assign start_take   = execute & (command == COMMAND_START) & ~busy;
+  assign ped_enter    = execute & (command == COMMAND_PED) & ~swap_pending;
+
+  roc_clock_gate u_request_gate (
+    .clk         (clk_core),
+    .enable      (request_take),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  roc_clock_gate u_config_gate (
+    .clk         (clk_core),
+    .enable      (start_take),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  roc_clock_gate u_response_gate (
+    .clk         (clk_core),
+    .enable      (execute),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  // held request
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command  <= COMMAND_START;
+      address  <= '0;
+      ped_data <= '0;
+      stale    <= 1'b0;
+    end else begin
+      command  <= held_command;
+      address  <= held_address;
+      ped_data <= held_data;
+      stale    <= held_stale;
+    end
+  end
+
+  // working copy
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rows   <= 11'h100;
+      cfg_frames <= 16'h0001;
+      cfg_ratio  <= 12'h100;
+      cfg_lat    <= 4'h4;
+    end else begin
+      cfg_rows   <= rows_clipped;
+      cfg_frames <= frames_clipped;
+      cfg_ratio  <= held_ratio;
+      cfg_lat    <= lat_clipped;
+    end
+  end
+
   // command sequence
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
-      command          <= COMMAND_START;
-      address          <= '0;
-      ped_data         <= '0;
-      stale            <= 1'b0;
       core_acknowledge <= 1'b0;
       ped_req          <= '0;
       start_toggle     <= 1'b0;
-      cfg_rows         <= 11'h100;
-      cfg_frames       <= 16'h0001;
-      cfg_ratio        <= 12'h100;
-      cfg_lat          <= 4'h4;
     end else begin
       case (state)
         IDLE: begin
           if (request_sync) begin
-            command  <= held_command;
-            address  <= held_address;
-            ped_data <= held_data;
-            stale    <= held_stale;
-            state    <= EXECUTE;
+            state <= EXECUTE;
           end
         end
 
@@ -142,10 +200,6 @@ module roc_core_port (
           if (command == COMMAND_START) begin
             if (!busy) begin
               start_toggle <= ~start_toggle;
-              cfg_rows     <= rows_clipped;
-              cfg_frames   <= frames_clipped;
-              cfg_ratio    <= held_ratio;
-              cfg_lat      <= lat_clipped;
             end
             core_acknowledge <= 1'b1;
             state            <= ACKNOWLEDGE;
@@ -182,13 +236,26 @@ module roc_core_port (
     end
   end
 
+  // Pedestal wake: raised as the port enters the wait, one cycle ahead
+  // of ped_req, and held until the edge after ped_req falls, at which
+  // the partition drops ped_ack.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      ped_wake <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        ped_wake[q] <= (ped_enter && quarter == 2'(q))
+                     || ((state == PED_WAIT || state == PED_WRITE) && quarter == 2'(q))
+                     || ped_req[q];
+      end
+    end
+  end
+
   // Responses stay out of the reset, so an answer raised just before a core
   // reset still reaches the ring intact.
-  always_ff @(posedge clk_core) begin
-    if (state == EXECUTE) begin
-      response_error <= (command == COMMAND_START && busy) || (command == COMMAND_PED && swap_pending);
-      response_data  <= read_value;
-    end
+  always_ff @(posedge response_clk) begin
+    response_error <= (command == COMMAND_START && busy) || (command == COMMAND_PED && swap_pending);
+    response_data  <= read_value;
   end
 
   // burst status
@@ -198,13 +265,15 @@ module roc_core_port (
       end_seen <= 1'b0;
     end else begin
       end_seen <= end_toggle;
-      if (state == EXECUTE && command == COMMAND_START && !busy) begin
+      if (start_take) begin
         busy <= 1'b1;
       end else if (end_toggle != end_seen) begin
         busy <= 1'b0;
       end
     end
   end
+
+  assign burst_active = busy;
 
   // pedestal swap
   assign all_flipped = ped_half == {4{~active_half}};

@@ -4,6 +4,7 @@
 module roc_crc16 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        update,
   input  logic        restart,
   input  logic [15:0] word,
@@ -13,6 +14,7 @@ module roc_crc16 (
   logic [15:0] seed;
   logic [15:0] next_crc;
   logic        feedback;
+  logic        crc_clk;
 
   assign seed = restart ? 16'hFFFF : crc;
 
@@ -26,10 +28,18 @@ module roc_crc16 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the register is clocked only for a word that it takes
+  roc_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (update),
+    .test_enable (test_enable),
+    .gated_clk   (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc <= 16'hFFFF;
-    end else if (update) begin
+    end else begin
       crc <= next_crc;
     end
   end

@@ -4,6 +4,7 @@
 module roc_framer_control (
   input  logic        clk_word,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // partitions
   input  logic [3:0]  row_ready,
@@ -29,6 +30,7 @@ module roc_framer_control (
   logic [6:0] word_count;
   logic       launch;
   logic       last_row;
+  logic       number_clk;
 
   // packet sequence
   // word_count holds the clk_word edge number after the launch, so the
@@ -64,12 +66,20 @@ module roc_framer_control (
   assign last_of_burst  = last_row && frame_number == cfg_frames - 16'd1;
   assign first_of_frame = row_number == 10'd0;
 
-  always_ff @(posedge clk_word or negedge rst_n) begin
+  // clocked only at a packet's CRC, where the numbers move
+  roc_clock_gate u_number_gate (
+    .clk         (clk_word),
+    .enable      (crc_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (number_clk)
+  );
+
+  always_ff @(posedge number_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '0;
       row_number   <= '0;
       end_toggle   <= 1'b0;
-    end else if (crc_strobe) begin
+    end else begin
       if (last_of_burst) begin
         frame_number <= '0;
         row_number   <= '0;

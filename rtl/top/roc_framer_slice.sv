@@ -6,6 +6,7 @@ module roc_framer_slice #(
 ) (
   input  logic        clk_word,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // framer control
   input  logic        header_strobe,
@@ -49,7 +50,8 @@ module roc_framer_slice #(
 
     roc_crc16 u_crc (
       .clk     (clk_word),
-      .rst_n   (rst_n),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
       .update  (header_strobe || row_valid),
       .restart (header_strobe),
       .word    (next_word),

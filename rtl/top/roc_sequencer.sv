@@ -4,6 +4,7 @@
 module roc_sequencer (
   input  logic        clk_col,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // burst control
   input  logic        start_toggle,
@@ -54,6 +55,10 @@ module roc_sequencer (
   logic [LINE_STAGES-1:0][3:0]  marker_line;
   logic [3:0]                   insert_stage;
   logic                         capture_last_row;
+  logic                         position_clk;
+  logic                         line_enable;
+  logic                         line_clk;
+  logic                         capture_clk;
 
   // row position
   assign begin_burst = start_toggle != start_seen;
@@ -65,22 +70,39 @@ module roc_sequencer (
   // four quarters have flipped, which also clears swap_pending.
   assign take_swap = running && cycle == 6'd0 && row == 10'd0 && swap_pending && issued_half == active_half;
 
+  // row position, clocked at a burst's start and while it runs
+  roc_clock_gate u_position_gate (
+    .clk         (clk_col),
+    .enable      (begin_burst | running),
+    .test_enable (test_enable),
+    .gated_clk   (position_clk)
+  );
+
   always_ff @(posedge clk_col or negedge rst_n) begin
     if (!rst_n) begin
       start_seen  <= 1'b0;
-      running     <= 1'b0;
-      cycle       <= '0;
-      row         <= '0;
-      frame       <= '0;
       issued_half <= 1'b0;
     end else begin
       start_seen <= start_toggle;
+      if (take_swap) begin
+        issued_half <= ~issued_half;
+      end
+    end
+  end
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      cycle   <= '0;
+      row     <= '0;
+      frame   <= '0;
+    end else begin
       if (begin_burst) begin
         running <= 1'b1;
         cycle   <= '0;
         row     <= '0;
         frame   <= '0;
-      end else if (running) begin
+      end else begin
         if (!last_cycle) begin
           cycle <= cycle + 6'd1;
         end else begin
@@ -97,9 +119,6 @@ module roc_sequencer (
             end
           end
         end
-      end
-      if (take_swap) begin
-        issued_half <= ~issued_half;
       end
     end
   end
@@ -134,7 +153,18 @@ module roc_sequencer (
   // cfg_lat registers and every output comes straight from a register.
   assign insert_stage = 4'd15 - cfg_lat;
 
-  always_ff @(posedge clk_col or negedge rst_n) begin
+  // The line is clocked while it holds a marker or takes one; with every
+  // stage and every decision low it would only shift zeros.
+  assign line_enable = (marker_line != '0) | conv | row_start | burst_first | swap;
+
+  roc_clock_gate u_line_gate (
+    .clk         (clk_col),
+    .enable      (line_enable),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_line <= '0;
     end else begin
@@ -155,11 +185,19 @@ module roc_sequencer (
   // row being captured
   assign capture_last_row = {1'b0, capture_row} == cfg_rows - 11'd1;
 
-  always_ff @(posedge clk_col or negedge rst_n) begin
+  // clocked at a row's first capture, where the numbers move
+  roc_clock_gate u_capture_gate (
+    .clk         (clk_col),
+    .enable      (seq_row_first),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_frame <= '0;
       capture_row   <= '0;
-    end else if (seq_row_first) begin
+    end else begin
       if (seq_burst_first) begin
         capture_frame <= '0;
         capture_row   <= '0;

@@ -40,6 +40,18 @@ module roc_top (
   logic [4:0]      hub_clk_word;
   logic [4:0]      hub_clk_col;
   logic [4:0][1:0] divider_phase;
+  logic [4:0]      part_clk_core;
+  logic [4:0]      part_clk_word;
+  logic [4:0]      part_clk_col;
+  logic            burst_active;
+  logic [3:0]      ped_wake;
+  logic [4:0]      partition_enable;
+  logic            gate_test;
+
+  // Partition Q's clocks run while a burst is active or while the core
+  // port writes a shadow pedestal of quarter Q.
+  assign partition_enable = {1'b0, {4{burst_active}} | ped_wake};
+  assign gate_test        = scan_en | test_mode;
 
   roc_clock_mux u_ring_clock_mux (
     .clk_0   (clk_ring),
@@ -57,59 +69,94 @@ module roc_top (
     .ring_reset_n (ring_reset_n)
   );
 
-  roc_clock_hub u_hub0 (
-    .clk_core      (clk_core),
-    .rst_n         (rst_n),
-    .reset_stage_n (hub_stage_n[0]),
-    .test_mode     (test_mode),
-    .reset_n       (hub_reset_n[0]),
-    .clk_word      (hub_clk_word[0]),
-    .clk_col       (hub_clk_col[0]),
-    .divider_phase (divider_phase[0])
+  roc_clock_hub #(
+    .PARTITION (1'b1)
+  ) u_hub0 (
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .reset_stage_n      (hub_stage_n[0]),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .partition_enable   (partition_enable[0]),
+    .reset_n            (hub_reset_n[0]),
+    .clk_word           (hub_clk_word[0]),
+    .clk_col            (hub_clk_col[0]),
+    .divider_phase      (divider_phase[0]),
+    .partition_clk_core (part_clk_core[0]),
+    .partition_clk_word (part_clk_word[0]),
+    .partition_clk_col  (part_clk_col[0])
   );
 
-  roc_clock_hub u_hub1 (
-    .clk_core      (clk_core),
-    .rst_n         (rst_n),
-    .reset_stage_n (hub_stage_n[1]),
-    .test_mode     (test_mode),
-    .reset_n       (hub_reset_n[1]),
-    .clk_word      (hub_clk_word[1]),
-    .clk_col       (hub_clk_col[1]),
-    .divider_phase (divider_phase[1])
+  roc_clock_hub #(
+    .PARTITION (1'b1)
+  ) u_hub1 (
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .reset_stage_n      (hub_stage_n[1]),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .partition_enable   (partition_enable[1]),
+    .reset_n            (hub_reset_n[1]),
+    .clk_word           (hub_clk_word[1]),
+    .clk_col            (hub_clk_col[1]),
+    .divider_phase      (divider_phase[1]),
+    .partition_clk_core (part_clk_core[1]),
+    .partition_clk_word (part_clk_word[1]),
+    .partition_clk_col  (part_clk_col[1])
   );
 
-  roc_clock_hub u_hub2 (
-    .clk_core      (clk_core),
-    .rst_n         (rst_n),
-    .reset_stage_n (hub_stage_n[2]),
-    .test_mode     (test_mode),
-    .reset_n       (hub_reset_n[2]),
-    .clk_word      (hub_clk_word[2]),
-    .clk_col       (hub_clk_col[2]),
-    .divider_phase (divider_phase[2])
+  roc_clock_hub #(
+    .PARTITION (1'b1)
+  ) u_hub2 (
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .reset_stage_n      (hub_stage_n[2]),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .partition_enable   (partition_enable[2]),
+    .reset_n            (hub_reset_n[2]),
+    .clk_word           (hub_clk_word[2]),
+    .clk_col            (hub_clk_col[2]),
+    .divider_phase      (divider_phase[2]),
+    .partition_clk_core (part_clk_core[2]),
+    .partition_clk_word (part_clk_word[2]),
+    .partition_clk_col  (part_clk_col[2])
   );
 
-  roc_clock_hub u_hub3 (
-    .clk_core      (clk_core),
-    .rst_n         (rst_n),
-    .reset_stage_n (hub_stage_n[3]),
-    .test_mode     (test_mode),
-    .reset_n       (hub_reset_n[3]),
-    .clk_word      (hub_clk_word[3]),
-    .clk_col       (hub_clk_col[3]),
-    .divider_phase (divider_phase[3])
+  roc_clock_hub #(
+    .PARTITION (1'b1)
+  ) u_hub3 (
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .reset_stage_n      (hub_stage_n[3]),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .partition_enable   (partition_enable[3]),
+    .reset_n            (hub_reset_n[3]),
+    .clk_word           (hub_clk_word[3]),
+    .clk_col            (hub_clk_col[3]),
+    .divider_phase      (divider_phase[3]),
+    .partition_clk_core (part_clk_core[3]),
+    .partition_clk_word (part_clk_word[3]),
+    .partition_clk_col  (part_clk_col[3])
   );
 
-  roc_clock_hub u_hub4 (
-    .clk_core      (clk_core),
-    .rst_n         (rst_n),
-    .reset_stage_n (hub_stage_n[4]),
-    .test_mode     (test_mode),
-    .reset_n       (hub_reset_n[4]),
-    .clk_word      (hub_clk_word[4]),
-    .clk_col       (hub_clk_col[4]),
-    .divider_phase (divider_phase[4])
+  roc_clock_hub #(
+    .PARTITION (1'b0)
+  ) u_hub4 (
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .reset_stage_n      (hub_stage_n[4]),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .partition_enable   (partition_enable[4]),
+    .reset_n            (hub_reset_n[4]),
+    .clk_word           (hub_clk_word[4]),
+    .clk_col            (hub_clk_col[4]),
+    .divider_phase      (divider_phase[4]),
+    .partition_clk_core (part_clk_core[4]),
+    .partition_clk_word (part_clk_word[4]),
+    .partition_clk_col  (part_clk_col[4])
   );
 
   // forwarded clocks
@@ -179,6 +226,9 @@ module roc_top (
   roc_core_port u_core_port (
     .clk_core         (clk_core),
     .rst_n            (hub_reset_n[4]),
+    .test_enable      (gate_test),
+    .burst_active     (burst_active),
+    .ped_wake         (ped_wake),
     .core_request     (core_request),
     .held_command     (held_command),
     .held_address     (held_address),
@@ -222,6 +272,7 @@ module roc_top (
   roc_sequencer u_sequencer (
     .clk_col         (hub_clk_col[4]),
     .rst_n           (hub_reset_n[4]),
+    .test_enable     (gate_test),
     .start_toggle    (start_toggle),
     .swap_pending    (swap_pending),
     .active_half     (active_half),
@@ -282,6 +333,7 @@ module roc_top (
   roc_framer_control u_framer_control (
     .clk_word       (hub_clk_word[4]),
     .rst_n          (hub_reset_n[4]),
+    .test_enable    (gate_test),
     .row_ready      (row_ready),
     .row_start      (row_start),
     .cfg_rows       (cfg_rows),
@@ -300,6 +352,7 @@ module roc_top (
   ) u_framer_slice0 (
     .clk_word       (hub_clk_word[0]),
     .rst_n          (hub_reset_n[0]),
+    .test_enable    (gate_test),
     .header_strobe  (header_strobe),
     .crc_strobe     (crc_strobe),
     .frame_number   (frame_number),
@@ -316,6 +369,7 @@ module roc_top (
   ) u_framer_slice1 (
     .clk_word       (hub_clk_word[1]),
     .rst_n          (hub_reset_n[1]),
+    .test_enable    (gate_test),
     .header_strobe  (header_strobe),
     .crc_strobe     (crc_strobe),
     .frame_number   (frame_number),
@@ -332,6 +386,7 @@ module roc_top (
   ) u_framer_slice2 (
     .clk_word       (hub_clk_word[2]),
     .rst_n          (hub_reset_n[2]),
+    .test_enable    (gate_test),
     .header_strobe  (header_strobe),
     .crc_strobe     (crc_strobe),
     .frame_number   (frame_number),
@@ -348,6 +403,7 @@ module roc_top (
   ) u_framer_slice3 (
     .clk_word       (hub_clk_word[3]),
     .rst_n          (hub_reset_n[3]),
+    .test_enable    (gate_test),
     .header_strobe  (header_strobe),
     .crc_strobe     (crc_strobe),
     .frame_number   (frame_number),
@@ -369,9 +425,9 @@ module roc_top (
   assign scan_out = '0;
 
   roc_partition u_partition0 (
-    .clk_core        (clk_core),
-    .clk_word        (hub_clk_word[0]),
-    .clk_col         (hub_clk_col[0]),
+    .clk_core        (part_clk_core[0]),
+    .clk_word        (part_clk_word[0]),
+    .clk_col         (part_clk_col[0]),
     .rst_n           (hub_reset_n[0]),
     .adc_high        (adc_high[95:0]),
     .adc_low         (adc_low[95:0]),
@@ -398,9 +454,9 @@ module roc_top (
   );
 
   roc_partition u_partition1 (
-    .clk_core        (clk_core),
-    .clk_word        (hub_clk_word[1]),
-    .clk_col         (hub_clk_col[1]),
+    .clk_core        (part_clk_core[1]),
+    .clk_word        (part_clk_word[1]),
+    .clk_col         (part_clk_col[1]),
     .rst_n           (hub_reset_n[1]),
     .adc_high        (adc_high[191:96]),
     .adc_low         (adc_low[191:96]),
@@ -427,9 +483,9 @@ module roc_top (
   );
 
   roc_partition u_partition2 (
-    .clk_core        (clk_core),
-    .clk_word        (hub_clk_word[2]),
-    .clk_col         (hub_clk_col[2]),
+    .clk_core        (part_clk_core[2]),
+    .clk_word        (part_clk_word[2]),
+    .clk_col         (part_clk_col[2]),
     .rst_n           (hub_reset_n[2]),
     .adc_high        (adc_high[287:192]),
     .adc_low         (adc_low[287:192]),
@@ -456,9 +512,9 @@ module roc_top (
   );
 
   roc_partition u_partition3 (
-    .clk_core        (clk_core),
-    .clk_word        (hub_clk_word[3]),
-    .clk_col         (hub_clk_col[3]),
+    .clk_core        (part_clk_core[3]),
+    .clk_word        (part_clk_word[3]),
+    .clk_col         (part_clk_col[3]),
     .rst_n           (hub_reset_n[3]),
     .adc_high        (adc_high[383:288]),
     .adc_low         (adc_low[383:288]),
