@@ -37,7 +37,7 @@ BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
                    -DFUNCTIONAL -j $(SIM_THREADS)
 
-.PHONY: sim-bench sim-run sim-random sim-xcheck sim-lanes sim-clean bench-grades macro-count-bench macro-count
+.PHONY: sim-bench sim-run sim-random sim-xcheck sim-xcheck-gates sim-lanes sim-clean bench-grades macro-count-bench macro-count
 
 # ===============================================================
 # Top-level bench, as sign-off runs it
@@ -171,6 +171,39 @@ sim-xcheck: $(SIM_BUILD)/xcheck/files.f
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/xcheck/cache \
 	  | tee $(SIM_BUILD)/xcheck/run.log
 	grep -E '^BENCH (PASS|FAIL)$$' $(SIM_BUILD)/xcheck/run.log | tail -n 1 | grep -qx "BENCH PASS"
+
+# ===============================================================
+# Clock-gate enables known after reset, same bench
+# ===============================================================
+# Poppy keeps the last of two modules of one name, where Verilator
+# keeps the first, so the bench's own cell models go after the kit's
+# here. With the kit's divider flop the divided clocks rise after the
+# clk_core registers have taken their new values.
+XGATES         := $(SIM_BUILD)/xcheck_gates
+XGATES_CHECKER := verif/xstate/roc_gate_enable_check.sv
+POPPY_MODELS   := $(filter-out $(OWN_MODELS),$(KIT_MODELS)) $(OWN_MODELS)
+
+$(XGATES)/files.f: $(RTL_FILES) $(SIM_ROOT)/tb/roc_xcheck_tb.sv $(XGATES_CHECKER)
+	mkdir -p $(XGATES)
+	printf "%s\n" -DFUNCTIONAL $(RTL_FILES) $(POPPY_MODELS) $(SIM_ROOT)/tb/roc_xcheck_tb.sv $(XGATES_CHECKER) > $@
+
+sim-xcheck-gates: $(XGATES)/files.f
+	@status=0; \
+	poppy sim -f $(XGATES)/files.f --top roc_xcheck_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(XGATES)/cache \
+	  > $(XGATES)/run.log 2>&1 || status=$$?; \
+	grep -E "^BENCH|GATE (CHECK|UNKNOWN|IDLE)" $(XGATES)/run.log || true; \
+	result=$$(grep -E '^BENCH (PASS|FAIL)$$' $(XGATES)/run.log | tail -n 1); \
+	summary=$$(grep -E "^GATE CHECK: " $(XGATES)/run.log | tail -n 1); \
+	shown=$$(grep -c "GATE UNKNOWN" $(XGATES)/run.log || true); \
+	read gates clocked edges unknown <<< "$$(echo "$$summary" | awk '{ print $$3, $$6, $$10, $$13 }')"; \
+	[ "$$result" = "BENCH PASS" ] || { echo "sim-xcheck-gates: FAIL, no BENCH PASS"; exit 1; }; \
+	[ -n "$$summary" ] || { echo "sim-xcheck-gates: FAIL, no GATE CHECK line"; exit 1; }; \
+	[ "$$shown" -eq 0 ] && [ "$$unknown" = "0" ] || { echo "sim-xcheck-gates: FAIL, unknown enables"; exit 1; }; \
+	[ "$$gates" -gt 0 ] && [ "$$clocked" -gt 0 ] && [ "$$edges" -gt 0 ] \
+	  || { echo "sim-xcheck-gates: FAIL, no clock gate checked"; exit 1; }; \
+	[ $$status -eq 0 ] || { echo "sim-xcheck-gates: FAIL, the simulator exited with $$status"; exit 1; }; \
+	echo "sim-xcheck-gates: $$clocked of $$gates clock gates clocked after reset, every enable known"
 
 # ===============================================================
 # Partition workload at LANES 2, 3 and 4
