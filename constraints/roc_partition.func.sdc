@@ -55,6 +55,8 @@ set_timing_derate -late  1.05 -net_delay
 # clock gates' test enable, so shift paths and the gates' test
 # arcs are timed in the shift mode instead.
 set_case_analysis 0 [get_ports scan_en]
+# Test mode is low as well; with scan_en it opens every clock gate.
+set_case_analysis 0 [get_ports test_mode]
 
 # ===============================================================
 # Drivers and loads

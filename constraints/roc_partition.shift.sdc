@@ -48,6 +48,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ===============================================================
+# Mode
+# ===============================================================
+# The top holds test_mode high in this mode, so every clock gate is
+# open whatever scan_en does.
+set_case_analysis 1 [get_ports test_mode]
+
+# ===============================================================
 # Drivers and loads
 # ===============================================================
 # The block's timing views are written with ::views_without_drivers

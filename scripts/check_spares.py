@@ -594,6 +594,14 @@ def main():
                  f"{len(registers)} registers, worst {worst[1]} {worst[0][0]:.1f} um from {worst[0][1]}"
                  f" (limit {FAR_LIMIT:g})"))
 
+    # A listed register whose cell form changed since the list was made
+    # (a load enable now taken by a clock gate: $_DFFE_PP_ to $_DFF_P_)
+    # keeps its name ahead of the '$'; it matches when that is unique.
+    by_stem = {}
+    for name in registers:
+        by_stem.setdefault(name.split("$")[0], []).append(name)
+    critical = [name if name in registers or len(by_stem.get(name.split("$")[0], [])) != 1
+                else by_stem[name.split("$")[0]][0] for name in critical]
     unmatched = [name for name in critical if name not in registers]
     near = sorted(((registers[name], name) for name in critical if name in registers), reverse=True)
     distant = [f"{name} {value[0]:.1f} um" for value, name in near if value[0] > NEAR_LIMIT]

@@ -262,33 +262,71 @@ proc branch {kind clock hub source_net iterms} {
     sinks [lmap iterm $iterms {iterm_name $iterm}] clock $clock hub $hub kind $kind]
 }
 
+# Hub Q's partition gates stand where its pin buffers stood, a row
+# below them: each takes the tap or the mux output, and the pin buffer
+# follows it to the partition's clock pin. Hub 4 has no partition.
+set gate_y [expr {$pin_y - $row_height}]
+
+proc partition_gate {hub clock} {
+  return [[ord::get_db_block] findInst u_hub$hub.g_partition.u_${clock}_gate.u_gate]
+}
+
+proc place_gate {gate hub offset} {
+  set width [um [[$gate getMaster] getWidth]]
+  set x0 [expr {round(($::hub_x($hub) + $offset - $width / 2) / $::site_width) * $::site_width}]
+  set row [row_at $x0 $::gate_y]
+  $gate setOrient [$row getOrient]
+  $gate setLocation [dbu $x0] [dbu $::gate_y]
+  $gate setPlacementStatus PLACED
+}
+
+# the partition's clock pin behind a hub gate
+proc gate_pins {gate} {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
 foreach hub {0 1 2 3 4} {
   if {[dict exists $core_pins $hub]} {
-    branch pin core $hub $tap_net($hub) [list [dict get $core_pins $hub]]
+    error "partition pin of hub $hub on the ungated clk_core"
+  }
+  set gate [partition_gate $hub core]
+  if {$gate ne "NULL"} {
+    place_gate $gate $hub -6.0
+    branch pin core $hub [[$gate findITerm GCLK] getNet] [gate_pins $gate]
   }
   if {[dict exists $core_leaves $hub]} {
     branch leaf core $hub $tap_net($hub) [dict get $core_leaves $hub]
   }
-  foreach clock {word col} {
+  foreach clock {word col} offset {0.0 6.0} {
     set mux_out [[$top findInst u_hub$hub.u_${clock}_mux.u_mux] findITerm X]
     set net [$mux_out getNet]
     set pins {}
     set ports {}
     set leaves {}
+    set gate [partition_gate $hub $clock]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {$iterm eq $mux_out} {
+      if {$iterm eq $mux_out || $inst eq $gate} {
         continue
       }
       if {[[$inst getMaster] isBlock]} {
-        lappend pins $iterm
+        error "partition pin of hub $hub on the ungated clk_$clock"
       } elseif {[string match u_out_clk_* [$inst getName]]} {
         lappend ports $iterm
       } else {
         lappend leaves $iterm
       }
     }
-    branch pin  $clock $hub $net $pins
+    if {$gate ne "NULL"} {
+      place_gate $gate $hub $offset
+      branch pin $clock $hub [[$gate findITerm GCLK] getNet] [gate_pins $gate]
+    }
     branch leaf $clock $hub $net $leaves
     foreach iterm $ports {
       lassign [pin_centre $iterm] x y
@@ -508,8 +546,22 @@ dict for {name branch} $branches {
     lappend tree_nets [[dict get $branch net] getName]
   }
 }
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size $max_fanout \
-  -apply_ndr none
+# The group gates stand among the leaves of their branch; each one's
+# registers get a tree of their own behind it. The hub gates drive a
+# partition pin alone.
+set gated_nets {}
+foreach inst [$top getInsts] {
+  if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]] || [string match u_hub*.g_partition.* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend gated_nets [$net getName]
+  }
+}
+puts "group gates with trees: [llength $gated_nets]"
+clock_tree_synthesis -clk_nets [concat $tree_nets $gated_nets] -buf_list $tree_buffers \
+  -sink_clustering_size $max_fanout -apply_ndr none
 
 # The tree builder keeps the fanout limit at the leaves only. A wider
 # net of the tree is split by position into groups of seven or fewer, each behind a buffer of its own, so that all its loads keep

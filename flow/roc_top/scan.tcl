@@ -31,7 +31,12 @@ proc top_scan_clock_source {inst} {
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
+      set driver [$iterm getInst]
+      # a register behind a clock gate runs on the gate's clock
+      if {[string match sg13g2_*gcp_* [[$driver getMaster] getName]]} {
+        return [top_scan_clock_source $driver]
+      }
+      return [$driver getName]
     }
   }
   return ""
