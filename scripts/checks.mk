@@ -352,6 +352,28 @@ check-handshake:
 	echo "check-handshake: $$seen pedestal handshakes checked at the partition ports"; \
 	[ "$$seen" -gt 0 ] || { echo "check-handshake: FAIL, no handshake seen"; exit 1; }
 
+# Clock-gate enable check on a copy of the sources whose framer number
+# gate takes its enable from a register without reset: the check must
+# fail and name that gate.
+XGATES_FAULT      := $(BUILD)/tb/xcheck_gates_fault
+XGATES_FAULT_GATE := roc_xcheck_tb.dut.u_framer_control.u_number_gate
+
+check-xcheck-gates-fault:
+	rm -rf $(XGATES_FAULT)
+	mkdir -p $(XGATES_FAULT)/src
+	cp -r rtl tb model $(XGATES_FAULT)/src/
+	patch -s -p1 -d $(XGATES_FAULT)/src < tests/faults/gate_enable_no_reset.patch
+	@if $(MAKE) --no-print-directory sim-xcheck-gates SIM_ROOT=$(XGATES_FAULT)/src SIM_BUILD=$(XGATES_FAULT)/sim \
+	     > $(XGATES_FAULT)/make.log 2>&1; then \
+	  echo "check-xcheck-gates-fault: FAIL, the planted enable passed"; exit 1; \
+	fi
+	@grep -E "GATE (CHECK|UNKNOWN)|^BENCH (PASS|FAIL)$$|^sim-xcheck-gates" $(XGATES_FAULT)/make.log
+	@grep -q "GATE UNKNOWN: $(XGATES_FAULT_GATE) enable x" $(XGATES_FAULT)/make.log \
+	  || { echo "check-xcheck-gates-fault: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-xcheck-gates-fault: passed"
+
+.PHONY: check-xcheck-gates-fault
+
 POWER160_PERIOD := 6.25
 
 # Sign-off's own bench at the 160 MHz grade: each level's design file

@@ -40,6 +40,19 @@ POINTS = [
     ("idle_func_slow",       "idle",    "func",    "slow"),
 ]
 
+# Release 4.0's power targets (Specification, section 12), in mW, each a
+# goal on the point's power_mw that sign-off judges
+GOALS = {
+    ("roc_partition", "readout_func_typ"):    24.0,
+    ("roc_partition", "readout_func160_typ"): 27.5,
+    ("roc_partition", "idle_func_typ"):       0.5,
+    ("roc_partition", "idle_func160_typ"):    0.6,
+    ("roc_top", "readout_func_typ"):          103.0,
+    ("roc_top", "readout_func160_typ"):       118.0,
+    ("roc_top", "idle_func_typ"):             5.0,
+    ("roc_top", "idle_func160_typ"):          5.7,
+}
+
 MAIN_POINT = "readout_func_typ"
 LEVELS = ["roc_partition", "roc_top"]
 
@@ -76,6 +89,18 @@ def point_text(level, name, window, mode, corner, differences):
         "# ---------------------------------------------------------------",
         "# Written by scripts/power_points.py (make power-point-files).",
         "",
+    ]
+    goal = GOALS.get((level, name))
+    if goal is not None:
+        # ahead of [power], whose keys the top's run extends
+        lines += [
+            "# release 4.0's target for this point",
+            "[[goal]]",
+            'figure = "power_mw"',
+            f"max    = {goal}",
+            "",
+        ]
+    lines += [
         "[power]",
         f'mode     = "{mode}"',
         f'workload = "{workload(mode)}"',

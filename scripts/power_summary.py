@@ -56,13 +56,18 @@ def read_report(path):
     }
 
 
-def clock_period(folder, port):
-    """Period of a port's clock over the window, from the run's own activity."""
+def clock_period(folder, port, gated=False):
+    """Period of a port's clock over the window, from the run's own
+    activity; None for a gated clock that stood still in the window."""
     path = folder / "activity" / "activity.tcl"
     if not path.is_file():
         fail(f"no activity {path}")
     found = re.search(r'^set "::so::activity\(' + re.escape(port) + r'\)" \{(\S+) (\S+)\}', path.read_text(), re.M)
-    if not found or float(found.group(1)) <= 0.0:
+    if not found:
+        fail(f"{path}: no activity of {port}")
+    if float(found.group(1)) <= 0.0:
+        if gated:
+            return None
         fail(f"{path}: {port} does not toggle in the window")
     return 2e9 / float(found.group(1))
 
@@ -115,9 +120,16 @@ def main():
                 problems.append(f"{level} {name}: the power check names no window")
             rows.append((level, name, window, mode, corner, result))
 
-        # the measured copy's own clock, whatever copy sign-off's period check read
-        for level in ("roc_partition", "roc_top"):
-            period = clock_period(base / level, "clk_core")
+        # The measured copy's own clock, whatever copy sign-off's period
+        # check read. A partition's clocks stop behind its hub's gates
+        # between bursts, so the partition is judged on the hub's
+        # ungated clk_core (the top's, in the top run of the same point),
+        # and on its own where that runs.
+        top_period = clock_period(base / "roc_top", "clk_core")
+        for level, period in (("roc_top", top_period),
+                              ("roc_partition", clock_period(base / "roc_partition", "clk_core", gated=True))):
+            if period is None:
+                continue
             if abs(period - GRADES[mode]) > 0.01 * GRADES[mode]:
                 problems.append(f"{level} {name}: clk_core runs at {period:.4f} ns in the window, not {GRADES[mode]}")
 

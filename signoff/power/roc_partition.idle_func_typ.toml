@@ -3,6 +3,11 @@
 # ---------------------------------------------------------------
 # Written by scripts/power_points.py (make power-point-files).
 
+# release 4.0's target for this point
+[[goal]]
+figure = "power_mw"
+max    = 0.5
+
 [power]
 mode     = "func"
 workload = "test=workload"

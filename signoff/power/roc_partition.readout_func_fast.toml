@@ -12,5 +12,5 @@ corner   = "fast_1p32V_m40C"
 
 # SRAM clock energy of the counted accesses that sign-off's
 # independent-duty weighting leaves out, per instance
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.4232
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 1.3975
 macro_mw.RM_IHPSG13_1P_256x48_c2_bm_bist = 0.3814

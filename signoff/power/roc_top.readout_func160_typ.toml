@@ -3,6 +3,11 @@
 # ---------------------------------------------------------------
 # Written by scripts/power_points.py (make power-point-files).
 
+# release 4.0's target for this point
+[[goal]]
+figure = "power_mw"
+max    = 118.0
+
 [power]
 mode     = "func160"
 workload = "test=workload +period_ns=6.25"

@@ -408,10 +408,30 @@ What is open or weaker than it reads:
   that passed, so at the six extra points the top is given each
   partition's figure as its macro power, and the summary checks that
   it counted exactly that.
-- The simulator's four-state run of the top bench on the RTL fails on
-  the lanes from the first packet on (19,011 errors); the cause, likely
-  the SRAM words unknown at time 0, was not confirmed. The bench's runs
-  are those of Verilator, as sign-off's.
+- The simulator's four-state run of the top bench's `workload` fails on
+  the lanes from the first packet on, with 27,462 errors at seed 1 on
+  release 3.0.2's RTL and on release 4.0's alike (the 19,011 recorded
+  before were not reproduced). Neither cause lies in the RTL. The
+  simulator keeps the last of two modules with one name, so the file
+  order of the bench runs gives it the kit's divider flop instead of
+  the bench's own model, and every `clk_word` and `clk_col` register
+  then reads what `clk_core` launched on the same edge (`row_ready`
+  rises one `clk_word` edge early, and `row_valid` never rises). With
+  the bench's models last, 18,310 errors remain, from pedestal words
+  that the workload never loads and that the kit's SRAM model starts
+  unknown. The lane clips a negative difference to 0 whatever the
+  pedestal, but not an unknown one. With the pedestal table filled at
+  time 0 the run passes on both releases. `tools/README.rst` gives the
+  runs. The four-state check `sim-xcheck` still runs the kit's divider
+  flop, and the bench's runs are those of Verilator, as sign-off's.
+- `make sim-xcheck-gates` binds a checker into every clock gate of the
+  four-state bench and fails on an enable or test enable that is
+  unknown at a rising clock edge after reset (`make
+  check-xcheck-gates-fault` shows it failing). That bench starts no
+  burst and writes no pedestal, so in release 4.0 the 112 gates inside
+  the partitions never see a clock edge after reset and are not
+  judged. The checker lists such a gate if its enable is unknown at the
+  end of the run, and none is.
 - The layouts move with small changes of the constraints (0.2 ns of
   `scan_in` budget moved the top's ECO-stage slack by 0.5 ns in a
   trial of run 017).
@@ -497,5 +517,6 @@ each one runs.
 | `scripts/` | the project's own checks, views, pictures and GDS merge |
 | `signoff/` | sign-off configuration, locked limits, the power points (`signoff/power/`, generated) and the pending list |
 | `tests/` | bad inputs and fault builds that show each own check failing |
+| `verif/` | checkers bound into the RTL from outside the locked bench (`verif/xstate/`: clock-gate enables after reset) |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the in-house tools |
