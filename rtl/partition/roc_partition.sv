@@ -74,6 +74,8 @@ module roc_partition #(
   logic [LANES-1:0][15:0]     lane_result;
   logic [LANES-1:0]           lane_odd;
   logic [11:0]                ratio;
+  logic                       ratio_clk;
+  logic                       ratio_known;
   logic                       write_request;
   logic                       write_pair;
   logic [7:0]                 write_address;
@@ -175,8 +177,25 @@ module roc_partition #(
   );
 
   // Ratio register. The working copy is static during a burst, and the
-  // copy keeps the port off the multiplier path.
-  always_ff @(posedge clk_core) begin
+  // copy keeps the port off the multiplier path. It is clocked only in
+  // a cycle in which the working copy differs from it, and at the first
+  // edge after reset, before which it holds no value.
+  roc_clock_gate u_ratio_gate (
+    .clk         (clk_core),
+    .enable      (~ratio_known | (ratio != cfg_ratio)),
+    .test_enable (gate_test),
+    .gated_clk   (ratio_clk)
+  );
+
+  always_ff @(posedge ratio_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ratio_known <= 1'b0;
+    end else begin
+      ratio_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ratio_clk) begin
     ratio <= cfg_ratio;
   end
 
