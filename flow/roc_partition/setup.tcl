@@ -147,6 +147,9 @@ set macro_lead_guard 0.05
 # ---------------------------------------------------------------
 set delay_cells       {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set setup_margin      0.10
+# After routing, cells on paths that keep at least this much setup
+# slack in the optimize mode are sized down for power.
+set recover_margin    0.30
 set hold_margin       0.06
 set macro_hold_margin 0.15
 
