@@ -29,6 +29,7 @@ module proof_framer_crc #(
   roc_framer_control u_framer_control (
     .clk_word       (clk_word),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .row_ready      (row_ready),
     .row_start      (row_start),
     .cfg_rows       (cfg_rows),
@@ -45,6 +46,7 @@ module proof_framer_crc #(
   roc_framer_slice #(.QUARTER(3)) u_slice_rtl (
     .clk_word       (clk_word),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .header_strobe  (header_strobe),
     .crc_strobe     (crc_strobe),
     .frame_number   (frame_number),
@@ -59,6 +61,7 @@ module proof_framer_crc #(
   roc_framer_slice_mutant #(.QUARTER(3)) u_slice_mutant (
     .clk_word       (clk_word),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .header_strobe  (header_strobe),
     .crc_strobe     (crc_strobe),
     .frame_number   (frame_number),

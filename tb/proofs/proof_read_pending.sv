@@ -84,6 +84,7 @@ module proof_read_pending #(
   roc_framer_control u_framer_control (
     .clk_word       (clk_word),
     .rst_n          (rst_n),
+    .test_enable    (1'b0),
     .row_ready      (framer_ready),
     .row_start      (row_start),
     .cfg_rows       (cfg_rows),

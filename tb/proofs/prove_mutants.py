@@ -54,6 +54,18 @@ PROOFS = {
             ]),
         ],
     },
+    "write_merge_input_row": {
+        "mutant": "u_write_merge.input_row is never reset",
+        "top": "proof_write_merge",
+        "rtl": ["rtl/partition/roc_dispatch.sv", "rtl/partition/roc_write_merge.sv"],
+        "copies": [
+            ("rtl/partition/roc_write_merge.sv", "roc_write_merge.sv", [
+                ("      input_row         <= 3'd0;\n", ""),
+                ("      input_row         <= dispatch_row;\n", ""),
+                ("  // sample parity", "  always_ff @(posedge clk_core) input_row <= dispatch_row;\n\n  // sample parity"),
+            ]),
+        ],
+    },
 }
 
 WRAPPERS = ["tb/proofs/proof_reset_stretch.sv"]

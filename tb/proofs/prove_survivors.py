@@ -29,9 +29,10 @@ HERE = Path(__file__).resolve().parent
 # Mutants
 # ===============================================================
 
-# The update port of roc_crc16 is read only as the condition of the CRC
-# register, so forcing it high in lane 1 is the stuck-at-1 mutant. The
-# copy is renamed, so that both slices sit in one miter.
+# The update port of roc_crc16 is read only as the enable of the CRC
+# register's clock gate, so forcing it high in lane 1 is the stuck-at-1
+# mutant, with that gate open at every clk_word edge. The copy is
+# renamed, so that both slices sit in one miter.
 CRC_UPDATE_STUCK = ("rtl/top/roc_framer_slice.sv", "roc_framer_slice_mutant.sv", [
     ("module roc_framer_slice #(", "module roc_framer_slice_mutant #("),
     ("      .update  (header_strobe || row_valid),\n",
@@ -67,6 +68,11 @@ PENDING_BIT0_STUCK = pending_mask("1110")
 # counterexample needs four rows, about 820 steps, which is not found
 # reliably within the time limit, so that run is left out.
 
+# The clock gates need multiclock on, where a step is half a clock
+# cycle, so both proofs take their clock from a module of the formal
+# Verilog reader. The top 104 depths of 8 and 160 steps are 4 and 80
+# clk_word cycles.
+
 # name: wrapper top as read (and as elaborated, where a clock module of
 # the formal Verilog reader sits above it), RTL files, mutated copy, and
 # runs as (label, parameters, mode, depth, engine, expected result, the
@@ -76,22 +82,24 @@ PROOFS = {
     "top104_crc_update": {
         "mutant": "u_framer_slice3.lane[1].u_crc.update stuck at 1",
         "top": "proof_framer_crc",
-        "rtl": ["rtl/top/roc_crc16.sv", "rtl/top/roc_framer_slice.sv", "rtl/top/roc_framer_control.sv"],
-        "wrappers": ["tb/proofs/proof_framer_crc.sv"],
-        "clock": None,
+        "rtl": ["rtl/lib/roc_clock_gate.sv", "rtl/top/roc_crc16.sv", "rtl/top/roc_framer_slice.sv",
+                "rtl/top/roc_framer_control.sv"],
+        "wrappers": ["tb/proofs/proof_clock_gate_cell.sv", "tb/proofs/proof_framer_crc.sv"],
+        "clock": ("proof_framer_crc_clock", "tb/proofs/proof_framer_crc_clock.v"),
         "copy": CRC_UPDATE_STUCK,
-        "multiclock": False,
+        "multiclock": True,
         "runs": [
-            ("row window", {"ROW_WINDOW": 1, "INVARIANTS": 1}, "prove", 4, "smtbmc yices", "PASS", None, None),
-            ("free row_valid", {"ROW_WINDOW": 0, "INVARIANTS": 0}, "bmc", 80, "smtbmc yices", "FAIL",
+            ("row window", {"ROW_WINDOW": 1, "INVARIANTS": 1}, "prove", 8, "smtbmc yices", "PASS", None, None),
+            ("free row_valid", {"ROW_WINDOW": 0, "INVARIANTS": 0}, "bmc", 160, "smtbmc yices", "FAIL",
              "lanes_equal", None),
         ],
     },
     "top30_pending_bit2": {
         "mutant": "u_partition2.u_read_control.pending, bit 2 of the sum stuck at 0",
         "top": "proof_read_pending",
-        "rtl": ["rtl/partition/roc_read_control.sv", "rtl/top/roc_framer_control.sv"],
-        "wrappers": ["tb/proofs/proof_reset_stretch.sv", "tb/proofs/proof_read_pending.sv"],
+        "rtl": ["rtl/lib/roc_clock_gate.sv", "rtl/partition/roc_read_control.sv", "rtl/top/roc_framer_control.sv"],
+        "wrappers": ["tb/proofs/proof_clock_gate_cell.sv", "tb/proofs/proof_reset_stretch.sv",
+                     "tb/proofs/proof_read_pending.sv"],
         "clock": ("proof_read_pending_clock", "tb/proofs/proof_read_pending_clock.v"),
         "copy": PENDING_BIT2_STUCK,
         "multiclock": True,
@@ -121,6 +129,8 @@ def release_check(rtl: Path) -> None:
     slice_text = (rtl / "top" / "roc_framer_slice.sv").read_text()
     if "IDLE_WORD" not in slice_text:
         raise SystemExit(f"{rtl}: roc_framer_slice.sv has no IDLE_WORD, so it lacks the idle word of release 1.1 and later")
+    if "test_enable" not in slice_text:
+        raise SystemExit(f"{rtl}: roc_framer_slice.sv has no test_enable, so it lacks the clock gates of release 4.0")
 
 
 def mutated_copy(rtl: Path, mutant: tuple, folder: Path) -> Path:
@@ -193,7 +203,7 @@ def run_sby(folder: Path, text: str) -> tuple[str, set[str], float]:
 
 def main() -> int:
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", required=True, help="rtl folder, release 1.1 function or later")
+    parser.add_argument("--rtl", required=True, help="rtl folder, release 4.0 or later")
     parser.add_argument("--out", default="build/survivors")
     args = parser.parse_args()
 
