@@ -26,8 +26,7 @@ module roc_buffer (
   logic [1:0][7:0]  pair_address;
   logic             lower_write;
   logic [1:0]       write_slot;
-  logic [6:0]       write_key;
-  logic [3:0][6:0]  hold_key;
+  logic [3:0]       hold_valid;
   logic             hold_match;
   logic [31:0]      write_mask;
   logic [3:0]       bank_loaded;
@@ -41,10 +40,10 @@ module roc_buffer (
   // Whole words: an even conversion's half-words wait in the holding
   // register of their dispatch cycle, and the odd conversion's write in
   // the same cycle takes them with its own, so every word is written
-  // once with every mask bit set. Each holding register keeps the pair
-  // and word of its half-words; an odd write whose lower halves were not
-  // held (its even conversion fell into a reset) writes its upper halves
-  // alone, as the bank would then hold.
+  // once with every mask bit set. A reset empties the holding
+  // registers; an odd write whose even conversion fell into the reset
+  // finds its register empty and writes its upper halves alone, as the
+  // bank would then hold.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       pair_write   <= 2'd0;
@@ -52,7 +51,6 @@ module roc_buffer (
       bank_read    <= 4'd0;
       lower_write  <= 1'b0;
       write_slot   <= 2'd0;
-      write_key    <= 7'd0;
       bank_loaded  <= 4'd0;
       read_odd     <= 1'b0;
     end else begin
@@ -69,7 +67,6 @@ module roc_buffer (
       end
       lower_write <= write_request & ~write_upper;
       write_slot  <= write_address[5:4];
-      write_key   <= {write_pair, write_address[7:6], write_address[3:0]};
       bank_loaded <= bank_read;
       read_odd    <= read_address[0];
     end
@@ -89,11 +86,18 @@ module roc_buffer (
     always_ff @(posedge hold_clk[slot]) begin
       hold_even[slot] <= write_even_data;
       hold_odd[slot]  <= write_odd_data;
-      hold_key[slot]  <= write_key;
+    end
+
+    always_ff @(posedge hold_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_valid[slot] <= 1'b0;
+      end else begin
+        hold_valid[slot] <= 1'b1;
+      end
     end
   end
 
-  assign hold_match = hold_key[write_slot] == write_key;
+  assign hold_match = hold_valid[write_slot];
   assign write_mask = {16'hFFFF, {16{hold_match}}};
 
   // banks 0 and 1 form pair A, banks 2 and 3 pair B
