@@ -39,6 +39,15 @@ set die_height [expr {$core_height + 2 * $core_margin_y}]
 set die_width  [expr {($block_aspect * ($die_height + $top_added_height) - $top_added_width) / 4.0}]
 set core_width [flow_snap [expr {$die_width - 2 * $core_margin_x}] 0.48]
 set die_width  [expr {$core_width + 2 * $core_margin_x}]
+puts [format "outline: solved core %.2f x %.2f um, utilization %.2f%% expected there" \
+  $core_width $core_height [expr {100.0 * ($final_std_area + $macro_area) / ($core_width * $core_height)}]]
+
+# From release 4.0 on the outline is release 3.0's whatever the solution
+# above gives, since the top's outline, pins and spare sites are kept.
+set core_width  $kept_core_width
+set core_height $kept_core_height
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
 puts [format "outline: utilization %.2f%% expected" \
   [expr {100.0 * ($final_std_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "outline: cells %.0f um2 (spares %.0f), scan %+.0f um2, final cells %.0f um2, macros %.0f um2" \

@@ -150,6 +150,9 @@ set setup_margin      0.10
 # After routing, cells on paths that keep at least this much setup
 # slack in the optimize mode are sized down for power.
 set recover_margin    0.30
+# release 3.0's core outline, kept from release 4.0 on (153 rows)
+set kept_core_width   1339.68
+set kept_core_height  578.34
 set hold_margin       0.06
 set macro_hold_margin 0.15
 
