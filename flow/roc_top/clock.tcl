@@ -546,22 +546,46 @@ dict for {name branch} $branches {
     lappend tree_nets [[dict get $branch net] getName]
   }
 }
-# The group gates stand among the leaves of their branch; each one's
-# registers get a tree of their own behind it. The hub gates drive a
-# partition pin alone.
-set gated_nets {}
+# The tree builder leaves the nets behind the group gates as they are,
+# and counts the delay behind a gate when it places the gate in the
+# tree. Each gate's net therefore gets its buffers first: one level,
+# seven registers or fewer a buffer, and a second level where a gate
+# would drive more than seven of them.
+proc split_loads {net name} {
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? [list [lindex [pin_centre $iterm] 0] [iterm_name $iterm]] : [continue]}
+  }]
+  if {[llength $loads] <= $::max_fanout} {
+    return 0
+  }
+  set loads  [lsort -real -index 0 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($::max_fanout)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $loads] / $groups}]
+    set last  [expr {($group + 1) * [llength $loads] / $groups - 1}]
+    set pins  [lmap load [lrange $loads $first $last] {get_pins [lindex $load 1]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -buffer_name ${name}_$group -net_name ${name}_${group}_net
+  }
+  return $groups
+}
+set gate_buffers 0
 foreach inst [$top getInsts] {
   if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]] || [string match u_hub*.g_partition.* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL"} {
-    lappend gated_nets [$net getName]
+  set level 0
+  while {[set added [split_loads $net clock_gate_${gate_buffers}_$level]] > 0} {
+    incr gate_buffers $added
+    incr level
   }
 }
-puts "group gates with trees: [llength $gated_nets]"
-clock_tree_synthesis -clk_nets [concat $tree_nets $gated_nets] -buf_list $tree_buffers \
-  -sink_clustering_size $max_fanout -apply_ndr none
+puts "group gate buffers: $gate_buffers"
+estimate_parasitics -placement
+
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_size $max_fanout \
+  -apply_ndr none
 
 # The tree builder keeps the fanout limit at the leaves only. A wider
 # net of the tree is split by position into groups of seven or fewer, each behind a buffer of its own, so that all its loads keep
@@ -593,6 +617,7 @@ foreach inst [$top getInsts] {
   }
 }
 puts "split clock buffers: $split_count"
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -676,6 +701,120 @@ foreach scene {slow fast} {
   dict set ring_tree $scene [expr {[mean $times] - [arrival u_ring_clock_mux.u_mux/A0 clk_ring $scene]}]
 }
 puts [format "ring tree: %.3f ns" [dict get $ring_tree slow]]
+
+# ---------------------------------------------------------------
+# Group gates
+# ---------------------------------------------------------------
+# A group gate stands among the leaves of its branch, so the registers
+# behind it come a gate and a tree later than the branch's own. Each
+# gate is moved up its branch's tree, one level at a time, while its
+# registers stay more than gate_lift_tolerance later than the branch's
+# other registers; a tree buffer left without loads goes. The branch
+# then counts the gate's registers in place of the gate.
+set gate_lift_tolerance 0.10
+
+proc is_gate {inst} {
+  return [string match sg13g2_*gcp_* [[$inst getMaster] getName]]
+}
+
+# clock pins of the registers behind a gate, through the tree's buffers
+proc gated_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend pins [iterm_name $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+# name of the branch whose net lies above a clock pin, or ""
+proc branch_above {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    dict for {name branch} $::branches {
+      if {[dict get $branch net] eq $net} {
+        return $name
+      }
+    }
+    set driver [output_iterm $net]
+    if {$driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# the branch's registers that no gate stands in front of
+proc branch_registers {branch} {
+  set pins {}
+  foreach sink [dict get $branch sinks] {
+    if {[string match */CLK $sink] && ![is_gate [[ord::get_db_block] findInst [file dirname $sink]]]} {
+      lappend pins $sink
+    }
+  }
+  return $pins
+}
+
+# removes a tree buffer that drives nothing, and any above it left so
+proc drop_idle_buffer {net} {
+  while {$net ne "NULL" && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 0} {
+    set driver [output_iterm $net]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|clock_split)} [[$driver getInst] getName]]} {
+      return
+    }
+    set inst  [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+set lifted 0
+foreach gate [$top getInsts] {
+  if {![is_gate $gate] || [string match u_hub*.g_partition.* [$gate getName]]} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set name [branch_above $clock_pin]
+  if {$name eq ""} {
+    error "group gate [$gate getName] lies under no branch"
+  }
+  set branch [dict get $branches $name]
+  set clock  [branch_clock $branch]
+  set own    [branch_registers $branch]
+  set target [mean [lmap pin $own {arrival $pin $clock slow}]]
+  set behind [gated_registers $gate]
+  while {1} {
+    set late [expr {[mean [lmap pin $behind {arrival $pin $clock slow}]] - $target}]
+    set net  [$clock_pin getNet]
+    if {$late <= $gate_lift_tolerance || $net eq [dict get $branch net]} {
+      break
+    }
+    set above [[[output_iterm $net] getInst] findITerm A]
+    $clock_pin disconnect
+    $clock_pin connect [$above getNet]
+    drop_idle_buffer $net
+    estimate_parasitics -placement
+    incr lifted
+  }
+  puts [format "group gate %s: %d registers %+.3f ns from %s's %d" [$gate getName] [llength $behind] $late $name [llength $own]]
+  dict set branches $name sinks [concat [lsearch -all -inline -not -exact [dict get $branch sinks] [iterm_name $clock_pin]] $behind]
+}
+puts "group gates lifted: $lifted levels"
 
 # Leaf branches are padded to the partition's registers, a tree delay
 # behind the partitions' clock pins, and pin branches to one arrival for
