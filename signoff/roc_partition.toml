@@ -127,14 +127,6 @@ driver     = "sg13g2_buf_4"
 load_ff    = 10
 
 # ===============================================================
-# Structure
-# ===============================================================
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the hubs at the top switch the partition's clocks in test mode, so no cell inside reads it; the port keeps the partition's interface equal at both levels"
-
-# ===============================================================
 # Project check faults
 # ===============================================================
 # Each bad input is merged into the built file that the check reads.
