@@ -162,9 +162,11 @@ sim-random: $(SIM_BUILD)/random/Vroc_tb
 # Four-state check of the control outputs after reset
 # ===============================================================
 
+# Poppy keeps the last of two modules of one name, so the bench's own
+# cell models go after the kit's (POPPY_MODELS, below).
 $(SIM_BUILD)/xcheck/files.f: $(RTL_FILES) $(SIM_ROOT)/tb/roc_xcheck_tb.sv
 	mkdir -p $(SIM_BUILD)/xcheck
-	printf "%s\n" -DFUNCTIONAL $(RTL_FILES) $(KIT_MODELS) $(SIM_ROOT)/tb/roc_xcheck_tb.sv > $@
+	printf "%s\n" -DFUNCTIONAL $(RTL_FILES) $(POPPY_MODELS) $(SIM_ROOT)/tb/roc_xcheck_tb.sv > $@
 
 sim-xcheck: $(SIM_BUILD)/xcheck/files.f
 	poppy sim -f $(SIM_BUILD)/xcheck/files.f --top roc_xcheck_tb --seed $(SIM_SEED) \
