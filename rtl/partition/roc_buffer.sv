@@ -84,14 +84,16 @@ module roc_buffer (
     );
 
     always_ff @(posedge hold_clk[slot]) begin
-      hold_even[slot] <= write_even_data;
-      hold_odd[slot]  <= write_odd_data;
+      if (hold_load[slot]) begin
+        hold_even[slot] <= write_even_data;
+        hold_odd[slot]  <= write_odd_data;
+      end
     end
 
     always_ff @(posedge hold_clk[slot] or negedge rst_n) begin
       if (!rst_n) begin
         hold_valid[slot] <= 1'b0;
-      end else begin
+      end else if (hold_load[slot]) begin
         hold_valid[slot] <= 1'b1;
       end
     end

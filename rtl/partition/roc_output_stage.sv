@@ -57,7 +57,9 @@ module roc_output_stage (
   );
 
   always_ff @(posedge low_clk) begin
-    low_half <= selected;
+    if (word_even_load) begin
+      low_half <= selected;
+    end
   end
 
   // output register

@@ -75,9 +75,11 @@ module roc_pedestal_table (
   );
 
   always_ff @(posedge staging_clk) begin
-    held_column <= ped_column;
-    held_gain   <= ped_gain;
-    held_data   <= ped_data;
+    if (request_take) begin
+      held_column <= ped_column;
+      held_gain   <= ped_gain;
+      held_data   <= ped_data;
+    end
   end
 
   // table address stage

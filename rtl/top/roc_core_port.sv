@@ -158,7 +158,7 @@ module roc_core_port (
       address  <= '0;
       ped_data <= '0;
       stale    <= 1'b0;
-    end else begin
+    end else if (request_take) begin
       command  <= held_command;
       address  <= held_address;
       ped_data <= held_data;
@@ -173,7 +173,7 @@ module roc_core_port (
       cfg_frames <= 16'h0001;
       cfg_ratio  <= 12'h100;
       cfg_lat    <= 4'h4;
-    end else begin
+    end else if (start_take) begin
       cfg_rows   <= rows_clipped;
       cfg_frames <= frames_clipped;
       cfg_ratio  <= held_ratio;
@@ -254,8 +254,10 @@ module roc_core_port (
   // Responses stay out of the reset, so an answer raised just before a core
   // reset still reaches the ring intact.
   always_ff @(posedge response_clk) begin
-    response_error <= (command == COMMAND_START && busy) || (command == COMMAND_PED && swap_pending);
-    response_data  <= read_value;
+    if (execute) begin
+      response_error <= (command == COMMAND_START && busy) || (command == COMMAND_PED && swap_pending);
+      response_data  <= read_value;
+    end
   end
 
   // burst status

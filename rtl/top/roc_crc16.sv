@@ -39,7 +39,7 @@ module roc_crc16 (
   always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc <= 16'hFFFF;
-    end else begin
+    end else if (update) begin
       crc <= next_crc;
     end
   end

@@ -79,7 +79,7 @@ module roc_framer_control (
       frame_number <= '0;
       row_number   <= '0;
       end_toggle   <= 1'b0;
-    end else begin
+    end else if (crc_strobe) begin
       if (last_of_burst) begin
         frame_number <= '0;
         row_number   <= '0;

@@ -102,7 +102,7 @@ module roc_sequencer (
         cycle   <= '0;
         row     <= '0;
         frame   <= '0;
-      end else begin
+      end else if (running) begin
         if (!last_cycle) begin
           cycle <= cycle + 6'd1;
         end else begin
@@ -197,7 +197,7 @@ module roc_sequencer (
     if (!rst_n) begin
       capture_frame <= '0;
       capture_row   <= '0;
-    end else begin
+    end else if (seq_row_first) begin
       if (seq_burst_first) begin
         capture_frame <= '0;
         capture_row   <= '0;
