@@ -48,9 +48,12 @@ module roc_top (
   logic [4:0]      partition_enable;
   logic            gate_test;
 
-  // Partition Q's clocks run while a burst is active or while the core
-  // port writes a shadow pedestal of quarter Q.
-  assign partition_enable = {1'b0, {4{burst_active}} | ped_wake};
+  // Partition Q's clocks run while a burst is active, while the core
+  // port writes a shadow pedestal of quarter Q, and while the partition
+  // is held in reset, so that a reset that cuts a burst or a pedestal
+  // write short reaches the partition with its clocks running, as it
+  // always did.
+  assign partition_enable = {1'b0, {4{burst_active}} | ped_wake | ~hub_reset_n[3:0]};
   assign gate_test        = scan_en | test_mode;
 
   roc_clock_mux u_ring_clock_mux (
