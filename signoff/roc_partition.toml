@@ -66,6 +66,20 @@ models = ["tb/models/sg13g2_dfrbp_1.v"]
 # fails). Its cells are held to their ties by make check-spares.
 
 # ===============================================================
+# Coverage
+# ===============================================================
+# The load conditions kept behind the clock gates of release 4.0.
+[[coverage.exclude]]
+module = "roc_buffer"
+text   = ["end else if (hold_load[slot]) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_output_stage"
+text   = ["if (word_even_load) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+# ===============================================================
 # Scan
 # ===============================================================
 [[inserted]]

@@ -56,6 +56,50 @@ reason = "holds only the divider cell, whose update order against clk_core is it
 # fails). Its cells are held to their ties by make check-spares.
 
 # ===============================================================
+# Coverage
+# ===============================================================
+# The load conditions kept behind the clock gates of release 4.0.
+[[coverage.exclude]]
+module = "roc_buffer"
+text   = ["end else if (hold_load[slot]) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_output_stage"
+text   = ["if (word_even_load) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_core_port"
+text   = ["end else if (request_take) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_core_port"
+text   = ["end else if (start_take) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_crc16"
+text   = ["end else if (update) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_framer_control"
+text   = ["end else if (crc_strobe) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_sequencer"
+text   = ["end else if (running) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+[[coverage.exclude]]
+module = "roc_sequencer"
+text   = ["end else if (seq_row_first) begin"]
+reason = "a register behind a clock gate keeps its own load condition, so that the gate forced open changes nothing; the gate clocks it only where that condition holds, so the branch that keeps the value is reached only with the gate forced open, which make gating-compare runs on every bench run"
+
+# ===============================================================
 # Scan
 # ===============================================================
 [[inserted]]
