@@ -145,6 +145,7 @@ include scripts/gatesim.mk
 include scripts/macro_power.mk
 include scripts/power.mk
 include scripts/points.mk
+include scripts/gating.mk
 
 # ---------------------------------------------------------------
 # Sign-off runs
@@ -193,6 +194,7 @@ help:
 	@echo "checks: equiv-BLOCK equiv-place-BLOCK check-floorplan-BLOCK signoff-design-BLOCK signoff-early-BLOCK ci"
 	@echo "sdf: sdf sdf-fault sdf-period check-sdf-inputs sim-sdf-annotation sim-sdf"
 	@echo "power: power-points power-summary power-points-breakdown power-breakdown macro-count power-point-files check-power-points"
+	@echo "gating: gating-compare gating-check check-gating-fault"
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS)) $(BUILD)/flow

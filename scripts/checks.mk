@@ -242,7 +242,7 @@ spare-map:
 # The registers that a metal-only change cannot join at 160 MHz, from
 # the final func160 slacks at the slow corner; check-spare-reach fails
 # when the committed list is not that of this build.
-SPARE_REACH_RUN ?= run 017
+SPARE_REACH_RUN ?= run 023
 SPARE_REACH_SESSIONS = $(CHECKS)/roc_partition/timing/func160.slow/summary.tsv \
                        $(CHECKS)/roc_top/timing/func160.slow/summary.tsv
 SPARE_REACH_INPUTS = --checks $(CHECKS) --partition $(roc_partition_DIR)/roc_partition.def \

@@ -129,7 +129,7 @@ def render(levels, run, command):
            "============================",
            "Spare Reach at 160 MHz",
            "============================", "",
-           f"The registers below are those of release 3.0's final layouts ({run}) whose",
+           f"The registers below are those of release 4.0's final layouts ({run}) whose",
            f"worst setup slack at the data input, in mode ``{MODE}`` at the slow corner,",
            "is less than the cost of a join from their nearest spare-cell group.",
            "The cost is that of a path through a spare gate and the driver that it",
