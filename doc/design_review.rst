@@ -393,3 +393,69 @@ bench now keeps its own partition clocked, reset and idle through the
 ``workload`` run, and checks that its outputs stay quiet, while the
 project's power summary checks the measured copy's own clock in every
 window.
+
+1.11 Release 4.0
+----------------
+
+The plan of release 4.0 (a base revision that recovers power with
+whole bank words, clock gates and rebuilt clock trees, on release
+3.0.2's locked testbench and model, with both grades and every target
+kept) was reviewed against the locked benches and their design files,
+the RTL of the write merge, buffer, pedestal table, capture, transfer,
+core port and sequencer, this specification's schedule, read margin
+and power sections, the project's skew scripts, run 020's register
+tables and the SRAM Liberty. The review looked for a lever or check
+that changes what the block does at its ports, breaks a target at
+either grade, or cannot reach or measure its power target as planned.
+The findings are listed below.
+
+===  ========  =====================================================  =============================================  ================================================
+Row  Severity  Failing case                                           Fix                                            Covered by
+===  ========  =====================================================  =============================================  ================================================
+G1   serious   A pending swap holds every activity gate open through  No swap term in the hub gates' enable: the     the idle window's gate-closed check of
+               the idle window. The ``workload`` run sends SWAP and   flip happens at a capture edge inside a        ``make gating-check`` and the idle power
+               opens the idle window with the swap pending, since it  burst, when the gates are open, and no shadow  points at both grades (runs 022 and 023)
+               is taken only at a row start inside a burst; with the  write is accepted while a swap waits
+               swap as an enable term no gate would close
+G2   serious   A new partition port is left unconnected by the        The partition's ports stay; the activity       the partition's sign-off runs on the locked
+               locked benches, which instantiate ``roc_partition``    gates sit in the top's clock hubs, one for     bench and ``signoff lock`` (runs 022 and 023)
+               by a fixed list of named ports: a burst-flag input     each clock sent to partition Q, so the
+               would float, ``clk_col`` would never run and no row    partition runs free in its own benches
+               would be written
+G3   serious   A shadow write at idle copied one edge late. The       The hub gate opens from the core port's wait   the pedestal loads at idle in both benches and
+               partition copies column, gain and data in the cycle    state, one cycle before ``ped_req`` rises;     the gated against forced-open comparison
+               in which it first sees ``ped_req``; a gate opened by   every group gate inside a level is enabled by  (``make gating-compare``)
+               a registered copy of ``ped_req`` gives the staging     the group's own load condition in that cycle
+               registers their first edge a cycle late
+G4   serious   Enable registers clocked ahead of the tree fail the    The enable registers (``busy`` and             the project's insertion and skew figures and
+               skew limits: about 1.3 ns less insertion than the      ``ped_wake`` of the core port) are clocked     the enable paths in the path report at both
+               partition's leaves and 1.5 ns from the top's mean      from an ungated leaf of the top's tree         grades (runs 022 and 023)
+               clock at the crossing
+G5   moderate  A gate checker that asks every held value to stay      For each gated group section 13.4 states       both checks failing on a planted late enable
+               unchanged at every closed edge fails on correct        which values are read while its gate is        (``make check-gating-fault``) and passing on
+               gating: the capture toggle inverts at every            closed, and the checker checks only those;     every bench run at both grades
+               ``clk_col`` edge and the capture registers load ADC    a second check repeats every run with every
+               pins that the bench drives at random                   gate forced open and compares ports and SRAM
+                                                                      writes
+G6   minor     The lever table gave the read margin falling from 11   The margin is restated from the new schedule   sections 3.4 and 12.7, the bench's margin check
+               to 7 edges; the first write of a row moves from edge   (15 edges), and the cells added are paid back  and the utilization check (run 022)
+               7 to 11 and the margin widens to 15. The 128 holding   inside the partition
+               registers take about 8,100 um2, a point of the core
+               against half a point of headroom to 54.5%
+===  ========  =====================================================  =============================================  ================================================
+
+Three more findings came out of the work. A gate whose registers load
+only through it (the plan's "enable is the group's load condition" with
+the condition taken out of the registers' own logic) changes what the
+block does when forced open, so the forced-open comparison of G5 could
+not run on it; every gated register keeps its own load condition, and
+the gate only takes away the edges at which the register would reload
+its value (Specification, section 13.1). A core reset that cut a shadow
+write short closed the hub gates with it, so the project's handshake
+checker at the partition's ports saw no edge during the reset and read
+``ped_req`` falling before ``ped_ack``; the hub gates stay open while
+their partition is held in reset (section 13.3). The cells of lever 1
+and of the kept load conditions fill the partition to 55.91% at release
+3.0's outline, so the utilization target is missed after three
+attempts and stays open (section 13.9); the outline that the flow would
+solve for them breaks the locked die-area goals at both levels.

@@ -644,3 +644,64 @@ registers' activity is that of random data. The chip's wires to the
 block, its pads and its supply network are outside the figures. A chip
 budget should take the fast corner's readout figure at the grade it
 runs, 153.6 mW at 140 MHz or 176.5 mW at 160 MHz.
+
+14. Release 4.0: power recovery
+===============================
+
+Release 4.0 is the next base revision of the block, built in full. Its
+pins, pin order, outline, feed points, function and cycle schedule at
+every port are release 3.0's, and both grades stay (section 12). What
+changes for the chip is its power and the partitions' clocks; an
+integrator takes all of release 4.0's views anew.
+
+14.1 Partition clocks between bursts
+------------------------------------
+
+Each hub now gates the three clocks that it sends to its partition
+(Specification, section 13.3). A partition's clocks run while a burst
+is active, from the ``clk_core`` edge that accepts its START to the
+burst's last CRC word, and while the core port writes a shadow pedestal
+of that quarter; between bursts they stop. The forwarded
+``clk_col_out[Q]`` and ``clk_word_out[Q]``, the framer slices, the lane
+registers and the array control keep running, so the array and the
+serializers see the same clocks and the same idle word as in release
+3.0. In ``test_mode`` and with ``scan_en`` high every gate is open.
+Nothing in the chip's constraints changes with it: the gates are inside
+the block and its timing views, and the block's clock pins are the
+same.
+
+14.2 Power
+----------
+
+The block's and one partition's power at each point are given below,
+from sign-off (run 023), with release 3.0.2's (section 13) beside them.
+The static drop is taken at the 44 feed points of section 3 and is
+within 1.5% per level at every point.
+
+=======  =====  ============  ==========  ===========  ==========  ============  ========
+Point    Grade  Corner        Block,      Block,       Partition,  Partition,    Drop,
+                              3.0.2 (mW)  4.0 (mW)     3.0.2 (mW)  4.0 (mW)      block (%)
+=======  =====  ============  ==========  ===========  ==========  ============  ========
+Readout  140    typical       121.0       99.82        28.38       23.18         0.44
+Idle     140    typical       23.8        3.14         4.67        0.0027        0.13
+Readout  160    typical       139.0       114.75       32.64       26.67         0.51
+Idle     160    typical       27.2        3.55         5.33        0.0027        0.15
+Readout  140    fast, 1.32 V  153.6       126.31       36.12       29.41         0.46
+Readout  160    fast, 1.32 V  176.5       145.18       41.53       33.83         0.52
+Idle     140    slow, 125 C   19.2        2.58         3.75        0.013         0.13
+=======  =====  ============  ==========  ===========  ==========  ============  ========
+
+At idle a partition keeps only its leakage (2.7 uW at 25 C, 13 uW at
+125 C), and the block's 3.14 mW are the top's own clock trunk and
+hubs, the lane registers and the ring master. A chip budget should
+take the fast corner's readout figure at the grade it runs, 126.3 mW
+at 140 MHz or 145.2 mW at 160 MHz. What the figures leave out is as in
+section 13.3.
+
+14.3 Views
+----------
+
+The views of release 4.0 are written by ``make views`` as section 8
+gives, from the layouts of run 023; every file of the manifest is
+new. Their accuracy against the block's flat timing is given in run
+023 (``make check-views``).

@@ -189,10 +189,17 @@ Half       bits 15:0 for even ``k``, bits 31:16 for odd ``k``
 =========  ================================================
 
 In one dispatch cycle the two samples come from groups of opposite
-parity and so go to the two banks of the pair, each with its half
-selected by the bit mask. While row ``w`` is written into one pair, row
-``w - 1`` is read from the other, so no bank ever sees a read and a write
-in one cycle.
+parity and so go to the two banks of the pair. From release 4.0 on a
+word is written once, whole: the samples of an even ``k`` wait in the
+holding register of their dispatch cycle (four registers of two
+16-bit halves), and the write of ``k + 1`` in the same dispatch cycle,
+one conversion later, takes them as bits 15:0 with every mask bit set
+(section 13.2). A reset empties the holding registers; an odd write
+whose even conversion fell into the reset finds its register empty and
+writes bits 31:16 alone, so the bank then holds what release 3.0's
+half-word writes would have left in it.
+While row ``w`` is written into one pair, row ``w - 1`` is read from
+the other, so no bank ever sees a read and a write in one cycle.
 
 Reading a row produces words ``m`` = 0 to 127 in raster order, word
 ``m`` holding columns ``2m`` (bits 15:0) and ``2m + 1`` (bits 31:16). It
@@ -222,10 +229,12 @@ Words ``2n``, ``2n+1``     ``W+6+2n``    64-bit output register (``clk_word``)
 
 The banks latch the 128 reads of row ``w`` at edges 141 to 268 after
 the capture of that row's conversion 0. Row ``w + 2`` writes into the
-same pair from edge ``272 + 7 = 279`` on. The margin between the last
-read of a row and the first write into its pair is therefore 11
-``clk_core`` edges (16 edges less the read start delay), and the
-testbench asserts it is at least 1 on every row.
+same pair from edge ``272 + 11 = 283`` on, its first whole word going
+in with conversion 1 (edge 11 of a row; release 3.0 wrote conversion
+0's halves from edge 7). The margin between the last read of a row and
+the first write into its pair is therefore 15 ``clk_core`` edges (11
+in release 3.0), and the testbench asserts it is at least 1 on every
+row. The last write of a row stays at edge 134.
 
 3.5 Pedestal table
 ------------------
@@ -1567,8 +1576,8 @@ scale with the clock rate at 160 MHz.
 No.  Lever                                   Readout          Idle             Cost in area and at 160 MHz       Risk to function
 ===  ======================================  ===============  ===============  ================================  ====================================
 1    Bank words written whole, once both     -4.4 mW          0                128 holding flops (about 4% of    the corner-turn addressing and
-     columns of a word have arrived (half                                      the partition's cells); a         masks; the read margin falls from 11
-     the bank writes)                                                          multiplexer on the bank write     to 7 edges
+     columns of a word have arrived (half                                      the partition's cells); a         masks; the read margin widens from
+     the bank writes)                                                          multiplexer on the bank write     11 to 15 edges (section 13.2)
                                                                                path (bank class +0.236 ns)
 2    A clock gate near the root of the       0                -3.0 to -3.5 mW  a few gates and a registered      the gate must open before a burst's
      partition's groups that idle together                                     burst flag; skew to the ungated   first capture and after a reset
@@ -1601,3 +1610,337 @@ clock input buffer may draw more. Levers 1 and 2 are the large ones.
 The bank writes alone would take the block at
 readout from 121.0 mW to about 103 mW, and the idle gate would take it
 at idle from 23.8 mW to about 11 mW.
+
+13. Release 4.0: power recovery
+===============================
+
+Release 4.0 is a base revision that recovers the power that release
+3.0.2 measured (section 12), on release 3.0.2's locked testbench and
+model. Its function, both grades, every target of release 3.0, the
+outline, the pins and the spare-cell rules are kept, and no port sees
+a cycle move.
+
+13.1 Change
+-----------
+
+Three levers of section 12.7 are taken in the RTL, and the clock trees
+are built again behind the new gates.
+
+===  ================================================  ==========================================================
+No.  Lever                                             RTL
+===  ================================================  ==========================================================
+1    Whole bank words (12.7, lever 1)                  ``roc_buffer``: four holding registers and one write a word
+2    Partition clock gates in the hubs (lever 2)       ``roc_clock_hub``, ``roc_core_port`` (burst flag, wake)
+3    Group gates (levers 3 and 4)                      ``roc_buffer``, ``roc_pedestal_table``, ``roc_partition``,
+                                                       ``roc_core_port``, ``roc_framer_control``, ``roc_crc16``,
+                                                       ``roc_sequencer``
+===  ================================================  ==========================================================
+
+Every gate is the clock-gate wrapper ``roc_clock_gate`` (a latch-based
+integrated gate), open when ``scan_en`` or ``test_mode`` is high, so
+scan shift is unchanged and every gated register stays in its chain.
+Each gate's enable is the load condition of its group in that cycle,
+never a registered copy of it, so no group loads a cycle late. Every
+gated register keeps that load condition in its own logic as well, so
+a gate only takes away the edges at which its registers would take
+their own value again: forced open, a gate changes nothing that the
+block does (section 13.5), and a fault that holds a gate's enable high
+costs power alone. The partition's ports and the SRAM wrappers' signal
+names are release 3.0.2's.
+
+13.2 Whole bank words
+---------------------
+
+A bank word holds the samples of conversions ``k`` (bits 15:0) and
+``k + 1`` (bits 31:16) of one column pair. Release 3.0 wrote it twice,
+each half under its bit mask, one conversion apart. The buffer now
+holds the two samples of an even conversion's dispatch cycle *j* in
+holding register *j* (two 16-bit halves; 4 x 32 bits, one clock gate
+each, clocked only in the cycle that loads it) and writes each word
+once, with every mask bit set, in the odd conversion's dispatch cycle
+*j*, one conversion (four ``clk_core`` cycles) later. The writes of a
+row halve, from 256 to 128 bank writes (64 cycles, each writing both
+banks of a pair). The last write of a row stays at edge 134, so
+``row_written``, ``row_start`` at edge 138 and the row latency of 20
+``clk_core`` cycles do not move; the first write of a row moves from
+edge 7 to edge 11, which widens the read margin of section 3.4 from 11
+to 15 edges. The bench's margin figure counts the first write at edge
+7, as release 3.0 made it, and so stays a bound (11).
+
+A flag beside each holding register, cleared by reset and set with
+every load, marks it full. An odd write whose register is empty (its
+even conversion fell into a reset, which flushes the dispatch pipeline)
+takes bits 31:16 alone under the mask, so that the bank holds what
+release 3.0's half-word writes would have left in it (the bench's
+``partition_reset`` run reads such a row). The mask's low half is then
+driven by that flag; its high half is tied high. A reset short enough
+to fall between the even and the odd write of one word, which the
+Interface's 400 ns minimum excludes, would lose the even half.
+
+13.3 Partition clock gates
+--------------------------
+
+Hub Q gates the three clocks that it sends to partition Q (``clk_core``,
+``clk_word`` and ``clk_col``) after the test multiplexers, with the gate
+in place of the pin buffer's input (the buffer follows the gate to the
+partition's pin). The hub's own branches (framer slice Q, array control
+Q, the lane registers) and the forwarded ``clk_word_out[Q]`` and
+``clk_col_out[Q]`` stay free, so the forwarded clocks run between bursts
+while the partition's clocks stop.
+
+The enable of hub Q's three gates is ``busy | ped_wake[Q]``, both
+registers of the core port on an ungated leaf of the top's tree, or
+the partition's own reset (hub Q's ``reset_n`` low):
+
+- ``busy``, the burst flag, rises at the ``clk_core`` edge that accepts a
+  START and falls once the framer control's ``end_toggle`` reports the
+  burst's last CRC word. With the array latency clipped to at least 2,
+  the partition's clocks run at least two ``clk_col`` edges before the
+  burst's first valid capture.
+- ``ped_wake[Q]`` rises as the core port enters its pedestal wait for
+  quarter Q, one cycle before ``ped_req[Q]`` rises, and falls at the
+  edge after ``ped_req[Q]`` falls, at which the partition drops
+  ``ped_ack``. The partition's staging registers thus see their load
+  edge in the cycle in which ``ped_req`` is first seen.
+
+- While hub Q holds its partition in reset, the gates stay open, so a
+  core reset that cuts a burst or a shadow write short reaches the
+  partition with its clocks running, as in release 3.0 (the project's
+  handshake checker at the partition's ports saw ``ped_req`` fall
+  before ``ped_ack`` in the ``core_reset`` run when the clocks stopped
+  with the reset; run 022). The gates close at the edge that releases
+  the reset, unless a burst or a wake holds them open.
+
+A pending swap is not a term: it is taken only at a row start inside a
+burst, when the gates are open, and no shadow write is accepted while
+it waits.
+
+13.4 Group gates
+----------------
+
+The group gates and the rule that the gating checker holds for each
+are listed below. A gate's enable is the group's own load condition;
+the rule names the values of the group that its readers use while the
+gate is closed, which must equal those of an ungated copy of the group
+that loads under the same condition.
+
+========================================  ===============================  ==============================================
+Group (gate)                              Enable                           Read while the gate is closed
+========================================  ===============================  ==============================================
+Partition Q (hub Q, three gates)          ``busy | ped_wake[Q]``, or       none: the partition is quiescent (no marker,
+                                          the partition in reset           ``ped_req`` or ``row_start`` at its inputs, no
+                                                                           work in flight), and every hub gate is closed
+                                                                           in the ``workload`` idle window
+Holding register *j* (``u_hold_gate``)    even conversion's write, slot    by the odd write of slot *j*: halves and
+                                          *j*                              full flag
+Bank read register *b* (``u_read_gate``)  a read of bank *b* in the        by the output stage where its word select of
+                                          previous cycle                   bank *b* is high
+Table read register (``u_word_gate``)     a table read in the previous     by the lanes' stage 1 where a lane's input
+                                          cycle                            stage is valid
+Staging word (``u_staging_gate``)         ``ped_req`` seen while idle      while ``held`` is high and in the table write
+                                                                           cycle
+``ratio`` (``u_ratio_gate``)              the working copy differs, or     by the lanes' stage 2 where it is valid
+                                          the first edge after reset
+Core port request (``u_request_gate``)    request taken in ``IDLE``        in every state after ``IDLE``
+Working copy (``u_config_gate``)          START accepted while not busy    always (ports of the core port)
+Response (``u_response_gate``)            ``EXECUTE``                      while ``core_acknowledge`` is high
+Framer numbers (``u_number_gate``)        ``crc_strobe``                   always
+Lane CRCs (``u_crc_gate``, 16)            a word taken (header or row)     at ``crc_strobe`` and at the next word
+Sequencer position (``u_position_gate``)  START seen or running            always
+Marker line (``u_line_gate``)             a marker in the line or taken    always
+Capture numbers (``u_capture_gate``)      ``seq_row_first``                always
+========================================  ===============================  ==============================================
+
+Release 3.0's gates stay: the lanes' input and stage gates and the
+output stage's low-half gate, whose registers now keep their load
+condition too. The lane registers at the top are not gated: their clock
+arrival sets the lane outputs' hold at the serializers (section 6.3).
+Operand isolation in the lanes and gates on the SRAM clocks were not
+taken (section 13.7).
+
+13.5 Checks of the gating
+-------------------------
+
+A clock gate drops an update when its enable is late, and the locked
+bench sees that only where the lost value reaches a port within its
+runs. Two project checks, bound from ``verif/gating/`` outside the
+locked bench, therefore cover the gating:
+
+- ``make gating-compare`` repeats every run of both benches at both
+  grades (seed 1) with every gate forced open (a model of
+  ``roc_clock_gate`` that passes its clock) and compares the port
+  values of the top and of every partition at every edge and the
+  SRAM write sequence of every macro.
+- ``make gating-check`` binds a checker to every gated group that holds
+  the rule of section 13.4 at every edge of the ungated clock at which
+  the gate is closed, and checks that every hub gate is closed
+  throughout the ``workload`` idle window.
+
+``make check-gating-fault`` plants a late enable and sees both fail.
+``make sim-xcheck-gates`` checks in the four-state bench that every
+clock-gate enable is known at every edge after reset.
+
+13.6 Clock trees
+----------------
+
+The partition's tree is built by the tree builder as before, now with
+its gates among the sinks; the builder counts the delay behind each
+gate. At the top the trunk, taps and pin branches stay hand-built
+(section 10.3): each hub's partition gates stand a row below the pin
+buffers that they now drive, so that a partition's clock pins keep one
+arrival against the hub's ungated branches, and each group gate's
+registers get one or two levels of ``buf_8`` (seven registers or fewer
+a buffer) ahead of the tree builder, which then places the gate among
+its branch's leaves so that its registers arrive with the branch's
+other registers (within 0.06 ns in run 022). The enable registers of
+the hub gates (``busy`` and ``ped_wake``) are ordinary registers on the
+core port's leaves.
+
+The figures below are the project's own, from the flat timing of the
+release run (run 023), with the limits of section 6.1.
+
+==========================================================  =========  =================
+Figure                                                      Limit      Release 4.0
+==========================================================  =========  =================
+Insertion, ``clk_core`` pin to any sink (func / shift)      5.1 ns     4.325 / 4.654 ns
+Skew per domain within a partition (worst, ``clk_core``)    0.6 ns     0.296 ns
+Skew block-wide per clock (worst, ``clk_core``)             0.8 ns     0.336 ns
+Skew across crossing paths                                  0.8 ns     0.262 ns
+Registers on port paths against their mean arrival (top)    0.5 ns     0.399 ns (sign-off)
+==========================================================  =========  =================
+
+The enable paths of the gates meet setup at both grades; the tightest
+at 160 MHz (slow corner, flat) run from the working copy to the
+partition's ``ratio`` gate (+0.131 ns) and from ``ped_wake[0]`` in the
+core port at the centre to hub 0's ``clk_core`` gate at the left end
+(+0.170 ns). A hub gate's enable is timed against the tap's early
+clock, so the 3.7 ns that the plan expected shrink by the leaf's
+insertion and the run across the block.
+
+13.7 Levers
+-----------
+
+Each lever was built and judged on its own before the release, on
+routed layouts of release 3.0.2's RTL with one lever added at a time
+(run 021): sign-off's power check cannot judge an unrouted layout, and
+a partition routes in about a minute. The table gives each lever's
+saving at 140 MHz and the typical corner, per partition unless marked,
+beside the estimate of section 12.7, with its cost in cell area and in
+``func160`` setup slack at the partition's clock stage.
+
+===  ==========================  =============  ===========  ==============  ==============  =========  =========
+No.  Lever                       Estimate       Estimate     Readout         Idle            Area       ``func160``
+                                 readout        idle         saving          saving          (um2)      setup
+===  ==========================  =============  ===========  ==============  ==============  =========  =========
+1    whole bank words            -4.4 mW        0            -3.77 mW        +0.07 mW        +13,549    -0.026 ns
+2    hub clock gates             0              -3.0 to      0               -4.73 mW        0          0
+                                                -3.5 mW
+3    group gates, partition      -0.9 to        in 2         -0.61 mW        0               +1,965     -0.030 ns
+                                 -1.5 mW
+3    ``ratio`` gate              (in 3)         (in 3)       -0.23 mW        0               small      ---
+4    group gates, top's own      -1.2 mW        -2.1 mW      -0.78 mW        -2.11 mW        -3,756     -0.16 ns
+     cells                                                                                   (top)      (top)
+===  ==========================  =============  ===========  ==============  ==============  =========  =========
+
+Lever 1 takes 4.58 mW off the partition's SRAMs at readout (18.20 to
+13.62 mW) and adds 0.81 mW of logic; lever 2 leaves a partition 2.7 uW
+of leakage at idle. The block's savings of levers 1 and 2 are not
+measured one at a time, since the release's clock script needs the hub
+gates to build a top; from the top's own power of run 020 they come to
+about -15.1 mW at readout and -18.9 mW at idle. The kept load
+conditions of section 13.1 came after run 021 and add 185 multiplexer
+bits to the partition.
+
+Two more levers of section 12.7 were tried on the partition's layout
+and not taken:
+
+- Gates on the SRAM clocks (lever 8). Sign-off's figure falls by
+  2.04 mW at readout, but only because it still weights each of the
+  fewer clock edges by the enable duties: an edge with ``A_MEN`` low has
+  no energy in the SRAM Liberty, so the access energy does not change,
+  and with the 2.09 mW added back the partition draws 0.05 mW more
+  (the five gates). Taking the lever would also make the per-macro
+  power setting of section 12.3 read low by that amount.
+- Operand isolation of the lanes (lever 7). Stage 2's and stage 3's
+  operands never change while unfed (their registers are gated); stage
+  1's pedestal operand changes in about 4% of the unfed cycles. Forcing
+  it to zero made it swing on nearly every cycle, and the lanes drew
+  2.030 mW against 1.999 mW; the best any isolation could save on the
+  workload is about 0.003 mW.
+
+13.8 Power
+----------
+
+The power of every point, from sign-off's power check on the
+``workload`` windows of run 023, is given below; the readout points
+carry the SRAM access energy that sign-off's duty weighting misses
+(section 12.3; 1.100 / 0.290 mW per bank / table instance at 140 MHz,
+typical), and every point's goal and static drop passed.
+
+=========  =======  =====  ===========  ========  ========  ========  =======  =========
+Level      Point    Grade  Corner       3.0.2     Target    4.0       Clock    Drop
+                                        (mW)      (mW)      (mW)      (mW)     (%)
+=========  =======  =====  ===========  ========  ========  ========  =======  =========
+partition  readout  140    typical      28.38     24.0      23.18     2.10     0.043
+partition  idle     140    typical      4.67      0.5       0.0027    0.00     0.000
+partition  readout  160    typical      32.64     27.5      26.67     2.40     0.049
+partition  idle     160    typical      5.33      0.6       0.0027    0.00     0.000
+partition  readout  140    fast         36.12     ---       29.41     2.57     0.043
+partition  readout  160    fast         41.53     ---       33.83     2.94     0.049
+partition  idle     140    slow, 125 C  3.75      ---       0.013     0.00     0.000
+block      readout  140    typical      121.0     103       99.82     2.40     0.443
+block      idle     140    typical      23.8      5.0       3.14      1.71     0.133
+block      readout  160    typical      139.1     118       114.75    2.74     0.507
+block      idle     160    typical      27.2      5.7       3.55      1.95     0.152
+block      readout  140    fast         153.6     ---       126.31    2.96     0.456
+block      readout  160    fast         176.5     ---       145.18    3.38     0.523
+block      idle     140    slow, 125 C  19.16     ---       2.58      1.39     0.133
+=========  =======  =====  ===========  ========  ========  ========  =======  =========
+
+The block's clock is the top's own; each partition's tree is in its
+figure. At readout the partition's SRAMs draw 13.45 mW with the
+addition (18.20 mW in release 3.0.2): bank 0 makes 512 reads and 576
+whole-word writes in the window, against 1,152 half-word writes. The
+largest units at readout are the banks with their read registers
+(5.76 mW), the table (5.11 mW), the SRAM addition (4.69 mW), the clock
+tree and gates (2.10 mW) and the lanes (1.99 mW). At idle a partition
+keeps its leakage alone, and the top draws 3.14 mW: its trunk and
+hubs (1.88 mW), the lane registers, which keep loading the idle word
+(0.77 mW), the ring master on ``clk_ring`` (0.15 mW) and the core port
+(0.12 mW). The tables of ``doc/power/`` give every point by unit and by
+register group.
+
+13.9 What stays open
+--------------------
+
+- Utilization: the partition is filled to 55.91% at release 3.0's
+  outline, against 54.0 +- 0.5%. Lever 1's holding registers and the
+  kept load conditions add about 15,000 um2 of cells against 4,100 um2
+  of headroom, and the outline cannot grow inside the locked die-area
+  goals. Three attempts to pay them back (run 022) saved about
+  2,000 um2. The utilization fault of the partition's sign-off needs a
+  clean copy that passes, so both levels' runs are open on it.
+- Flat timing at 160 MHz: the top's flat ``func160`` setup misses by
+  0.273 ns from ``scan_in[2]`` to the scan input of partition 0's first
+  chain register (``u_capture.capture_high[57]``), a path that only
+  matters in shift; the hierarchical sign-off passes (+0.167 ns) and
+  the shift mode's flat setup is +8.181 ns. The top was not laid out
+  again for it.
+- The enable paths of the hub gates and the partition's ``ratio`` gate
+  hold 0.13 to 0.17 ns at 160 MHz (section 13.6), the thinnest new
+  paths.
+- Mutants at the top: 26 of 30 (28 of 30 in release 3.0.2) on a new
+  sample. Two survivors only cost power, a hub gate enable held high
+  (hub 2's ``clk_col`` gate, and hub 0's reset term held), and
+  ``make gating-check`` catches both (a hub gate open in the idle
+  window); two are the lost resets and the stuck sum bit that
+  ``make prove-mutants`` and ``make prove-survivors`` prove (section
+  13.5). The control survivor, a lane CRC's kept load condition held
+  high, changes nothing while its gate works; with the gate open it is
+  the CRC update held high, which ``make prove-survivors`` proves unable
+  to change the design.
+- The bench's corner-turn margin counts the first write at edge 7 and
+  so prints 11; the margin is 15.
+- Glitch power, the SRAM addition as one mean figure on the clock pin
+  only, and the workload's few pedestals and random data stay as in
+  section 12.6.

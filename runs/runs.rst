@@ -53,4 +53,10 @@ Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     
 020  both       sign-off         +0.143  0      +0.060  0         0    ---      clean clone (4e08515): both PASS, readout power
 020  both       power points     ---     ---    ---     ---       ---  ---      six points at both levels, every drop < 1.5%
 020  both       release          +0.143  0      +0.060  0         0    ---      4e08515: both PASS with --release, gatesim 28
+021  partition  ECO, 4 RTLs      +0.170  0      ---     ---       ---  149,410  levers one at a time: v0 (3.0.2), 28.38 mW
+021  partition  ECO, 4 RTLs      +0.114  0      ---     ---       ---  164,924  v3 (b2a8d37): 24.00 mW readout, idle 0.0027
+022  both       sign-off         +0.112  0      +0.052  0         0    164,873  695eaf0: die area over its goal, port skew 0.59
+022  both       sign-off         +0.350  0      +0.072  0         0    164,390  cf31657: utilization fault, handshake core_reset
+023  both       sign-off         +0.167  0      +0.071  0         0    164,390  clean clone (3b48798): both OPEN (utilization)
+023  both       power points     ---     ---    ---     ---       ---  ---      14 points, every goal met, drops < 0.53%
 ===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

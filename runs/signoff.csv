@@ -8,18 +8,18 @@ roc_partition,bench_readout_shadow_writes,1
 roc_partition,bench_readout_start_ns,358741
 roc_partition,bench_row_latency_cycles,20
 roc_partition,bench_samples_per_core_cycle,2
-roc_partition,cell_area_um2,149385
+roc_partition,cell_area_um2,164390
 roc_partition,core_area_um2,774791
 roc_partition,die_area_um2,787168
 roc_partition,excepted_endpoints,0
-roc_partition,exceptions,2
-roc_partition,hold_slack_ns,0.060935
+roc_partition,exceptions,5
+roc_partition,hold_slack_ns,0.092742
 roc_partition,period_ns,7.1429
-roc_partition,power_mw,28.38
-roc_partition,setup_slack_ns,0.221218
-roc_partition,synth_cells,5311
-roc_partition,timed_endpoints,10595
-roc_partition,wire_length_um,550195
+roc_partition,power_mw,23.1801
+roc_partition,setup_slack_ns,0.350501
+roc_partition,synth_cells,5861
+roc_partition,timed_endpoints,11449
+roc_partition,wire_length_um,591132
 roc_top,bench_cycles,96423
 roc_top,bench_idle_end_ns,281827
 roc_top,bench_idle_start_ns,275457
@@ -29,19 +29,19 @@ roc_top,bench_readout_shadow_writes,1
 roc_top,bench_readout_start_ns,358741
 roc_top,bench_row_latency_cycles,20
 roc_top,bench_samples_per_core_cycle,2
-roc_top,cell_area_um2,168264
+roc_top,cell_area_um2,170789
 roc_top,core_area_um2,3.7862e+06
 roc_top,die_area_um2,3.82803e+06
 roc_top,excepted_endpoints,532
 roc_top,exceptions,19
-roc_top,hold_slack_ns,0.059752
+roc_top,hold_slack_ns,0.071417
 roc_top,max_delays_ns,53.3929
 roc_top,period_ns,7.1429
-roc_top,power_mw,121.006
-roc_top,setup_slack_ns,0.143497
-roc_top,synth_cells,6172
-roc_top,timed_endpoints,14829
-roc_top,wire_length_um,1.07389e+06
+roc_top,power_mw,99.8241
+roc_top,setup_slack_ns,0.167415
+roc_top,synth_cells,6221
+roc_top,timed_endpoints,14974
+roc_top,wire_length_um,1.09955e+06
 roc_top_burst,bench_cycles,94167
 roc_top_burst,bench_row_latency_cycles,20
 roc_top_burst,bench_samples_per_core_cycle,2

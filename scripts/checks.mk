@@ -206,7 +206,7 @@ check-tm2-spacing:
 # top keeps release 2.0's placement, so only its final DEF is checked,
 # against release 2.0's floorplan.
 SPARE_LEVELS := $(if $(filter roc_top,$(TOP_LEVEL)),roc_partition roc_top,$(TOP_LEVEL))
-SPARE_MAP_RUN ?= run 017
+SPARE_MAP_RUN ?= run 023
 SPARE_LEFS_roc_partition = $(STD_LEF) $(MACRO_LEFS)
 SPARE_LEFS_roc_top       = $(STD_LEF) $(MACRO_LEFS) $(TOP_ABSTRACT)/roc_partition.lef
 SPARE_USED_roc_partition =

@@ -1,17 +1,15 @@
 .. ---------------------------------------------------------------
-.. README.rst : power tables of release 3.0.2, generated
+.. README.rst : power tables of release 4.0, generated
 .. ---------------------------------------------------------------
 
-===============================
-Power Tables of Release 3.0.2
-===============================
+=============================
+Power Tables of Release 4.0
+=============================
 
 The files of this folder are generated from the sign-off runs of run
-020 (Specification, section 12) and are not edited by hand. The
-breakdowns of the fast and slow points were made from the same runs'
-folders after the release commit, when ``make power-points-breakdown``
-gained them. They are
-listed below with the script that writes each.
+023 (Specification, sections 12 and 13) and are not edited by hand;
+release 3.0.2's tables (run 020) are those of commit ``4bad651``. They
+are listed below with the script that writes each.
 
 ===================================  ===============================  ==========================================================
 File                                 Generator                        Content

@@ -10,20 +10,26 @@ group-parallel arrival into raster rows in a corner-turn buffer. The top
 (`roc_top`) holds five clock hubs, the row sequencer, the framer that
 sends one CRC-protected packet per row over 16 lanes, and the master of
 the slow-control ring. It is handed to chip integration as one hard
-block with the views listed in `doc/integration.rst`. Release 3.0, the
-current one, is signed off on one layout at 140 MHz and at 160 MHz
-(Specification, section 10).
+block with the views listed in `doc/integration.rst`. Release 4.0, the
+current one, is a base revision that recovers power: every bank word is
+written once, whole, and clock gates stop each partition between bursts
+and each register group that holds its value (Specification, section
+13). It keeps release 3.0's function, both grades (140 MHz and 160 MHz
+on one layout), outline and pins.
 
-![roc_top release 3.0, routed](doc/images/roc_top_3_0.png)
+![roc_top release 4.0, routed](doc/images/roc_top_4_0.png)
 
-The picture is the routed and merged GDS of `roc_top` in release 3.0
+The picture is the routed and merged GDS of `roc_top` in release 4.0
 (5,533.92 x 691.74 um, four partitions with their SRAMs), with its 69
-spare-cell groups outlined in yellow, made by `make images`; the one
-below is its left end and quarter 0 (`doc/images/roc_top_3_0_q0.png`),
-and `doc/images/roc_partition_3_0.png` shows the partition. Release
-2.0's pictures are `doc/images/roc_top.png` and `roc_top_q0.png`.
+spare-cell groups outlined in yellow, made by `make images` from run
+023's layouts; the one below is its left end and quarter 0
+(`doc/images/roc_top_4_0_q0.png`), and
+`doc/images/roc_partition_4_0.png` shows the partition. Release 3.0's
+pictures are `doc/images/roc_top_3_0.png`, `roc_top_3_0_q0.png` and
+`roc_partition_3_0.png`, release 2.0's `doc/images/roc_top.png` and
+`roc_top_q0.png`.
 
-![roc_top release 3.0, left end and quarter 0](doc/images/roc_top_3_0_q0.png)
+![roc_top release 4.0, left end and quarter 0](doc/images/roc_top_4_0_q0.png)
 
 Release 2.1 changes only metal and vias. The picture below is its
 quarter 0 array-control corner (100 x 90 um at the top left of the
@@ -43,6 +49,7 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
 | 3.0 | `4d5ff4a` | the next base revision: release 2.1's function in the RTL, one layout signed off at 140 MHz and 160 MHz | 017, 018 |
 | 3.0.1 | `43cad7f` | release 3.0's layouts and views unchanged; the testbench mended at both grades, and the final netlists simulated with SDF delays at the slow and fast corners | 019 |
 | 3.0.2 | `4bad651` | release 3.0's layouts and views unchanged; the power at readout and idle at both grades, the partition measured in the top's workload and the SRAM access energy counted and carried into sign-off's power | 020 |
+| 4.0 | see Status | the next base revision: power recovered by whole bank words, partition clock gates in the hubs and group clock gates, at both grades on one layout with release 3.0's outline and pins | 021, 022, 023 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -81,6 +88,18 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
   12). Its views cover both grades and the scan shift mode. At 160 MHz
   a metal-only change cannot join 65 of the partition's registers from
   their nearest spare group (Spare Reach at 160 MHz).
+- Release 4.0 rebuilds both levels from RTL that writes each bank word
+  once, whole, from holding registers (half the bank writes), gates the
+  three clocks of each partition in its hub (open during a burst, a
+  shadow pedestal write or a reset of the partition), and gates the
+  register groups that hold their value at both levels, each gated
+  register keeping its own load condition (Specification, section 13).
+  At readout and 140 MHz (typical corner) a partition draws 23.18 mW
+  against 28.38 mW in release 3.0.2 and the block 99.82 mW against
+  121.0 mW; at idle a partition draws 0.0027 mW against 4.67 mW and the
+  block 3.14 mW against 23.8 mW. Both levels are open on one item: the
+  partition is filled to 55.91%, over the 54.0 +- 0.5% target, at
+  release 3.0's outline (Status).
 - Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
   ab77e20 && make signoff` rebuilds release 1.0 and `git checkout
   d586fe3 && make signoff` both 1.0 and the ECO of 1.1, each with its
@@ -90,7 +109,9 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
   commit, since it builds from release 1.0's RTL, and so does release
   2.0's metal-only trial (`make trial-metal` at `d1aef5b`). Releases
   2.0 and 2.1 build from their commits as well (`git checkout 72efd6b &&
-  make signoff` builds both). The main line holds release 3.0.
+  make signoff` builds both), and release 3.0.2 builds from `4bad651`
+(`make signoff` and `make power-points`). The main line holds release
+4.0.
 
 ## Targets and results
 
@@ -128,7 +149,20 @@ passing, in 55 min, `make power-points` ran the six other points in
 18 min, and `make release` gave `SIGNOFF PASS` for both levels with
 `--release`, views equal to release 3.0's, the view check, the power
 points and the simulations with delays, in 69 min (run 020,
-`runs/020_release_3_0_2.rst`). "(140 MHz)" marks a figure
+`runs/020_release_3_0_2.rst`). Release 4.0's layouts and figures
+come from a clean clone of `3b48798` placed beside the lock: `make
+signoff` rebuilt both levels and gave `SIGNOFF OPEN` for
+`roc_partition` (29 checks passed, the utilization fault open) and
+`roc_top` (30 passed, its level check open), `lock` included, with
+every project check passing but the utilization, the flat timing at
+160 MHz and the spare-reach list (written again for these layouts), in
+72 min; `make power-points` ran the six other points in 22 min, every
+power goal met; and `make release`, in the same clone brought to
+`3dfe00d`, gave `SIGNOFF FAIL` with `--release` at both levels, on the open
+utilization fault and, at the top, the level check and the flat-timing
+fault whose clean copy needs the flat check to pass, with every other
+check passing (run 023, `runs/023_release_4_0.rst`).
+"(140 MHz)" marks a figure
 of the 160 MHz grade that is the 140 MHz one, since the layout is the
 same. "Own" marks a
 project script; every other figure is the sign-off command's. Release
@@ -136,35 +170,35 @@ project script; every other figure is the sign-off command's. Release
 skew per partition domain from run 011's rebuild of the same layouts);
 "(1.0)" marks a figure that release 1.1 shares with release 1.0.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0, 140 MHz (`func`) | Release 3.0, 160 MHz (`func160`) | Judged by |
-|---|---|---|---|---|---|---|---|---|
-| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | +1.005 / +1.036 ns | +0.221 / +0.143 ns (6.25 ns) | sign-off slack |
-| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns | sign-off slack |
-| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | +1.048 / +0.053 ns | +0.156 / +0.053 ns | own |
-| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | 16 chains, every scan register outside the spares | (140 MHz) | own scan simulation |
-| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 (125.0 ns) | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | 4.25 ns (shift 4.74 ns) | 4.25 ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | 0.29 ns | (140 MHz) | own |
-| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | 0.39 / 0.16 ns | 0.39 / 0.16 ns | own |
-| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | 53.97% | (140 MHz) | own |
-| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | (2.0) | (2.0) | sign-off goals |
-| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | (2.0) | (2.0) | sign-off goals; own |
-| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | 20.16 um | (140 MHz) | own |
-| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | 0.06% / 0.26% | 0.07% / 0.30% | sign-off ir, at the feed points |
-| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | none closer | (140 MHz) | own |
-| DRC, LVS, antennas | no marker | clean | clean | clean | clean | clean | (140 MHz) | sign-off drc, lvs, antenna |
-| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | no marker | (140 MHz) | own |
-| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | +0.133 ns | +0.133 ns | sign-off slack |
-| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | own |
-| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | own |
-| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | own view check |
-| Power on each release's workload (typical corner): an idle partition / the top averaged over its run | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | sign-off power |
-| Clock power on the same workload: idle partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | sign-off power |
-| Power at readout (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 28.38 / 121.0 mW | 32.64 / 139.0 mW | sign-off power, SRAM access energy added |
-| Power at idle (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 4.67 / 23.8 mW | 5.33 / 27.2 mW | sign-off power |
-| Power at readout, fast corner (1.32 V), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 36.12 / 153.6 mW | 41.53 / 176.5 mW | sign-off power, SRAM access energy added |
-| Static drop at readout (typical / fast), run 020: partition / top | 1.5% per level | not measured | not measured | not measured | not measured | 0.061 / 0.059% and 0.54 / 0.56% | 0.070 / 0.067% and 0.62 / 0.64% | sign-off ir |
-| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0, 140 MHz (`func`) | Release 3.0, 160 MHz (`func160`) | Release 4.0, 140 MHz (`func`) | Release 4.0, 160 MHz (`func160`) | Judged by |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | +1.005 / +1.036 ns | +0.221 / +0.143 ns (6.25 ns) | +0.797 / +0.818 ns | +0.351 / +0.167 ns (6.25 ns) | sign-off slack |
+| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.093 / +0.071 ns | +0.093 / +0.071 ns | sign-off slack |
+| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +0.173 / +0.064 ns | **-0.273** / +0.064 ns (a shift-mode scan input path; open) | own |
+| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | own scan simulation |
+| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | testbench workload |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | 4.25 ns (shift 4.74 ns) | 4.25 ns | 4.33 ns (shift 4.65 ns) | 4.33 ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | 0.29 ns | (140 MHz) | 0.30 ns | (140 MHz) | own |
+| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | 0.39 / 0.16 ns | 0.39 / 0.16 ns | 0.34 / 0.26 ns | 0.34 / 0.26 ns | own |
+| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | 53.97% | (140 MHz) | **55.91%** (open) | (140 MHz) | own |
+| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals |
+| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals; own |
+| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | own |
+| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | 0.06% / 0.26% | 0.07% / 0.30% | 0.04% / 0.44% | 0.05% / 0.51% | sign-off ir, at the feed points |
+| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | none closer | (140 MHz) | none closer | (140 MHz) | own |
+| DRC, LVS, antennas | no marker | clean | clean | clean | clean | clean | (140 MHz) | clean | (140 MHz) | sign-off drc, lvs, antenna |
+| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | no marker | (140 MHz) | no marker | (140 MHz) | own |
+| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | +0.133 ns | +0.133 ns | +0.135 ns | +0.135 ns | sign-off slack |
+| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | 226.6 / 54.6 um worst (partition) | (140 MHz); 34 partition registers out of spare reach | own |
+| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | 7 | (140 MHz) | own |
+| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | 252 of 252 within 20 ps (flat; three modes, three corners) | (all modes) | own view check |
+| Power on each release's workload (typical corner): an idle partition / the top averaged over its run | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | --- | --- | sign-off power |
+| Clock power on the same workload: idle partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | --- | --- | sign-off power |
+| Power at readout (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 28.38 / 121.0 mW | 32.64 / 139.0 mW | 23.18 / 99.82 mW (run 023; at most 24.0 / 103) | 26.67 / 114.75 mW (at most 27.5 / 118) | sign-off power, SRAM access energy added |
+| Power at idle (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 4.67 / 23.8 mW | 5.33 / 27.2 mW | 0.0027 / 3.14 mW (run 023; at most 0.5 / 5.0) | 0.0027 / 3.55 mW (at most 0.6 / 5.7) | sign-off power |
+| Power at readout, fast corner (1.32 V), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 36.12 / 153.6 mW | 41.53 / 176.5 mW | 29.41 / 126.31 mW (run 023) | 33.83 / 145.18 mW | sign-off power, SRAM access energy added |
+| Static drop at readout (typical / fast), run 020: partition / top | 1.5% per level | not measured | not measured | not measured | not measured | 0.061 / 0.059% and 0.54 / 0.56% | 0.070 / 0.067% and 0.62 / 0.64% | 0.043 / 0.043% and 0.44 / 0.46% (run 023) | 0.049 / 0.049% and 0.51 / 0.52% | sign-off ir |
+| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | 591,132 / 1,099,551 um | (140 MHz) | sign-off |
 
 The sizes below compare the plan's estimate with what was built; spare
 cells are counted apart and are no part of the planned size. The plan
@@ -185,27 +219,50 @@ design to reach a size.
 
 ## Status
 
-Release 3.0 is released at commit `4d5ff4a` (RTL frozen since
-`c0ed689`, run 017; released in run 018, `runs/018_release_3_0.rst`).
-Both levels are signed off in every mode on one layout: 140 MHz in
-`func`, 160 MHz in `func160`, scan shift in `shift`. Its worst slacks
-from sign-off (run 018) are listed below.
+Release 4.0's figures are recorded at the commit after `3e1a30b` (RTL frozen since
+`9aeb05d`; the levers judged one at a time in run 021, the passes up to
+the freeze in run 022, and the release run from a clean clone of
+`3b48798` in run 023, `runs/023_release_4_0.rst`). Both levels are
+timed in every mode on one layout at 140 MHz (`func`), 160 MHz
+(`func160`) and in scan shift (`shift`), with release 3.0's outline
+and pins. Both sign-off runs end `SIGNOFF OPEN`: the partition on its
+utilization fault alone (`signoff/pending`; the partition is filled to
+55.91% against 54.0 +- 0.5%), the top on its level check, which the
+partition's open run leaves open. Everything else that sign-off judges
+passes. The worst slacks from sign-off (run 023) are listed below.
 
 | Figure | Limit | `func` (140 MHz) | `func160` (160 MHz) | `shift` |
 |---|---|---|---|---|
-| Setup, slow corner: partition / top | 0 | +1.005 / +1.036 ns | +0.221 / +0.143 ns | +12.901 / +12.690 ns |
-| Hold, fast corner: partition / top | 0 (50 ps uncertainty) | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns |
-| Recovery (slow): partition / top | 0 | +1.311 / +2.854 ns | +0.418 / +1.962 ns | +34.168 / +35.687 ns |
-| Removal (fast): partition / top | 0 | +0.286 / +0.281 ns | +0.286 / +0.281 ns | +0.286 / +0.281 ns |
-| Flat setup (slow) / hold (fast) across the hierarchy | 0 | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +4.951 / +0.053 ns |
-| View check against flat timing, largest difference | 20 ps | 16.6 ps | 16.6 ps | 12.0 ps |
-| Power / static drop, block at readout (typical corner, run 020) | 1.5% | 121.0 mW / 0.54% | 139.0 mW / 0.62% | --- |
+| Setup, slow corner: partition / top | 0 | +0.797 / +0.818 ns | +0.351 / +0.167 ns | +13.861 / +13.950 ns |
+| Hold, fast corner: partition / top | 0 (50 ps uncertainty) | +0.093 / +0.071 ns | +0.093 / +0.071 ns | +0.093 / +0.071 ns |
+| Recovery (slow): partition / top | 0 | +1.646 / +2.059 ns | +0.753 / +1.166 ns | +34.503 / +34.888 ns |
+| Removal (fast): partition / top | 0 | +0.246 / +0.261 ns | +0.246 / +0.261 ns | +0.246 / +0.266 ns |
+| Flat setup (slow) / hold (fast) across the hierarchy | 0 | +0.173 / +0.064 ns | **-0.273** / +0.064 ns | +8.181 / +0.060 ns |
+| Power / static drop, block at readout (typical corner) | 1.5% | 99.82 mW / 0.44% | 114.75 mW / 0.51% | --- |
 
-The partition is filled to 53.97%, so release 2.0's outline, pins and
-pin order stay. The layouts are pictured in `doc/images/roc_top_3_0.png`,
-`roc_top_3_0_q0.png` and `roc_partition_3_0.png` (`make images`).
-Review rows F1 to F4 are in the design review with the run that covers
-each.
+The power targets of release 4.0 stand as goals on `power_mw` in each
+point's sign-off configuration, and sign-off judged every one
+(run 023; Specification, section 13.8). Release 3.0.2's figures (run
+020) are the baseline.
+
+| Point (typical corner) | Release 3.0.2 | Target | Release 4.0 |
+|---|---|---|---|
+| Partition, readout, 140 / 160 MHz | 28.38 / 32.64 mW | at most 24.0 / 27.5 mW | 23.18 / 26.67 mW |
+| Block, readout, 140 / 160 MHz | 121.0 / 139.1 mW | at most 103 / 118 mW | 99.82 / 114.75 mW |
+| Partition, idle, 140 / 160 MHz | 4.67 / 5.33 mW | at most 0.5 / 0.6 mW | 0.0027 / 0.0027 mW |
+| Block, idle, 140 / 160 MHz | 23.8 / 27.2 mW | at most 5.0 / 5.7 mW | 3.14 / 3.55 mW |
+| Partition / block, readout, fast corner, 140 / 160 MHz | 36.12 / 41.53 and 153.6 / 176.5 mW | --- | 29.41 / 33.83 and 126.31 / 145.18 mW |
+| Partition / block, idle, slow corner (125 C), 140 MHz | 3.75 / 19.16 mW | --- | 0.013 / 2.58 mW |
+
+Release 4.0 keeps release 3.0's outline and pins; the partition is
+filled to 55.91%. The layouts are pictured in
+`doc/images/roc_top_4_0.png`, `roc_top_4_0_q0.png` and
+`roc_partition_4_0.png` (`make images`). Review rows G1 to G6 are in the
+design review with the run that covers each.
+
+Release 3.0 (commit `4d5ff4a`, RTL frozen since `c0ed689`, run 017;
+released in run 018, `runs/018_release_3_0.rst`) is signed off in every
+mode on one layout; its figures are those of the targets table above.
 
 Release 3.0.1 (commit `43cad7f`, run 019, `runs/019_release_3_0_1.rst`;
 its sign-off and release runs are of `5f47f37`, which differs in the
@@ -294,10 +351,62 @@ What is closed, with the run that closed it:
   breakdown by unit, role and register group, and the levers for the
   next base revision (run 020). Review rows P1 to P3 are in the design
   review.
+- Release 4.0: whole bank words from holding registers, clock gates in
+  the hubs on each partition's three clocks and on the register groups
+  that hold their value at both levels, each gated register keeping its
+  own load condition; the levers judged one at a time on routed
+  layouts (run 021), two more tried and not taken (SRAM clock gates,
+  lane operand isolation); the power targets as sign-off goals on every
+  point, all met; the clock trees built again behind the gates, with
+  insertion and skew within their budgets; the gating checks
+  (`make gating-compare`, `make gating-check`, each seen to fail on a
+  planted late enable by `make check-gating-fault`) and the four-state
+  check of every gate's enable (`make sim-xcheck-gates`); the proofs
+  following the gated RTL; spare groups placed again and the spare
+  reach list renewed; views, power points and simulations with delays
+  of the new layouts (runs 022 and 023). Review rows G1 to G6 are in
+  the design review.
 
 What is open or weaker than it reads:
 
-- Mutant survivors at the top: 95 (`ped_req` cut to one cycle) is
+- Release 4.0, utilization: the partition is filled to 55.91% at
+  release 3.0's outline against 54.0 +- 0.5%. Lever 1's holding
+  registers and the kept load conditions add about 15,000 um2 against
+  4,100 um2 of headroom, the outline cannot grow inside the locked
+  die-area goals, and three attempts to pay the cells back saved about
+  2,000 um2 (run 022). The partition's utilization fault and the top's
+  level check stand in `signoff/pending`, so both sign-off runs end
+  `SIGNOFF OPEN` and a run with `--release` fails on them.
+- Release 4.0, flat timing at 160 MHz: the top's flat `func160` setup
+  misses by 0.273 ns from `scan_in[2]` to the scan input of partition
+  0's first chain register, a path that matters only in shift (flat
+  shift setup +8.181 ns); the hierarchical sign-off passes
+  (+0.167 ns). The top was not laid out again for it.
+- Release 4.0, mutants at the top: 26 of 30 against 28 of 30 in release
+  3.0.2, on a new sample. Two survivors only cost power (a hub gate's
+  enable held high), and `make gating-check` catches them as a hub gate
+  open in the idle window; the lost reset of the core synchronizer and
+  the stuck sum bit of the read control are proved by `make
+  prove-mutants` and `make prove-survivors`; the control survivor, a
+  lane CRC's kept load condition held high, changes nothing while its
+  gate works, and with the gate open it is the CRC update held high,
+  which `make prove-survivors` proves unable to change the design
+  (top104). The handshake checker catches a cut `ped_req`, a control
+  survivor of run 022 that run 023's sample set aside.
+- Release 4.0, the gating checks run on the RTL with Verilator, which
+  starts every register at 0: the trace file sets the hubs' last reset
+  stage to 1 at time 0 so that the bench's first reset reaches the
+  gated registers with an asynchronous clear (a zero-delay artifact;
+  silicon and a four-state simulator clear them without a clock). The
+  checks cover `LANES` = 4 and seed 1.
+- Release 4.0, enable paths: the hub gates' and the `ratio` gate's
+  enables hold 0.13 to 0.17 ns of setup at 160 MHz (slow, flat), the
+  thinnest new paths; a hub gate's enable is timed against the tap's
+  early clock after a run across the block.
+- Release 4.0, the bench's corner-turn margin counts the first write of
+  a row at edge 7, as release 3.0 made it, and prints 11; the margin of
+  release 4.0's schedule is 15 edges (Specification, section 3.4).
+- Mutant survivors at the top up to release 3.0.2: 95 (`ped_req` cut to one cycle) is
   caught by the project's handshake checker at the partitions' ports
   (`make check-handshake`), which sign-off's bench may not hold; up to
   release 2.1 sign-off counted it as a survivor, and on release 3.0's
@@ -395,8 +504,8 @@ What is open or weaker than it reads:
   registers change at about half their edges and the pedestal registers
   rarely. The idle window lies while an answered SWAP is still pending,
   and each readout window holds one acknowledged shadow write. The
-  levers of the Specification, section 12.7, are estimates; none was
-  tried.
+  levers of the Specification, section 12.7, were estimates; release
+  4.0 measured those it took (section 13.7).
 - Sign-off's power check reads a hardened block's clock period from the
   copy that reports last in the bench, the bench's own fifth partition,
   which stood still in the top's workload, so the partition's power
@@ -422,16 +531,17 @@ What is open or weaker than it reads:
   unknown. The lane clips a negative difference to 0 whatever the
   pedestal, but not an unknown one. With the pedestal table filled at
   time 0 the run passes on both releases. `tools/README.rst` gives the
-  runs. The four-state check `sim-xcheck` still runs the kit's divider
-  flop, and the bench's runs are those of Verilator, as sign-off's.
+  runs. The four-state check `sim-xcheck` ran the kit's divider flop up
+  to release 3.0.2 and runs the bench's own from release 4.0 on; the
+  bench's runs are those of Verilator, as sign-off's.
 - `make sim-xcheck-gates` binds a checker into every clock gate of the
   four-state bench and fails on an enable or test enable that is
   unknown at a rising clock edge after reset (`make
   check-xcheck-gates-fault` shows it failing). That bench starts no
-  burst and writes no pedestal, so in release 4.0 the 112 gates inside
-  the partitions never see a clock edge after reset and are not
-  judged. The checker lists such a gate if its enable is unknown at the
-  end of the run, and none is.
+  burst and writes no pedestal, so the gates inside the partitions see
+  a clock edge only while the hubs hold them in reset, and their
+  enables are judged on few edges. The checker lists a gate if its
+  enable is unknown at the end of the run, and none is.
 - The layouts move with small changes of the constraints (0.2 ns of
   `scan_in` budget moved the top's ECO-stage slack by 0.5 ns in a
   trial of run 017).
