@@ -50,7 +50,8 @@ check-power-points: power-point-files
 # partition's macro power, since sign-off takes a block's own run only
 # where the whole run passed. Each run judges its point's goals too
 # (release 4.0's power targets), with the placement check for the
-# die-area goals that the limits hold.
+# die-area goals that the limits hold and, at the top, the bench for
+# its throughput and latency goals.
 power-points:
 	@failed=""; \
 	for point in $(POWER_POINTS); do \
@@ -60,7 +61,7 @@ power-points:
 	  python3 scripts/power_points.py --top-point signoff/power/roc_top.$$point.toml \
 	    --partition-report $(POINTS_OUT)/$$point/roc_partition/report.json \
 	    --out $(POWER_BUILD)/runs/roc_top.$$point.toml || failed="$$failed partition-power:$$point"; \
-	  signoff run signoff/roc_top.toml --only placement,power,ir,goals -D run_name=roc_top_$$point \
+	  signoff run signoff/roc_top.toml --only placement,bench,power,ir,goals -D run_name=roc_top_$$point \
 	    -D power_point=$(POWER_BUILD)/runs/roc_top.$$point.toml \
 	    --out $(POINTS_OUT)/$$point/roc_top -j $(THREADS) || failed="$$failed roc_top:$$point"; \
 	done; \
