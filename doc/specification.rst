@@ -1941,6 +1941,18 @@ register group.
   to change the design.
 - The bench's corner-turn margin counts the first write at edge 7 and
   so prints 11; the margin is 15.
+- The gated-against-open comparison differs in 7 of 34 runs at a
+  partition's own ``row_data`` after a burst's end or a reset: the hub
+  gates close one ``clk_word`` edge before the output register takes
+  its idle value (upper half 0, Interface, section 7), so the upper
+  half keeps an even word while ``row_valid`` is low. The framer reads
+  ``row_data`` only with ``row_valid``, and the block's ports and SRAM
+  writes are equal in every run; a few cycles of tail on the burst flag
+  would mend it.
+- The simulations with delays: the planted reset fault at 6.25 ns
+  (slow), calibrated on release 3.0's layout, gives no failing
+  violation on release 4.0's, and the scan shift with delays did not
+  run in the release (run 023).
 - Glitch power, the SRAM addition as one mean figure on the clock pin
   only, and the workload's few pedestals and random data stay as in
   section 12.6.

@@ -59,4 +59,5 @@ Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     
 022  both       sign-off         +0.350  0      +0.072  0         0    164,390  cf31657: utilization fault, handshake core_reset
 023  both       sign-off         +0.167  0      +0.071  0         0    164,390  clean clone (3b48798): both OPEN (utilization)
 023  both       power points     ---     ---    ---     ---       ---  ---      14 points, every goal met, drops < 0.53%
+023  both       release          +0.167  0      +0.071  0         0    ---      3dfe00d: both FAIL --release (open), gatesim 27/28
 ===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

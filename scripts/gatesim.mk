@@ -128,7 +128,7 @@ check-scan-shift-sdf:
 gatesim-runs: $(GATESIM_VERDICTS)
 
 gatesim:
-	@$(MAKE) --no-print-directory -k -j $(GATESIM_JOBS) gatesim-runs; status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -k -j $(GATESIM_JOBS) gatesim-runs || status=$$?; \
 	$(MAKE) --no-print-directory check-scan-shift-sdf > $(GATESIM)/scan.log 2>&1 || status=1; \
 	grep -h "^scan shift with delays\|^simulation" $(GATESIM)/scan.log; \
 	{ printf "run\texpect\tbench\tviolations\tby_list\tby_window\tfailing\tseconds\tresult\tnotes\n"; \

@@ -219,7 +219,7 @@ design to reach a size.
 
 ## Status
 
-Release 4.0's figures are recorded at the commit after `3e1a30b` (RTL frozen since
+Release 4.0's figures are recorded at commit `3ca296f` (RTL frozen since
 `9aeb05d`; the levers judged one at a time in run 021, the passes up to
 the freeze in run 022, and the release run from a clean clone of
 `3b48798` in run 023, `runs/023_release_4_0.rst`). Both levels are
@@ -241,9 +241,16 @@ passes. The worst slacks from sign-off (run 023) are listed below.
 | Power / static drop, block at readout (typical corner) | 1.5% | 99.82 mW / 0.44% | 114.75 mW / 0.51% | --- |
 
 The power targets of release 4.0 stand as goals on `power_mw` in each
-point's sign-off configuration, and sign-off judged every one
-(run 023; Specification, section 13.8). Release 3.0.2's figures (run
-020) are the baseline.
+point's sign-off configuration, and sign-off judged every one in run
+023 (Specification, section 13.8): the main runs and the partition's
+point runs passed their goals; the top's six other point runs passed
+their power goals but failed their goals check on the bench's
+throughput and latency figures, which a run without the bench does not
+measure. From `3b455a6` on those runs take the bench (a trial on the
+idle point: goals 5 of 5). With `--release` both levels fail on the
+open utilization fault, and the top also on its release-only fault of
+the flat timing, whose clean copy needs the flat check to pass.
+Release 3.0.2's figures (run 020) are the baseline.
 
 | Point (typical corner) | Release 3.0.2 | Target | Release 4.0 |
 |---|---|---|---|
@@ -399,6 +406,20 @@ What is open or weaker than it reads:
   gated registers with an asynchronous clear (a zero-delay artifact;
   silicon and a four-state simulator clear them without a clock). The
   checks cover `LANES` = 4 and seed 1.
+- Release 4.0, simulations with delays (run 023): 27 of 28 runs as
+  expected; the planted reset fault at 6.25 ns (slow), calibrated on
+  release 3.0's layout, no longer fails on these layouts and needs a
+  new calibration, and the scan shift with delays did not run in the
+  release, since the target stopped at the failed run (its recipe now
+  runs the scan shift after a failed run).
+- Release 4.0, the gated-against-open comparison (`make
+  gating-compare`) differs in 7 of 34 runs at a partition's own
+  `row_data` while `row_valid` is low, after a burst's end or a reset:
+  the hub gates close one `clk_word` edge before the output register
+  takes its idle value, so its upper half keeps an even word, against
+  the Interface's section 7. The block's ports and every SRAM write are
+  equal in all runs; a few cycles of tail on the burst flag would mend
+  it.
 - Release 4.0, enable paths: the hub gates' and the `ratio` gate's
   enables hold 0.13 to 0.17 ns of setup at 160 MHz (slow, flat), the
   thinnest new paths; a hub gate's enable is timed against the tap's
