@@ -11,6 +11,7 @@ module roc_clock_hub #(
   input  logic       scan_en,
   input  logic       partition_enable,
   output logic       reset_n,
+  output logic       clock_run,
   output logic       clk_word,
   output logic       clk_col,
   output logic [1:0] divider_phase,
@@ -33,11 +34,23 @@ module roc_clock_hub #(
     end
   end
 
+  // Clock run: the same reset stage sampled by a register without an
+  // asynchronous clear, so it rises at reset_n's edge and falls at the
+  // first clk_core edge after rst_n is asserted. It alone clears the
+  // dividers and opens the partition gates, so their next state and
+  // enable change only at clk_core edges whatever the phase of rst_n.
+  // Its own D input changes at any time when rst_n falls; it is then
+  // the one register to settle, with a clk_core period before the
+  // dividers take it.
+  always_ff @(posedge clk_core) begin
+    clock_run <= reset_stage_n;
+  end
+
   // dividers
   // The reset clears them through the next-state logic, so no forwarded
   // phase is cut short.
-  assign word_next = reset_n & ~word;
-  assign col_next  = reset_n & (col ^ ~word);
+  assign word_next = clock_run & ~word;
+  assign col_next  = clock_run & (col ^ ~word);
 
   roc_divider_register u_word_divider (
     .clk (clk_core),

@@ -69,6 +69,7 @@ module roc_core_port (
   logic [10:0] address;
   logic        stale;
   logic        busy;
+  logic        busy_next;
   logic        end_seen;
   logic [1:0]  quarter;
   logic        all_flipped;
@@ -238,16 +239,14 @@ module roc_core_port (
 
   // Pedestal wake: raised as the port enters the wait, one cycle ahead
   // of ped_req, and held until the edge after ped_req falls, at which
-  // the partition drops ped_ack.
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      ped_wake <= '0;
-    end else begin
-      for (int q = 0; q < 4; q++) begin
-        ped_wake[q] <= (ped_enter && quarter == 2'(q))
-                     || ((state == PED_WAIT || state == PED_WRITE) && quarter == 2'(q))
-                     || ped_req[q];
-      end
+  // the partition drops ped_ack. A partition clock enable, so it has no
+  // asynchronous clear: its next state is 0 while rst_n is asserted,
+  // and it falls at the first clk_core edge after.
+  always_ff @(posedge clk_core) begin
+    for (int q = 0; q < 4; q++) begin
+      ped_wake[q] <= (ped_enter && quarter == 2'(q))
+                   || ((state == PED_WAIT || state == PED_WRITE) && quarter == 2'(q))
+                   || ped_req[q];
     end
   end
 
@@ -261,21 +260,24 @@ module roc_core_port (
   end
 
   // burst status
+  assign busy_next = start_take | (busy & (end_toggle == end_seen));
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       busy     <= 1'b0;
       end_seen <= 1'b0;
     end else begin
       end_seen <= end_toggle;
-      if (start_take) begin
-        busy <= 1'b1;
-      end else if (end_toggle != end_seen) begin
-        busy <= 1'b0;
-      end
+      busy     <= busy_next;
     end
   end
 
-  assign burst_active = busy;
+  // The burst flag as a partition clock enable: busy's next state taken
+  // by a register without an asynchronous clear, equal to busy but for
+  // falling at the first clk_core edge after rst_n is asserted.
+  always_ff @(posedge clk_core) begin
+    burst_active <= busy_next;
+  end
 
   // pedestal swap
   assign all_flipped = ped_half == {4{~active_half}};

@@ -122,9 +122,17 @@ module roc_ring_master (
   logic             head_done;
   logic [46:0]      response_frame;
 
-  assign push       = receive_done && receive_keep && !entry_valid[1];
-  assign lost_event = receive_done && (receive_removed || (receive_keep && entry_valid[1]));
-  assign push_frame = {receive_shift[46:44], 1'b1, receive_shift[42:0]};
+  // A READ of LOST for node 0 takes the count into its data field as it
+  // enters the queue, so removals that overtake it while it waits are
+  // not counted in its answer.
+  logic [15:0]      lost_count;
+  logic             receive_lost_read;
+
+  assign push              = receive_done && receive_keep && !entry_valid[1];
+  assign lost_event        = receive_done && (receive_removed || (receive_keep && entry_valid[1]));
+  assign receive_lost_read = receive_type == TYPE_READ && receive_dest == 4'd0 && receive_shift[31:16] == 16'h0008;
+  assign push_frame        = {receive_shift[46:44], 1'b1, receive_shift[42:16],
+                              receive_lost_read ? lost_count : receive_shift[15:0]};
 
   always_comb begin
     next_valid = entry_valid;
@@ -216,14 +224,13 @@ module roc_ring_master (
   logic [11:0] hold_ratio;
   logic [3:0]  hold_lat;
   logic        stale;
-  logic [15:0] lost_count;
   logic [15:0] local_read;
 
   always_comb begin
     if (address_id) begin
       local_read = 16'hB0C1;
     end else if (address_lost) begin
-      local_read = lost_count;
+      local_read = head_data;
     end else begin
       case (head_addr[2:0])
         3'd1:    local_read = {5'd0, hold_rows};

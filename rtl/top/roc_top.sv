@@ -37,6 +37,7 @@ module roc_top (
   logic            ring_reset_n;
   logic [4:0]      hub_stage_n;
   logic [4:0]      hub_reset_n;
+  logic [4:0]      hub_clock_run;
   logic [4:0]      hub_clk_word;
   logic [4:0]      hub_clk_col;
   logic [4:0][1:0] divider_phase;
@@ -51,9 +52,11 @@ module roc_top (
   // Partition Q's clocks run while a burst is active, while the core
   // port writes a shadow pedestal of quarter Q, and while the partition
   // is held in reset, so that a reset that cuts a burst or a pedestal
-  // write short reaches the partition with its clocks running, as it
-  // always did.
-  assign partition_enable = {1'b0, {4{burst_active}} | ped_wake | ~hub_reset_n[3:0]};
+  // write short reaches the partition with its clocks running. Every
+  // term is a register without an asynchronous clear (the core port's
+  // burst_active and ped_wake, hub Q's clock_run), so the gates' enable
+  // changes only at clk_core edges, also when rst_n is asserted.
+  assign partition_enable = {1'b0, {4{burst_active}} | ped_wake | ~hub_clock_run[3:0]};
   assign gate_test        = scan_en | test_mode;
 
   roc_clock_mux u_ring_clock_mux (
@@ -82,6 +85,7 @@ module roc_top (
     .scan_en            (scan_en),
     .partition_enable   (partition_enable[0]),
     .reset_n            (hub_reset_n[0]),
+    .clock_run          (hub_clock_run[0]),
     .clk_word           (hub_clk_word[0]),
     .clk_col            (hub_clk_col[0]),
     .divider_phase      (divider_phase[0]),
@@ -100,6 +104,7 @@ module roc_top (
     .scan_en            (scan_en),
     .partition_enable   (partition_enable[1]),
     .reset_n            (hub_reset_n[1]),
+    .clock_run          (hub_clock_run[1]),
     .clk_word           (hub_clk_word[1]),
     .clk_col            (hub_clk_col[1]),
     .divider_phase      (divider_phase[1]),
@@ -118,6 +123,7 @@ module roc_top (
     .scan_en            (scan_en),
     .partition_enable   (partition_enable[2]),
     .reset_n            (hub_reset_n[2]),
+    .clock_run          (hub_clock_run[2]),
     .clk_word           (hub_clk_word[2]),
     .clk_col            (hub_clk_col[2]),
     .divider_phase      (divider_phase[2]),
@@ -136,6 +142,7 @@ module roc_top (
     .scan_en            (scan_en),
     .partition_enable   (partition_enable[3]),
     .reset_n            (hub_reset_n[3]),
+    .clock_run          (hub_clock_run[3]),
     .clk_word           (hub_clk_word[3]),
     .clk_col            (hub_clk_col[3]),
     .divider_phase      (divider_phase[3]),
@@ -154,6 +161,7 @@ module roc_top (
     .scan_en            (scan_en),
     .partition_enable   (partition_enable[4]),
     .reset_n            (hub_reset_n[4]),
+    .clock_run          (hub_clock_run[4]),
     .clk_word           (hub_clk_word[4]),
     .clk_col            (hub_clk_col[4]),
     .divider_phase      (divider_phase[4]),
