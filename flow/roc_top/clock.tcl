@@ -234,7 +234,12 @@ set core_leaves  [dict create]
 foreach iterm $core_loads {
   set inst [$iterm getInst]
   set name [$inst getName]
-  if {[regexp {^u_hub([0-4])\.} $name -> hub]} {
+  # The clock run register goes on the hub's leaf branch: the tap has
+  # no load to spare, and its paths to the dividers and gates have
+  # nearly a period of slack.
+  if {[regexp {^u_hub([0-4])\.clock_run} $name -> hub]} {
+    dict lappend core_leaves $hub $iterm
+  } elseif {[regexp {^u_hub([0-4])\.} $name -> hub]} {
     dict lappend hub_loads $hub $iterm
   } elseif {[[$inst getMaster] isBlock]} {
     dict set core_pins [regsub {^u_partition} $name ""] $iterm
