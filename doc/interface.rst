@@ -307,17 +307,17 @@ Bits   Name   Meaning
 
 The frame types are listed below.
 
-====  ============  =============================================================
+====  ============  ===============================================================================
 Type  Name          Meaning
-====  ============  =============================================================
+====  ============  ===============================================================================
 0     ``EMPTY``     free slot; every other field is zero
 1     ``WRITE``     write ``data`` to ``addr`` of node ``dest``
 2     ``READ``      read ``addr`` of node ``dest``
-3     ``ACK``       access done; ``data`` holds the read value or the written one
+3     ``ACK``       access done; ``data`` holds the read value or, for a write, the request's data
 4     ``ERROR``     access refused or address unknown; ``data`` is zero
-5     ``NOT_EXEC``  node 0 only: the core was in reset; nothing was done
-6, 7  reserved      removed by the master like any other unexpected frame
-====  ============  =============================================================
+5     ``NOT_EXEC``  node 0 only: the core was in reset; ``data`` is zero
+6, 7  reserved      reserved; handled as section 3.3 gives
+====  ============  ===============================================================================
 
 3.3 Master behaviour
 --------------------
@@ -341,10 +341,13 @@ Frame received on ``ring_in``        Action
 ===================================  ============================================================
 
 A frame to be sent waits in a queue of two frames and takes the next
-slot; a slot with nothing to send goes out ``EMPTY``. A frame that
-arrives with the queue full is removed and counted in ``LOST``. An
-access to node 0 that needs the core (section 4) is sent only once the
-core has answered; its slot goes out ``EMPTY`` meanwhile.
+slot that starts at least 6 ``clk_ring`` cycles after the frame's last
+bit. A slot that starts sooner may or may not take it. A slot with
+nothing to send goes out ``EMPTY``. A frame leaves the queue as its slot
+starts. A frame that arrives with the queue full is removed and counted
+in ``LOST``. An access to node 0 is carried out when it reaches the head
+of the queue. One that needs the core (section 4) is sent only once the
+core has answered, and its slot goes out ``EMPTY`` meanwhile.
 
 3.4 Timing
 ----------
@@ -363,15 +366,15 @@ Node 0 has the registers below. Holding registers are in the ring's own
 domain and can be read and written at any time. Core registers need the
 core: while it is in reset an access to them is answered ``NOT_EXEC``.
 After release the ring side sees the core ready within three
-``clk_ring`` cycles (section 6.1); an access taken up in that window is
-answered either ``NOT_EXEC`` or executed, and every later one is
-executed. A write to a
-read-only address, a read of a write-only one and an unlisted address
-are answered ``ERROR``.
+``clk_ring`` cycles (section 6.1). An access that reaches the head of the
+queue in that window is answered either ``NOT_EXEC`` or executed, and
+every later one is executed. A write to a read-only address, a read of a
+write-only one and an unlisted address are answered ``ERROR``, also while
+the core is in reset.
 
-=====================  =======  =======  ==========  =========================================
+=====================  =======  =======  ==========  ============================================================
 Address                Name     Access   Reset       Content
-=====================  =======  =======  ==========  =========================================
+=====================  =======  =======  ==========  ============================================================
 ``0x0000``             ID       R        ``0xB0C1``  block identifier
 ``0x0001``             ROWS     RW hold  ``0x0100``  rows per frame, 1 to 1024 (bits 10:0)
 ``0x0002``             FRAMES   RW hold  ``0x0001``  frames per burst, 1 to 65535
@@ -381,18 +384,23 @@ Address                Name     Access   Reset       Content
 ``0x0010``             START    W core   none        start a burst with the holding registers
 ``0x0011``             SWAP     W core   none        request a pedestal swap at the next frame
 ``0x0020``             STATUS   R core   below       burst and pedestal status
-``0x0021``             FRAME    R core   ``0``       frame number of the row being captured
-``0x0022``             ROW      R core   ``0``       row number of the row being captured
+``0x0021``             FRAME    R core   ``0``       frame number of the last row whose conversion 0 was
+                                                     captured, held after the burst
+``0x0022``             ROW      R core   ``0``       row number of the last row whose conversion 0 was
+                                                     captured, held after the burst
 ``0x0031``             WROWS    R core   ``0x0100``  working copy of ROWS
 ``0x0032``             WFRAMES  R core   ``0x0001``  working copy of FRAMES
 ``0x0033``             WRATIO   R core   ``0x0100``  working copy of RATIO
 ``0x0034``             WLAT     R core   ``0x0004``  working copy of LAT
 ``0x1000``-``0x17FF``  PED      W core   none        shadow pedestal, below
-=====================  =======  =======  ==========  =========================================
+=====================  =======  =======  ==========  ============================================================
 
-Holding values outside their range are stored as written and clipped
-when a burst starts: 0 counts as 1, ROWS above 1024 as 1024, and LAT
-below 2 as 2.
+Bits outside a field are not stored and read as 0. Holding values
+outside their range are stored as written and clipped when a burst
+starts: ROWS and FRAMES of 0 count as 1, ROWS above 1024 as 1024, and
+LAT below 2 as 2. WROWS to WLAT hold the clipped values. A READ of LOST
+is answered with the number of frames removed before the READ arrived,
+even where later ones are removed while it waits in the queue.
 
 4.2 STATUS
 ----------
@@ -417,11 +425,23 @@ accepted START.
 ---------
 
 An accepted START copies the holding registers into the working copy
-(``cfg_*``) and starts a burst of FRAMES frames of ROWS rows at the next
-row boundary of the sequencer. START is refused with ``ERROR`` while
+(``cfg_*``), and the sequencer starts a burst of FRAMES frames of ROWS
+rows at the next ``clk_col`` edge. START is refused with ``ERROR`` while
 ``busy`` is 1, and the working copy is then unchanged. The working copy
 is used by the sequencer, the lanes and the framer, and changes only at
 an accepted START.
+
+With nothing ahead of the START in the queue and no core access under
+way, the delay from the ``clk_ring`` edge that samples the START frame's
+last bit to the start of cycle 0 of the burst's first row at
+``array_ctl`` is 4 ``clk_ring`` cycles plus 12 to 16 ``clk_core``
+cycles, which is 486 ns to 514 ns at 140 MHz and 475 ns to 500 ns at
+160 MHz. The ring side raises its request 4 ``clk_ring`` cycles after
+that edge. The core's synchronizer samples it at the next ``clk_core``
+edge, the core accepts the START 3 cycles later, the sequencer starts at
+the next ``clk_col`` edge, 1 to 4 cycles after that, and ``array_ctl``
+follows 8 cycles later. A synchronizer that resolves late adds one
+``clk_core`` cycle.
 
 4.4 Pedestals and SWAP
 ----------------------
@@ -461,7 +481,9 @@ buffer write against buffer read       never on one bank: a row is read from one
                                        while the next is written into the other (section 6)
 ring access against ``rst_n``          core registers answer ``NOT_EXEC``; an access that was
                                        under way is answered ``NOT_EXEC`` and not executed
-                                       after the reset
+                                       after the reset; a pedestal write that the core had
+                                       completed may be answered ``NOT_EXEC`` and still be
+                                       written
 ring access against ``ring_rst_n``     the access in progress is abandoned by the ring; a core
                                        action that the core had already taken (a table write)
                                        completes with the address and data that the core
@@ -507,10 +529,12 @@ pipeline stages. While it is asserted:
 - the dividers are cleared, ``clk_word`` and ``clk_col`` stop low, and
   ``clk_word_out`` and ``clk_col_out`` are low;
 - every ``clk_core``, ``clk_word`` and ``clk_col`` register that holds
-  state is cleared: the burst stops, ``array_ctl`` and ``lane_data`` are
-  0, the buffers hold no rows, ``busy`` and ``swap_pending`` are 0 and the
-  active half is 0 (releases 1.1 and later send the idle word from the
-  first rising edge of ``clk_word_out`` after the release, section 1.4);
+  state is cleared, except each partition's ``row_data`` output register
+  and the low-half register behind it (section 7): the burst stops,
+  ``array_ctl`` and ``lane_data`` are 0, the buffers hold no rows,
+  ``busy`` and ``swap_pending`` are 0 and the active half is 0
+  (releases 1.1 and later send the idle word from the first rising edge
+  of ``clk_word_out`` after the release, section 1.4);
 - the core registers answer ``NOT_EXEC``;
 - the ring domain keeps running: holding registers, ``LOST``, ``stale``
   and frames in flight are kept, and frames for other nodes pass on.
@@ -589,10 +613,15 @@ other row waits. After ``row_start`` is launched at ``clk_word`` edge
 *W*, word *n* (0 to 63) of the row is on ``row_data``, with
 ``row_valid`` high, from edge ``W + 6 + 2n`` (``clk_core`` edges).
 While ``row_valid`` is low, ``row_data[63:32]`` is 0 and
-``row_data[31:0]`` keeps word 126 of the last row read (0 after
-reset). The buffers are not cleared by ``rst_n``, so a row that is
-read after a reset returns its slot's old contents for every column that
-was not written since the release.
+``row_data[31:0]`` keeps word 126 of the last row read, also through
+``rst_n``, and is unknown after power-up. A reset that cuts a read
+short can leave the last words read on both halves until the next row
+is read. In the block, after ``rst_n``, conversions come only from a row
+that carries ``seq_burst_first``, because the sequencer is reset with the
+partitions. The buffers are not cleared by ``rst_n``, so where
+conversions go on through a reset (a partition driven alone), a row
+that is read after the release returns its slot's old contents for
+every column that was not written since.
 ``ped_req`` is a four-phase handshake: the partition copies column, gain
 and data in the cycle it first sees ``ped_req`` high, writes the table in
 the next free cycle, then raises ``ped_ack``; the requester lowers

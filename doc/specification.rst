@@ -88,10 +88,16 @@ arrival. A hub holds two divider registers clocked from its trunk tap:
 - ``word`` toggles on every ``clk_core`` edge;
 - ``col`` toggles on every edge at which ``word`` is 0.
 
-Both are cleared synchronously, through their next-state logic, by the
-hub's reset, so their outputs change only on ``clk_core`` edges and
-every high or low phase lasts at least one ``clk_core`` period. After
-release they rise together at the first ``clk_core`` edge, and then
+Both are cleared through their next-state logic by the hub's
+``clock_run`` register, which samples the hub's reset stage and has no
+asynchronous clear. Their inputs and outputs therefore change only on
+``clk_core`` edges, also when ``rst_n`` falls, and every high or low
+phase lasts at least one ``clk_core`` period. ``clock_run`` is the one
+register of the hub whose input follows the assertion of ``rst_n`` at
+any time, and it has a ``clk_core`` period to settle before the dividers
+take it. It rises at the edge at which the hub's ``reset_n`` rises, and
+falls at the first edge after ``rst_n`` falls. After release the
+dividers rise together at the first ``clk_core`` edge, and then
 every rising edge of ``clk_col`` is a rising edge of ``clk_word``. A
 clock multiplexer after each divider selects ``clk_core`` when
 ``test_mode`` is 1, and the generated clocks are declared at the
@@ -194,10 +200,13 @@ word is written once, whole: the samples of an even ``k`` wait in the
 holding register of their dispatch cycle (four registers of two
 16-bit halves), and the write of ``k + 1`` in the same dispatch cycle,
 one conversion later, takes them as bits 15:0 with every mask bit set
-(section 13.2). A reset empties the holding registers; an odd write
-whose even conversion fell into the reset finds its register empty and
-writes bits 31:16 alone, so the bank then holds what release 3.0's
-half-word writes would have left in it.
+(section 13.2). A reset empties the holding registers. An odd write
+whose even conversion fell into the reset then finds its register empty
+and writes bits 31:16 alone, leaving bits 15:0 of the word as they were.
+That needs a partition driven alone, whose conversions go on through
+the reset. In the block the sequencer is reset with the partitions, so
+after a reset a partition sees conversions only from a new burst's
+first row (Interface, section 7).
 While row ``w`` is written into one pair, row ``w - 1`` is read from
 the other, so no bank ever sees a read and a write in one cycle.
 
@@ -1671,11 +1680,14 @@ A flag beside each holding register, cleared by reset and set with
 every load, marks it full. An odd write whose register is empty (its
 even conversion fell into a reset, which flushes the dispatch pipeline)
 takes bits 31:16 alone under the mask, so that the bank holds what
-release 3.0's half-word writes would have left in it (the bench's
-``partition_reset`` run reads such a row). The mask's low half is then
-driven by that flag; its high half is tied high. A reset short enough
-to fall between the even and the odd write of one word, which the
-Interface's 400 ns minimum excludes, would lose the even half.
+release 3.0's half-word writes would have left in it. The mask's low
+half is then driven by that flag; its high half is tied high. Such a
+write needs a partition driven alone, whose conversions go on through
+the reset, as in the partition bench's ``partition_reset`` run, which
+reads such a row. In the block no conversion follows a reset before a
+new burst's first row (section 3.3). A reset short enough to fall
+between the even and the odd write of one word, which the Interface's
+400 ns minimum excludes, would lose the even half.
 
 13.3 Partition clock gates
 --------------------------
@@ -1688,28 +1700,35 @@ Q, the lane registers) and the forwarded ``clk_word_out[Q]`` and
 ``clk_col_out[Q]`` stay free, so the forwarded clocks run between bursts
 while the partition's clocks stop.
 
-The enable of hub Q's three gates is ``busy | ped_wake[Q]``, both
-registers of the core port on an ungated leaf of the top's tree, or
-the partition's own reset (hub Q's ``reset_n`` low):
+The enable of hub Q's three gates is
+``burst_active | ped_wake[Q] | ~clock_run[Q]``. The three terms are
+registers on ungated leaves of the top's tree with no asynchronous
+clear, so the enable changes only at ``clk_core`` edges, also when
+``rst_n`` falls at any time, and never inside a gate's setup or hold
+window:
 
-- ``busy``, the burst flag, rises at the ``clk_core`` edge that accepts a
-  START and falls once the framer control's ``end_toggle`` reports the
-  burst's last CRC word. With the array latency clipped to at least 2,
-  the partition's clocks run at least two ``clk_col`` edges before the
-  burst's first valid capture.
+- ``burst_active`` takes the next state of the core port's burst flag
+  ``busy``, so it equals ``busy`` but falls at the first edge after
+  ``rst_n`` falls. ``busy`` rises at the ``clk_core`` edge that accepts
+  a START and falls once the framer control's ``end_toggle`` reports
+  the burst's last CRC word. With the array latency clipped to at least
+  2, the partition's clocks run at least two ``clk_col`` edges before
+  the burst's first valid capture.
 - ``ped_wake[Q]`` rises as the core port enters its pedestal wait for
   quarter Q, one cycle before ``ped_req[Q]`` rises, and falls at the
   edge after ``ped_req[Q]`` falls, at which the partition drops
   ``ped_ack``. The partition's staging registers thus see their load
   edge in the cycle in which ``ped_req`` is first seen.
-
-- While hub Q holds its partition in reset, the gates stay open, so a
-  core reset that cuts a burst or a shadow write short reaches the
-  partition with its clocks running, as in release 3.0 (the project's
-  handshake checker at the partition's ports saw ``ped_req`` fall
-  before ``ped_ack`` in the ``core_reset`` run when the clocks stopped
-  with the reset; run 022). The gates close at the edge that releases
-  the reset, unless a burst or a wake holds them open.
+- ``clock_run[Q]`` (section 2.1) is low while hub Q holds its partition
+  in reset, so the gates stay open and a core reset that cuts a burst
+  or a shadow write short reaches the partition with its clocks
+  running (with the clocks stopped by the reset, the project's handshake
+  checker at the partition's ports sees ``ped_req`` fall before
+  ``ped_ack`` in the ``core_reset`` run). The gates open at the first
+  edge after ``rst_n`` falls, and close at the edge that releases the
+  reset unless a burst or a wake holds them open. When the core port
+  takes the fall one edge before hub Q, the gates skip one whole
+  ``clk_core`` cycle during a burst; they never pass a short pulse.
 
 A pending swap is not a term: it is taken only at a row start inside a
 burst, when the gates are open, and no shadow write is accepted while
@@ -1727,8 +1746,8 @@ that loads under the same condition.
 ========================================  ===============================  ==============================================
 Group (gate)                              Enable                           Read while the gate is closed
 ========================================  ===============================  ==============================================
-Partition Q (hub Q, three gates)          ``busy | ped_wake[Q]``, or       none: the partition is quiescent (no marker,
-                                          the partition in reset           ``ped_req`` or ``row_start`` at its inputs, no
+Partition Q (hub Q, three gates)          ``burst_active | ped_wake[Q]``,  none: the partition is quiescent (no marker,
+                                          or the partition in reset        ``ped_req`` or ``row_start`` at its inputs, no
                                                                            work in flight), and every hub gate is closed
                                                                            in the ``workload`` idle window
 Holding register *j* (``u_hold_gate``)    even conversion's write, slot    by the odd write of slot *j*: halves and
@@ -1753,7 +1772,18 @@ Capture numbers (``u_capture_gate``)      ``seq_row_first``                alway
 
 Release 3.0's gates stay: the lanes' input and stage gates and the
 output stage's low-half gate, whose registers now keep their load
-condition too. The lane registers at the top are not gated: their clock
+condition too.
+
+The enables of the group gates come from registers that ``rst_n``
+clears asynchronously, so they can move at any time when it falls, and
+a gate can then pass a short pulse. Each such pulse reaches only
+registers held in that same reset, or registers whose value no reader
+uses after it: the holding, read and staging registers of a cut burst
+or write, and a response that was never acknowledged. The output
+stage's low half moves only if the reset cuts a row read, and it keeps
+its value through a reset in idle (Interface, section 7). The hub
+gates, whose clocks reach every register and SRAM of a partition, have
+enables that change at clock edges alone (section 13.3). The lane registers at the top are not gated: their clock
 arrival sets the lane outputs' hold at the serializers (section 6.3).
 Operand isolation in the lanes and gates on the SRAM clocks were not
 taken (section 13.7).
