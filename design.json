@@ -77,7 +77,8 @@
       "+test=idle_word",
       "+test=burst_tail",
       "+test=tail_reset",
-      "+test=late_request"
+      "+test=late_request",
+      "+test=lost_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -71,6 +71,8 @@ module roc_tb;
   int      ring_delay    = 3;
   int      host_window   = 2;
   real     watchdog_us   = 4000.0;
+  // cycles from the queued READ of LOST to the next slot in lost_order
+  int      lost_gap      = 54;
 
   // Pin timing, for netlists with delays. The insertion delays and
   // reset paths come from static timing for each corner.
@@ -1728,6 +1730,11 @@ module roc_tb;
   int          absent_passes = 0;
   int          slot_error_count = 0;
 
+  // frames off ring_out, kept while a test records them
+  bit          slot_log_on = 1'b0;
+  ring_frame_t slot_log_frame[$];
+  longint      slot_log_cycle[$];
+
   always @(posedge clk_ring) begin
     longint  cycle;
     realtime edge_time;
@@ -1810,6 +1817,10 @@ module roc_tb;
       if (frame.kind > KIND_NOT_EXEC) fail($sformatf("reserved type sent: %s", frame_text(frame)));
     end
     if (frame.kind != KIND_EMPTY && frame.dest == ABSENT_NODE) absent_passes++;
+    if (slot_log_on && frame.kind != KIND_EMPTY) begin
+      slot_log_frame.push_back(frame);
+      slot_log_cycle.push_back(rx_start_cycle);
+    end
 
     frame = other_node(1, frame);
     entry = new();
@@ -4200,6 +4211,136 @@ module roc_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // LOST read queued while a removal overtakes it
+  // ---------------------------------------------------------------
+
+  // A READ of LOST waits behind a write for node 5 while a frame with lap
+  // set is removed, and must answer the count at its own arrival.
+  localparam int FAR_NODE    = 5;
+  localparam int FAR_SOURCE  = 3;
+  localparam int ORDER_READ  = 4;
+  localparam int ORDER_LAP   = 5;
+
+  task automatic lost_order_round(int slot_gap);
+    ring_request frames[6];
+    ring_frame_t sent;
+    ring_frame_t answer;
+    longint      start[6];
+    longint      push[6];
+    longint      leave[6];
+    longint      first;
+    longint      slot;
+    int          queue[$];
+    int          ahead;
+    int          removed_full;
+    int          removed_before;
+    int          expected_count;
+    int          index;
+    logic [15:0] expected;
+
+    wait_host_idle();
+    wait_ring(4 * RING_SLOT_CYCLES);
+
+    // the READ is queued slot_gap cycles before a slot starts
+    first = ring_free_cycle(3);
+    start[ORDER_READ] = first + ORDER_READ * (RING_FRAME_BITS + 1);
+    start[ORDER_READ] += ((last_slot_cycle - start[ORDER_READ] - QUEUE_CYCLES - slot_gap) % RING_SLOT_CYCLES
+                          + RING_SLOT_CYCLES) % RING_SLOT_CYCLES;
+    for (int k = 0; k < 6; k++) begin
+      start[k] = start[ORDER_READ] + (k - ORDER_READ) * (RING_FRAME_BITS + 1);
+      push[k]  = start[k] + QUEUE_CYCLES;
+    end
+
+    for (int k = 0; k < ORDER_READ; k++) begin
+      frames[k] = loose_frame(KIND_WRITE, 1'b0, FAR_NODE, 16'h0040 + 16'(k), 16'h5A50 + 16'(k),
+                              $sformatf("write %0d to node 5", k));
+      frames[k].frame.src = 4'(FAR_SOURCE);
+    end
+    frames[ORDER_READ] = loose_frame(KIND_READ, 1'b0, 0, ADDR_LOST, 16'd0, "READ of LOST behind node 5");
+    frames[ORDER_READ].frame.src = 4'(FAR_SOURCE);
+    frames[ORDER_READ].frame.tag = 3'd5;
+    frames[ORDER_LAP] = loose_frame(KIND_ACK, 1'b1, 4, 16'h0040, 16'h0000, "ACK that went round");
+
+    // two-frame queue, one slot every 64 cycles, removal when full
+    removed_full = 0;
+    removed_before = 0;
+    ahead = -1;
+    slot = last_slot_cycle + RING_SLOT_CYCLES;
+    for (int k = 0; k < 6; k++) begin
+      while (slot <= push[k]) begin
+        if (queue.size() > 0) leave[queue.pop_front()] = slot;
+        slot += RING_SLOT_CYCLES;
+      end
+      leave[k] = -1;
+      if (frames[k].frame.lap || queue.size() == 2) begin
+        if (!frames[k].frame.lap) removed_full++;
+        if (k < ORDER_READ) removed_before++;
+      end else begin
+        if (k == ORDER_READ && queue.size() == 1) ahead = queue[0];
+        queue.push_back(k);
+      end
+    end
+    while (queue.size() > 0) begin
+      leave[queue.pop_front()] = slot;
+      slot += RING_SLOT_CYCLES;
+    end
+    if (ahead < 0 || leave[ORDER_READ] < 0) begin
+      fail("bench: READ of LOST not queued behind a frame for node 5");
+      return;
+    end
+    if (leave[ahead] <= push[ORDER_LAP]) begin
+      fail("bench: READ of LOST reaches the head before the lap frame is removed");
+      return;
+    end
+    expected_count = lost_expected + removed_before;
+    expected = 16'(expected_count);
+
+    slot_log_frame.delete();
+    slot_log_cycle.delete();
+    slot_log_on = 1'b1;
+    for (int k = 0; k < 6; k++) inject_request(frames[k], start[k]);
+    wait_ring_until(leave[ORDER_READ] + RING_FRAME_BITS + 2);
+    slot_log_on = 1'b0;
+    lost_expected += removed_full;
+
+    // ring_out carries the kept frames in their slots, then the answer
+    index = 0;
+    for (int k = 0; k < 6; k++) begin
+      if (leave[k] < 0) continue;
+      if (k == ORDER_READ) begin
+        sent = make_frame(KIND_ACK, 1'b1, 4'(FAR_SOURCE), 4'd0, frames[k].frame.tag, ADDR_LOST, expected);
+      end else begin
+        sent = frames[k].frame;
+        sent.lap = 1'b1;
+      end
+      if (index >= slot_log_frame.size()) begin
+        fail($sformatf("lost_order: no slot on ring_out for %s", frames[k].label));
+      end else begin
+        answer = slot_log_frame[index];
+        if (answer !== sent || slot_log_cycle[index] != leave[k])
+          fail($sformatf("lost_order: slot at cycle %0d carried %s, expected %s at cycle %0d",
+                         slot_log_cycle[index], frame_text(answer), frame_text(sent), leave[k]));
+      end
+      index++;
+    end
+    for (int i = index; i < slot_log_frame.size(); i++)
+      fail($sformatf("lost_order: unexpected frame at cycle %0d: %s", slot_log_cycle[i],
+                     frame_text(slot_log_frame[i])));
+
+    $display("BENCH: READ of LOST queued at cycle %0d behind write %0d, which left at %0d; lap frame removed at %0d; answer at %0d, expected %0d",
+             push[ORDER_READ], ahead, leave[ahead], push[ORDER_LAP], leave[ORDER_READ], expected_count);
+  endtask
+
+  task automatic test_lost_order();
+    bring_up();
+    lost_order_round(lost_gap);
+    lost_order_round(lost_gap + 2);
+    wait_host_idle();
+    wait_ring(4 * RING_SLOT_CYCLES);
+    expect_access(KIND_READ, ADDR_LOST, 0, KIND_ACK, 16'(lost_expected), 16'hFFFF);
+  endtask
+
+  // ---------------------------------------------------------------
   // rst_n released at every phase of clk_core
   // ---------------------------------------------------------------
 
@@ -4305,6 +4446,7 @@ module roc_tb;
       "burst_tail":  test_burst_tail();
       "tail_reset":  test_tail_reset();
       "late_request": test_late_request();
+      "lost_order":  test_lost_order();
       "reset_sweep": test_reset_sweep();
       "partition_workload", "partition_stall", "partition_reset": test_partition();
       "model":       bring_up();
@@ -4317,6 +4459,7 @@ module roc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("lost_gap=%d", lost_gap));
     bad_model       = $test$plusargs("bad_model");
     plant_late      = $test$plusargs("plant_late_stimulus");
     void'($value$plusargs("plant_window=%s", plant_window));
