@@ -32,7 +32,8 @@ BENCH_EXTRA  ?=
 BENCH_FILES  := $(SIM_ROOT)/tb/roc_tb_pkg.sv $(SIM_ROOT)/tb/roc_tb.sv $(BENCH_EXTRA)
 BENCH_HEADER := $(SIM_ROOT)/tb/roc_partition_bench.svh
 BENCH_TESTS  ?= workload rows config swap ring_reset core_reset both_resets ring_loop idle_word \
-                burst_tail tail_reset late_request reset_sweep partition_workload partition_stall partition_reset
+                burst_tail tail_reset late_request lost_order reset_sweep partition_workload partition_stall \
+                partition_reset
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-MODDUP \
                    -DFUNCTIONAL -j $(SIM_THREADS)
