@@ -336,7 +336,8 @@ prove-survivors:
 	python3 tb/proofs/prove_survivors.py --rtl rtl --out $(CHECKS)/survivors
 
 # Pedestal handshake at the partitions' ports: the top bench with a
-# checker bound to every roc_partition (mutant top 95, which sign-off's
+# checker bound to every roc_partition (the top mutant that cuts ped_req
+# to one cycle, control draw 96 at release 4.0.1, which sign-off's
 # bench cannot reach); at least one handshake must have been seen.
 HANDSHAKE      := $(BUILD)/tb/handshake
 HANDSHAKE_RUNS := workload rows config swap ring_reset core_reset both_resets ring_loop idle_word burst_tail tail_reset \

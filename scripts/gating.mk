@@ -127,8 +127,9 @@ gating-check: $(GATING_GATED_BUILDS)
 # on the sources as they are, and then on each copy, where each must
 # fail with a verdict that differs from the clean one in some run.
 # One cycle's delay of a hub enable is within its margin, so the hub
-# fault delays it by two.
-GATING_FAULTS ?= staging hub2
+# fault delays it by two. Partition 3's gates closed in reset change
+# no port or SRAM write, so only the group checkers judge that fault.
+GATING_FAULTS ?= staging hub2 reset3
 
 check-gating-fault:
 	@mkdir -p $(GATING)/fault; status=0; \
@@ -141,7 +142,8 @@ check-gating-fault:
 	for fault in $(GATING_FAULTS); do \
 	  copy=$(GATING)/fault/$$fault; \
 	  python3 tests/faults/gating_late_enable.py $$fault $$copy/source $(SIM_ROOT) || exit 1; \
-	  for check in gating-compare gating-check; do \
+	  case $$fault in reset3) checks="gating-check" ;; *) checks="gating-compare gating-check" ;; esac; \
+	  for check in $$checks; do \
 	    log=$$copy/$$check.log; \
 	    if $(MAKE) --no-print-directory $$check SIM_ROOT=$$copy/source GATING=$$copy \
 	         GATING_COMPARE=$$copy/compare GATING_RESULTS=$$copy/check \

@@ -116,9 +116,9 @@ build   = "python3 tests/faults/plant.py outline_wide"
 command = "make check-power-sources"
 says    = "does not span the block"
 
-# Mutant top 95 cuts ped_req to one cycle; the handshake checker at
-# the partitions' ports, which sign-off's bench cannot hold, must see
-# it.
+# The top mutant that cuts ped_req to one cycle (control draw, 96 at
+# release 4.0.1); the handshake checker at the partitions' ports, which
+# sign-off's bench cannot hold, must see it.
 [[fault]]
 name    = "ped_req_pulse"
 patch   = "tests/faults/ped_req_pulse.patch"

@@ -13,6 +13,8 @@ FAULT is one of:
   staging  the pedestal table's staging gate, one clk_core cycle late
   hub      the three partition gates of every clock hub, one cycle late
   hub2     the same, two cycles late
+  reset3   partition 3's gates without their reset term, so that they
+           close while the partition is held in reset
 """
 import shutil
 import sys
@@ -59,10 +61,16 @@ def hub_edits(cycles):
     ]
 
 
+TOP_FILE = "rtl/top/roc_top.sv"
+RESET_EDITS = [
+    ("""| ~hub_clock_run[3:0]};""", """| {1'b0, ~hub_clock_run[2:0]}};  // deliberate test bug: no reset term for partition 3"""),
+]
+
 FAULTS = {
     "staging": (STAGING_FILE, STAGING_EDITS),
     "hub": (HUB_FILE, hub_edits(1)),
     "hub2": (HUB_FILE, hub_edits(2)),
+    "reset3": (TOP_FILE, RESET_EDITS),
 }
 
 

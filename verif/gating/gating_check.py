@@ -18,7 +18,7 @@ from pathlib import Path
 
 GROUPS = ["hold0", "hold1", "hold2", "hold3", "bank_read", "staging", "pedestal_word", "transfer", "lane_input",
           "lane_stage1", "lane_stage2", "lane_stage3", "low_half", "request", "config", "response", "number", "crc",
-          "position", "line", "capture", "hub_core", "hub_word", "hub_col"]
+          "position", "line", "capture", "hub_core", "hub_word", "hub_col", "hub_reset"]
 GROUP_LINE = re.compile(r"^GATING: group (\S+), (\d+) reads compared, (\d+) errors$")
 TOTAL_LINE = re.compile(r"^GATING: (\d+) errors$")
 OPEN_LINE = re.compile(r"^GATING OPEN (\S+) (\S+) ([0-9.]+) ([0-9.]+) (\d+)$")

@@ -947,6 +947,21 @@ module roc_gating_quiet_check (
   always @(posedge clk_word) edge_seen(1, word_enable || test_enable);
   always @(posedge clk_col)  edge_seen(2, col_enable || test_enable);
 
+  // open while the partition is held in reset, from the reset's second
+  // clk_core edge on (the dividers stop, so only clk_core has edges)
+  int reset_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_n) begin
+      reset_edges = 0;
+    end else begin
+      reset_edges++;
+      count_read("hub_reset");
+      if (reset_edges >= 2 && !(core_enable || test_enable))
+        group_error("hub_reset", scope, "u_core_gate closed while the partition is held in reset");
+    end
+  end
+
   final begin
     for (int gate = 0; gate < 3; gate++) close_stretch(gate);
     print_summary();

@@ -49,8 +49,9 @@ and readers.
 
 The hub gates follow a rule of their own. `u_hubQ.g_partition` gates
 `clk_core`, `clk_word` and `clk_col` of partition Q with
-`partition_enable[Q]`, which is `burst_active` or `ped_wake[Q]`. While a
-hub gate is closed, partition Q must be quiescent. At every edge of the
+`partition_enable[Q]`, which is `burst_active`, `ped_wake[Q]` or
+`~clock_run[Q]` (the partition held in reset). While a hub gate is
+closed, partition Q must be quiescent. At every edge of the
 ungated hub clock at which the gate on that clock is closed, and outside
 the partition's reset, the inputs that the partition acts on
 (`seq_valid`, `seq_row_first`, `seq_burst_first`, `seq_swap`, `ped_req`,
@@ -62,7 +63,10 @@ work in flight are `ped_ack`, `held`, `address_read`, `address_write`,
 `word_select`, `row_valid`, `read_request` and the pending row count,
 and all must be 0. In the idle window of the `workload` run (FIGURE
 `idle_start_ns` to `idle_end_ns`) every hub gate must be closed at every
-edge.
+edge. While hub Q holds partition Q in reset, its `clk_core` gate must
+be open at every edge from the reset's second `clk_core` edge on
+(group `hub_reset`); the dividers stop in reset, so the other two
+clocks have no edges to judge.
 
 ## 2. Check 1, gated against forced open
 
@@ -139,7 +143,8 @@ takes it to the register, at a falling edge of the reset or at an edge
 that the gate passes while the reset is low. The hub checker, bound
 once for each quarter into `roc_top`, judges the quiescence rule at
 every edge of the three ungated hub clocks at which the gate is closed,
-and prints every stretch of open edges. The checkers follow the RTL in
+judges the reset rule at every `clk_core` edge in the partition's
+reset, and prints every stretch of open edges. The checkers follow the RTL in
 `SIM_ROOT`, whose sources tell the make fragment whether the holding
 registers keep a key or a full flag and whether the ratio register has
 a gate.
@@ -165,6 +170,7 @@ differs from the clean one in at least one run. The results on
 | `staging`, enable one `clk_core` cycle late | 28 runs differ, first at the first shadow write (data 0 in field 0 for 0x172 in field 1) | 28 runs, `staging` register 0 for shadow 0x1172 | fails in 28 runs |
 | `hub2`, hub enables two cycles late | 20 runs differ, first at a shadow write one cycle late (25,375.152 ns for 25,368.009 ns) | 20 runs, `hub_core` closed with `ped_req` | passes every run |
 | `hub`, hub enables one cycle late | no run changed | no run changed | passes every run |
+| `reset3`, partition 3's gates without their reset term | not run | see below | passes every run |
 
 On `cf31657` the staging registers load only under `request_take`, so
 the late gate drops the update altogether. The six runs that write no
@@ -172,7 +178,12 @@ pedestal (`ring_loop`, `late_request` and `reset_sweep` at both grades)
 see neither fault. `ped_wake` leads `ped_req` by one cycle, and the
 burst's first markers come many cycles after `busy`, so a hub enable
 one cycle late is within the design's margin and no check can see it.
-The fault test therefore delays the hub enables by two cycles. On the
+The fault test therefore delays the hub enables by two cycles.
+Without its reset term a hub gate closes while its partition is held
+in reset, which changes no port and no SRAM write, so only check 2
+judges `reset3`: in `core_reset` and `both_resets` at 7.1429 ns it gave
+1,753 and 994 errors, the first "hub_reset roc_tb.dut.u_gating_quiet3:
+u_core_gate closed while the partition is held in reset" at 10.714 ns. On the
 first cut the same faults give the same runs, except that check 1 sees
 the staging fault in the 20 top runs only, since the partition runs
 keep that gate there.
