@@ -11,8 +11,21 @@ GATESIM_JOBS     ?= 4
 GATESIM_SEED     ?= 1
 GATESIM_PERIODS  := 7.1429 6.25
 GATESIM_CORNERS  := slow fast
-GATESIM_TESTS    := rows core_reset both_resets ring_reset swap reset_sweep
+GATESIM_TESTS    := rows core_reset both_resets ring_reset swap reset_sweep assert_sweep
 GATESIM_FAULT_PERIOD := 6.25
+
+# The assertion sweep also judges the setup and hold of the dividers and
+# of the partition gates inside the reset windows. The power-up reset
+# still excuses them, because the gates' enable is unknown until its
+# registers are first clocked. Each hub's clock_run register samples the
+# reset stage, which rst_n clears at any time. It takes the assertion as
+# a synchronizer's first stage does, and the dividers and gates read it
+# a clk_core period later, so its checks are excused by name. The core
+# port's burst_active and ped_wake take the assertion in the same way
+# and are left to the reset window.
+GATESIM_VERDICT_assert_sweep := --judge-in-windows '^u_hub[0-4]\.u_(word|col)_divider\.u_flop' \
+                                --judge-in-windows '^u_hub[0-3]\.g_partition\.u_(core|word|col)_gate\.u_gate' \
+                                --excuse '^u_hub[0-4]\.clock_run' clock_run_sample
 
 # ===============================================================
 # Exclusion lists
@@ -67,7 +80,7 @@ endef
 
 $(foreach corner,$(GATESIM_CORNERS),$(foreach period,$(GATESIM_PERIODS),$(foreach test,$(GATESIM_TESTS),\
   $(eval $(call gatesim_case,$(corner).$(period).$(test),$(SDF_OUT)/roc_top.$(corner).models.sdf,$(corner),\
-    +test=$(test) +period_ns=$(period) $(GATESIM_ARGS_$(test)))))))
+    +test=$(test) +period_ns=$(period) $(GATESIM_ARGS_$(test)),$(GATESIM_VERDICT_$(test)))))))
 
 # Static timing's shortest period less 0.2 ns: every failing violation
 # lies at an endpoint that static timing lists.

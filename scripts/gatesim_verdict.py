@@ -57,12 +57,19 @@ def main():
     parser.add_argument("--checks", nargs="*", default=[], help="checks that a planted fault must fail")
     parser.add_argument("--instances", help="pattern of the instances that a planted fault must fail")
     parser.add_argument("--endpoints", help="static timing's failing endpoints (TSV with an endpoint column)")
+    parser.add_argument("--judge-in-windows", action="append", default=[], metavar="PATTERN",
+                        help="instances whose setup and hold the judge takes inside the windows too")
+    parser.add_argument("--excuse", nargs=2, action="append", default=[], metavar=("PATTERN", "REASON"),
+                        help="instances that the judge excuses by name, for the reason given")
     args = parser.parse_args()
+
+    named = [option for pattern in args.judge_in_windows for option in ("--judge-in-windows", pattern)]
+    named += [option for pattern, reason in args.excuse for option in ("--excuse", pattern, reason)]
 
     bench = bench_result(os.path.join(args.run, "run.log"))
     judge = subprocess.run([sys.executable, "scripts/tchk_judge.py", "--violations",
                             os.path.join(args.run, "violations.tsv"), "--log", os.path.join(args.run, "run.log"),
-                            "--lists", args.lists, "--out", os.path.join(args.run, "judge")],
+                            "--lists", args.lists, "--out", os.path.join(args.run, "judge")] + named,
                            capture_output=True, text=True)
     with open(os.path.join(args.run, "judge.log"), "w") as handle:
         handle.write(judge.stdout + judge.stderr)

@@ -17,8 +17,10 @@ REASONS = {"reset_sync_first", "raw_release", "sync_first", "held_word", "scan_c
 FAMILIES = {"core", "ring", "none"}
 WINDOW_KINDS = ("core_reset", "ring_reset", "test_mode")
 RESET_CHECKS = {"recovery", "removal"}
+DATA_CHECKS = {"setup", "hold"}
 
 WINDOW_LINE = re.compile(r"^BENCH WINDOW (\S+) (\S+) (\S+)\s*$")
+REASON_WORD = re.compile(r"^[a-z][a-z0-9_]*$")
 
 
 class InputError(Exception):
@@ -121,6 +123,48 @@ def read_violations(path):
 
 
 # ===============================================================
+# Instances named on the command line
+# ===============================================================
+# A test may judge the setup and hold of some registers inside the
+# reset and mode windows too, and excuse others by name with a written
+# reason. Only the power-up reset still excuses the first kind, since
+# their inputs are unknown until the registers without a reset are
+# first clocked. A pattern of the first kind that matches no cell
+# fails, because its checks would go unjudged. One of the second kind
+# that matches none excuses nothing and is only reported.
+def named_instances(domains, window_patterns, excuses):
+    judged_in_windows = {}
+    for pattern in window_patterns:
+        try:
+            expression = re.compile(pattern)
+        except re.error as error:
+            raise InputError(f"--judge-in-windows {pattern}: {error}")
+        cells = [name for name in domains if expression.search(name)]
+        if not cells:
+            raise InputError(f"--judge-in-windows {pattern} matches no cell of the lists")
+        judged_in_windows[pattern] = cells
+
+    excused = {}
+    for pattern, reason in excuses:
+        if not REASON_WORD.match(reason):
+            raise InputError(f"--excuse {pattern}: reason '{reason}' is not a lower-case word")
+        try:
+            expression = re.compile(pattern)
+        except re.error as error:
+            raise InputError(f"--excuse {pattern}: {error}")
+        excused[(pattern, reason)] = [name for name in domains if expression.search(name)]
+
+    judged = {name for cells in judged_in_windows.values() for name in cells}
+    by_name = {}
+    for (pattern, reason), cells in excused.items():
+        for name in cells:
+            if name in judged:
+                raise InputError(f"{name} is judged in the windows and excused by name ({reason})")
+            by_name[name] = reason
+    return judged_in_windows, excused, judged, by_name
+
+
+# ===============================================================
 # Windows
 # ===============================================================
 # A register keeps its state through the resets when no reset clears it
@@ -160,13 +204,16 @@ def power_up_end(windows):
     return min(ends) if ends else None
 
 
-def classify(violation, domains, exclusions, released, windows):
+def classify(violation, domains, exclusions, released, windows, judged, by_name):
     instance = violation["instance"]
     check = violation["check"]
     if instance not in domains:
         return "failing", "not a cell of the lists"
     if check in RESET_CHECKS and instance in released:
         return "failing", f"released by {released[instance]}"
+    if instance in by_name:
+        return "list", f"named {by_name[instance]}"
+    in_windows = instance in judged and check in DATA_CHECKS
     power_up = power_up_end(windows)
     if power_up is not None and violation["time"] <= power_up:
         return "window", "power_up"
@@ -178,10 +225,13 @@ def classify(violation, domains, exclusions, released, windows):
     open_kinds = []
     for kind, start, end in windows:
         if start <= violation["time"] <= end:
-            if excused_by_window(kind, domains[instance]):
+            if excused_by_window(kind, domains[instance]) and not in_windows:
                 return "window", kind
             open_kinds.append(kind)
     family = domains[instance]["family"]
+    if in_windows:
+        return "failing", f"family {family}, judged in the windows" + (
+            f", within {','.join(sorted(set(open_kinds)))}" if open_kinds else "")
     if open_kinds:
         return "failing", f"family {family}, judged within {','.join(sorted(set(open_kinds)))}"
     return "failing", f"family {family}, outside every window"
@@ -194,12 +244,18 @@ def main():
     parser.add_argument("--windows", action="append", default=[], help="further file of BENCH WINDOW lines")
     parser.add_argument("--lists", required=True, help="folder of exclusions.tsv, domains.tsv and released.tsv")
     parser.add_argument("--out", help="folder for summary.tsv and classified.tsv")
+    parser.add_argument("--judge-in-windows", action="append", default=[], metavar="PATTERN",
+                        help="instances whose setup and hold are judged inside the windows too")
+    parser.add_argument("--excuse", nargs=2, action="append", default=[], metavar=("PATTERN", "REASON"),
+                        help="instances whose checks are excused by name, for the reason given")
     arguments = parser.parse_args()
 
     try:
         domains, exclusions, released = read_lists(arguments.lists)
         windows = read_windows([arguments.log] + arguments.windows)
         violations = read_violations(arguments.violations)
+        judged_in_windows, excused, judged, by_name = named_instances(domains, arguments.judge_in_windows,
+                                                                      arguments.excuse)
         for violation in violations:
             domain = domains.get(violation["instance"])
             if domain and domain["cell"] != violation["cell"]:
@@ -213,7 +269,7 @@ def main():
     failing = []
     classified = []
     for violation in violations:
-        verdict, detail = classify(violation, domains, exclusions, released, windows)
+        verdict, detail = classify(violation, domains, exclusions, released, windows, judged, by_name)
         key = (verdict, detail if verdict != "failing" else "-")
         counts[key] = counts.get(key, 0) + 1
         classified.append((violation, verdict, detail))
@@ -223,6 +279,11 @@ def main():
     # summary
     window_counts = {kind: sum(1 for window in windows if window[0] == kind) for kind in WINDOW_KINDS}
     print("tchk_judge: windows " + ", ".join(f"{kind} {count}" for kind, count in window_counts.items()))
+    for pattern, cells in judged_in_windows.items():
+        print(f"tchk_judge: setup and hold judged in the reset and mode windows: {pattern} ({len(cells)} cells)")
+    for (pattern, reason), cells in excused.items():
+        print(f"tchk_judge: excused by name, {reason}: {pattern} ({len(cells)} cells)"
+              + ("" if cells else ", matches no cell"))
     print(f"{'class':<10} {'reason or window':<32} {'count':>6}")
     for verdict in ("list", "window", "failing"):
         for (name, detail), count in sorted(counts.items()):

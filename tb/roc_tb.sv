@@ -81,7 +81,7 @@ module roc_tb;
   real     core_reset_ns = 0.0;
   real     ring_sync_ns  = 0.0;
   real     ring_reset_ns = 0.0;
-  // set from each release of the reset sweep to the next assertion
+  // set while a reset sweep moves rst_n off the quarter-period grid
   bit      sweep_release = 1'b0;
 
   bit      bench_armed   = 1'b0;
@@ -4414,6 +4414,119 @@ module roc_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // rst_n asserted at every phase of the dividers
+  // ---------------------------------------------------------------
+
+  // Each fall is placed at an offset from a clk_core rise at which the
+  // dividers hold a given state. The offsets span a whole period around
+  // the rise in ASSERT_STEP steps, so that in every state the fall
+  // meets the dividers' and gates' clock edges at either corner, however
+  // long its path to them.
+  localparam real ASSERT_STEP = 0.01;
+  localparam real ASSERT_HOLD = 400.0;
+
+  bit      phase_watch = 1'b0;
+  realtime phase_start[8] = '{8{-1.0}};
+  real     phase_shortest[8];
+  real     step_shortest;
+
+  for (genvar b = 0; b < 8; b++) begin : g_phase_watch
+    always @(forwarded_clocks[b]) begin
+      real width;
+      width = $realtime - phase_start[b];
+      if (phase_watch && phase_start[b] >= 0.0) begin
+        if (width < phase_shortest[b]) phase_shortest[b] = width;
+        if (width < step_shortest) step_shortest = width;
+      end
+      phase_start[b] = $realtime;
+    end
+  end
+
+  // The state at a rise is the one that the rise before it put on the
+  // pins, read there half a period after its forwarding delay. It comes
+  // back every four rises.
+  task automatic phase_edge(int phase, real offset, output realtime target);
+    realtime rise;
+    real     delay;
+    delay = pin_timing ? forward_rise_delay : 0.0;
+    forever begin
+      rise = core_rise_from($realtime + TIME_STEP);
+      #(rise + delay + core_period / 2.0 - $realtime);
+      if ({clk_col_out[0], clk_word_out[0]} === 2'(phase)) begin
+        target = rise + core_period;
+        while (target + offset < $realtime + TIME_STEP) target = target + 4 * core_period;
+        return;
+      end
+    end
+  endtask
+
+  // With pin timing the release lies half a period from the edge at
+  // which the synchronizer takes it, so that the restart is judged at
+  // one edge.
+  function automatic realtime sweep_release_time(realtime earliest);
+    real lead;
+    if (!pin_timing) return reset_release_time(earliest, 1'b0);
+    lead = core_sync_ns - core_reset_ns + core_period / 2.0;
+    lead = lead - core_period * $floor(lead / core_period);
+    return core_rise_from(earliest) + lead;
+  endfunction
+
+  task automatic test_assert_sweep();
+    int      steps;
+    int      step;
+    real     offset;
+    real     least;
+    realtime target;
+    realtime fall_time;
+    realtime limit;
+
+    bring_up();
+    output_xcheck = 1'b1;
+    if (pin_timing && (forward_rise_delay <= 0.0 || forward_rise_delay >= core_period))
+      fail($sformatf("bench: forwarding delay %0.3f ns is outside one clk_core period", forward_rise_delay));
+    steps = int'($floor(core_period / ASSERT_STEP - 1.0e-6)) + 1;
+    least = core_period - (pin_timing ? FORWARD_PHASE : 0.01);
+    foreach (phase_shortest[b]) phase_shortest[b] = 1.0e9;
+    phase_watch = 1'b1;
+    step = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int index = 0; index < steps; index++) begin
+        offset = index * ASSERT_STEP - core_period / 2.0;
+        phase_edge(phase, offset, target);
+        #(target + offset - $realtime);
+        step_shortest = 1.0e9;
+        sweep_release = 1'b1;
+        fall_time     = $realtime;
+        rst_n = 1'b0;
+
+        #(ASSERT_HOLD);
+        if (clk_word_out !== '0 || clk_col_out !== '0)
+          fail($sformatf("assert step %0d: clk_word_out %04b clk_col_out %04b with rst_n held", step, clk_word_out,
+                         clk_col_out));
+        #(sweep_release_time($realtime) - $realtime);
+        sweep_release = 1'b0;
+        rst_n = 1'b1;
+
+        limit = $realtime + 12 * core_period;
+        while (clk_word_out[0] !== 1'b1 && $realtime < limit) @(posedge clk_core);
+        if (clk_word_out[0] !== 1'b1) fail($sformatf("assert step %0d: clk_word_out did not start again", step));
+        wait_core(4);
+        $display("BENCH: assert step %0d: divider phase %0d, rst_n fell at %0.3f ns, %0.3f ns from a clk_core rise; shortest forwarded phase %0.3f ns",
+                 step, phase, fall_time, offset, step_shortest);
+        step++;
+      end
+    end
+    phase_watch = 1'b0;
+
+    for (int b = 0; b < 8; b++) begin
+      $display("BENCH: assert sweep: %s shortest phase %0.3f ns", forward_name(b), phase_shortest[b]);
+      if (phase_shortest[b] < least)
+        fail($sformatf("assert sweep: %s had a phase of %0.3f ns, less than %0.3f ns", forward_name(b),
+                       phase_shortest[b], least));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
   // Partition at its own ports
   // ---------------------------------------------------------------
 
@@ -4448,6 +4561,7 @@ module roc_tb;
       "late_request": test_late_request();
       "lost_order":  test_lost_order();
       "reset_sweep": test_reset_sweep();
+      "assert_sweep": test_assert_sweep();
       "partition_workload", "partition_stall", "partition_reset": test_partition();
       "model":       bring_up();
       default:       fail($sformatf("unknown test %s", name));
