@@ -567,7 +567,13 @@ scan_crossing       setup and hold on the scan input                scan inputs 
 While ``rst_n`` or ``ring_rst_n`` is asserted, and while ``test_mode``
 changes under both resets, the testbench prints the interval, and in it
 only the registers that keep their state through it are judged (the
-core port's response registers, the ring master's held words). In the
+core port's response registers, the ring master's held words). The
+``assert_sweep`` runs also judge setup and hold of every divider
+register and hub partition gate inside these intervals. They excuse
+each hub's ``clock_run`` register by name, as the register that samples
+the hub's reset stage while ``rst_n`` clears it (``clock_run_sample``);
+the core port's ``burst_active`` and ``ped_wake`` take the assertion in
+the same way and are left to the interval. In the
 power-up reset, asserted before any clock can rise, no register holds a
 state yet, and no check is judged until it ends. Recovery and removal
 are judged at every reset pin that a synchronizer releases, at all

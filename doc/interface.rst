@@ -172,7 +172,8 @@ every release. Note that a header, pixel or CRC word can equal
 clock hub ``Q``, forwarded with their own quarter. Each high or low
 phase lasts at least one ``clk_core`` period (7.14 ns at 140 MHz,
 6.25 ns at 160 MHz), also when ``rst_n`` is asserted or released. While
-the dividers are held in reset both forwarded clocks are low.
+the dividers are held in reset both forwarded clocks are low, after
+power-up from the second ``clk_core`` edge.
 
 1.6 Speed grades
 ----------------

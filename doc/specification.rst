@@ -96,8 +96,10 @@ phase lasts at least one ``clk_core`` period. ``clock_run`` is the one
 register of the hub whose input follows the assertion of ``rst_n`` at
 any time, and it has a ``clk_core`` period to settle before the dividers
 take it. It rises at the edge at which the hub's ``reset_n`` rises, and
-falls at the first edge after ``rst_n`` falls. After release the
-dividers rise together at the first ``clk_core`` edge, and then
+falls at the first edge after ``rst_n`` falls. After power-up, with
+``rst_n`` asserted, the dividers are low from the second ``clk_core``
+edge. After release they rise together at the first ``clk_core`` edge,
+and then
 every rising edge of ``clk_col`` is a rising edge of ``clk_word``. A
 clock multiplexer after each divider selects ``clk_core`` when
 ``test_mode`` is 1, and the generated clocks are declared at the
@@ -1705,7 +1707,11 @@ The enable of hub Q's three gates is
 registers on ungated leaves of the top's tree with no asynchronous
 clear, so the enable changes only at ``clk_core`` edges, also when
 ``rst_n`` falls at any time, and never inside a gate's setup or hold
-window:
+window. ``burst_active`` and ``ped_wake`` take their next state from
+registers that ``rst_n`` clears, so like ``clock_run`` they sample the
+assertion, and each has a ``clk_core`` period to settle before a gate
+takes it. The three hold unknown values until their first ``clk_core``
+edge after power-up, and the gates' enable is known from that edge on:
 
 - ``burst_active`` takes the next state of the core port's burst flag
   ``busy``, so it equals ``busy`` but falls at the first edge after
