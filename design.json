@@ -77,8 +77,7 @@
       "+test=idle_word",
       "+test=burst_tail",
       "+test=tail_reset",
-      "+test=late_request",
-      "+test=lost_order"
+      "+test=late_request"
     ]
   },
   "spec": "doc/specification.rst",

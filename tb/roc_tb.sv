@@ -3835,6 +3835,9 @@ module roc_tb;
     if (node_seen[1] != 1 || !node_lap[1]) fail("node 1 did not get its frame with lap set");
     if (node_seen[3] != 1 || node_lap[3]) fail("node 3 did not get its frame");
 
+    // a READ of LOST overtaken by a removal while it waits
+    lost_order_rounds();
+
     // frames the master removes and counts
     queue_request(loose_frame(KIND_WRITE, 1'b0, ABSENT_NODE, 16'h0001, 16'h0077, "write to an absent node"));
     absent_sent++;
@@ -4331,13 +4334,17 @@ module roc_tb;
              push[ORDER_READ], ahead, leave[ahead], push[ORDER_LAP], leave[ORDER_READ], expected_count);
   endtask
 
-  task automatic test_lost_order();
-    bring_up();
+  task automatic lost_order_rounds();
     lost_order_round(lost_gap);
     lost_order_round(lost_gap + 2);
     wait_host_idle();
     wait_ring(4 * RING_SLOT_CYCLES);
     expect_access(KIND_READ, ADDR_LOST, 0, KIND_ACK, 16'(lost_expected), 16'hFFFF);
+  endtask
+
+  task automatic test_lost_order();
+    bring_up();
+    lost_order_rounds();
   endtask
 
   // ---------------------------------------------------------------
