@@ -14,7 +14,7 @@ Two checks cover the gating. Both bind their modules into the design
 from this folder, outside the sign-off testbench. Both run every test of
 the top testbench (`roc_tb`, the tests of `BENCH_TESTS`) and the
 partition testbench (`roc_partition_tb`, LANES 4, its workload) at both
-grades, 7.1429 ns and 6.25 ns, with seed 1, which makes 34 runs.
+grades, 7.1429 ns and 6.25 ns, with seed 1, which makes 36 runs.
 
 ## 1. Group rules
 
@@ -151,9 +151,9 @@ a gate.
 
 Each run ends with the reads and errors of every group. `gating_check.py`
 fails a run that did not pass the testbench or lacks the checkers'
-totals, any checker error, a group that was never read over the 34
+totals, any checker error, a group that was never read over the 36
 runs, and a hub gate open at an edge of a `workload` run's idle window.
-`make gating-check` makes the 34 runs six at a time and prints one line.
+`make gating-check` makes the 36 runs six at a time and prints one line.
 The reads of each group are written to `build/gating/check/groups.tsv`.
 
 ## 4. Planted faults
@@ -170,7 +170,7 @@ differs from the clean one in at least one run. The results on
 | `staging`, enable one `clk_core` cycle late | 28 runs differ, first at the first shadow write (data 0 in field 0 for 0x172 in field 1) | 28 runs, `staging` register 0 for shadow 0x1172 | fails in 28 runs |
 | `hub2`, hub enables two cycles late | 20 runs differ, first at a shadow write one cycle late (25,375.152 ns for 25,368.009 ns) | 20 runs, `hub_core` closed with `ped_req` | passes every run |
 | `hub`, hub enables one cycle late | no run changed | no run changed | passes every run |
-| `reset3`, partition 3's gates without their reset term | not run | see below | passes every run |
+| `reset3`, partition 3's gates without their reset term | not judged | 34 runs, `hub_reset` closed while partition 3 is held in reset | passes every run |
 
 On `cf31657` the staging registers load only under `request_take`, so
 the late gate drops the update altogether. The six runs that write no
@@ -181,10 +181,15 @@ one cycle late is within the design's margin and no check can see it.
 The fault test therefore delays the hub enables by two cycles.
 Without its reset term a hub gate closes while its partition is held
 in reset, which changes no port and no SRAM write, so only check 2
-judges `reset3`: in `core_reset` and `both_resets` at 7.1429 ns it gave
-1,753 and 994 errors, the first "hub_reset roc_tb.dut.u_gating_quiet3:
-u_core_gate closed while the partition is held in reset" at 10.714 ns. On the
-first cut the same faults give the same runs, except that check 1 sees
+judges `reset3`. On `66d4dc4` (release 4.0.1) `make check-gating-fault`
+passed: the clean sources gave 3 of 36 runs different in check 1 and no
+checker error in check 2; `staging` changed 28 runs in both checks,
+`hub2` 20 runs in check 1 and 34 in check 2 (its delayed enable is
+cleared by the reset, so it also shuts the gates in reset), and
+`reset3` 34 runs in check 2 with 18,851 errors, the first "hub_reset
+roc_tb.dut.u_gating_quiet3: u_core_gate closed while the partition is
+held in reset" at 10.714 ns. The `lost_order` test at both grades
+makes two of the 36 runs. On the first cut the same faults give the same runs, except that check 1 sees
 the staging fault in the 20 top runs only, since the partition runs
 keep that gate there.
 
@@ -197,6 +202,7 @@ below for both cuts.
 |---|---|---|
 | `cf31657`, every gate forced open | 27 equal, 7 differ at a partition's `row_data`, no testbench failure | 25 groups read, no checker error, hub gates closed in both idle windows |
 | `ed20210`, `GATING_FIRST_CUT=1` | 27 equal, 7 differ at a partition's `row_data`, no testbench failure | 24 groups read, no checker error, hub gates closed in both idle windows |
+| `66d4dc4` (release 4.0.1), every gate forced open | 33 equal of 36, 3 differ at a partition's `row_data` (`tail_reset` at both grades, `both_resets` at 6.25 ns), no testbench failure | 26 groups read (`hub_reset` added), no checker error, hub gates closed in both idle windows |
 
 The seven differences come from one cause, the same in both cuts. When
 a core reset falls in the read of a row (runs `core_reset` at
@@ -207,7 +213,10 @@ the hub gate closes with the reset and the output register of
 example `0000ffff` in `core_reset` from 579,635.621 ns, where the
 Interface document (section 7) gives 0. The framer takes `row_data`
 only with `row_valid`, so the block ports do not change and the
-testbench passes. The difference is left in the RTL and reported.
+testbench passes. The difference is left in the RTL and reported. On
+release 4.0.1 three runs differ in the same way (`row_data`
+`ffff0000ffff0000` gated against `00000000ffff0000` open); the runs
+that no longer differ were not traced to a cause.
 
 ## 6. Limits
 
@@ -249,5 +258,5 @@ The run times on this machine, with six threads, are given below.
 | build of the top testbench, gated or open | 4 to 4.5 min |
 | build of the partition testbench | 20 s |
 | `make gating-compare`, 68 runs after the builds | 80 to 105 s |
-| `make gating-check`, 34 runs | 30 to 45 s |
+| `make gating-check`, 36 runs | 30 to 45 s |
 | `make check-gating-fault`, eight builds included | 23 to 26 min |
