@@ -711,3 +711,23 @@ The views of release 4.0 are written by ``make views`` as section 8
 gives, from the layouts of run 023; every file of the manifest is
 new. Their accuracy against the block's flat timing is given in run
 023 (``make check-views``).
+
+15. Release 4.0.1
+=================
+
+Release 4.0.1 keeps release 4.0's pins, pin order, outline, feed points
+and partition layout, and lays the top out again for two mends of its
+RTL (Specification, section 14). For the chip two things change:
+
+- A fall of ``rst_n`` at any phase of ``clk_core`` no longer cuts a
+  phase of ``clk_word_out`` or ``clk_col_out`` short, so the
+  serializers and the array need no guard against ``rst_n`` (section
+  5). After power-up the forwarded clocks are low from the second
+  ``clk_core`` edge with ``rst_n`` asserted.
+- A READ of ``LOST`` answers the number of frames removed before it
+  arrived, also when it waits in the queue (Interface, section 4.1).
+
+The views are written anew from the layouts of run 024 by ``make
+views``, and an integrator takes all of them again. Their check
+against the block's flat timing, and the power of every point, are
+given in run 024.

@@ -1812,9 +1812,13 @@ locked bench, therefore cover the gating:
   the gate is closed, and checks that every hub gate is closed
   throughout the ``workload`` idle window.
 
-``make check-gating-fault`` plants a late enable and sees both fail.
-``make sim-xcheck-gates`` checks in the four-state bench that every
-clock-gate enable is known at every edge after reset.
+``make gating-check`` also holds each hub's ``clk_core`` gate open at
+every edge from the second of a partition's reset on (section 13.3).
+``make check-gating-fault`` plants a late enable and sees both fail,
+and a copy whose partition 3 gates lack their reset term, which only
+``make gating-check`` sees. ``make sim-xcheck-gates`` checks in the
+four-state bench that every clock-gate enable is known at every edge
+after reset.
 
 13.6 Clock trees
 ----------------
@@ -1829,8 +1833,9 @@ registers get one or two levels of ``buf_8`` (seven registers or fewer
 a buffer) ahead of the tree builder, which then places the gate among
 its branch's leaves so that its registers arrive with the branch's
 other registers (within 0.06 ns in run 022). The enable registers of
-the hub gates (``busy`` and ``ped_wake``) are ordinary registers on the
-core port's leaves.
+the hub gates are ordinary registers, ``burst_active`` and ``ped_wake``
+on the core port's leaves and each hub's ``clock_run`` on the hub's
+leaf branch, since the hub's tap holds seven loads already.
 
 The figures below are the project's own, from the flat timing of the
 release run (run 023), with the limits of section 6.1.
@@ -1949,6 +1954,8 @@ register group.
 13.9 What stays open
 --------------------
 
+The items below stand for release 4.0.1 (run 024) as well.
+
 - Utilization: the partition is filled to 55.91% at release 3.0's
   outline, against 54.0 +- 0.5%. Lever 1's holding registers and the
   kept load conditions add about 15,000 um2 of cells against 4,100 um2
@@ -1956,39 +1963,114 @@ register group.
   goals. Three attempts to pay them back (run 022) saved about
   2,000 um2. The utilization fault of the partition's sign-off needs a
   clean copy that passes, so both levels' runs are open on it.
-- Flat timing at 160 MHz: the top's flat ``func160`` setup misses by
-  0.273 ns from ``scan_in[2]`` to the scan input of partition 0's first
-  chain register (``u_capture.capture_high[57]``), a path that only
-  matters in shift; the hierarchical sign-off passes (+0.167 ns) and
-  the shift mode's flat setup is +8.181 ns. The top was not laid out
-  again for it.
-- The enable paths of the hub gates and the partition's ``ratio`` gate
-  hold 0.13 to 0.17 ns at 160 MHz (section 13.6), the thinnest new
-  paths.
-- Mutants at the top: 26 of 30 (28 of 30 in release 3.0.2) on a new
-  sample. Two survivors only cost power, a hub gate enable held high
-  (hub 2's ``clk_col`` gate, and hub 0's reset term held), and
-  ``make gating-check`` catches both (a hub gate open in the idle
-  window); two are the lost resets and the stuck sum bit that
-  ``make prove-mutants`` and ``make prove-survivors`` prove (section
-  13.5). The control survivor, a lane CRC's kept load condition held
-  high, changes nothing while its gate works; with the gate open it is
-  the CRC update held high, which ``make prove-survivors`` proves unable
-  to change the design.
+- Mutants at the top: 26 of 30, control 18 of 20. Quarter 3's reset
+  term of the hub gate enable stuck at 0 changes no port and no SRAM
+  write, and ``make gating-check`` catches it (a hub gate closed while
+  its partition is in reset, section 13.5). Hub 2's ``clk_col`` gate
+  enable held high only costs power, and ``make gating-check`` catches
+  it as a hub gate open in the idle window. The core synchronizer's
+  lost reset and the read control's stuck sum bit are proved by
+  ``make prove-mutants`` and ``make prove-survivors``. Of the control
+  survivors, ``ped_req`` cut to one cycle is seen by ``make
+  check-handshake`` at the partitions' ports, and a lane CRC's kept load
+  condition held high changes nothing while its gate works (with the
+  gate open it is the CRC update held high, which ``make
+  prove-survivors`` proves unable to change the design).
 - The bench's corner-turn margin counts the first write at edge 7 and
-  so prints 11; the margin is 15.
-- The gated-against-open comparison differs in 7 of 34 runs at a
-  partition's own ``row_data`` after a burst's end or a reset: the hub
-  gates close one ``clk_word`` edge before the output register takes
-  its idle value (upper half 0, Interface, section 7), so the upper
-  half keeps an even word while ``row_valid`` is low. The framer reads
-  ``row_data`` only with ``row_valid``, and the block's ports and SRAM
-  writes are equal in every run; a few cycles of tail on the burst flag
-  would mend it.
+  so prints 11; the margin is 15. The bench's own count of ``LOST``
+  leaves out frames removed with the queue full; the runs that make
+  them (``ring_loop``, ``lost_order``) add them themselves.
+- The gated-against-open comparison differs in 3 of 36 runs at a
+  partition's own ``row_data`` after a reset: the hub gates close one
+  ``clk_word`` edge before the output register takes its idle value
+  (upper half 0, Interface, section 7), so the upper half keeps an even
+  word while ``row_valid`` is low. The framer reads ``row_data`` only
+  with ``row_valid``, and the block's ports and SRAM writes are equal
+  in every run.
 - The simulations with delays: the planted reset fault at 6.25 ns
   (slow), calibrated on release 3.0's layout, gives no failing
-  violation on release 4.0's, and the scan shift with delays did not
-  run in the release (run 023).
+  violation on release 4.0's or 4.0.1's layouts. ``make gatesim``
+  stops before its summary when the scan log has no result line.
 - Glitch power, the SRAM addition as one mean figure on the clock pin
   only, and the workload's few pedestals and random data stay as in
   section 12.6.
+
+14. Release 4.0.1
+=================
+
+14.1 Change
+-----------
+
+Release 4.0.1 mends two faults of release 4.0's top and lays the top
+out again. The partition is built from release 4.0's RTL and scripts,
+and its sign-off figures are release 4.0's. The function at every port
+is release 4.0's but for the two mends, which are listed below.
+
+===================================  ==================================================  ===========================
+Unit                                 Change                                              Section
+===================================  ==================================================  ===========================
+``roc_ring_master``                  a READ of ``LOST`` for node 0 takes the count into  Interface, 3.3 and 4.1
+                                     its data field as it is queued
+``roc_clock_hub``                    ``clock_run`` clears the dividers                   2.1
+``roc_core_port``, ``roc_top``       the partition gates' enable from ``burst_active``,  13.3
+                                     ``ped_wake`` and ``~clock_run``, registers
+                                     without an asynchronous clear
+===================================  ==================================================  ===========================
+
+Before the mend a READ of ``LOST`` that waited in the queue took the
+count at the head, so a removal that overtook it was counted in its
+answer. A fall of ``rst_n`` could change a divider's D input inside its
+setup window, since the dividers cleared from the hub's ``reset_n``,
+which ``rst_n`` clears asynchronously; the same held for the partition
+gates' enable. The first rise of the forwarded clocks stays at edge 5
+after ``rst_n`` rises (section 10.1), and every other register keeps its
+asynchronous clear.
+
+14.2 Tests
+----------
+
+The bench's ``ring_loop`` run, which sign-off's bench makes, queues a
+READ of ``LOST`` behind a write for node 5 while a frame with ``lap``
+set is removed, and checks the answer and every frame on ``ring_out``
+in its slot; the ``lost_order`` test makes the same rounds alone. The
+``assert_sweep`` test drops ``rst_n`` at offsets that span one
+``clk_core`` period around a rise, in 10 ps steps, in each of the four
+divider states, and measures every phase of the eight forwarded clock
+bits. Its simulations with delays at both corners and both grades
+judge setup and hold of every divider register and hub gate inside the
+reset too, and excuse ``clock_run`` by name. Both fail on release
+4.0's RTL and pass on release 4.0.1's (run 024).
+
+14.3 Figures
+------------
+
+The sign-off figures of both layouts are given below (runs 023 and
+024, slow corner for setup and recovery, fast for hold and removal).
+
+==================================================  ====================  ====================
+Figure                                              Release 4.0           Release 4.0.1
+==================================================  ====================  ====================
+Setup, partition: func / func160 / shift            +0.797 / +0.351 /     +0.797 / +0.351 /
+                                                    +13.861 ns            +13.861 ns
+Setup, top: func / func160 / shift                  +0.818 / +0.167 /     +1.140 / +0.360 /
+                                                    +13.950 ns            +13.784 ns
+Hold, partition / top                               +0.093 / +0.071 ns    +0.093 / +0.072 ns
+Recovery ``func160``, partition / top               +0.753 / +1.166 ns    +0.753 / +1.719 ns
+Removal, partition / top                            +0.246 / +0.261 ns    +0.246 / +0.130 ns
+Flat setup, func / func160 (own)                    +0.173 / -0.273 ns    +0.654 / +0.208 ns
+Flat hold (own)                                     +0.064 ns             +0.058 ns
+Insertion, func / shift (own)                       4.325 / 4.654 ns      4.300 / 4.858 ns
+Skew block-wide / across crossings (own)            0.336 / 0.262 ns      0.490 / 0.500 ns
+Port-path registers against their mean (top)        0.399 ns              0.329 ns
+Top cell area / wire length                         170,789 um2 /         170,555 um2 /
+                                                    1,099,551 um          1,073,468 um
+Block power at readout, 140 MHz, typical            99.82 mW              99.76 mW
+==================================================  ====================  ====================
+
+The flat ``func160`` setup at the top, which release 4.0 missed on a
+scan input path, is met on the new layout. The block-wide skew and the
+crossings' skew grow, since each hub's ``clock_run`` stands on the
+hub's leaf branch ahead of the tree; both stay within 0.8 ns. The
+tightest gate enables at 160 MHz (slow corner, flat) are the working
+copy to partition 0's ``ratio`` gate (+0.343 ns) and ``ped_wake[0]`` to
+hub 0's ``clk_core`` gate (+0.505 ns).

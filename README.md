@@ -10,26 +10,31 @@ group-parallel arrival into raster rows in a corner-turn buffer. The top
 (`roc_top`) holds five clock hubs, the row sequencer, the framer that
 sends one CRC-protected packet per row over 16 lanes, and the master of
 the slow-control ring. It is handed to chip integration as one hard
-block with the views listed in `doc/integration.rst`. Release 4.0, the
-current one, is a base revision that recovers power: every bank word is
-written once, whole, and clock gates stop each partition between bursts
-and each register group that holds its value (Specification, section
-13). It keeps release 3.0's function, both grades (140 MHz and 160 MHz
-on one layout), outline and pins.
+block with the views listed in `doc/integration.rst`. Release 4.0 is a
+base revision that recovers power: every bank word is written once,
+whole, and clock gates stop each partition between bursts and each
+register group that holds its value (Specification, section 13). It
+keeps release 3.0's function, both grades (140 MHz and 160 MHz on one
+layout), outline and pins. Release 4.0.1, the current one, mends two
+faults of release 4.0's top, a READ of `LOST` that counted removals made
+after it arrived and a fall of `rst_n` that could cut a forwarded clock
+phase short, and lays the top out again (Specification, section 14).
 
-![roc_top release 4.0, routed](doc/images/roc_top_4_0.png)
+![roc_top release 4.0.1, routed](doc/images/roc_top_4_0_1.png)
 
-The picture is the routed and merged GDS of `roc_top` in release 4.0
+The picture is the routed and merged GDS of `roc_top` in release 4.0.1
 (5,533.92 x 691.74 um, four partitions with their SRAMs), with its 69
 spare-cell groups outlined in yellow, made by `make images` from run
-023's layouts; the one below is its left end and quarter 0
-(`doc/images/roc_top_4_0_q0.png`), and
-`doc/images/roc_partition_4_0.png` shows the partition. Release 3.0's
-pictures are `doc/images/roc_top_3_0.png`, `roc_top_3_0_q0.png` and
-`roc_partition_3_0.png`, release 2.0's `doc/images/roc_top.png` and
-`roc_top_q0.png`.
+024's layouts (routed DEFs byte for byte those of the release run); the
+one below is its left end and quarter 0
+(`doc/images/roc_top_4_0_1_q0.png`), and
+`doc/images/roc_partition_4_0_1.png` shows the partition. Release 4.0's
+pictures are `doc/images/roc_top_4_0.png`, `roc_top_4_0_q0.png` and
+`roc_partition_4_0.png`, release 3.0's `doc/images/roc_top_3_0.png`,
+`roc_top_3_0_q0.png` and `roc_partition_3_0.png`, release 2.0's
+`doc/images/roc_top.png` and `roc_top_q0.png`.
 
-![roc_top release 4.0, left end and quarter 0](doc/images/roc_top_4_0_q0.png)
+![roc_top release 4.0.1, left end and quarter 0](doc/images/roc_top_4_0_1_q0.png)
 
 Release 2.1 changes only metal and vias. The picture below is its
 quarter 0 array-control corner (100 x 90 um at the top left of the
@@ -49,7 +54,8 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
 | 3.0 | `4d5ff4a` | the next base revision: release 2.1's function in the RTL, one layout signed off at 140 MHz and 160 MHz | 017, 018 |
 | 3.0.1 | `43cad7f` | release 3.0's layouts and views unchanged; the testbench mended at both grades, and the final netlists simulated with SDF delays at the slow and fast corners | 019 |
 | 3.0.2 | `4bad651` | release 3.0's layouts and views unchanged; the power at readout and idle at both grades, the partition measured in the top's workload and the SRAM access energy counted and carried into sign-off's power | 020 |
-| 4.0 | see Status | the next base revision: power recovered by whole bank words, partition clock gates in the hubs and group clock gates, at both grades on one layout with release 3.0's outline and pins | 021, 022, 023 |
+| 4.0 | `3ca296f` (release run at `3b48798` and `3dfe00d`) | the next base revision: power recovered by whole bank words, partition clock gates in the hubs and group clock gates, at both grades on one layout with release 3.0's outline and pins | 021, 022, 023 |
+| 4.0.1 | see Status | release 4.0 with two mends of the top's RTL (the order of a `LOST` read, clock generation and gate enables that change only at `clk_core` edges) and the top laid out again; the partition is release 4.0's | 024 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -100,6 +106,15 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
   block 3.14 mW against 23.8 mW. Both levels are open on one item: the
   partition is filled to 55.91%, over the 54.0 +- 0.5% target, at
   release 3.0's outline (Status).
+- Release 4.0.1 rebuilds the top from RTL in which a READ of `LOST`
+  takes the count as it is queued, and in which each hub clears its
+  dividers from `clock_run`, a register without an asynchronous clear,
+  with the partition gates' enable made of such registers alone
+  (Specification, section 14). It was laid out again rather than
+  changed by ECO, so no ECO script or patch belongs to it. The
+  partition is built from release 4.0's RTL and scripts, with release
+  4.0's figures. Both levels stay open on the partition's utilization
+  alone (Status).
 - Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
   ab77e20 && make signoff` rebuilds release 1.0 and `git checkout
   d586fe3 && make signoff` both 1.0 and the ECO of 1.1, each with its
@@ -109,9 +124,9 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
   commit, since it builds from release 1.0's RTL, and so does release
   2.0's metal-only trial (`make trial-metal` at `d1aef5b`). Releases
   2.0 and 2.1 build from their commits as well (`git checkout 72efd6b &&
-  make signoff` builds both), and release 3.0.2 builds from `4bad651`
-(`make signoff` and `make power-points`). The main line holds release
-4.0.
+  make signoff` builds both), release 3.0.2 builds from `4bad651`
+  (`make signoff` and `make power-points`) and release 4.0 from
+  `3ca296f`. The main line holds release 4.0.1.
 
 ## Targets and results
 
