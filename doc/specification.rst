@@ -2064,8 +2064,25 @@ Skew block-wide / across crossings (own)            0.336 / 0.262 ns      0.490 
 Port-path registers against their mean (top)        0.399 ns              0.329 ns
 Top cell area / wire length                         170,789 um2 /         170,555 um2 /
                                                     1,099,551 um          1,073,468 um
-Block power at readout, 140 MHz, typical            99.82 mW              99.76 mW
 ==================================================  ====================  ====================
+
+The block's power at each point is given below (runs 023 and 024). The
+partition's figures and tables are release 4.0's (section 13.8), and
+every goal and static drop passed.
+
+=======  =====  ============  ===========  ===========  =============
+Point    Grade  Corner        Target (mW)  4.0 (mW)     4.0.1 (mW)
+=======  =====  ============  ===========  ===========  =============
+Readout  140    typical       103          99.82        99.76
+Idle     140    typical       5.0          3.14         3.11
+Readout  160    typical       118          114.75       114.68
+Idle     160    typical       5.7          3.55         3.52
+Readout  140    fast          ---          126.31       126.24
+Readout  160    fast          ---          145.18       145.10
+Idle     140    slow, 125 C   ---          2.58         2.56
+=======  =====  ============  ===========  ===========  =============
+
+The largest static drop is 0.509% (block, readout at 160 MHz, fast).
 
 The flat ``func160`` setup at the top, which release 4.0 missed on a
 scan input path, is met on the new layout. The block-wide skew and the

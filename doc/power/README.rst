@@ -1,14 +1,16 @@
 .. ---------------------------------------------------------------
-.. README.rst : power tables of release 4.0, generated
+.. README.rst : power tables of release 4.0.1, generated
 .. ---------------------------------------------------------------
 
-=============================
-Power Tables of Release 4.0
-=============================
+===============================
+Power Tables of Release 4.0.1
+===============================
 
 The files of this folder are generated from the sign-off runs of run
-023 (Specification, sections 12 and 13) and are not edited by hand;
-release 3.0.2's tables (run 020) are those of commit ``4bad651``. They
+024 (Specification, sections 12 to 14) and are not edited by hand; the
+partition's tables equal release 4.0's, release 4.0's tables (run 023)
+are those of commit ``3ca296f`` and release 3.0.2's (run 020) those of
+commit ``4bad651``. They
 are listed below with the script that writes each.
 
 ===================================  ===============================  ==========================================================
