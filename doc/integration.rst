@@ -728,6 +728,9 @@ RTL (Specification, section 14). For the chip two things change:
   arrived, also when it waits in the queue (Interface, section 4.1).
 
 The views are written anew from the layouts of run 024 by ``make
-views``, and an integrator takes all of them again. Their check
-against the block's flat timing, and the power of every point, are
-given in run 024.
+views``, and an integrator takes all of them again. Against the
+block's flat timing 250 of the view check's 252 items agree within
+20 ps. The view gives ``array_ctl[23]`` 21.7 ps less setup slack than
+the block at the slow corner in ``func`` and ``func160``, and every
+array output 13 to 22 ps less, so there the view is the pessimistic
+side. The power of every point is given in run 024.

@@ -2083,6 +2083,10 @@ Idle     140    slow, 125 C   ---          2.58         2.56
 =======  =====  ============  ===========  ===========  =============
 
 The largest static drop is 0.509% (block, readout at 160 MHz, fast).
+The hand-off views agree with the block's flat timing within 20 ps in
+250 of the view check's 252 items; ``array_ctl[23]`` setup at the slow
+corner differs by 21.7 ps in ``func`` and ``func160`` (the view has
+the smaller slack), which stays open.
 
 The flat ``func160`` setup at the top, which release 4.0 missed on a
 scan input path, is met on the new layout. The block-wide skew and the

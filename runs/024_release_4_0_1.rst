@@ -79,3 +79,140 @@ gating-check`` now holds each hub's ``clk_core`` gate open while its
 partition is in reset, and fails on a copy with that mutant planted
 (``reset3`` in ``make check-gating-fault``: 34 of 36 runs, 18,851
 errors).
+
+2. Runs
+=======
+
+Run 024 is made of the runs below, all with 6 threads.
+
+- The main build of ``74bc023`` (the mended RTL and the clock script;
+  the bench without the ``LOST`` order rounds): ``make signoff``, then
+  ``make check-gating-fault`` (of ``66d4dc4``'s checkers),
+  ``make power-points``, ``make images``, ``make sim-xcheck-gates`` and
+  ``make check-xcheck-gates-fault``.
+- A clean clone placed beside the lock: ``make signoff
+  SIGNOFF_FLAGS=--record`` of ``bfed85f``, then ``make release`` of
+  ``22f45f2`` in the same clone (documents only in between).
+
+The routed DEFs of both levels are the same in both builds (md5
+``77747edd...`` for the top, ``3c193c6b...`` for the partition). The
+first clean clone, of ``66d4dc4``, was stopped in the top's sign-off,
+whose design check refused the 13th bench run.
+
+3. Sign-off
+===========
+
+The clean clone's ``make signoff`` gave the verdicts below and renewed
+``runs/signoff.csv``; every other check of both levels passed.
+
+=============  ====================  ====================  ====================  ===============
+Level          Setup, slow (ns)      Hold, fast (ns)       Recovery / removal    Verdict
+               func / func160 /      all modes             (ns), func160 slow /
+               shift                                       fast
+=============  ====================  ====================  ====================  ===============
+roc_partition  +0.797 / +0.351 /     +0.093                +0.753 / +0.246       OPEN (faults)
+               +13.861
+roc_top        +1.140 / +0.360 /     +0.072                +1.719 / +0.130       OPEN (levels)
+               +13.784
+=============  ====================  ====================  ====================  ===============
+
+The partition's figures are release 4.0's (run 023); at the top setup
+at 160 MHz gains 0.193 ns and removal loses 0.131 ns (from
+``u_hub1.reset_n`` to a lane CRC register). Coverage: partition lines
+100% and branches 97.9%, top 100% and 98.8%. Mutants: partition 30 of
+30 and control 19 of 20; top 26 of 30 and control 18 of 20, on the
+sample that the changed RTL draws. The top's survivors are 9 (quarter
+3's reset term of the hub gate enable stuck at 0, caught by ``make
+gating-check``), 21 (hub 2's ``clk_col`` gate enable held high, power
+only, caught by ``make gating-check``), 24 (the core synchronizer's lost
+reset, ``make prove-mutants``), 31 (the read control's stuck sum bit,
+``make prove-survivors``), and among the control mutants 96 (``ped_req``
+cut to one cycle, ``make check-handshake``) and 105 (a lane CRC's kept
+load condition, ``make prove-survivors``). The bench's 12 runs took
+45 s of a 40 s budget on the loaded machine (a note, not a failure).
+
+Of the project's checks only ``check-utilization`` failed (``FAIL
+utilization 55.91% against 54.0 +- 0.5 points``). Among those that
+passed: ``check-flat-timing`` (top ``func`` +0.654 ns, ``func160``
++0.208 ns, ``shift`` +7.179 ns, hold +0.058 ns), ``check-insertion``
+4.300 ns (shift 4.858 ns), ``check-skew`` 0.296 ns in a partition,
+0.490 ns block-wide and 0.500 ns across crossings (both led by
+``u_hub0.clock_run`` on its hub's leaf branch), ``reset-network``
+5.370 ns of 5.99 and 1.603 ns of 1.42, ``check-scan-shift`` (16 chains),
+``check-antenna`` (no marker), ``check-spares`` (worst register
+226.6 um, top 179.8 um), ``check-spare-reach`` (the list rewritten at
+``425cbbd``: 33 partition registers out of reach at 160 MHz, none of
+the top's), ``check-handshake``, ``prove-mutants``, ``prove-survivors``,
+``bench-grades`` and ``signoff-bench160``.
+
+4. Gating and power
+===================
+
+``make check-gating-fault`` passed. On the clean sources ``make
+gating-check`` gave "36 runs, 26 groups, 44797635 reads compared, no
+checker error, hub gates closed in the idle window", and ``make
+gating-compare`` 3 of 36 runs different at a partition's ``row_data``
+after a reset (7 of 34 in release 4.0). The planted faults: ``staging``
+28 runs in both checks, ``hub2`` 20 and 34, ``reset3`` 34 runs in the
+group checkers. ``make sim-xcheck-gates``: "151 of 151 clock gates
+clocked after reset, every enable known".
+
+``make power-points`` passed, every goal met. The block's points
+(typical unless stated): readout 99.76 / 114.68 mW at 140 / 160 MHz,
+idle 3.11 / 3.52 mW, fast readout 126.24 / 145.10 mW, slow idle
+2.56 mW, largest drop 0.509%. The partition's are release 4.0's
+(23.18 / 26.67 mW readout, 0.0027 mW idle).
+
+5. Release
+==========
+
+``make release`` in the clone, brought to ``22f45f2``, ended "release
+failed: release:roc_partition release:roc_top check-views gatesim" in
+71 min 16 s:
+
+- ``SIGNOFF FAIL`` with ``--release`` at both levels (30 checks passed
+  at each). The partition failed ``faults`` on the open utilization
+  fault. The top failed ``levels`` and ``faults``, the latter on the
+  release-only ``view_arc`` fault: "the command fails without the
+  fault", since its clean copy runs the view check.
+- ``make check-views``: "250 passed, 2 failed (tolerance 20 ps)". The
+  two are ``array_ctl[23]`` setup at the slow corner in ``func`` and
+  ``func160``, +0.0217 ns; the array outputs' setup differs by 13 to
+  22 ps and their hold by 5 to 11 ps, the view being the pessimistic
+  side. Release 4.0 was within 20 ps everywhere. The cause is not
+  traced; the item stands in ``signoff/pending``.
+- ``make power-points``: "power-points passed", its summary "14 runs,
+  every point in its mode and corner, partitions taken from their own
+  runs", with figures equal to those of ``doc/power/`` (from the main
+  build).
+- ``make gatesim``: 31 of 32 runs as expected. The four
+  ``assert_sweep`` runs pass with 0 failing violations (``clock_run``
+  excused 214, 220, 68 and 72 times; shortest forwarded phases
+  7.134 ns at 7.1429 ns and 6.242 ns at 6.25 ns). The miss is
+  ``slow.6.25.reset_plant`` ("183 violations, 9 by list, 174 by window,
+  0 failing"), the planted reset fault calibrated on release 3.0's
+  layout, as in release 4.0. The scan shift with delays: "16 of 16
+  chains, 6924 bits checked, 0 violations" at both corners.
+
+CI (``.ci/run`` on a clean clone with an empty ``HOME``) gave "ci: 14
+passed, 0 failed" on ``b7605e7``.
+
+6. What stays open
+==================
+
+- The partition's utilization (55.91%) and with it both levels'
+  sign-off, open, and failing with ``--release``.
+- The view check at ``array_ctl[23]`` (+21.7 ps against 20 ps), and
+  with it the top's ``view_arc`` fault with ``--release``.
+- The planted reset fault of the simulations with delays needs a new
+  calibration.
+- The gated-against-open comparison differs at the partitions' own
+  ``row_data`` after a reset in 3 of 36 runs.
+- Top mutants 26 of 30 and control 18 of 20, each survivor accounted
+  for in section 3.
+- ``clock_run``, ``burst_active`` and ``ped_wake`` sample ``rst_n``'s
+  fall and rest on a period of settling time; the power-up reset still
+  excuses the dividers and gates in the simulations with delays, since
+  their enable is unknown until the first edge.
+- As release 4.0: no glitch power, the SRAM addition as a mean figure,
+  the workload's few pedestals and random data, no ATPG, no metal fill.

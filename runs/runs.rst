@@ -60,4 +60,7 @@ Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     
 023  both       sign-off         +0.167  0      +0.071  0         0    164,390  clean clone (3b48798): both OPEN (utilization)
 023  both       power points     ---     ---    ---     ---       ---  ---      14 points, every goal met, drops < 0.53%
 023  both       release          +0.167  0      +0.071  0         0    ---      3dfe00d: both FAIL --release (open), gatesim 27/28
+024  both       sign-off         +0.351  0      +0.072  0         0    164,390  74bc023 main build: both OPEN (utilization), record moves
+024  both       sign-off         +0.351  0      +0.072  0         0    164,390  clean clone (bfed85f): both OPEN, flat func160 +0.208
+024  both       release          +0.351  0      +0.072  0         0    ---      22f45f2: FAIL --release (open), views 250/252, gatesim 31/32
 ===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

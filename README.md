@@ -177,6 +177,19 @@ power goal met; and `make release`, in the same clone brought to
 utilization fault and, at the top, the level check and the flat-timing
 fault whose clean copy needs the flat check to pass, with every other
 check passing (run 023, `runs/023_release_4_0.rst`).
+Release 4.0.1's layouts and figures come from a clean clone of
+`bfed85f` placed beside the lock: `make signoff` rebuilt both levels
+and gave `SIGNOFF OPEN` for `roc_partition` (29 checks passed, the
+utilization fault open) and `roc_top` (30 passed, its level check
+open), `lock` included, with every project check passing but the
+utilization, in 84 min on a loaded machine; and `make release`, in the same clone brought to `22f45f2`
+(documents only in between), gave `SIGNOFF FAIL` with `--release` at
+both levels on the open utilization fault and, at the top, the level
+check and the view fault, the view check 250 of 252 items within
+20 ps, the power points with every goal met and the simulations with
+delays 31 of 32 runs as expected with the scan shift at both corners,
+in 71 min (run 024,
+`runs/024_release_4_0_1.rst`).
 "(140 MHz)" marks a figure
 of the 160 MHz grade that is the 140 MHz one, since the layout is the
 same. "Own" marks a
@@ -185,35 +198,35 @@ project script; every other figure is the sign-off command's. Release
 skew per partition domain from run 011's rebuild of the same layouts);
 "(1.0)" marks a figure that release 1.1 shares with release 1.0.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0, 140 MHz (`func`) | Release 3.0, 160 MHz (`func160`) | Release 4.0, 140 MHz (`func`) | Release 4.0, 160 MHz (`func160`) | Judged by |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | +1.005 / +1.036 ns | +0.221 / +0.143 ns (6.25 ns) | +0.797 / +0.818 ns | +0.351 / +0.167 ns (6.25 ns) | sign-off slack |
-| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.093 / +0.071 ns | +0.093 / +0.071 ns | sign-off slack |
-| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +0.173 / +0.064 ns | **-0.273** / +0.064 ns (a shift-mode scan input path; open) | own |
-| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | own scan simulation |
-| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | 4.25 ns (shift 4.74 ns) | 4.25 ns | 4.33 ns (shift 4.65 ns) | 4.33 ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | 0.29 ns | (140 MHz) | 0.30 ns | (140 MHz) | own |
-| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | 0.39 / 0.16 ns | 0.39 / 0.16 ns | 0.34 / 0.26 ns | 0.34 / 0.26 ns | own |
-| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | 53.97% | (140 MHz) | **55.91%** (open) | (140 MHz) | own |
-| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals |
-| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals; own |
-| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | own |
-| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | 0.06% / 0.26% | 0.07% / 0.30% | 0.04% / 0.44% | 0.05% / 0.51% | sign-off ir, at the feed points |
-| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | none closer | (140 MHz) | none closer | (140 MHz) | own |
-| DRC, LVS, antennas | no marker | clean | clean | clean | clean | clean | (140 MHz) | clean | (140 MHz) | sign-off drc, lvs, antenna |
-| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | no marker | (140 MHz) | no marker | (140 MHz) | own |
-| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | +0.133 ns | +0.133 ns | +0.135 ns | +0.135 ns | sign-off slack |
-| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | 226.6 / 54.6 um worst (partition) | (140 MHz); 34 partition registers out of spare reach | own |
-| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | 7 | (140 MHz) | own |
-| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | 252 of 252 within 20 ps (flat; three modes, three corners) | (all modes) | own view check |
-| Power on each release's workload (typical corner): an idle partition / the top averaged over its run | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | --- | --- | sign-off power |
-| Clock power on the same workload: idle partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | --- | --- | sign-off power |
-| Power at readout (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 28.38 / 121.0 mW | 32.64 / 139.0 mW | 23.18 / 99.82 mW (run 023; at most 24.0 / 103) | 26.67 / 114.75 mW (at most 27.5 / 118) | sign-off power, SRAM access energy added |
-| Power at idle (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 4.67 / 23.8 mW | 5.33 / 27.2 mW | 0.0027 / 3.14 mW (run 023; at most 0.5 / 5.0) | 0.0027 / 3.55 mW (at most 0.6 / 5.7) | sign-off power |
-| Power at readout, fast corner (1.32 V), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 36.12 / 153.6 mW | 41.53 / 176.5 mW | 29.41 / 126.31 mW (run 023) | 33.83 / 145.18 mW | sign-off power, SRAM access energy added |
-| Static drop at readout (typical / fast), run 020: partition / top | 1.5% per level | not measured | not measured | not measured | not measured | 0.061 / 0.059% and 0.54 / 0.56% | 0.070 / 0.067% and 0.62 / 0.64% | 0.043 / 0.043% and 0.44 / 0.46% (run 023) | 0.049 / 0.049% and 0.51 / 0.52% | sign-off ir |
-| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | 591,132 / 1,099,551 um | (140 MHz) | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0, 140 MHz (`func`) | Release 3.0, 160 MHz (`func160`) | Release 4.0, 140 MHz (`func`) | Release 4.0, 160 MHz (`func160`) | Release 4.0.1, 140 MHz (`func`) | Release 4.0.1, 160 MHz (`func160`) | Judged by |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | +1.005 / +1.036 ns | +0.221 / +0.143 ns (6.25 ns) | +0.797 / +0.818 ns | +0.351 / +0.167 ns (6.25 ns) | +0.797 / +1.140 ns | +0.351 / +0.360 ns (6.25 ns) | sign-off slack |
+| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.093 / +0.071 ns | +0.093 / +0.071 ns | +0.093 / +0.072 ns | +0.093 / +0.072 ns | sign-off slack |
+| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +0.173 / +0.064 ns | **-0.273** / +0.064 ns (a shift-mode scan input path; open) | +0.654 / +0.058 ns | +0.208 / +0.058 ns | own |
+| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | own scan simulation |
+| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | testbench workload |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | 4.25 ns (shift 4.74 ns) | 4.25 ns | 4.33 ns (shift 4.65 ns) | 4.33 ns | 4.30 ns (shift 4.86 ns) | 4.30 ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | 0.29 ns | (140 MHz) | 0.30 ns | (140 MHz) | 0.30 ns | (140 MHz) | own |
+| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | 0.39 / 0.16 ns | 0.39 / 0.16 ns | 0.34 / 0.26 ns | 0.34 / 0.26 ns | 0.49 / 0.50 ns | 0.49 / 0.50 ns | own |
+| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | 53.97% | (140 MHz) | **55.91%** (open) | (140 MHz) | **55.91%** (open) | (140 MHz) | own |
+| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals |
+| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals; own |
+| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | own |
+| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | 0.06% / 0.26% | 0.07% / 0.30% | 0.04% / 0.44% | 0.05% / 0.51% | 0.04% / 0.43% | 0.05% / 0.49% | sign-off ir, at the feed points |
+| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | none closer | (140 MHz) | none closer | (140 MHz) | none closer | (140 MHz) | own |
+| DRC, LVS, antennas | no marker | clean | clean | clean | clean | clean | (140 MHz) | clean | (140 MHz) | clean | (140 MHz) | sign-off drc, lvs, antenna |
+| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | no marker | (140 MHz) | no marker | (140 MHz) | no marker | (140 MHz) | own |
+| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | +0.133 ns | +0.133 ns | +0.135 ns | +0.135 ns | +0.117 ns | +0.117 ns | sign-off slack |
+| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | 226.6 / 54.6 um worst (partition) | (140 MHz); 34 partition registers out of spare reach | 226.6 / 54.6 um worst (partition), 179.8 um (top) | (140 MHz); 33 partition registers out of spare reach | own |
+| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | 7 | (140 MHz) | 7 | (140 MHz) | own |
+| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | 252 of 252 within 20 ps (flat; three modes, three corners) | (all modes) | **250 of 252** within 20 ps (`array_ctl[23]` setup, slow, +21.7 ps; open) | (all modes) | own view check |
+| Power on each release's workload (typical corner): an idle partition / the top averaged over its run | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | --- | --- | --- | --- | sign-off power |
+| Clock power on the same workload: idle partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | --- | --- | --- | --- | sign-off power |
+| Power at readout (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 28.38 / 121.0 mW | 32.64 / 139.0 mW | 23.18 / 99.82 mW (run 023; at most 24.0 / 103) | 26.67 / 114.75 mW (at most 27.5 / 118) | 23.18 / 99.76 mW (run 024; at most 24.0 / 103) | 26.67 / 114.68 mW (at most 27.5 / 118) | sign-off power, SRAM access energy added |
+| Power at idle (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 4.67 / 23.8 mW | 5.33 / 27.2 mW | 0.0027 / 3.14 mW (run 023; at most 0.5 / 5.0) | 0.0027 / 3.55 mW (at most 0.6 / 5.7) | 0.0027 / 3.11 mW (run 024; at most 0.5 / 5.0) | 0.0027 / 3.52 mW (at most 0.6 / 5.7) | sign-off power |
+| Power at readout, fast corner (1.32 V), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 36.12 / 153.6 mW | 41.53 / 176.5 mW | 29.41 / 126.31 mW (run 023) | 33.83 / 145.18 mW | 29.41 / 126.24 mW (run 024) | 33.83 / 145.10 mW | sign-off power, SRAM access energy added |
+| Static drop at readout (typical / fast), run 020: partition / top | 1.5% per level | not measured | not measured | not measured | not measured | 0.061 / 0.059% and 0.54 / 0.56% | 0.070 / 0.067% and 0.62 / 0.64% | 0.043 / 0.043% and 0.44 / 0.46% (run 023) | 0.049 / 0.049% and 0.51 / 0.52% | 0.043 / 0.043% and 0.43 / 0.44% (run 024) | 0.049 / 0.049% and 0.49 / 0.51% | sign-off ir |
+| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | 591,132 / 1,099,551 um | (140 MHz) | 591,132 / 1,073,468 um | (140 MHz) | sign-off |
 
 The sizes below compare the plan's estimate with what was built; spare
 cells are counted apart and are no part of the planned size. The plan
@@ -234,47 +247,67 @@ design to reach a size.
 
 ## Status
 
-Release 4.0's figures are recorded at commit `3ca296f` (RTL frozen since
-`9aeb05d`; the levers judged one at a time in run 021, the passes up to
-the freeze in run 022, and the release run from a clean clone of
-`3b48798` in run 023, `runs/023_release_4_0.rst`). Both levels are
-timed in every mode on one layout at 140 MHz (`func`), 160 MHz
-(`func160`) and in scan shift (`shift`), with release 3.0's outline
-and pins. Both sign-off runs end `SIGNOFF OPEN`: the partition on its
-utilization fault alone (`signoff/pending`; the partition is filled to
-55.91% against 54.0 +- 0.5%), the top on its level check, which the
-partition's open run leaves open. Everything else that sign-off judges
-passes. The worst slacks from sign-off (run 023) are listed below.
+Release 4.0.1's figures come from run 024 (`runs/024_release_4_0_1.rst`):
+the release run from a clean clone of `bfed85f` placed beside the lock,
+and the main build of `74bc023` for the power points, pictures and
+gating checks, whose routed layouts equal the clone's byte for byte. Its
+RTL is release 4.0's with the two mends of `9027eb3` (RTL freeze of
+release 4.0 at `9aeb05d`; the mends answer failing tests, Specification,
+section 14). Both levels are timed in every mode on one layout at
+140 MHz (`func`), 160 MHz (`func160`) and in scan shift (`shift`),
+with release 3.0's outline and pins. Both sign-off runs end `SIGNOFF
+OPEN`: the partition on its utilization fault alone (`signoff/pending`;
+the partition is filled to 55.91% against 54.0 +- 0.5%), the top on its
+level check, which the partition's open run leaves open. Everything
+else that sign-off judges passes, and every project check of `make
+signoff` passes but the utilization. The worst slacks from sign-off
+(run 024) are listed below.
 
 | Figure | Limit | `func` (140 MHz) | `func160` (160 MHz) | `shift` |
 |---|---|---|---|---|
-| Setup, slow corner: partition / top | 0 | +0.797 / +0.818 ns | +0.351 / +0.167 ns | +13.861 / +13.950 ns |
-| Hold, fast corner: partition / top | 0 (50 ps uncertainty) | +0.093 / +0.071 ns | +0.093 / +0.071 ns | +0.093 / +0.071 ns |
-| Recovery (slow): partition / top | 0 | +1.646 / +2.059 ns | +0.753 / +1.166 ns | +34.503 / +34.888 ns |
-| Removal (fast): partition / top | 0 | +0.246 / +0.261 ns | +0.246 / +0.261 ns | +0.246 / +0.266 ns |
-| Flat setup (slow) / hold (fast) across the hierarchy | 0 | +0.173 / +0.064 ns | **-0.273** / +0.064 ns | +8.181 / +0.060 ns |
-| Power / static drop, block at readout (typical corner) | 1.5% | 99.82 mW / 0.44% | 114.75 mW / 0.51% | --- |
+| Setup, slow corner: partition / top | 0 | +0.797 / +1.140 ns | +0.351 / +0.360 ns | +13.861 / +13.784 ns |
+| Hold, fast corner: partition / top | 0 (50 ps uncertainty) | +0.093 / +0.072 ns | +0.093 / +0.072 ns | +0.093 / +0.072 ns |
+| Recovery (slow): partition / top | 0 | +1.646 / +2.612 ns | +0.753 / +1.719 ns | +34.503 / +35.466 ns |
+| Removal (fast): partition / top | 0 | +0.246 / +0.130 ns | +0.246 / +0.130 ns | +0.246 / +0.138 ns |
+| Flat setup (slow) / hold (fast) across the hierarchy | 0 | +0.654 / +0.058 ns | +0.208 / +0.058 ns | +7.179 / +0.058 ns |
+| Power / static drop, block at readout (typical corner) | 1.5% | 99.76 mW / 0.43% | 114.68 mW / 0.49% | --- |
+
+`make release` in the same clone (run 024) gave `SIGNOFF FAIL` with
+`--release` at both levels, on the open utilization fault and, at the
+top, on the level check and the release-only `view_arc` fault, whose
+clean copy needs the view check to pass; the view check itself passed
+250 of 252 items (`signoff/pending`). The power points passed with
+every goal met, and `make gatesim` ran 31 of 32 runs as expected (the
+four `assert_sweep` runs among them pass, with 0 failing violations at
+the dividers and hub gates) and the scan shift with delays at both
+corners (16 of 16 chains, 0 violations); the planted reset fault at
+6.25 ns is the miss, as in release 4.0.
+
+Release 4.0 (commit `3ca296f`, RTL frozen since `9aeb05d`; the levers
+judged one at a time in run 021, the passes up to the freeze in run
+022, and the release run from a clean clone of `3b48798` in run 023,
+`runs/023_release_4_0.rst`) recovered the power below. Its sign-off runs
+ended `SIGNOFF OPEN` on the same utilization item, and its flat
+`func160` setup missed by 0.273 ns on a shift-mode scan input path,
+which release 4.0.1's layout meets.
 
 The power targets of release 4.0 stand as goals on `power_mw` in each
-point's sign-off configuration, and sign-off judged every one in run
-023 (Specification, section 13.8): the main runs and the partition's
-point runs passed their goals; the top's six other point runs passed
-their power goals but failed their goals check on the bench's
-throughput and latency figures, which a run without the bench does not
-measure. From `3b455a6` on those runs take the bench (a trial on the
-idle point: goals 5 of 5). With `--release` both levels fail on the
-open utilization fault, and the top also on its release-only fault of
-the flat timing, whose clean copy needs the flat check to pass.
-Release 3.0.2's figures (run 020) are the baseline.
+point's sign-off configuration. In run 024 sign-off judged every one,
+in the main runs and in the six other point runs of each level (`make
+power-points`, whose top runs take the bench for the throughput and
+latency goals as well), and every goal passed (Specification, sections
+13.8 and 14.3). With `--release` both levels fail on the open
+utilization fault alone. Release 3.0.2's figures (run 020) are the
+baseline.
 
-| Point (typical corner) | Release 3.0.2 | Target | Release 4.0 |
-|---|---|---|---|
-| Partition, readout, 140 / 160 MHz | 28.38 / 32.64 mW | at most 24.0 / 27.5 mW | 23.18 / 26.67 mW |
-| Block, readout, 140 / 160 MHz | 121.0 / 139.1 mW | at most 103 / 118 mW | 99.82 / 114.75 mW |
-| Partition, idle, 140 / 160 MHz | 4.67 / 5.33 mW | at most 0.5 / 0.6 mW | 0.0027 / 0.0027 mW |
-| Block, idle, 140 / 160 MHz | 23.8 / 27.2 mW | at most 5.0 / 5.7 mW | 3.14 / 3.55 mW |
-| Partition / block, readout, fast corner, 140 / 160 MHz | 36.12 / 41.53 and 153.6 / 176.5 mW | --- | 29.41 / 33.83 and 126.31 / 145.18 mW |
-| Partition / block, idle, slow corner (125 C), 140 MHz | 3.75 / 19.16 mW | --- | 0.013 / 2.58 mW |
+| Point (typical corner) | Release 3.0.2 | Target | Release 4.0 | Release 4.0.1 |
+|---|---|---|---|---|
+| Partition, readout, 140 / 160 MHz | 28.38 / 32.64 mW | at most 24.0 / 27.5 mW | 23.18 / 26.67 mW | 23.18 / 26.67 mW |
+| Block, readout, 140 / 160 MHz | 121.0 / 139.1 mW | at most 103 / 118 mW | 99.82 / 114.75 mW | 99.76 / 114.68 mW |
+| Partition, idle, 140 / 160 MHz | 4.67 / 5.33 mW | at most 0.5 / 0.6 mW | 0.0027 / 0.0027 mW | 0.0027 / 0.0027 mW |
+| Block, idle, 140 / 160 MHz | 23.8 / 27.2 mW | at most 5.0 / 5.7 mW | 3.14 / 3.55 mW | 3.11 / 3.52 mW |
+| Partition / block, readout, fast corner, 140 / 160 MHz | 36.12 / 41.53 and 153.6 / 176.5 mW | --- | 29.41 / 33.83 and 126.31 / 145.18 mW | 29.41 / 33.83 and 126.24 / 145.10 mW |
+| Partition / block, idle, slow corner (125 C), 140 MHz | 3.75 / 19.16 mW | --- | 0.013 / 2.58 mW | 0.013 / 2.56 mW |
 
 Release 4.0 keeps release 3.0's outline and pins; the partition is
 filled to 55.91%. The layouts are pictured in
@@ -388,60 +421,79 @@ What is closed, with the run that closed it:
   reach list renewed; views, power points and simulations with delays
   of the new layouts (runs 022 and 023). Review rows G1 to G6 are in
   the design review.
+- Release 4.0.1: a READ of `LOST` answers the removals before its
+  arrival, tested in `ring_loop` (sign-off's bench) and `lost_order`;
+  the dividers and the partition gates' enable change only at
+  `clk_core` edges, tested by `assert_sweep` with delays at both corners
+  and grades with the dividers' and gates' checks judged in reset, both
+  failing on release 4.0's RTL; a gating rule and planted fault for the
+  hub gates held open in reset; the top laid out again, with the flat
+  `func160` setup met (run 024).
 
 What is open or weaker than it reads:
 
-- Release 4.0, utilization: the partition is filled to 55.91% at
-  release 3.0's outline against 54.0 +- 0.5%. Lever 1's holding
-  registers and the kept load conditions add about 15,000 um2 against
-  4,100 um2 of headroom, the outline cannot grow inside the locked
-  die-area goals, and three attempts to pay the cells back saved about
-  2,000 um2 (run 022). The partition's utilization fault and the top's
-  level check stand in `signoff/pending`, so both sign-off runs end
-  `SIGNOFF OPEN` and a run with `--release` fails on them.
-- Release 4.0, flat timing at 160 MHz: the top's flat `func160` setup
-  misses by 0.273 ns from `scan_in[2]` to the scan input of partition
-  0's first chain register, a path that matters only in shift (flat
-  shift setup +8.181 ns); the hierarchical sign-off passes
-  (+0.167 ns). The top was not laid out again for it.
-- Release 4.0, mutants at the top: 26 of 30 against 28 of 30 in release
-  3.0.2, on a new sample. Two survivors only cost power (a hub gate's
-  enable held high), and `make gating-check` catches them as a hub gate
-  open in the idle window; the lost reset of the core synchronizer and
-  the stuck sum bit of the read control are proved by `make
-  prove-mutants` and `make prove-survivors`; the control survivor, a
-  lane CRC's kept load condition held high, changes nothing while its
-  gate works, and with the gate open it is the CRC update held high,
-  which `make prove-survivors` proves unable to change the design
-  (top104). The handshake checker catches a cut `ped_req`, a control
-  survivor of run 022 that run 023's sample set aside.
+- Release 4.0 and 4.0.1, utilization: the partition is filled to
+  55.91% at release 3.0's outline against 54.0 +- 0.5%. Lever 1's
+  holding registers and the kept load conditions add about 15,000 um2
+  against 4,100 um2 of headroom, the outline cannot grow inside the
+  locked die-area goals, and three attempts to pay the cells back saved
+  about 2,000 um2 (run 022). The partition's utilization fault and the
+  top's level check stand in `signoff/pending`, so both sign-off runs
+  end `SIGNOFF OPEN` and a run with `--release` fails on them.
+- Release 4.0.1, mutants at the top: 26 of 30 and control 18 of 20 on
+  the sample that the changed RTL draws. Quarter 3's reset term of the
+  hub gate enable stuck at 0 changes no port and no SRAM write, and
+  `make gating-check` catches it (a hub gate closed while its partition
+  is in reset); hub 2's `clk_col` gate enable held high only costs
+  power, and `make gating-check` catches it as a hub gate open in the
+  idle window; the lost reset of the core synchronizer and the stuck sum
+  bit of the read control are proved by `make prove-mutants` and `make
+  prove-survivors`. The control survivors: `ped_req` cut to one cycle,
+  which the handshake checker at the partitions' ports catches (`make
+  check-handshake`), and a lane CRC's kept load condition held high,
+  which changes nothing while its gate works and with the gate open is
+  the CRC update held high, proved unable to change the design (`make
+  prove-survivors`, top104).
+- Release 4.0.1, hand-off views: the view check against the block's
+  flat timing passes 250 of 252 items within 20 ps; `array_ctl[23]`
+  setup at the slow corner differs by +21.7 ps in `func` and `func160`
+  (the array outputs' setup by 13 to 22 ps, their hold by 5 to 11 ps;
+  release 4.0 was within 20 ps everywhere). The cause is not traced.
+  It stands in `signoff/pending`, and with `--release` the top's
+  `view_arc` fault, whose clean copy needs the check to pass, fails on
+  it too.
+- Release 4.0.1, sampling of `rst_n`'s fall: each hub's `clock_run` and
+  the core port's `burst_active` and `ped_wake` take their next state
+  from registers that `rst_n` clears asynchronously, so each can go
+  metastable when `rst_n` falls; each has a `clk_core` period to settle
+  before a divider or a gate takes it (Specification, section 13.3).
+  The simulation with delays excuses these three by name or by the
+  reset window, and the power-up reset still excuses the dividers and
+  gates, whose enable is unknown until the first `clk_core` edge.
 - Release 4.0, the gating checks run on the RTL with Verilator, which
   starts every register at 0: the trace file sets the hubs' last reset
   stage to 1 at time 0 so that the bench's first reset reaches the
   gated registers with an asynchronous clear (a zero-delay artifact;
   silicon and a four-state simulator clear them without a clock). The
   checks cover `LANES` = 4 and seed 1.
-- Release 4.0, simulations with delays (run 023): 27 of 28 runs as
-  expected; the planted reset fault at 6.25 ns (slow), calibrated on
-  release 3.0's layout, no longer fails on these layouts and needs a
-  new calibration, and the scan shift with delays did not run in the
-  release, since the target stopped at the failed run (its recipe now
-  runs the scan shift after a failed run).
-- Release 4.0, the gated-against-open comparison (`make
-  gating-compare`) differs in 7 of 34 runs at a partition's own
-  `row_data` while `row_valid` is low, after a burst's end or a reset:
+- Release 4.0 and 4.0.1, simulations with delays: release 4.0.1 ran 31
+  of 32 runs as expected, with the scan shift at both corners. The planted
+  reset fault at 6.25 ns (slow), calibrated on release 3.0's layout, no
+  longer fails on release 4.0's or 4.0.1's layouts and needs a new
+  calibration. `make gatesim` stops before its summary when the scan
+  log has no result line.
+- Release 4.0.1, the gated-against-open comparison (`make
+  gating-compare`) differs in 3 of 36 runs (7 of 34 in release 4.0) at
+  a partition's own `row_data` while `row_valid` is low, after a reset:
   the hub gates close one `clk_word` edge before the output register
   takes its idle value, so its upper half keeps an even word, against
   the Interface's section 7. The block's ports and every SRAM write are
-  equal in all runs; a few cycles of tail on the burst flag would mend
-  it.
-- Release 4.0, enable paths: the hub gates' and the `ratio` gate's
-  enables hold 0.13 to 0.17 ns of setup at 160 MHz (slow, flat), the
-  thinnest new paths; a hub gate's enable is timed against the tap's
-  early clock after a run across the block.
+  equal in all runs.
 - Release 4.0, the bench's corner-turn margin counts the first write of
   a row at edge 7, as release 3.0 made it, and prints 11; the margin of
-  release 4.0's schedule is 15 edges (Specification, section 3.4).
+  release 4.0's schedule is 15 edges (Specification, section 3.4). The
+  bench's own count of `LOST` leaves out frames removed with the queue
+  full; the runs that make them add them themselves.
 - Mutant survivors at the top up to release 3.0.2: 95 (`ped_req` cut to one cycle) is
   caught by the project's handshake checker at the partitions' ports
   (`make check-handshake`), which sign-off's bench may not hold; up to
