@@ -719,8 +719,8 @@ Release 4.0.1 keeps release 4.0's pins, pin order, outline, feed points
 and partition layout, and lays the top out again for two mends of its
 RTL (Specification, section 14). For the chip two things change:
 
-- A fall of ``rst_n`` at any phase of ``clk_core`` no longer cuts a
-  phase of ``clk_word_out`` or ``clk_col_out`` short, so the
+- Every phase of ``clk_word_out`` and ``clk_col_out`` lasts at least one
+  ``clk_core`` period whatever the phase of ``rst_n``'s fall, so the
   serializers and the array need no guard against ``rst_n`` (section
   5). After power-up the forwarded clocks are low from the second
   ``clk_core`` edge with ``rst_n`` asserted.

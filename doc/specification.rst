@@ -2017,14 +2017,9 @@ Unit                                 Change                                     
                                      without an asynchronous clear
 ===================================  ==================================================  ===========================
 
-Before the mend a READ of ``LOST`` that waited in the queue took the
-count at the head, so a removal that overtook it was counted in its
-answer. A fall of ``rst_n`` could change a divider's D input inside its
-setup window, since the dividers cleared from the hub's ``reset_n``,
-which ``rst_n`` clears asynchronously; the same held for the partition
-gates' enable. The first rise of the forwarded clocks stays at edge 5
-after ``rst_n`` rises (section 10.1), and every other register keeps its
-asynchronous clear.
+The first rise of the forwarded clocks stays at edge 5 after ``rst_n``
+rises (section 10.1), and every other register keeps its asynchronous
+clear.
 
 14.2 Tests
 ----------
