@@ -2085,8 +2085,9 @@ the smaller slack), which stays open.
 
 The flat ``func160`` setup at the top, which release 4.0 missed on a
 scan input path, is met on the new layout. The block-wide skew and the
-crossings' skew grow, since each hub's ``clock_run`` stands on the
-hub's leaf branch ahead of the tree; both stay within 0.8 ns. The
+crossings' skew grow: hub 0's ``clock_run``, on its hub's leaf branch,
+is the earliest ``clk_core`` sink and one end of both; they stay within
+0.8 ns. The
 tightest gate enables at 160 MHz (slow corner, flat) are the working
 copy to partition 0's ``ratio`` gate (+0.343 ns) and ``ped_wake[0]`` to
 hub 0's ``clk_core`` gate (+0.505 ns).
