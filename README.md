@@ -275,8 +275,8 @@ signoff` passes but the utilization. The worst slacks from sign-off
 `make release` in the same clone (run 024) gave `SIGNOFF FAIL` with
 `--release` at both levels, on the open utilization fault and, at the
 top, on the level check and the release-only `view_arc` fault, whose
-clean copy needs the view check to pass; the view check itself passed
-250 of 252 items (`signoff/pending`). The power points passed with
+clean copy needs the view check to pass; the view check itself failed
+on 2 of its 252 items (`signoff/pending`). The power points passed with
 every goal met, and `make gatesim` ran 31 of 32 runs as expected (the
 four `assert_sweep` runs among them pass, with 0 failing violations at
 the dividers and hub gates) and the scan shift with delays at both
