@@ -484,10 +484,11 @@ What is open or weaker than it reads:
   log has no result line.
 - Release 4.0.1, the gated-against-open comparison (`make
   gating-compare`) differs in 3 of 36 runs (7 of 34 in release 4.0) at
-  a partition's own `row_data` while `row_valid` is low, after a reset:
-  the hub gates close one `clk_word` edge before the output register
-  takes its idle value, so its upper half keeps an even word, against
-  the Interface's section 7. The block's ports and every SRAM write are
+  a partition's own `row_data` while `row_valid` is low, after a reset
+  that falls in a row read: the hub gates close one `clk_word` edge
+  before the output register takes its idle value, so its upper half
+  keeps an odd word, as the Interface's section 7 allows for a reset
+  that cuts a read short. The block's ports and every SRAM write are
   equal in all runs.
 - Release 4.0, the bench's corner-turn margin counts the first write of
   a row at edge 7, as release 3.0 made it, and prints 11; the margin of

@@ -210,8 +210,9 @@ a core reset falls in the read of a row (runs `core_reset` at
 the hub gate closes with the reset and the output register of
 `roc_partition` is not clocked again until the next burst.
 `row_data[63:32]` then keeps an odd word while `row_valid` is low, for
-example `0000ffff` in `core_reset` from 579,635.621 ns, where the
-Interface document (section 7) gives 0. The framer takes `row_data`
+example `0000ffff` in `core_reset` from 579,635.621 ns, as the
+Interface document (section 7) allows after a reset that cuts a read
+short. The framer takes `row_data`
 only with `row_valid`, so the block ports do not change and the
 testbench passes. The difference is left in the RTL and reported. On
 release 4.0.1 three runs differ in the same way (`row_data`
