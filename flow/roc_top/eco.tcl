@@ -30,6 +30,32 @@ foreach row $before {
   puts "eco before: [eco_format_row $row]"
 }
 
+# ---------------------------------------------------------------
+# Test mode buffers
+# ---------------------------------------------------------------
+# test_mode is held in every mode, so the repairs before routing size
+# its buffers and inverters down for area. Their slow edges then reach
+# the select pins of the hubs' clock muxes, where static timing counts
+# them into each divided clock's transition although a held select
+# never switches, while the timing view's session gives a held net no
+# edge: each cell behind the port buffer, which keeps its fenced
+# place, takes at least strength 4 again here.
+set test_mode_strength 4
+set test_mode_weak {}
+foreach name [top_test_mode_cells] {
+  if {$name eq "u_in_test_mode"} {
+    continue
+  }
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind strength]} {
+    error "test mode cell $name is a $master"
+  }
+  if {$strength < $test_mode_strength} {
+    lappend test_mode_weak [list $name ${kind}_$test_mode_strength]
+    lappend shortfalls "$name $master"
+  }
+}
+
 if {[llength $shortfalls] == 0} {
   puts [format "eco: nothing to repair, worst setup %.3f ns (margin %.2f), worst hold %.3f ns (margin %.2f), no electrical violation" \
     [eco_worst $before setup_wns] $setup_margin [eco_worst $before hold_wns] $hold_margin]
@@ -39,14 +65,14 @@ if {[llength $shortfalls] == 0} {
   puts "eco: to repair [join $shortfalls {, }]"
   eco_extract $results/parasitics {slow slow fast fast slow_func slow fast_func fast slow_shift slow fast_shift fast}
 
-  # The dividers, the trunk and the lane delay cells keep their cells.
-  set held [top_dividers]
+  # The dividers, the test mode buffers, the trunk and the lane delay
+  # cells keep their cells.
+  set held [concat [top_dividers] [top_test_mode_cells]]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(clock_|lane_delay_)} [$inst getName]]} {
       lappend held [$inst getName]
     }
   }
-  set_dont_touch $held
 
   # -------------------------------------------------------------
   # Repair
@@ -61,6 +87,11 @@ if {[llength $shortfalls] == 0} {
   set_global_routing_layer_adjustment Metal4-$max_route_layer 0.15
   global_route -start_incremental
 
+  foreach entry $test_mode_weak {
+    lassign $entry name master
+    replace_cell [get_cells $name] [get_lib_cells $master]
+  }
+  set_dont_touch $held
   repair_design
   if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

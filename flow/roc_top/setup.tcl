@@ -116,6 +116,40 @@ proc top_dividers {} {
 }
 
 # ---------------------------------------------------------------
+# Test mode buffers
+# ---------------------------------------------------------------
+# buffers and inverters that carry test_mode from its port
+proc top_test_mode_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets [list [[$block findBTerm test_mode] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]
+          || [$inst getName] in $cells} {
+        continue
+      }
+      lappend cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {![llength $cells]} {
+    error "test_mode reaches no buffer"
+  }
+  return $cells
+}
+
+# ---------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------
 set min_route_layer      Metal2
