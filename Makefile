@@ -207,7 +207,7 @@ clean:
 # IMAGES_RELEASE names the pictures (release 3.0's are roc_top_3_0.png,
 # roc_top_3_0_q0.png and roc_partition_3_0.png); release 2.0's (roc_top.png,
 # roc_top_q0.png, roc_partition.png) were made at its commit.
-IMAGES_RELEASE ?= 4_0_1
+IMAGES_RELEASE ?= 4_0_2
 
 images: $(BUILD)/roc_top/gds/roc_top.gds $(BUILD)/roc_partition/gds/roc_partition.gds
 	@mkdir -p $(BUILD)/images

@@ -206,7 +206,7 @@ check-tm2-spacing:
 # top keeps release 2.0's placement, so only its final DEF is checked,
 # against release 2.0's floorplan.
 SPARE_LEVELS := $(if $(filter roc_top,$(TOP_LEVEL)),roc_partition roc_top,$(TOP_LEVEL))
-SPARE_MAP_RUN ?= run 024
+SPARE_MAP_RUN ?= run 025
 SPARE_LEFS_roc_partition = $(STD_LEF) $(MACRO_LEFS)
 SPARE_LEFS_roc_top       = $(STD_LEF) $(MACRO_LEFS) $(TOP_ABSTRACT)/roc_partition.lef
 SPARE_USED_roc_partition =
@@ -242,7 +242,7 @@ spare-map:
 # The registers that a metal-only change cannot join at 160 MHz, from
 # the final func160 slacks at the slow corner; check-spare-reach fails
 # when the committed list is not that of this build.
-SPARE_REACH_RUN ?= run 024
+SPARE_REACH_RUN ?= run 025
 SPARE_REACH_SESSIONS = $(CHECKS)/roc_partition/timing/func160.slow/summary.tsv \
                        $(CHECKS)/roc_top/timing/func160.slow/summary.tsv
 SPARE_REACH_INPUTS = --checks $(CHECKS) --partition $(roc_partition_DIR)/roc_partition.def \
