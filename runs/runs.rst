@@ -63,4 +63,7 @@ Run  Level      Stage reached    WNS     TNS    Hold    Overflow  DRC  Area     
 024  both       sign-off         +0.351  0      +0.072  0         0    164,390  74bc023 main build: both OPEN (utilization), record moves
 024  both       sign-off         +0.351  0      +0.072  0         0    164,390  clean clone (bfed85f): both OPEN, flat func160 +0.208
 024  both       release          +0.351  0      +0.072  0         0    ---      22f45f2: FAIL --release (open), views 250/252, gatesim 31/32
+025  top        ECO              +0.380  0      +0.072  0         0    170,586  dcabf57 main build: test_mode cells at strength 4, views 252/252
+025  both       sign-off         +0.351  0      +0.072  0         0    164,390  clean clone (a6a27e0): both OPEN (utilization), record moves
+025  both       release          +0.351  0      +0.072  0         0    ---      a6a27e0: FAIL --release (open), views 252/252, gatesim 31/32
 ===  =========  ===============  ======  =====  ======  ========  ===  =======  ==============================================

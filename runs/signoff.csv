@@ -29,7 +29,7 @@ roc_top,bench_readout_shadow_writes,1
 roc_top,bench_readout_start_ns,358741
 roc_top,bench_row_latency_cycles,20
 roc_top,bench_samples_per_core_cycle,2
-roc_top,cell_area_um2,170555
+roc_top,cell_area_um2,170586
 roc_top,core_area_um2,3.7862e+06
 roc_top,die_area_um2,3.82803e+06
 roc_top,excepted_endpoints,532
@@ -37,11 +37,11 @@ roc_top,exceptions,19
 roc_top,hold_slack_ns,0.072228
 roc_top,max_delays_ns,53.3929
 roc_top,period_ns,7.1429
-roc_top,power_mw,99.76
-roc_top,setup_slack_ns,0.360088
+roc_top,power_mw,99.7626
+roc_top,setup_slack_ns,0.379717
 roc_top,synth_cells,6281
 roc_top,timed_endpoints,15004
-roc_top,wire_length_um,1.07347e+06
+roc_top,wire_length_um,1.07339e+06
 roc_top_burst,bench_cycles,94167
 roc_top_burst,bench_row_latency_cycles,20
 roc_top_burst,bench_samples_per_core_cycle,2

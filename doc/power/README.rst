@@ -1,16 +1,17 @@
 .. ---------------------------------------------------------------
-.. README.rst : power tables of release 4.0.1, generated
+.. README.rst : power tables of release 4.0.2, generated
 .. ---------------------------------------------------------------
 
 ===============================
-Power Tables of Release 4.0.1
+Power Tables of Release 4.0.2
 ===============================
 
 The files of this folder are generated from the sign-off runs of run
-024 (Specification, sections 12 to 14) and are not edited by hand; the
-partition's tables equal release 4.0's, release 4.0's tables (run 023)
-are those of commit ``3ca296f`` and release 3.0.2's (run 020) those of
-commit ``4bad651``. They
+025 (Specification, sections 12 to 15) and are not edited by hand; the
+partition's tables and the SRAM tables equal release 4.0's, release
+4.0.1's tables (run 024) are those of commit ``2e7f7af``, release 4.0's
+(run 023) those of commit ``3ca296f`` and release 3.0.2's (run 020)
+those of commit ``4bad651``. They
 are listed below with the script that writes each.
 
 ===================================  ===============================  ==========================================================
