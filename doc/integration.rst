@@ -730,7 +730,25 @@ RTL (Specification, section 14). For the chip two things change:
 The views are written anew from the layouts of run 024 by ``make
 views``, and an integrator takes all of them again. Against the
 block's flat timing 250 of the view check's 252 items agree within
-20 ps. The view gives ``array_ctl[23]`` 21.7 ps less setup slack than
-the block at the slow corner in ``func`` and ``func160``, and every
-array output 13 to 22 ps less, so there the view is the pessimistic
-side. The power of every point is given in run 024.
+20 ps. With each side's clock reconvergence credit taken off, the view
+gives ``array_ctl[23]`` 21.7 ps more setup slack than the block at the
+slow corner in ``func`` and ``func160``, and the array outputs up to
+22 ps more, so there the view is the optimistic side. The power of every point is given in run 024. Release 4.0.2's views
+replace them (section 16).
+
+16. Release 4.0.2
+=================
+
+Release 4.0.2 keeps release 4.0.1's function, pins, pin order, outline,
+feed points, partition layout and partition views. Its top is release
+4.0.1's routed top with five ``test_mode`` buffers and inverters sized
+up in the ECO stage, so that held selects of the hubs' clock muxes no
+longer slow the divided clocks in flat timing (Specification, section
+15). The top's views are written anew from the layouts of run 025 by
+``make views``; an integrator takes the top's timing views, LEF,
+netlists, GDS and parasitics again.
+
+Against the block's flat timing all 252 items of the view check agree
+within 20 ps, the largest difference being 9.4 ps (``array_ctl[23]``
+setup, slow corner, ``func`` and ``func160``). The power of every point
+is given in run 025.

@@ -2081,7 +2081,8 @@ The largest static drop is 0.509% (block, readout at 160 MHz, fast).
 The hand-off views agree with the block's flat timing within 20 ps in
 250 of the view check's 252 items; ``array_ctl[23]`` setup at the slow
 corner differs by 21.7 ps in ``func`` and ``func160`` (the view has
-the smaller slack), which stays open.
+the larger slack once each side's clock reconvergence credit is taken
+off); release 4.0.2 mends it (section 15).
 
 The flat ``func160`` setup at the top, which release 4.0 missed on a
 scan input path, is met on the new layout. The block-wide skew and the
@@ -2091,3 +2092,87 @@ is the earliest ``clk_core`` sink and one end of both; they stay within
 tightest gate enables at 160 MHz (slow corner, flat) are the working
 copy to partition 0's ``ratio`` gate (+0.343 ns) and ``ped_wake[0]`` to
 hub 0's ``clk_core`` gate (+0.505 ns).
+
+15. Release 4.0.2
+=================
+
+15.1 Change
+-----------
+
+Release 4.0.2 is release 4.0.1's routed top changed in its ECO stage.
+The RTL, the constraints, the partition and every stage of the top up
+to routing are release 4.0.1's, and so is the function at every port.
+
+``test_mode`` is held in every mode (0 in ``func`` and ``func160``, 1 in
+``shift``), so the five buffers and inverters that carry it from its
+port buffer to the hubs and partitions have no slack to keep, and the
+timing repair after the clock tree sizes them down for area. In release
+4.0.1 they were ``buf_1``, ``inv_1`` and ``inv_2`` cells, whose edges
+reach the select pins of hubs 0 to 3's clock muxes in 1.1 to 1.7 ns
+(flat, slow corner). Static timing counts the held select's arc into each
+mux output's transition (0.129 ns at hub 3's ``clk_col`` mux against
+0.094 ns from its clock input), which slows the first cell of every
+``clk_col`` and ``clk_word`` branch: ``array_ctl[23]``'s launch clock
+by 18 ps. The session that
+writes the timing view gives a held net no transition, so the view's
+arcs lacked that delay, and every port group timed through a hub mux
+moved against flat timing.
+
+The ECO stage gives each of the five cells strength 4 again (``buf_4``
+and ``inv_4``) and keeps it through its repair; the port buffer keeps
+its place and cell. The hubs' select pins then see 0.20 to 0.67 ns, and
+the held select still adds 5.5 ps to ``array_ctl[23]``'s launch clock
+in flat timing. The stage's hold repair is release 4.0.1's (2 cells added, 3
+resized); 261 cells move in legalization and 521 nets are routed again.
+
+15.2 Test
+---------
+
+The view check (``make check-views``) is the test: it times the top's
+view in a wrapper and the block flat, per port group, mode and corner,
+and allows 20 ps. The largest differences of each group, over the
+three modes and three corners (runs 024 and 025):
+
+==================  ==================================  ==================================
+Port group          Release 4.0.1                       Release 4.0.2
+==================  ==================================  ==================================
+``array_ctl``       21.7 ps (``array_ctl[23]`` setup,   9.4 ps (``array_ctl[23]`` setup,
+                    slow, ``func``): fails              slow, ``func``)
+ADC inputs          18.5 ps                             6.0 ps
+Forwarded clocks    13.6 ps                             7.5 ps
+Lane outputs        11.0 ps                             2.7 ps
+Ring                7.9 ps                              3.3 ps
+Scan                7.6 ps                              5.9 ps
+Resets              0.6 ps                              0.6 ps
+==================  ==================================  ==================================
+
+Release 4.0.1's layout passes 250 of the 252 items, release 4.0.2's
+all 252.
+
+15.3 Figures
+------------
+
+The top's sign-off figures are given below (runs 024 and 025, slow
+corner for setup and recovery, fast for hold and removal); the
+partition's are release 4.0's (section 14.3).
+
+==================================================  ====================  ====================
+Figure                                              Release 4.0.1         Release 4.0.2
+==================================================  ====================  ====================
+Setup, top: func / func160 / shift                  +1.140 / +0.360 /     +1.059 / +0.380 /
+                                                    +13.784 ns            +13.787 ns
+Hold, top                                           +0.072 ns             +0.072 ns
+Recovery ``func160`` / removal, top                 +1.719 / +0.130 ns    +1.731 / +0.133 ns
+Flat setup, func / func160 (own)                    +0.654 / +0.208 ns    +0.634 / +0.188 ns
+Flat hold (own)                                     +0.058 ns             +0.058 ns
+Insertion, func / shift (own)                       4.300 / 4.858 ns      4.297 / 4.866 ns
+Skew block-wide / across crossings (own)            0.490 / 0.500 ns      0.481 / 0.486 ns
+Port-path registers against their mean (top)        0.329 ns              0.330 ns
+Top cell area / wire length                         170,555 um2 /         170,586 um2 /
+                                                    1,073,468 um          1,073,390 um
+==================================================  ====================  ====================
+
+The block's power at every point of section 14.3 is within 3.4 uW of
+release 4.0.1's (run 025: readout 99.76 / 114.68 mW and idle 3.11 /
+3.53 mW at 140 / 160 MHz, typical corner), every goal passes, and the
+largest static drop is 0.510%.

@@ -178,13 +178,14 @@ failed: release:roc_partition release:roc_top check-views gatesim" in
 - ``make check-views``: "250 passed, 2 failed (tolerance 20 ps)". The
   two are ``array_ctl[23]`` setup at the slow corner in ``func`` and
   ``func160``, +0.0217 ns; the array outputs' setup differs by 13 to
-  22 ps and their hold by 5 to 11 ps, the view being the pessimistic
-  side. Release 4.0 was within 20 ps everywhere. The cause is not
-  traced; the item stands in ``signoff/pending``.
+  22 ps and their hold by 5 to 11 ps, the view being the optimistic
+  side once each side's clock reconvergence credit is taken off.
+  Release 4.0 was within 20 ps everywhere. The cause is not traced
+  here (run 025 traces it); the item stands in ``signoff/pending``.
 - ``make power-points``: "power-points passed", its summary "14 runs,
   every point in its mode and corner, partitions taken from their own
-  runs", with figures equal to those of ``doc/power/`` (from the main
-  build).
+  runs", with figures equal to those of the main build's tables
+  (``doc/power/`` at ``2e7f7af``).
 - ``make gatesim``: 31 of 32 runs as expected. The four
   ``assert_sweep`` runs pass with 0 failing violations (``clock_run``
   excused 214, 220, 68 and 72 times; shortest forwarded phases

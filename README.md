@@ -15,26 +15,32 @@ base revision that recovers power: every bank word is written once,
 whole, and clock gates stop each partition between bursts and each
 register group that holds its value (Specification, section 13). It
 keeps release 3.0's function, both grades (140 MHz and 160 MHz on one
-layout), outline and pins. Release 4.0.1, the current one, mends two
-faults of release 4.0's top, a READ of `LOST` that counted removals made
-after it arrived and a fall of `rst_n` that could cut a forwarded clock
-phase short, and lays the top out again (Specification, section 14).
+layout), outline and pins. Release 4.0.1 mends two faults of release
+4.0's top, a READ of `LOST` that counted removals made after it arrived
+and a fall of `rst_n` that could cut a forwarded clock phase short, and
+lays the top out again (Specification, section 14). Release 4.0.2, the
+current one, is release 4.0.1's routed top with five `test_mode`
+buffers sized up in its ECO stage, so that the hand-off timing view
+agrees with the block's flat timing within 20 ps (Specification,
+section 15).
 
-![roc_top release 4.0.1, routed](doc/images/roc_top_4_0_1.png)
+![roc_top release 4.0.2, routed](doc/images/roc_top_4_0_2.png)
 
-The picture is the routed and merged GDS of `roc_top` in release 4.0.1
+The picture is the routed and merged GDS of `roc_top` in release 4.0.2
 (5,533.92 x 691.74 um, four partitions with their SRAMs), with its 69
 spare-cell groups outlined in yellow, made by `make images` from run
-024's layouts (routed DEFs byte for byte those of the release run); the
+025's layouts (routed DEFs byte for byte those of the release run); the
 one below is its left end and quarter 0
-(`doc/images/roc_top_4_0_1_q0.png`), and
-`doc/images/roc_partition_4_0_1.png` shows the partition. Release 4.0's
+(`doc/images/roc_top_4_0_2_q0.png`), and
+`doc/images/roc_partition_4_0_2.png` shows the partition, whose layout
+is release 4.0's. Release 4.0.1's pictures are
+`doc/images/roc_top_4_0_1.png` and `roc_top_4_0_1_q0.png`, release 4.0's
 pictures are `doc/images/roc_top_4_0.png`, `roc_top_4_0_q0.png` and
 `roc_partition_4_0.png`, release 3.0's `doc/images/roc_top_3_0.png`,
 `roc_top_3_0_q0.png` and `roc_partition_3_0.png`, release 2.0's
 `doc/images/roc_top.png` and `roc_top_q0.png`.
 
-![roc_top release 4.0.1, left end and quarter 0](doc/images/roc_top_4_0_1_q0.png)
+![roc_top release 4.0.2, left end and quarter 0](doc/images/roc_top_4_0_2_q0.png)
 
 Release 2.1 changes only metal and vias. The picture below is its
 quarter 0 array-control corner (100 x 90 um at the top left of the
@@ -55,7 +61,8 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
 | 3.0.1 | `43cad7f` | release 3.0's layouts and views unchanged; the testbench mended at both grades, and the final netlists simulated with SDF delays at the slow and fast corners | 019 |
 | 3.0.2 | `4bad651` | release 3.0's layouts and views unchanged; the power at readout and idle at both grades, the partition measured in the top's workload and the SRAM access energy counted and carried into sign-off's power | 020 |
 | 4.0 | `3ca296f` (release run at `3b48798` and `3dfe00d`) | the next base revision: power recovered by whole bank words, partition clock gates in the hubs and group clock gates, at both grades on one layout with release 3.0's outline and pins | 021, 022, 023 |
-| 4.0.1 | see Status | release 4.0 with two mends of the top's RTL (the order of a `LOST` read, clock generation and gate enables that change only at `clk_core` edges) and the top laid out again; the partition is release 4.0's | 024 |
+| 4.0.1 | `2e7f7af` (release run at `bfed85f` and `22f45f2`) | release 4.0 with two mends of the top's RTL (the order of a `LOST` read, clock generation and gate enables that change only at `clk_core` edges) and the top laid out again; the partition is release 4.0's | 024 |
+| 4.0.2 | see Status | release 4.0.1's routed top with five `test_mode` buffers sized up in its ECO stage, so that the hand-off view agrees with flat timing within 20 ps; RTL, partition and every stage up to routing are release 4.0.1's | 025 |
 
 - Release 1.1 changes one function: in functional mode and outside
   reset, every lane carries `0xAAAA` in each `clk_word` cycle that holds
@@ -115,6 +122,14 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
   partition is built from release 4.0's RTL and scripts, with release
   4.0's figures. Both levels stay open on the partition's utilization
   alone (Status).
+- Release 4.0.2 changes release 4.0.1's routed top in its ECO stage:
+  the five buffers and inverters that carry `test_mode` behind its port
+  buffer, which the timing repair after the clock tree had sized down
+  for area, take strength 4 again, so that the held selects of the
+  hubs' clock muxes no longer slow the divided clocks in flat timing
+  while the timing view, whose session gives a held net no edge, left
+  that delay out (Specification, section 15). The script is the top's
+  ECO stage (`flow/roc_top/eco.tcl`), run by `make` as every stage.
 - Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
   ab77e20 && make signoff` rebuilds release 1.0 and `git checkout
   d586fe3 && make signoff` both 1.0 and the ECO of 1.1, each with its
@@ -125,8 +140,9 @@ outlined, made by `make images-roc_top_burst` at release 2.1's commit.
   2.0's metal-only trial (`make trial-metal` at `d1aef5b`). Releases
   2.0 and 2.1 build from their commits as well (`git checkout 72efd6b &&
   make signoff` builds both), release 3.0.2 builds from `4bad651`
-  (`make signoff` and `make power-points`) and release 4.0 from
-  `3ca296f`. The main line holds release 4.0.1.
+  (`make signoff` and `make power-points`), release 4.0 from
+  `3ca296f` and release 4.0.1 from `2e7f7af`. The main line holds
+  release 4.0.2.
 
 ## Targets and results
 
@@ -190,6 +206,17 @@ check and the view fault, the view check 250 of 252 items within
 delays 31 of 32 runs as expected with the scan shift at both corners,
 in 71 min (run 024,
 `runs/024_release_4_0_1.rst`).
+Release 4.0.2's layouts and figures come from a clean clone of
+`a6a27e0` placed beside the lock: `make signoff` gave `SIGNOFF OPEN`
+for `roc_partition` (29 checks passed, the utilization fault open) and
+`roc_top` (30 passed, its level check open), `lock` included, with
+every project check passing but the utilization, in 60 min; and `make
+release` in the same clone gave `SIGNOFF FAIL` with `--release` at both
+levels on the open utilization fault and, at the top, the level check
+alone, the view check 252 of 252 items within 20 ps, the power points
+with every goal met and the simulations with delays 31 of 32 runs as
+expected with the scan shift at both corners, in 62 min (run 025,
+`runs/025_release_4_0_2.rst`).
 "(140 MHz)" marks a figure
 of the 160 MHz grade that is the 140 MHz one, since the layout is the
 same. "Own" marks a
@@ -198,35 +225,35 @@ project script; every other figure is the sign-off command's. Release
 skew per partition domain from run 011's rebuild of the same layouts);
 "(1.0)" marks a figure that release 1.1 shares with release 1.0.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0, 140 MHz (`func`) | Release 3.0, 160 MHz (`func160`) | Release 4.0, 140 MHz (`func`) | Release 4.0, 160 MHz (`func160`) | Release 4.0.1, 140 MHz (`func`) | Release 4.0.1, 160 MHz (`func160`) | Judged by |
-| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | +1.005 / +1.036 ns | +0.221 / +0.143 ns (6.25 ns) | +0.797 / +0.818 ns | +0.351 / +0.167 ns (6.25 ns) | +0.797 / +1.140 ns | +0.351 / +0.360 ns (6.25 ns) | sign-off slack |
-| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.093 / +0.071 ns | +0.093 / +0.071 ns | +0.093 / +0.072 ns | +0.093 / +0.072 ns | sign-off slack |
-| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +0.173 / +0.064 ns | **-0.273** / +0.064 ns (a shift-mode scan input path; open) | +0.654 / +0.058 ns | +0.208 / +0.058 ns | own |
-| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | own scan simulation |
-| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | testbench workload |
-| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | 4.25 ns (shift 4.74 ns) | 4.25 ns | 4.33 ns (shift 4.65 ns) | 4.33 ns | 4.30 ns (shift 4.86 ns) | 4.30 ns | own |
-| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | 0.29 ns | (140 MHz) | 0.30 ns | (140 MHz) | 0.30 ns | (140 MHz) | own |
-| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | 0.39 / 0.16 ns | 0.39 / 0.16 ns | 0.34 / 0.26 ns | 0.34 / 0.26 ns | 0.49 / 0.50 ns | 0.49 / 0.50 ns | own |
-| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | 53.97% | (140 MHz) | **55.91%** (open) | (140 MHz) | **55.91%** (open) | (140 MHz) | own |
-| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals |
-| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals; own |
-| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | own |
-| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | 0.06% / 0.26% | 0.07% / 0.30% | 0.04% / 0.44% | 0.05% / 0.51% | 0.04% / 0.43% | 0.05% / 0.49% | sign-off ir, at the feed points |
-| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | none closer | (140 MHz) | none closer | (140 MHz) | none closer | (140 MHz) | own |
-| DRC, LVS, antennas | no marker | clean | clean | clean | clean | clean | (140 MHz) | clean | (140 MHz) | clean | (140 MHz) | sign-off drc, lvs, antenna |
-| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | no marker | (140 MHz) | no marker | (140 MHz) | no marker | (140 MHz) | own |
-| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | +0.133 ns | +0.133 ns | +0.135 ns | +0.135 ns | +0.117 ns | +0.117 ns | sign-off slack |
-| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | 226.6 / 54.6 um worst (partition) | (140 MHz); 34 partition registers out of spare reach | 226.6 / 54.6 um worst (partition), 179.8 um (top) | (140 MHz); 33 partition registers out of spare reach | own |
-| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | 7 | (140 MHz) | 7 | (140 MHz) | own |
-| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | 252 of 252 within 20 ps (flat; three modes, three corners) | (all modes) | **250 of 252** within 20 ps (`array_ctl[23]` setup, slow, +21.7 ps; open) | (all modes) | own view check |
-| Power on each release's workload (typical corner): an idle partition / the top averaged over its run | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | --- | --- | --- | --- | sign-off power |
-| Clock power on the same workload: idle partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | --- | --- | --- | --- | sign-off power |
-| Power at readout (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 28.38 / 121.0 mW | 32.64 / 139.0 mW | 23.18 / 99.82 mW (run 023; at most 24.0 / 103) | 26.67 / 114.75 mW (at most 27.5 / 118) | 23.18 / 99.76 mW (run 024; at most 24.0 / 103) | 26.67 / 114.68 mW (at most 27.5 / 118) | sign-off power, SRAM access energy added |
-| Power at idle (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 4.67 / 23.8 mW | 5.33 / 27.2 mW | 0.0027 / 3.14 mW (run 023; at most 0.5 / 5.0) | 0.0027 / 3.55 mW (at most 0.6 / 5.7) | 0.0027 / 3.11 mW (run 024; at most 0.5 / 5.0) | 0.0027 / 3.52 mW (at most 0.6 / 5.7) | sign-off power |
-| Power at readout, fast corner (1.32 V), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 36.12 / 153.6 mW | 41.53 / 176.5 mW | 29.41 / 126.31 mW (run 023) | 33.83 / 145.18 mW | 29.41 / 126.24 mW (run 024) | 33.83 / 145.10 mW | sign-off power, SRAM access energy added |
-| Static drop at readout (typical / fast), run 020: partition / top | 1.5% per level | not measured | not measured | not measured | not measured | 0.061 / 0.059% and 0.54 / 0.56% | 0.070 / 0.067% and 0.62 / 0.64% | 0.043 / 0.043% and 0.44 / 0.46% (run 023) | 0.049 / 0.049% and 0.51 / 0.52% | 0.043 / 0.043% and 0.43 / 0.44% (run 024) | 0.049 / 0.049% and 0.49 / 0.51% | sign-off ir |
-| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | 591,132 / 1,099,551 um | (140 MHz) | 591,132 / 1,073,468 um | (140 MHz) | sign-off |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Release 2.1 | Release 3.0, 140 MHz (`func`) | Release 3.0, 160 MHz (`func160`) | Release 4.0, 140 MHz (`func`) | Release 4.0, 160 MHz (`func160`) | Release 4.0.1, 140 MHz (`func`) | Release 4.0.1, 160 MHz (`func160`) | Release 4.0.2, 140 MHz (`func`) | Release 4.0.2, 160 MHz (`func160`) | Judged by |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup, slow corner, worst mode: partition / top | 7.1429 ns period | +0.804 / +0.327 ns | (1.0) / +0.361 ns | +0.602 / +0.733 ns | (2.0) / +0.733 ns | +1.005 / +1.036 ns | +0.221 / +0.143 ns (6.25 ns) | +0.797 / +0.818 ns | +0.351 / +0.167 ns (6.25 ns) | +0.797 / +1.140 ns | +0.351 / +0.360 ns (6.25 ns) | +0.797 / +1.059 ns | +0.351 / +0.380 ns (6.25 ns) | sign-off slack |
+| Hold, worst corner and mode: partition / top | 50 ps uncertainty | +0.051 / +0.069 ns | (1.0) / +0.069 ns | +0.098 / +0.061 ns | (2.0) / +0.061 ns | +0.061 / +0.060 ns | +0.061 / +0.060 ns | +0.093 / +0.071 ns | +0.093 / +0.071 ns | +0.093 / +0.072 ns | +0.093 / +0.072 ns | +0.093 / +0.072 ns | +0.093 / +0.072 ns | sign-off slack |
+| Flat setup / hold across the hierarchy | 0 | +0.309 / +0.051 ns | +0.341 / +0.051 ns | +0.696 / +0.055 ns | +0.696 / +0.055 ns | +1.048 / +0.053 ns | +0.156 / +0.053 ns | +0.173 / +0.064 ns | **-0.273** / +0.064 ns (a shift-mode scan input path; open) | +0.654 / +0.058 ns | +0.208 / +0.058 ns | +0.634 / +0.058 ns | +0.188 / +0.058 ns | own |
+| Scan shift, 25 MHz | every chain returns its pattern | 16 chains | 16 chains | 16 chains, every scan register outside the spares | 16 chains; the 4 tail flops in none | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | 16 chains, every scan register outside the spares | (140 MHz) | own scan simulation |
+| Throughput / row latency | 2.0 samples a cycle / 28 cycles | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | 2.0 / 20 | 2.0 / 20 (125.0 ns) | testbench workload |
+| Insertion, `clk_core` pin to any sink | 5.1 ns | 4.30 ns | 4.31 ns | 4.34 ns | 4.34 ns | 4.25 ns (shift 4.74 ns) | 4.25 ns | 4.33 ns (shift 4.65 ns) | 4.33 ns | 4.30 ns (shift 4.86 ns) | 4.30 ns | 4.30 ns (shift 4.87 ns) | 4.30 ns | own |
+| Skew per domain in a partition | 0.6 ns | 0.28 ns | (1.0) | 0.34 ns | (2.0) | 0.29 ns | (140 MHz) | 0.30 ns | (140 MHz) | 0.30 ns | (140 MHz) | 0.30 ns | (140 MHz) | own |
+| Skew block-wide / at crossing registers | 0.8 ns | 0.59 / 0.34 ns | 0.59 / 0.34 ns | 0.47 / 0.24 ns | 0.47 / 0.24 ns | 0.39 / 0.16 ns | 0.39 / 0.16 ns | 0.34 / 0.26 ns | 0.34 / 0.26 ns | 0.49 / 0.50 ns | 0.49 / 0.50 ns | 0.48 / 0.49 ns | 0.48 / 0.49 ns | own |
+| Utilization in partitions | 54.0 +- 0.5% | 53.86% | (1.0) | 53.87% | (2.0) | 53.97% | (140 MHz) | **55.91%** (open) | (140 MHz) | **55.91%** (open) | (140 MHz) | **55.91%** (open) | (140 MHz) | own |
+| Partition outline | 770,000-790,000 um2 | 1331.04 x 582.12 um (774,825 um2) | (1.0) | 1343.52 x 585.90 um (787,168 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals |
+| Block outline | 3,720,000-3,880,000 um2, 8:1 within 0.5% | 5484.00 x 687.96 um (7.971:1) | (1.0) | 5533.92 x 691.74 um (8.000:1, 3,828,034 um2) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | (2.0) | sign-off goals; own |
+| Channels between partitions | 25 um | 20.16 um | (1.0) | 20.16 um | (2.0) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | 20.16 um | (140 MHz) | own |
+| Static IR drop per rail: partition / top | 1.5% per level | 0.04% / 0.26% | 0.26% (top) | 0.04% / 0.26% | (2.0) / 0.26% | 0.06% / 0.26% | 0.07% / 0.30% | 0.04% / 0.44% | 0.05% / 0.51% | 0.04% / 0.43% | 0.05% / 0.49% | 0.04% / 0.43% | 0.05% / 0.49% | sign-off ir, at the feed points |
+| TopMetal2 spacing (TM2.bR) | 5 um | none closer | none closer | none closer | none closer | none closer | (140 MHz) | none closer | (140 MHz) | none closer | (140 MHz) | none closer | (140 MHz) | own |
+| DRC, LVS, antennas | no marker | clean | clean | clean | clean | clean | (140 MHz) | clean | (140 MHz) | clean | (140 MHz) | clean | (140 MHz) | sign-off drc, lvs, antenna |
+| Antennas, stricter deck | ratio 200 (220 may stand) | no marker | no marker | no marker | no marker | no marker | (140 MHz) | no marker | (140 MHz) | no marker | (140 MHz) | no marker | (140 MHz) | own |
+| Lane outputs against the forwarded `clk_word`: hold, fast | 0 | +0.140 ns | +0.140 ns | +0.144 ns | +0.144 ns | +0.133 ns | +0.133 ns | +0.135 ns | +0.135 ns | +0.117 ns | +0.117 ns | +0.118 ns | +0.118 ns | sign-off slack |
+| Spare groups: registers within 300 um / critical within 100 um | all | --- | --- | 232.7 / 37.0 um worst (partition), 179.7 um (top) | (2.0) | 227.3 / 52.5 um worst (partition), 179.7 um (top) | (140 MHz); 65 partition registers out of spare reach | 226.6 / 54.6 um worst (partition) | (140 MHz); 34 partition registers out of spare reach | 226.6 / 54.6 um worst (partition), 179.8 um (top) | (140 MHz); 33 partition registers out of spare reach | 226.6 / 54.6 um worst (partition), 179.8 um (top) | (140 MHz); 33 partition registers out of spare reach | own |
+| Largest load count of any net (spare ties apart) | 7 | not measured | not measured | 7 | 7; joined nets 7 (limit 8) | 7 | (140 MHz) | 7 | (140 MHz) | 7 | (140 MHz) | 7 | (140 MHz) | own |
+| Hand-off view against the block | 20 ps | 112 of 112 | 112 of 112 | 112 of 112 | 112 of 112 | 81 of 81 within 20 ps (flat; slow, typical and fast) | 81 of 81 within 20 ps (flat; slow, typical and fast) | 252 of 252 within 20 ps (flat; three modes, three corners) | (all modes) | **250 of 252** within 20 ps (`array_ctl[23]` setup, slow, +21.7 ps; mended in release 4.0.2) | (all modes) | 252 of 252 within 20 ps (worst 9.4 ps) | (all modes) | own view check |
+| Power on each release's workload (typical corner): an idle partition / the top averaged over its run | --- | 5.04 / 25.35 mW | (1.0) / 25.36 mW | 5.21 / 26.08 mW | (2.0) / 26.08 mW | 5.18 / 25.97 mW | 5.92 / 29.62 mW | --- | --- | --- | --- | --- | --- | sign-off power |
+| Clock power on the same workload: idle partition / top's own | --- | 1.57 / 2.20 mW | --- | 1.69 / 2.25 mW | (2.0) / 2.25 mW | 1.67 / 2.22 mW | 1.90 / 2.53 mW | --- | --- | --- | --- | --- | --- | sign-off power |
+| Power at readout (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 28.38 / 121.0 mW | 32.64 / 139.0 mW | 23.18 / 99.82 mW (run 023; at most 24.0 / 103) | 26.67 / 114.75 mW (at most 27.5 / 118) | 23.18 / 99.76 mW (run 024; at most 24.0 / 103) | 26.67 / 114.68 mW (at most 27.5 / 118) | 23.18 / 99.76 mW (run 025; at most 24.0 / 103) | 26.67 / 114.68 mW (at most 27.5 / 118) | sign-off power, SRAM access energy added |
+| Power at idle (typical corner), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 4.67 / 23.8 mW | 5.33 / 27.2 mW | 0.0027 / 3.14 mW (run 023; at most 0.5 / 5.0) | 0.0027 / 3.55 mW (at most 0.6 / 5.7) | 0.0027 / 3.11 mW (run 024; at most 0.5 / 5.0) | 0.0027 / 3.52 mW (at most 0.6 / 5.7) | 0.0027 / 3.11 mW (run 025; at most 0.5 / 5.0) | 0.0027 / 3.53 mW (at most 0.6 / 5.7) | sign-off power |
+| Power at readout, fast corner (1.32 V), run 020: partition / block | --- | not measured | not measured | not measured | not measured | 36.12 / 153.6 mW | 41.53 / 176.5 mW | 29.41 / 126.31 mW (run 023) | 33.83 / 145.18 mW | 29.41 / 126.24 mW (run 024) | 33.83 / 145.10 mW | 29.41 / 126.24 mW (run 025) | 33.83 / 145.10 mW | sign-off power, SRAM access energy added |
+| Static drop at readout (typical / fast), run 020: partition / top | 1.5% per level | not measured | not measured | not measured | not measured | 0.061 / 0.059% and 0.54 / 0.56% | 0.070 / 0.067% and 0.62 / 0.64% | 0.043 / 0.043% and 0.44 / 0.46% (run 023) | 0.049 / 0.049% and 0.51 / 0.52% | 0.043 / 0.043% and 0.43 / 0.44% (run 024) | 0.049 / 0.049% and 0.49 / 0.51% | 0.043 / 0.043% and 0.43 / 0.44% (run 025) | 0.049 / 0.049% and 0.49 / 0.51% | sign-off ir |
+| Wire length: partition / top's own | --- | 533,931 / 1,051,700 um | --- | 548,304 / 1,055,205 um | (2.0) / 1,056,171 um | 550,195 / 1,073,892 um | (140 MHz) | 591,132 / 1,099,551 um | (140 MHz) | 591,132 / 1,073,468 um | (140 MHz) | 591,132 / 1,073,390 um | (140 MHz) | sign-off |
 
 The sizes below compare the plan's estimate with what was built; spare
 cells are counted apart and are no part of the planned size. The plan
@@ -247,41 +274,49 @@ design to reach a size.
 
 ## Status
 
-Release 4.0.1's figures come from run 024 (`runs/024_release_4_0_1.rst`):
-the release run from a clean clone of `bfed85f` placed beside the lock,
-and the main build of `74bc023` for the power points, pictures and
-gating checks, whose routed layouts equal the clone's byte for byte. Its
-RTL is release 4.0's with the two mends of `9027eb3` (RTL freeze of
-release 4.0 at `9aeb05d`; the mends answer failing tests, Specification,
-section 14). Both levels are timed in every mode on one layout at
-140 MHz (`func`), 160 MHz (`func160`) and in scan shift (`shift`),
-with release 3.0's outline and pins. Both sign-off runs end `SIGNOFF
-OPEN`: the partition on its utilization fault alone (`signoff/pending`;
-the partition is filled to 55.91% against 54.0 +- 0.5%), the top on its
-level check, which the partition's open run leaves open. Everything
-else that sign-off judges passes, and every project check of `make
-signoff` passes but the utilization. The worst slacks from sign-off
-(run 024) are listed below.
+Release 4.0.2's figures come from run 025 (`runs/025_release_4_0_2.rst`):
+the release run from a clean clone of `a6a27e0` placed beside the lock,
+and the main build of the same commit for the pictures, whose routed
+layouts equal the clone's byte for byte. Its RTL, constraints, partition
+and top up to routing are release 4.0.1's; the top's ECO stage gives the
+five `test_mode` buffers and inverters behind the port buffer strength
+4 again (Specification, section 15). Both levels are timed in every
+mode on one layout at 140 MHz (`func`), 160 MHz (`func160`) and in scan
+shift (`shift`), with release 3.0's outline and pins. Both sign-off runs
+end `SIGNOFF OPEN`: the partition on its utilization fault alone
+(`signoff/pending`; the partition is filled to 55.91% against 54.0 +-
+0.5%), the top on its level check, which the partition's open run
+leaves open. Everything else that sign-off judges passes, and every
+project check of `make signoff` passes but the utilization. The worst
+slacks from sign-off (run 025) are listed below.
 
 | Figure | Limit | `func` (140 MHz) | `func160` (160 MHz) | `shift` |
 |---|---|---|---|---|
-| Setup, slow corner: partition / top | 0 | +0.797 / +1.140 ns | +0.351 / +0.360 ns | +13.861 / +13.784 ns |
+| Setup, slow corner: partition / top | 0 | +0.797 / +1.059 ns | +0.351 / +0.380 ns | +13.861 / +13.787 ns |
 | Hold, fast corner: partition / top | 0 (50 ps uncertainty) | +0.093 / +0.072 ns | +0.093 / +0.072 ns | +0.093 / +0.072 ns |
-| Recovery (slow): partition / top | 0 | +1.646 / +2.612 ns | +0.753 / +1.719 ns | +34.503 / +35.466 ns |
-| Removal (fast): partition / top | 0 | +0.246 / +0.130 ns | +0.246 / +0.130 ns | +0.246 / +0.138 ns |
-| Flat setup (slow) / hold (fast) across the hierarchy | 0 | +0.654 / +0.058 ns | +0.208 / +0.058 ns | +7.179 / +0.058 ns |
+| Recovery (slow): partition / top | 0 | +1.646 / +2.624 ns | +0.753 / +1.731 ns | +34.503 / +35.478 ns |
+| Removal (fast): partition / top | 0 | +0.246 / +0.133 ns | +0.246 / +0.133 ns | +0.246 / +0.141 ns |
+| Flat setup (slow) / hold (fast) across the hierarchy | 0 | +0.634 / +0.058 ns | +0.188 / +0.058 ns | +7.183 / +0.058 ns |
 | Power / static drop, block at readout (typical corner) | 1.5% | 99.76 mW / 0.43% | 114.68 mW / 0.49% | --- |
 
-`make release` in the same clone (run 024) gave `SIGNOFF FAIL` with
+`make release` in the same clone (run 025) gave `SIGNOFF FAIL` with
 `--release` at both levels, on the open utilization fault and, at the
-top, on the level check and the release-only `view_arc` fault, whose
-clean copy needs the view check to pass; the view check itself failed
-on 2 of its 252 items (`signoff/pending`). The power points passed with
+top, on the level check that it leaves open; the top's 18 faults
+passed, the release-only `view_arc` fault among them. The view check
+passed 252 of its 252 items within 20 ps (largest difference 9.4 ps,
+`array_ctl[23]` setup at the slow corner), the power points passed with
 every goal met, and `make gatesim` ran 31 of 32 runs as expected (the
 four `assert_sweep` runs among them pass, with 0 failing violations at
 the dividers and hub gates) and the scan shift with delays at both
 corners (16 of 16 chains, 0 violations); the planted reset fault at
-6.25 ns is the miss, as in release 4.0.
+6.25 ns is the miss, as in releases 4.0 and 4.0.1.
+
+Release 4.0.1 (commit `2e7f7af`, run 024, `runs/024_release_4_0_1.rst`;
+its release run from a clean clone of `bfed85f`) mended two faults of
+release 4.0's top in the RTL (Specification, section 14) and laid the
+top out again. On its layout the view check passed 250 of 252 items
+(`array_ctl[23]` setup at the slow corner, +21.7 ps), which release
+4.0.2 mends.
 
 Release 4.0 (commit `3ca296f`, RTL frozen since `9aeb05d`; the levers
 judged one at a time in run 021, the passes up to the freeze in run
@@ -292,7 +327,7 @@ ended `SIGNOFF OPEN` on the same utilization item, and its flat
 which release 4.0.1's layout meets.
 
 The power targets of release 4.0 stand as goals on `power_mw` in each
-point's sign-off configuration. In run 024 sign-off judged every one,
+point's sign-off configuration. In run 025 sign-off judged every one,
 in the main runs and in the six other point runs of each level (`make
 power-points`, whose top runs take the bench for the throughput and
 latency goals as well), and every goal passed (Specification, sections
@@ -300,14 +335,14 @@ latency goals as well), and every goal passed (Specification, sections
 utilization fault alone. Release 3.0.2's figures (run 020) are the
 baseline.
 
-| Point (typical corner) | Release 3.0.2 | Target | Release 4.0 | Release 4.0.1 |
-|---|---|---|---|---|
-| Partition, readout, 140 / 160 MHz | 28.38 / 32.64 mW | at most 24.0 / 27.5 mW | 23.18 / 26.67 mW | 23.18 / 26.67 mW |
-| Block, readout, 140 / 160 MHz | 121.0 / 139.1 mW | at most 103 / 118 mW | 99.82 / 114.75 mW | 99.76 / 114.68 mW |
-| Partition, idle, 140 / 160 MHz | 4.67 / 5.33 mW | at most 0.5 / 0.6 mW | 0.0027 / 0.0027 mW | 0.0027 / 0.0027 mW |
-| Block, idle, 140 / 160 MHz | 23.8 / 27.2 mW | at most 5.0 / 5.7 mW | 3.14 / 3.55 mW | 3.11 / 3.52 mW |
-| Partition / block, readout, fast corner, 140 / 160 MHz | 36.12 / 41.53 and 153.6 / 176.5 mW | --- | 29.41 / 33.83 and 126.31 / 145.18 mW | 29.41 / 33.83 and 126.24 / 145.10 mW |
-| Partition / block, idle, slow corner (125 C), 140 MHz | 3.75 / 19.16 mW | --- | 0.013 / 2.58 mW | 0.013 / 2.56 mW |
+| Point (typical corner) | Release 3.0.2 | Target | Release 4.0 | Release 4.0.1 | Release 4.0.2 |
+|---|---|---|---|---|---|
+| Partition, readout, 140 / 160 MHz | 28.38 / 32.64 mW | at most 24.0 / 27.5 mW | 23.18 / 26.67 mW | 23.18 / 26.67 mW | 23.18 / 26.67 mW |
+| Block, readout, 140 / 160 MHz | 121.0 / 139.1 mW | at most 103 / 118 mW | 99.82 / 114.75 mW | 99.76 / 114.68 mW | 99.76 / 114.68 mW |
+| Partition, idle, 140 / 160 MHz | 4.67 / 5.33 mW | at most 0.5 / 0.6 mW | 0.0027 / 0.0027 mW | 0.0027 / 0.0027 mW | 0.0027 / 0.0027 mW |
+| Block, idle, 140 / 160 MHz | 23.8 / 27.2 mW | at most 5.0 / 5.7 mW | 3.14 / 3.55 mW | 3.11 / 3.52 mW | 3.11 / 3.53 mW |
+| Partition / block, readout, fast corner, 140 / 160 MHz | 36.12 / 41.53 and 153.6 / 176.5 mW | --- | 29.41 / 33.83 and 126.31 / 145.18 mW | 29.41 / 33.83 and 126.24 / 145.10 mW | 29.41 / 33.83 and 126.24 / 145.10 mW |
+| Partition / block, idle, slow corner (125 C), 140 MHz | 3.75 / 19.16 mW | --- | 0.013 / 2.58 mW | 0.013 / 2.56 mW | 0.013 / 2.56 mW |
 
 Release 4.0 keeps release 3.0's outline and pins; the partition is
 filled to 55.91%. The layouts are pictured in
@@ -429,10 +464,16 @@ What is closed, with the run that closed it:
   failing on release 4.0's RTL; a gating rule and planted fault for the
   hub gates held open in reset; the top laid out again, with the flat
   `func160` setup met (run 024).
+- Release 4.0.2: the view check's miss at `array_ctl[23]` traced to the
+  `test_mode` buffers that the timing repair had sized down, whose slow
+  edges at the hubs' held mux selects flat timing counts and the view
+  does not; the five cells sized up in the top's ECO stage, and every
+  item of the view check within 20 ps again, the top's `view_arc` fault
+  passing with `--release` (run 025).
 
 What is open or weaker than it reads:
 
-- Release 4.0 and 4.0.1, utilization: the partition is filled to
+- Releases 4.0 to 4.0.2, utilization: the partition is filled to
   55.91% at release 3.0's outline against 54.0 +- 0.5%. Lever 1's
   holding registers and the kept load conditions add about 15,000 um2
   against 4,100 um2 of headroom, the outline cannot grow inside the
@@ -440,8 +481,10 @@ What is open or weaker than it reads:
   about 2,000 um2 (run 022). The partition's utilization fault and the
   top's level check stand in `signoff/pending`, so both sign-off runs
   end `SIGNOFF OPEN` and a run with `--release` fails on them.
-- Release 4.0.1, mutants at the top: 26 of 30 and control 18 of 20 on
-  the sample that the changed RTL draws. Quarter 3's reset term of the
+- Releases 4.0.1 and 4.0.2, mutants at the top: 26 of 30 and control
+  19 of 20 in run 025's sign-off run (18 of 20 in run 024's, where
+  control mutant 96 survived the bench) on the sample that the changed
+  RTL draws. Quarter 3's reset term of the
   hub gate enable stuck at 0 changes no port and no SRAM write, and
   `make gating-check` catches it (a hub gate closed while its partition
   is in reset); hub 2's `clk_col` gate enable held high only costs
@@ -454,15 +497,11 @@ What is open or weaker than it reads:
   which changes nothing while its gate works and with the gate open is
   the CRC update held high, proved unable to change the design (`make
   prove-survivors`, top104).
-- Release 4.0.1, hand-off views: the view check against the block's
-  flat timing passes 250 of 252 items within 20 ps; `array_ctl[23]`
-  setup at the slow corner differs by +21.7 ps in `func` and `func160`
-  (the array outputs' setup by 13 to 22 ps, their hold by 5 to 11 ps;
-  release 4.0 was within 20 ps everywhere). The cause is not traced.
-  It stands in `signoff/pending`, and with `--release` the top's
-  `view_arc` fault, whose clean copy needs the check to pass, fails on
-  it too.
-- Release 4.0.1, sampling of `rst_n`'s fall: each hub's `clock_run` and
+- Release 4.0.2, hand-off views: flat timing still counts the held
+  `test_mode` select's transition at the hubs' clock muxes, now 0.20 to
+  0.67 ns, into each divided clock (5.5 ps on `array_ctl[23]`'s launch
+  clock), which the view leaves out.
+- Releases 4.0.1 and 4.0.2, sampling of `rst_n`'s fall: each hub's `clock_run` and
   the core port's `burst_active` and `ped_wake` take their next state
   from registers that `rst_n` clears asynchronously, so each can go
   metastable when `rst_n` falls; each has a `clk_core` period to settle
@@ -476,14 +515,15 @@ What is open or weaker than it reads:
   gated registers with an asynchronous clear (a zero-delay artifact;
   silicon and a four-state simulator clear them without a clock). The
   checks cover `LANES` = 4 and seed 1.
-- Release 4.0 and 4.0.1, simulations with delays: release 4.0.1 ran 31
-  of 32 runs as expected, with the scan shift at both corners. The planted
-  reset fault at 6.25 ns (slow), calibrated on release 3.0's layout, no
-  longer fails on release 4.0's or 4.0.1's layouts and needs a new
-  calibration. `make gatesim` stops before its summary when the scan
+- Releases 4.0 to 4.0.2, simulations with delays: releases 4.0.1 and
+  4.0.2 ran 31 of 32 runs as expected, with the scan shift at both
+  corners. The planted reset fault at 6.25 ns (slow), calibrated on
+  release 3.0's layout, no longer fails on the layouts of release 4.0
+  and later and needs a new calibration. `make gatesim` stops before its summary when the scan
   log has no result line.
-- Release 4.0.1, the gated-against-open comparison (`make
-  gating-compare`) differs in 3 of 36 runs (7 of 34 in release 4.0) at
+- Releases 4.0.1 and 4.0.2 (one RTL), the gated-against-open
+  comparison (`make gating-compare`) differs in 3 of 36 runs (7 of 34
+  in release 4.0) at
   a partition's own `row_data` while `row_valid` is low, after a reset
   that falls in a row read: the hub gates close one `clk_word` edge
   before the output register takes its idle value, so its upper half
