@@ -2109,21 +2109,21 @@ port buffer to the hubs and partitions have no slack to keep, and the
 timing repair after the clock tree sizes them down for area. In release
 4.0.1 they were ``buf_1``, ``inv_1`` and ``inv_2`` cells, whose edges
 reach the select pins of hubs 0 to 3's clock muxes in 1.1 to 1.7 ns
-(flat, slow corner). Static timing counts the held select's arc into each
-mux output's transition (0.129 ns at hub 3's ``clk_col`` mux against
-0.094 ns from its clock input), which slows the first cell of every
-``clk_col`` and ``clk_word`` branch: ``array_ctl[23]``'s launch clock
-by 18 ps. The session that
-writes the timing view gives a held net no transition, so the view's
-arcs lacked that delay, and every port group timed through a hub mux
-moved against flat timing.
+(flat, slow corner). Static timing counts the held select's arc into
+each mux output's transition (0.129 ns at hub 3's ``clk_col`` mux
+against 0.094 ns from its clock input), which slows the first cell of
+every ``clk_col`` and ``clk_word`` branch: ``array_ctl[23]``'s launch
+clock by 18 ps. The session that writes the timing view gives a held
+net no transition, so the view's arcs lacked that delay, and every port
+group timed through a hub mux moved against flat timing.
 
 The ECO stage gives each of the five cells strength 4 again (``buf_4``
 and ``inv_4``) and keeps it through its repair; the port buffer keeps
 its place and cell. The hubs' select pins then see 0.20 to 0.67 ns, and
 the held select still adds 5.5 ps to ``array_ctl[23]``'s launch clock
-in flat timing. The stage's hold repair is release 4.0.1's (2 cells added, 3
-resized); 261 cells move in legalization and 521 nets are routed again.
+in flat timing. The stage's hold repair is release 4.0.1's (2 cells
+added, 3 resized); 261 cells move in legalization and 521 nets are
+routed again.
 
 15.2 Test
 ---------
